@@ -1,0 +1,430 @@
+Interface
+=========
+
+The engine ``fhtx`` has one core clock ``clk`` (1,105.92 MHz) and one fabric
+clock ``hclk`` (400 MHz), asynchronous to each other. Every port belongs to
+one of them. Every input is sampled on the rising edge and every output is
+driven from a register of its clock domain, except where a table says
+otherwise. Valid/ready ports follow the AXI4 rule: a transfer happens on an
+edge where valid and ready are both high, valid never waits for ready, and a
+valid transfer holds its payload until it is taken.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Function
+   * - ``clk``
+     - 1
+     - in
+     - 
+     - core clock
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - core reset, active low, asserted asynchronously, released through a
+       two-stage synchronizer
+   * - ``hclk``
+     - 1
+     - in
+     - 
+     - fabric clock
+   * - ``hresetn``
+     - 1
+     - in
+     - async
+     - fabric reset, active low, handled like ``rst_n`` in the ``hclk`` domain
+   * - ``scan_en``
+     - 1
+     - in
+     - 
+     - scan shift enable and clock-gate test enable; 0 in functional mode
+   * - ``scan_in``
+     - 40
+     - in
+     - 
+     - scan chain inputs (see Test)
+   * - ``scan_out``
+     - 40
+     - out
+     - 
+     - scan chain outputs, tied low until the chains are stitched
+   * - ``gw_valid``
+     - 1
+     - in
+     - clk
+     - grid write valid
+   * - ``gw_ready``
+     - 1
+     - out
+     - clk
+     - grid write ready
+   * - ``gw_slot``
+     - 12
+     - in
+     - clk
+     - ring index of the PRB written
+   * - ``gw_data``
+     - 384
+     - in
+     - clk
+     - one PRB, RE ``n`` in bits ``32n+31:32n``, I in the low half
+   * - ``desc_valid``
+     - 1
+     - in
+     - clk
+     - section descriptor valid
+   * - ``desc_ready``
+     - 1
+     - out
+     - clk
+     - section descriptor ready
+   * - ``desc_data``
+     - 64
+     - in
+     - clk
+     - section descriptor
+   * - ``sym_strobe``
+     - 1
+     - in
+     - clk
+     - one-cycle pulse at the start of each symbol
+   * - ``sym_time``
+     - 32
+     - in
+     - clk
+     - count of the symbol that starts, valid with ``sym_strobe``
+   * - ``tx0_tdata``, ``tx1_tdata``
+     - 256
+     - out
+     - clk
+     - link data, packet byte ``i`` of a beat in bits ``8i+7:8i``
+   * - ``tx0_tkeep``, ``tx1_tkeep``
+     - 32
+     - out
+     - clk
+     - byte enables; all ones except in the last beat of a packet
+   * - ``tx0_tlast``, ``tx1_tlast``
+     - 1
+     - out
+     - clk
+     - last beat of a packet
+   * - ``tx0_tvalid``, ``tx1_tvalid``
+     - 1
+     - out
+     - clk
+     - beat valid
+   * - ``tx0_tready``, ``tx1_tready``
+     - 1
+     - in
+     - clk
+     - beat ready, from the MAC
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     - 
+     - in
+     - hclk
+     - AHB-Lite slave inputs
+   * - ``hreadyout``, ``hresp``, ``hrdata[31:0]``
+     - 
+     - out
+     - hclk
+     - AHB-Lite slave outputs
+
+Scan chain ``4n+j`` (``n`` = 0 to 7, ``j`` = 0 to 3) is chain ``j`` of
+partition ``u_bank<n>``. Chains 32 to 38 are the top's ``clk`` chains and
+chain 39 its ``hclk`` chain.
+
+Grid write port
+---------------
+
+Each transfer writes one PRB into the ring slot ``gw_slot``. The bank is
+``gw_slot[2:0]`` and the row ``gw_slot[11:3]``. ``gw_ready`` is driven from
+the two-entry skid buffer behind the port, so up to two transfers can be taken
+after the engine stops accepting.
+
+The precoder must write each symbol completely and in ring order, from layer
+0, PRB 0 to layer 7, PRB 272, and symbols in increasing order. The write port
+follows that order to learn which PRBs are in the grid (see Grid occupancy in
+the plan). A write to another slot is still written. If its slot is the first
+slot of a symbol (``gw_slot[2:0]`` = 0) the port takes it as the start of that
+symbol, otherwise the port stops trusting the grid until the next symbol start
+and no section reads from it in the meantime. Either case adds one to
+``WRITE_ORDER`` unless the write is the next symbol's first slot.
+
+Writes leave the port in the order they were taken. A write whose bank has no
+credit waits at the head of the skid buffer, and the writes behind it wait too.
+
+Descriptor port
+---------------
+
+.. list-table:: Descriptor fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:62
+     - ``ru``
+     - radio unit, 0 to 3
+   * - 61:54
+     - ``symbol``
+     - low 8 bits of the symbol count
+   * - 53:51
+     - ``layer``
+     - layer, 0 to 7; even layers use link 0, odd layers link 1
+   * - 50:35
+     - ``eaxc``
+     - eAxC ID sent in the eCPRI header
+   * - 34:26
+     - ``start``
+     - first PRB
+   * - 25:17
+     - ``count``
+     - number of PRBs
+   * - 16:2
+     - ``beam``
+     - beam ID for the C-plane message
+   * - 1:0
+     - ``width``
+     - mantissa width: 0 for 8 bits, 1 for 9, 2 for 12; 3 is invalid
+
+The port takes a descriptor into a one-entry holding register. ``desc_ready``
+is the inverted state of that register, so the port takes at most one
+descriptor every second cycle. The held descriptor is then checked. It is
+dropped and counted in ``DROP_INVALID`` when ``width`` is 3, or when ``count``
+is 0, or when ``count`` is above 255 and the section is not exactly PRBs 0 to
+272, or when ``start + count`` is above 273. It is dropped and counted in
+``DROP_WINDOW`` unless its symbol lies 0 to 7 symbols ahead of the current
+symbol (see Symbol time in the plan). A held descriptor for a link that is
+down (see Link stall in the plan) is discarded and counted in ``FLUSH``. Any
+other held descriptor enters the section store as soon as the store has a free
+entry and its queue (radio unit and link) holds fewer than 32 sections; until
+then ``desc_ready`` stays low.
+
+``desc_ready`` is low while the core is in reset and from the end of a core
+reset until the first ``sym_strobe`` has been converted (about 40 cycles after
+it).
+
+Symbol timing port
+------------------
+
+``sym_strobe`` is high for one cycle at the start of each symbol and
+``sym_time`` then gives the count of that symbol. The engine needs strobes at
+the spacing set in ``SYM_CYCLES``; a strobe that comes early or late restarts
+the phase count at that strobe. A strobe whose count is not the previous count
+plus one starts the time conversion again, during which ``desc_ready`` is low
+and nothing is released.
+
+Link ports
+----------
+
+Each link carries whole Ethernet frames without the preamble and the frame
+check sequence, which the MAC adds. A packet begins at byte 0 of a beat, and
+``tkeep`` is all ones in every beat but the last, in which it is a run of ones
+from bit 0. Packets follow one another without idle cycles while data is
+available. At 12-bit mantissas a PRB is 37 bytes and the lane delivers more
+than the link takes, so ``tvalid`` stays high through a packet as long as
+``tready`` is high. At 8 and 9-bit mantissas (25 and 28 bytes per PRB) one PRB
+a cycle fills less than a beat, so ``tvalid`` can fall inside a packet. The MAC
+must accept such gaps.
+
+The outputs are driven from a register that ``tready`` advances, so ``tready``
+drives no output combinationally.
+
+AHB-Lite port
+-------------
+
+The slave supports single 32-bit transfers (``hsize`` = 2). Any other size,
+and any transfer to a core register while the core is in reset, ends with the
+two-cycle ERROR response. Reads of unused addresses return 0 and writes to
+them are ignored; both end with OKAY. Every access to a core register is
+carried into the ``clk`` domain by a four-phase handshake, and ``hreadyout``
+is low until it completes (about 8 ``hclk`` cycles). ``hreadyout`` is 1 and
+``hresp`` 0 while no transfer is in progress.
+
+Registers
+---------
+
+All registers are 32 bits wide and live in the core domain. Fields not listed
+read 0. Counters saturate at 65,535, and a write of any value to a counter
+clears it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4648_5458
+     - engine identifier
+   * - 0x004
+     - ``SYM_CYCLES``
+     - RW
+     - 39,456
+     - [17:0] nominal symbol length in ``clk`` cycles, at least 2,400
+   * - 0x008
+     - ``SRC_MAC_LO``
+     - RW
+     - 0
+     - [31:0] source MAC address, bits 31:0
+   * - 0x00C
+     - ``SRC_MAC_HI``
+     - RW
+     - 0
+     - [15:0] source MAC address, bits 47:32
+   * - 0x010
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] link 0 down, [1] link 1 down, [2] symbol time valid,
+       [3] grid order known
+   * - 0x020
+     - ``DROP_INVALID``
+     - RO, clear
+     - 0
+     - [15:0] descriptors that failed the field check
+   * - 0x024
+     - ``DROP_WINDOW``
+     - RO, clear
+     - 0
+     - [15:0] descriptors outside the symbol window
+   * - 0x028
+     - ``DROP_STALE``
+     - RO, clear
+     - 0
+     - [15:0] sections dropped at U-plane release: first PRB overwritten
+   * - 0x02C
+     - ``DROP_LATE``
+     - RO, clear
+     - 0
+     - [15:0] sections that reached their symbol's start before their first
+       read
+   * - 0x030
+     - ``ZERO_SECTIONS``
+     - RO, clear
+     - 0
+     - [15:0] sections sent with one or more PRBs replaced by zeros
+   * - 0x034
+     - ``FLUSH``
+     - RO, clear
+     - 0
+     - [15:0] sections flushed or discarded for a link that is down
+   * - 0x038
+     - ``WRITE_ORDER``
+     - RO, clear
+     - 0
+     - [15:0] grid writes out of ring order
+   * - 0x100 + 0x10 u
+     - ``RU<u>_DST_LO``
+     - RW
+     - 0
+     - [31:0] radio unit ``u``'s MAC address, bits 31:0 (``u`` = 0 to 3)
+   * - 0x104 + 0x10 u
+     - ``RU<u>_DST_HI``
+     - RW
+     - 0
+     - [15:0] radio unit ``u``'s MAC address, bits 47:32
+   * - 0x108 + 0x10 u
+     - ``RU<u>_CP_ADV``
+     - RW
+     - 78,912
+     - [19:0] C-plane advance in ``clk`` cycles
+   * - 0x10C + 0x10 u
+     - ``RU<u>_UP_ADV``
+     - RW
+     - 19,728
+     - [19:0] U-plane advance in ``clk`` cycles
+
+A new ``SYM_CYCLES`` or advance value takes effect for releases decided after
+the write completes. The C-plane advance must not be smaller than the
+U-plane advance, and must not exceed it by more than three times
+``SYM_CYCLES`` (see Section store in the plan).
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A read and a write to the same row of one bank in one cycle
+     - The read wins the SRAM. The write waits in the bank's write buffer and
+       the read returns the write's data if the write entered the partition's
+       write register in an earlier cycle than the read entered its request
+       register, and the old data otherwise. The walker never issues such a
+       read for a PRB that is not yet in the grid.
+   * - A read of a row that waits in the write buffer
+     - The read returns the youngest buffered data for that row.
+   * - Two lanes wanting one bank in one cycle
+     - One read is issued. The lane that lost the previous conflict wins, and
+       lane 0 wins the first. The other lane retries the next cycle.
+   * - A write to a bank with no credit
+     - The write waits at the head of the skid buffer. The walker withholds
+       reads from a bank with no credit for one cycle, so the bank's buffer
+       drains.
+   * - A descriptor whose queue is full
+     - It waits in the holding register with ``desc_ready`` low until an
+       entry of its queue is freed. Other links' descriptors behind it wait
+       too.
+   * - A descriptor whose link is down
+     - It is taken, discarded and counted in ``FLUSH``.
+   * - A C-plane release while a U-plane packet is sent on the same link
+     - The C-plane message follows the end of that packet.
+   * - C-plane and U-plane releases due in one cycle
+     - Their order on the link is free; each plane keeps its own order.
+   * - Releases of several radio units due in one cycle on one link
+     - Lower radio unit first.
+   * - An AHB access to a core register during a core reset
+     - ERROR response. The configuration is not changed.
+   * - An AHB access that is in its handshake when the core reset starts
+     - It ends with ERROR. A write may or may not have taken effect; the core
+       reset then returns every register to its default anyway.
+   * - A fabric reset during an AHB access
+     - The access is abandoned. A write that the core had already taken stays;
+       no write is sent twice and none is sent by the reset.
+
+Resets
+------
+
+.. list-table:: Ports in the first cycle after each reset ends
+   :header-rows: 1
+
+   * - Port
+     - After a core reset
+     - After a fabric reset
+   * - ``gw_ready``
+     - 0; rises in the fourth cycle, once the partitions are out of reset
+     - unchanged
+   * - ``desc_ready``
+     - 0 until the first strobe is converted
+     - unchanged
+   * - ``tx*_tvalid``
+     - 0
+     - unchanged
+   * - ``hreadyout``, ``hresp``
+     - unchanged; core registers answer OKAY once the fabric side has seen
+       the reset end, within 4 ``hclk`` cycles
+     - 1 and 0 (idle)
+   * - ``hrdata``
+     - unchanged
+     - 0
+
+A core reset alone empties the grid's occupancy record, the section store,
+the lane buffers and the framers, and returns every register to its default.
+Grid contents are kept but count as not written. A transfer in progress on a
+link is cut off, and the MAC sees ``tvalid`` fall inside the packet. A fabric
+reset alone changes nothing in the core domain: the configuration, the
+counters and the traffic go on.

@@ -1,0 +1,316 @@
+Fronthaul transmit engine
+=========================
+
+The engine ``fhtx`` buffers the downlink resource grid that the precoder
+writes, reads it back one section at a time, compresses every PRB with block
+floating point and sends the result as O-RAN split 7.2x U-plane messages on
+two AXI4-Stream links to the fronthaul MAC. The C-plane message of each section
+is made from the same descriptor and sent earlier, by the radio unit's C-plane
+advance. The engine serves one 100 MHz carrier at 30 kHz subcarrier spacing:
+273 PRBs and up to eight layers a symbol.
+
+It is built in ASAP7 in two levels: the top ``fhtx`` and eight copies
+``u_bank0`` to ``u_bank7`` of the hardened partition ``grid_bank``. Ports and
+registers are specified in the interface document.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Work
+   * - ``grid_write``
+     - top
+     - write port, skid buffer, bank decode, two write credits per bank, write
+       broadcast, grid occupancy
+   * - ``desc_release``
+     - top
+     - descriptor check, symbol time, section store of 64 entries, C-plane and
+       U-plane release, link stall handling
+   * - ``section_walker``
+     - top
+     - one read per lane per cycle, bank arbitration, per-PRB occupancy check
+   * - ``gather``
+     - top
+     - AND-OR crossbar from eight banks to two lanes, lane registers
+   * - ``lane_buffer`` (2)
+     - top
+     - 12-entry FIFO of compressed PRBs, credits to the walker
+   * - ``framer`` (``u_framer0``, ``u_framer1``)
+     - top
+     - headers, byte packing, C-plane messages, AXI4-Stream output
+   * - ``ahb_regs``
+     - top
+     - AHB-Lite slave in ``hclk``, register file in ``clk``, handshake
+   * - ``bank_port``
+     - partition
+     - request and write registers, arbitration, two-entry write buffer with
+       forwarding
+   * - ``bank_array``
+     - partition
+     - six ``sram_256x128`` wrappers around ``fakeram_256x128``
+   * - ``bfp_compress``
+     - partition
+     - exponent, shift and round, byte packing, return register
+
+Clock gates (``clock_gate``, the kit's ICG with its test enable on
+``scan_en``), bit synchronizers (``sync_2ff``) and reset synchronizers
+(``reset_sync``) are used only through these wrappers.
+
+The grid
+--------
+
+The grid is a ring of 4,096 PRB slots, 512 in each of the eight banks. The PRB
+of symbol ``k``, layer ``l`` and PRB ``p`` lies at ring index
+
+   r = (2,184 k + 273 l + p) mod 4,096
+
+with ``k`` the symbol count modulo 512. Because 2,184 x 512 is a multiple of
+4,096, the ring continues across the wrap of ``k``. The bank is ``r mod 8`` and
+the row is ``r div 8``. Since 273 is 1 modulo 8, consecutive PRBs of a section
+fall in consecutive banks, and one PRB across the eight layers falls in eight
+different banks. The offset of a PRB within its symbol is ``o = 273 l + p``
+(0 to 2,183).
+
+The first slot of symbol ``k`` is ``2,184 k mod 4,096 = 8 (273 k mod 512)``.
+Since 273 is odd, ``k`` follows from that slot's row: ``k = 497 x row mod
+512``, 497 being the inverse of 273 modulo 512.
+
+Inside a bank, SRAMs 0 to 2 hold rows 0 to 255 and SRAMs 3 to 5 rows 256 to
+511 (row bit 8 selects the half), each SRAM 128 bits of the 384-bit PRB, SRAM
+0 and 3 the low bits.
+
+Grid occupancy
+--------------
+
+The ring holds less than two symbols, so the precoder overwrites a symbol
+while a later one is written, and it can still be writing a symbol when that
+symbol's U-plane reads begin. Since writes come in ring order, ``grid_write``
+records how far the grid has been written as a frontier: the symbol being
+written, ``wsym`` (modulo 512), and the number of its PRBs written, ``woff``
+(0 to 2,184). A write advances the frontier when it leaves ``grid_write``
+for its bank. The frontier is marked unknown after a core reset and after a
+write out of order that is not a symbol start (see the interface document),
+and known again at the next symbol start.
+
+Before each PRB read, the walker classifies the PRB at symbol ``k`` and offset
+``o`` against the frontier. With ``d = (wsym - k)`` taken modulo 512 as a
+signed number:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Class
+     - Action
+   * - frontier unknown, or ``d < 0``, or ``d = 0`` and ``woff <= o``
+     - not written
+     - wait
+   * - ``d >= 3``, or ``2,184 d + woff - o > 4,088``
+     - overwritten
+     - send a zero PRB in its place
+   * - otherwise
+     - written
+     - read
+
+The limit of 4,088 keeps a margin of 8 slots for writes that can pass a read
+on its way to the bank. A write counted in the frontier is in its partition's
+write register before any read that relies on it enters the request register,
+so a read of a written PRB sees the data (see the interface document).
+
+A zero PRB is 296 zero bits: exponent 0 and all mantissas 0. It takes its
+place in the packet, so the packet keeps its length, and the section is
+counted once in ``ZERO_SECTIONS``. A precoder that skips a symbol leaves that
+symbol's slots looking written, which the engine can't detect.
+
+Block floating-point compression
+--------------------------------
+
+Each PRB holds 24 signed 16-bit components, I and Q of REs 0 to 11. For
+mantissa width ``w`` (8, 9 or 12) the shared exponent is
+
+- ``m`` = OR of all 24 components, each first inverted if negative (one's
+  complement), which gives the magnitude bits of the largest component;
+- ``n`` = position of the leading one of ``m`` plus 2 (the bits, sign
+  included, that the largest component needs), or 1 when ``m`` is 0;
+- ``e = max(0, n - w)``.
+
+Each component ``x`` becomes ``(x + 2^(e-1)) >> e`` (arithmetic shift; no
+addition when ``e`` = 0), saturated to the range of a ``w``-bit signed number.
+Only a positive component can saturate, when rounding carries it past the
+largest code.
+
+The compressed PRB is ``B`` bytes: 25, 28 or 37 for ``w`` = 8, 9 or 12. Byte 0
+is ``udCompParam``, four reserved zero bits and then ``e``. The mantissas
+follow as one bit string, most significant bit first, in the order I0, Q0, I1,
+Q1 to I11, Q11. On ``rt_data`` and in the lane buffers, byte ``j`` of the
+compressed PRB is ``rt_data[8j+7:8j]``, and bytes ``B`` to 36 are zero.
+
+Symbol time
+-----------
+
+The release unit keeps the count ``K`` of the current symbol, taken from
+``sym_time`` at each strobe, and the phase ``c``, the number of cycles since
+that strobe (0 in the cycle after the edge that sampled the strobe). It also
+keeps the symbol's O-RAN time fields: ``symbolId = K mod 14``, ``slotId =
+(K div 14) mod 2``, ``subframeId = (K div 28) mod 10`` and ``frameId = (K div
+280) mod 256``. After a core reset, or after a strobe whose count is not the
+previous count plus one, these are computed from ``K`` by a sequential
+division of about 40 cycles; otherwise each strobe advances them by one
+symbol. The count wraps at 2^32 symbols (about 4.9 years), where the fields
+are not continuous.
+
+A descriptor's 8-bit ``symbol`` names the symbol ``K_s = K + a``, where ``a =
+(symbol - K) mod 256``. Only ``a`` = 0 to 7 is accepted. The descriptor's time
+fields follow from the current ones by ``a`` symbols.
+
+Release
+-------
+
+Each radio unit ``u`` has a C-plane advance ``CP_ADV[u]`` and a U-plane advance
+``UP_ADV[u]``, in cycles. The start of symbol ``K_s`` is taken as ``a x
+SYM_CYCLES - c`` cycles ahead, so a section's lead is ``L = a x SYM_CYCLES -
+c``. Its C-plane message is released in the first cycle in which ``L <=
+CP_ADV[u]``, and its U-plane reads in the first cycle in which ``L <=
+UP_ADV[u]``, but never before its C-plane release. Symbols alternate between
+39,456 and 40,032 cycles in the real timing, so with the nominal
+``SYM_CYCLES`` a release may come up to 576 cycles early.
+
+Sections of one radio unit and link are released in the order they arrived,
+so the descriptors of one radio unit and link must come in symbol order.
+Sections released in the same cycle for one link are taken in radio-unit
+order.
+
+At its U-plane release a section is checked once more. If its first PRB is
+overwritten, it is dropped and counted in ``DROP_STALE``. A section that is
+still waiting for its first read when its own symbol starts (``L < 0`` after
+the strobe of ``K_s``) is dropped and counted in ``DROP_LATE``. A section
+whose reads have begun and which meets a PRB that is not written when its
+symbol starts sends its remaining PRBs as zero PRBs and is counted in
+``ZERO_SECTIONS``.
+
+Section store
+-------------
+
+The store holds 64 sections from their acceptance until their U-plane reads
+begin, in eight queues, one for each radio unit and link. A queue may hold 32
+sections, so one radio unit can use the whole store. The C-plane advance may
+exceed the U-plane advance by at most three symbols, so a queue holds at most
+four symbols of sections at once. One radio unit with all eight layers in two
+sections each puts 8 sections a symbol on each link, 32 in four symbols, which
+is the queue's limit. Descriptors for several radio units share the 64
+entries, and the precoder's ring can hold no more data anyway.
+
+Link stall
+----------
+
+A link is declared down at a strobe when its framer has held ``tvalid`` high
+without a transfer since the previous strobe. The release unit then removes
+every section of that link from the store, sent or not as C-plane, and counts
+each in ``FLUSH``. While the link is down, descriptors for it are taken and
+discarded, and also counted. The section in progress stays in the walker and
+the framer. The link is up again after its next transfer, and the section in
+progress then completes, with zero PRBs for what was overwritten meanwhile.
+The other link is not affected.
+
+Walker and lanes
+----------------
+
+Lane 0 carries the even layers and link 0, lane 1 the odd layers and link 1.
+Each lane's walker takes released sections in release order and issues one
+PRB read per cycle at most, in PRB order. A read is issued when the lane has a
+credit, the PRB is written and its bank is free. A bank is not free in a cycle
+in which the other lane wins it (see the interface document), in a cycle after
+a read at ``RE_PER_CYCLE`` = 6, or in a cycle in which it has no write credit.
+A zero PRB needs no bank and no credit check beyond the lane's own credit.
+
+Each lane has 12 credits, one for each lane buffer entry. A credit is spent at
+issue and returns when the framer takes the PRB from the buffer.
+
+The PRB reaches the lane register ``L`` cycles after its read is issued, the
+read latency: 7 cycles at ``RE_PER_CYCLE`` = 12 and 8 at 6, the same for every
+bank.
+
+Framing
+-------
+
+Every packet is an Ethernet frame: destination MAC (the radio unit's
+``RU<u>_DST``), source MAC (``SRC_MAC``), each most significant byte first,
+and EtherType 0xAEFE. The eCPRI common header follows, revision 1 and no
+concatenation (0x10), message type 0 for U-plane and 2 for C-plane, and the
+payload size, then the eAxC ID and the sequence ID with its E bit set and
+subsequence 0. Multi-byte fields are sent most significant byte first.
+
+.. list-table:: U-plane packet
+   :header-rows: 1
+
+   * - Bytes
+     - Content
+   * - 0 to 13
+     - Ethernet header
+   * - 14 to 17
+     - 0x10, 0x00, payload size ``14 + N B``
+   * - 18 to 21
+     - eAxC, sequence ID, 0x80
+   * - 22 to 25
+     - 0x90 (downlink, payload version 1, filter 0), frameId, subframeId and
+       slotId, slotId and symbolId
+   * - 26 to 31
+     - sectionId (12 bits), rb 0, symInc 0, startPrbu (10 bits), numPrbu,
+       udCompHdr, reserved 0
+   * - 32 on
+     - ``N`` compressed PRBs of ``B`` bytes
+
+.. list-table:: C-plane message (section type 1)
+   :header-rows: 1
+
+   * - Bytes
+     - Content
+   * - 0 to 13
+     - Ethernet header
+   * - 14 to 17
+     - 0x10, 0x02, payload size 20
+   * - 18 to 21
+     - eAxC, sequence ID, 0x80
+   * - 22 to 29
+     - 0x90, frameId, subframeId and slotId, slotId and startSymbolId,
+       numberOfSections 1, sectionType 1, udCompHdr, reserved 0
+   * - 30 to 37
+     - sectionId, rb 0, symInc 0, startPrbc, numPrbc, reMask 0xFFF, numSymbol
+       1, ef 0, beamId
+
+Fields that share bytes are packed most significant bit first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Bits, first to last
+   * - 24, 25
+     - subframeId (4), slotId (6), symbolId or startSymbolId (6)
+   * - 26 to 28 (U), 30 to 32 (C)
+     - sectionId (12), rb (1), symInc (1), startPrbu or startPrbc (10)
+   * - 34, 35 (C)
+     - reMask (12), numSymbol (4): 0xFF, 0xF1
+   * - 36, 37 (C)
+     - ef (1), beamId (15)
+
+``udCompHdr`` is the mantissa width in its upper four bits and method 1 (block
+floating point) in the lower four. ``numPrbu`` and ``numPrbc`` are the PRB
+count, or 0 for all 273 PRBs. The sectionId is a
+12-bit count of the descriptors that the port has taken for the radio unit
+(0 for the first after a core reset), so C-plane and U-plane messages of one
+section carry the same ID. Each framer keeps an 8-bit sequence count for each
+radio unit and layer, one for each plane, starting at 0 after a core reset.
+
+A U-plane packet is ``32 + N B`` bytes: one header beat and the PRBs packed
+from byte 32 with no gap between PRBs. A C-plane message is 38 bytes, two
+beats. At a packet boundary a framer sends any released C-plane messages
+before the next U-plane packet.
+
+For the bench, the first data beat of a U-plane packet in an idle engine with
+``tready`` high appears exactly ``8 + L`` cycles after the section's U-plane
+release cycle.
