@@ -314,3 +314,99 @@ before the next U-plane packet.
 For the bench, the first data beat of a U-plane packet in an idle engine with
 ``tready`` high appears exactly ``8 + L`` cycles after the section's U-plane
 release cycle.
+
+Throughput
+----------
+
+At 12-bit mantissas a PRB is 37 bytes, so a symbol of 2,184 PRBs is 80,808
+bytes. The workload sends each layer as two sections (PRBs 0 to 136 and 137
+to 272), eight packets on each link. A 137-PRB packet is 32 + 137 x 37 =
+5,101 bytes, 160 beats, and a 136-PRB packet 5,064 bytes, 159 beats. One
+link's share of the symbol is therefore 4 x (160 + 159) = 1,276 beats, which
+leaves 124 cycles of the 1,400 for the C-plane messages of later symbols (two
+beats each) and the first read's latency. The packer must never insert a
+bubble between PRBs of a packet.
+
+The reads need 1,276 x 32 / 37 = 1,104 PRBs on each lane in those cycles, or
+0.865 a cycle, of the one a cycle that a lane can issue. A lane that loses a
+bank to the other lane, or meets a bank without write credit, retries the next
+cycle; the lane buffer absorbs those cycles, because the lane can issue faster
+than its link drains.
+
+Lane buffer depth
+-----------------
+
+A credit is spent when a read is issued and returns when the framer takes the
+PRB, a loop of the read latency plus three cycles: the lane register, the
+buffer write and the framer's take. That is 10 cycles at the planned latency
+of 7 and 13 at the limit of 10. To sustain 0.865 PRB a cycle the loop needs
+0.865 x 13 = 11.2 credits, so each lane buffer has 12 entries of 296 bits.
+
+Read latency
+------------
+
+The read path has the same registers for every bank: the walker's request
+register in the spine (stage 0), the partition's request register beside its
+pins (1), the SRAM clock edge (2), the read register (3), the exponent (4),
+shift and round (5), the return register beside the pins (6) and the lane
+register in the spine (7). Read latency is therefore 7 cycles at
+``RE_PER_CYCLE`` = 12 and 8 at 6, the same for every bank, against the limit
+of 10. No bank is matched by extra registers.
+
+Clocking
+--------
+
+``clk`` enters at the south edge, climbs the channel between the third and
+fourth bottom partitions and runs along the spine. Each partition has its own
+tree from its ``clk`` pin. The top's tree balances its own registers against
+each partition's ``clk`` pin plus the insertion delay that the partition's
+view reports, so registers on both sides of a crossing see the same edge.
+SRAM clock pins hang on the register tree. Clock gates (``clock_gate``) sit
+in front of the lane buffer entries, the write buffer, the pipeline stages
+that carry a valid bit, the section store entries and the framers' packing
+and output registers.
+
+``hclk`` reaches only ``ahb_regs`` and the fabric reset synchronizer. The only
+paths between ``clk`` and ``hclk`` are the handshake's request and
+acknowledge flags, each through a two-stage synchronizer, and the address,
+data and read-back registers, which the handshake holds stable while they are
+sampled.
+
+Resets
+------
+
+``rst_n`` and ``hresetn`` are asserted asynchronously and released through a
+``reset_sync`` in their own domain. Every other flip-flop has a synchronous
+reset or none, because no ASAP7 scan flip-flop has an asynchronous reset. The
+partition's ``rst_n`` is the top's synchronized core reset, registered once
+more inside the partition, so the partitions leave reset one cycle after the
+top. In ``shift`` both synchronizers hold their reset inactive.
+
+A core reset alone returns the configuration to its defaults, clears the
+counters, the grid frontier, the section store, the lane buffers and the
+framers, and cuts off any packet on the links. The SRAM contents stay, but
+count as not written until the precoder writes them again. AHB accesses to
+core registers end with ERROR while the fabric side sees the core in reset.
+
+A fabric reset alone clears the AHB slave and the handshake's request flag.
+An access in progress is abandoned without a second write; the core's
+configuration, counters and traffic are not affected.
+
+Test
+----
+
+Scan is mux-D: after synthesis every flip-flop but the two reset
+synchronizers' is swapped to its ASAP7 scan twin (SDFH, whose output is
+inverted) and the chains are stitched by location, each in one clock domain.
+Each partition has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``, the
+top seven ``clk`` chains and one ``hclk`` chain. In ``shift`` both clocks run
+at 100 MHz and ``scan_en`` is 1, which also opens every clock gate through its
+test enable. Until the chains are stitched, the scan outputs are tied low.
+
+Power
+-----
+
+The 3% static IR-drop limit is shared as 1% inside a partition and 2% in the
+top, since the drops add. Partitions carry their grid on M1 to M6 with supply
+pins on M6; the top carries supply on M8 and M9 with landings on M7. Each SRAM
+is taken at 5 mW, as at one access per cycle.

@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, in
+readings that each looked for one kind of failure: in normal operation, at
+limits, errors and mode changes, and against the budgets. A second reading of
+the plan added cases S1 to S4. Each row gives the failing case, its severity,
+the fix in the specification and the test or run that covers it. The status
+column says whether that test or run has passed on the design as it stands,
+and names the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - Eight lane-buffer entries cover a credit loop of 10 to 13 cycles at
+       only 0.80 PRB a cycle against the 0.865 that a 37-byte framer needs,
+       so a symbol takes about 1,500 cycles.
+     - serious
+     - 12 entries a lane (0.865 x 13 = 11.2).
+     - bench run ``workload`` (``symbol_cycles`` at most 1,400, no gap inside
+       a 12-bit packet while the link is ready)
+     - open
+   * - R2
+     - A fabric reset clears a toggle handshake and the core loads defaults in
+       mid-traffic; after a core reset alone the fabric reads back stale
+       values.
+     - serious
+     - Configuration in the core domain, four-phase handshake whose request
+       flag is the only fabric register with a reset, ERROR for core
+       registers during a core reset.
+     - bench runs ``core_reset`` and ``fabric_reset``
+     - open
+   * - R3
+     - A stalled link fills a shared queue, holds ``desc_ready`` low and stops
+       the other link; its queued sections later go out with overwritten
+       data.
+     - serious
+     - Queues per radio unit and link in a shared store, ``desc_ready`` low
+       only for a full store or queue, overwritten sections dropped at
+       release.
+     - bench run ``stall``
+     - open
+   * - R4
+     - Start 200 with count 100 reads the next layer; count 0 announces 273
+       PRBs without data; counts of 256 to 272 do not fit ``numPrbu``.
+     - serious
+     - Accept 1 to 255 PRBs, or 273 from PRB 0 as ``numPrbu`` 0, ending by
+       PRB 272; drop and count the rest.
+     - bench run ``limits``
+     - open
+   * - R5
+     - Asynchronous resets in the top either lose their reset in the scan swap
+       or stay out of the chains.
+     - serious
+     - Synchronous resets in both levels and domains; only the two reset
+       synchronizers keep the asynchronous cell, outside the chains.
+     - scan shift simulation, equivalence after the scan swap, four-state
+       reset simulation
+     - open
+   * - R6
+     - The cut just east of the elbow carries about 1,600 nets against 1,603
+       tracks.
+     - serious
+     - Lane registers, lane buffers and framers together under the notch east
+       of the elbow; about 1,020 nets on the busiest cut.
+     - global route of the top without overflow, congestion map in runs/
+     - open
+   * - R7
+     - With one release per section, the C-plane message leads its U-plane by
+       at most 1.27 us, far less than the radio unit's C-plane advance.
+     - serious
+     - Two advances per radio unit; the section stays queued between its
+       C-plane and U-plane releases.
+     - bench runs ``cplane`` and ``store``
+     - open
+   * - R8
+     - The kit's SRAM model ORs writes into old data and reads X while
+       disabled, so benches that pass the ring's wrap fail.
+     - minor
+     - A project model of the macro that overwrites.
+     - bench run ``workload`` writes more than 4,096 PRBs
+     - open
+   * - R9
+     - A descriptor in the first cycle after a core reset is extended with a
+       stale ``sym_time`` and lands 2,048 slots off.
+     - minor
+     - ``desc_ready`` stays low until the first strobe has been converted.
+     - bench run ``core_reset``
+     - open
+   * - R10
+     - The crossing figures assumed 300 um and 15 ps per 50 um; the farthest
+       pins are 400 um away at 25 to 30 ps per 50 um.
+     - minor
+     - Figures corrected: about 650 ps for the worst return path.
+     - flat timing with extracted parasitics, per-bank table
+     - open
+   * - R11
+     - At 8 and 9-bit mantissas one PRB a cycle fills less than a beat, so
+       ``tvalid`` falls inside packets.
+     - minor
+     - The interface document states the gaps; throughput is met.
+     - bench runs ``width8`` and ``width9`` report the gaps
+     - open
+   * - E1
+     - The 320 ps output budget counted from the clock pin leaves the link
+       outputs 480 ps late.
+     - not a fault
+     - Port budgets count from the mean clock arrival at the top's registers,
+       so the outputs keep 557 ps.
+     - the top's port paths at SS in sign-off, port-register skew
+     - open
+   * - S1
+     - A section that passed the age check at release stalls on its link; the
+       precoder overwrites its unread slots, and the next symbol's layer 7
+       goes out under the section's header.
+     - serious
+     - Every PRB is classified against the write frontier before its read;
+       an overwritten PRB is sent as zeros and the section counted.
+     - bench run ``stall``
+     - open
+   * - S2
+     - U-plane reads begin by time alone and read layer 7 before the precoder
+       has written it, sending the previous symbol's data.
+     - serious
+     - The walker waits for each PRB to be written; a section still waiting
+       when its symbol starts is dropped or zero-filled and counted.
+     - bench run ``late_write``
+     - open
+   * - S3
+     - A stalled link fills its queue, the held descriptor blocks the single
+       port, and the other link falls silent.
+     - serious
+     - A link that moves no beat for a whole symbol is declared down; its
+       sections are flushed and new ones discarded, all counted, until it
+       moves again.
+     - bench run ``stall``
+     - open
+   * - S4
+     - With eight entries a queue, one radio unit with eight layers cannot
+       queue more than one symbol, so a C-plane advance of more than one
+       symbol beyond the U-plane advance makes every C-plane message late.
+     - serious
+     - The gap between the advances is limited to three symbols and each
+       queue may hold 32 sections of the 64-entry store.
+     - bench run ``store``
+     - open
