@@ -1,0 +1,484 @@
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import engine
+from descriptor import Descriptor
+from engine import (Scenario, Prediction, dst_lo, dst_hi, cp_adv, up_adv, COUNTERS, DEFAULTS,
+                    SYM_CYCLES_ADDRESS, SRC_MAC_LO, SRC_MAC_HI, STATUS_ADDRESS, ID_VALUE)
+from grid import SYMBOL_PRBS
+
+CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+ZERO_COUNTERS = ("DROP_INVALID", "DROP_WINDOW", "DROP_STALE", "DROP_LATE", "ZERO_SECTIONS", "FLUSH")
+WIDTH_CODE = {8: 0, 9: 1, 12: 2}
+
+
+class Run:
+    def __init__(self, name, sym_cycles, first_strobe, first_count):
+        self.scenario = Scenario(name)
+        self.sym_cycles = sym_cycles
+        self.first_strobe = first_strobe
+        self.first_count = first_count
+        self.events = []
+        self.units = {}
+        self.source = None
+
+    def event(self, cycle, text):
+        self.events.append((cycle, len(self.events), text))
+
+    def strobe(self, count):
+        return self.first_strobe + (count - self.first_count) * self.sym_cycles
+
+    # configuration port
+
+    def ahb_write(self, cycle, address, value):
+        self.scenario.ahb.append((cycle, "W", address, value, 0))
+        self.event(cycle, f"AHBW {address:03X} {value:08X}")
+
+    def ahb_read(self, cycle, address, value, mask=0xFFFFFFFF):
+        self.scenario.ahb.append((cycle, "R", address, value, mask))
+        self.event(cycle, f"AHBR {address:03X} {value & mask:08X} {mask:08X}")
+
+    def ahb_error(self, cycle, address):
+        self.scenario.ahb.append((cycle, "E", address, 0, 0))
+        self.event(cycle, f"AHBE {address:03X}")
+
+    def configure(self, cycle, source, units, modes=(1, 1)):
+        self.source = source
+        self.units = dict(units)
+        self.ahb_read(cycle, 0x000, ID_VALUE)
+        if cycle == 0:
+            self.tready(0, 0, modes[0])
+            self.tready(0, 1, modes[1])
+        for ru, (destination, cplane, uplane) in sorted(units.items()):
+            self.ahb_write(cycle, dst_lo(ru), destination & 0xFFFFFFFF)
+            self.ahb_write(cycle, dst_hi(ru), destination >> 32)
+            self.ahb_write(cycle, up_adv(ru), uplane)
+            self.ahb_write(cycle, cp_adv(ru), cplane)
+        self.ahb_write(cycle, SRC_MAC_LO, source & 0xFFFFFFFF)
+        self.ahb_write(cycle, SRC_MAC_HI, source >> 32)
+        self.ahb_write(cycle, SYM_CYCLES_ADDRESS, self.sym_cycles)
+
+    def read_back(self, cycle):
+        for ru, (destination, cplane, uplane) in sorted(self.units.items()):
+            self.ahb_read(cycle, dst_lo(ru), destination & 0xFFFFFFFF)
+            self.ahb_read(cycle, dst_hi(ru), destination >> 32)
+            self.ahb_read(cycle, cp_adv(ru), cplane)
+            self.ahb_read(cycle, up_adv(ru), uplane)
+        self.ahb_read(cycle, SRC_MAC_LO, self.source & 0xFFFFFFFF)
+        self.ahb_read(cycle, SRC_MAC_HI, self.source >> 32)
+        self.ahb_read(cycle, SYM_CYCLES_ADDRESS, self.sym_cycles)
+
+    # traffic
+
+    def strobes(self, last_cycle):
+        self.scenario.strobe_train(self.first_strobe, self.first_count, self.sym_cycles, last_cycle)
+
+    def descriptor(self, cycle, ru, symbol, layer, start, count, width, eaxc=None, beam=None):
+        if eaxc is None:
+            eaxc = 0x0A00 | ru << 4 | layer
+        if beam is None:
+            beam = (0x1357 * (layer + 1) + 0x2B * start + 0x400 * ru) & 0x7FFF
+        code = WIDTH_CODE.get(width, width)
+        descriptor = Descriptor(ru, symbol & 0xFF, layer, eaxc, start, count, beam, code)
+        self.scenario.descriptors.append((cycle, descriptor))
+        self.event(cycle, f"DESC {descriptor.encode():016X}")
+        return descriptor
+
+    def sections(self, cycle, ru, symbol, width, split=(0, 137, 273), layers=range(8)):
+        for layer in layers:
+            for start, stop in zip(split, split[1:]):
+                self.descriptor(cycle, ru, symbol, layer, start, stop - start, width)
+
+    def write(self, cycle, symbol, offset=0, count=SYMBOL_PRBS):
+        self.scenario.writes.append((cycle, symbol, offset, count))
+        self.event(cycle, f"WRITE {symbol & 0xFFFFFFFF:08X} {offset} {count}")
+
+    def tready(self, cycle, link, mode):
+        self.scenario.tready.append((cycle, link, mode))
+        self.event(cycle, f"TREADY {link} {mode}")
+
+    def core_reset(self, cycle, length):
+        self.scenario.core_resets.append((cycle, length))
+        self.event(cycle, f"CORE_RESET {length}")
+
+    def fabric_reset(self, cycle, length):
+        self.scenario.fabric_resets.append((cycle, length))
+        self.event(cycle, f"FABRIC_RESET {length}")
+
+    def mark(self, cycle, name):
+        self.scenario.marks.append((cycle, name))
+        self.event(cycle, f"MARK {name}")
+
+    # prediction and output
+
+    def finish(self, last_strobe, expect=ZERO_COUNTERS, extra=None):
+        self.strobes(last_strobe)
+        for cycle, count in self.scenario.strobes:
+            self.event(cycle, f"STROBE {count:08X}")
+        horizon = last_strobe + 4 * self.sym_cycles
+        prediction = Prediction(self.scenario, horizon)
+        self.check_configuration(prediction)
+        for simulation in (prediction.fast, prediction.slow):
+            for section in simulation.sections:
+                if section.store_waits:
+                    prediction.problems.append(f"section {section.number} waits for the store")
+        if prediction.problems:
+            raise SystemExit(f"{self.scenario.name}: " + "; ".join(prediction.problems[:8]))
+        last_event = max(cycle for cycle, _, text in self.events if not text.startswith("STROBE"))
+        end = max(prediction.last_activity(), last_event) + 64
+        if end > last_strobe:
+            raise SystemExit(f"{self.scenario.name}: strobes stop at {last_strobe}, end {end}")
+        self.events = [event for event in self.events if event[0] < end or not event[2].startswith("STROBE")]
+        expected = {}
+        for name in expect:
+            if prediction.counter_value(name) != 0:
+                raise SystemExit(f"{self.scenario.name}: {name} predicted {prediction.counter_value(name)}")
+            expected[name] = 0
+        for name, value in (extra or {}).items():
+            if prediction.counter_value(name) != value:
+                raise SystemExit(f"{self.scenario.name}: {name} predicted {prediction.counter_value(name)}")
+            expected[name] = value
+        self.event(end, "END")
+        self.scenario.end = end
+        self.prediction = prediction
+        self.write_folder(expected)
+
+    def check_configuration(self, prediction):
+        for simulation in (prediction.fast, prediction.slow):
+            for start, stop, kind, address, cut, core_reset in simulation.accesses:
+                if stop >= self.first_strobe and start < self.first_strobe:
+                    prediction.problems.append(f"access to {address:03X} still open at the first strobe")
+            for when, address in simulation.uncertain_config:
+                prediction.problems.append(f"write to {address:03X} cut at {when}")
+
+    def write_folder(self, expected):
+        folder = os.path.join(CASES, self.scenario.name)
+        os.makedirs(folder, exist_ok=True)
+        for stale in os.listdir(folder):
+            os.remove(os.path.join(folder, stale))
+        lines = [f"{cycle} {text}" for cycle, _, text in sorted(self.events)]
+        with open(os.path.join(folder, "events.txt"), "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        for link in range(2):
+            offset = 0
+            entries = []
+            data = bytearray()
+            for message in self.prediction.messages[link]:
+                entries.append(f"{message.plane} {message.flags} {message.release} {message.symbol & 0xFFFFFFFF:08X} "
+                               f"{offset} {len(message.data)} {message.prbs} {message.width}")
+                data += message.data
+                offset += len(message.data)
+            with open(os.path.join(folder, f"msgs{link}.txt"), "w") as handle:
+                handle.write("".join(line + "\n" for line in entries))
+            with open(os.path.join(folder, f"bytes{link}.hex"), "w") as handle:
+                handle.write("".join(f"{byte:02x}\n" for byte in data))
+        if expected:
+            with open(os.path.join(folder, "expect.txt"), "w") as handle:
+                for name, value in expected.items():
+                    handle.write(f"COUNTER {name} {value}\n")
+
+
+def mac(prefix, index):
+    return prefix << 16 | index
+
+
+SOURCE = 0x02_46_48_54_00_00
+
+
+# runs
+
+def workload():
+    first = 0x000340FD
+    run = Run("workload", 3000, 1500, first)
+    symbol = first + 3
+    run.configure(0, SOURCE | 0x01, {0: (mac(0x0252_5500, 0x0101), 4200, 1800)})
+    for written in range(symbol - 2, symbol + 1):
+        run.write(100, written)
+    run.write(8200, symbol + 1)
+    run.sections(1700, 0, symbol, 12)
+    run.sections(1700, 0, symbol + 1, 12)
+    run.scenario.figure_symbol = symbol
+    run.mark(run.strobe(symbol) + 1 - 1800, "symbol_release")
+    run.finish(run.strobe(symbol + 1) + 3000)
+    return run
+
+
+def latency():
+    first = 0x00001230
+    run = Run("latency", 2400, 1500, first)
+    advances = {0: 1900, 1: 1400, 2: 900, 3: 400}
+    run.configure(0, SOURCE | 0x02, {ru: (mac(0x0252_5500, 0x0200 + ru), advance + 200, advance)
+                                     for ru, advance in advances.items()})
+    widths = (12, 9, 8)
+    plan = {}
+    for number in range(24):
+        bank_index = number % 8
+        round_index = number // 8
+        layer = number % 2
+        prb = (bank_index - layer) % 8 + 8 * (3 + 11 * round_index + (number % 3))
+        symbol = first + 2 + number // 4
+        plan.setdefault(symbol, []).append((number % 4, layer, prb, widths[number % 3]))
+    for symbol, sections in sorted(plan.items()):
+        top = max(273 * layer + prb for _, layer, prb, _ in sections)
+        run.write(run.strobe(symbol) - 2750, symbol, 0, top + 1)
+        for ru, layer, prb, width in sections:
+            run.descriptor(1700, ru, symbol, layer, prb, 1, width)
+    run.scenario.latency = True
+    run.finish(run.strobe(first + 7) + 200)
+    return run
+
+
+def width_run(name, width, first, modes):
+    run = Run(name, 3000, 1500, first)
+    units = {0: (mac(0x0252_5500, 0x0300), 2000, 1400),
+             1: (mac(0x0252_5501, 0x0310), 3900, 900),
+             2: (mac(0x0252_5502, 0x0320), 1800, 1800)}
+    run.configure(0, SOURCE | 0x03 + width, units, modes)
+    layout = [(0, 0, 0, 100), (0, 1, 50, 150), (0, 2, 100, 173),
+              (1, 3, 0, 137), (1, 4, 137, 136), (1, 5, 10, 40),
+              (2, 6, 0, 273), (2, 7, 200, 55)]
+    symbols = [first + 2 + index for index in range(4)]
+    for symbol in symbols:
+        run.write(run.strobe(symbol) - 4600, symbol)
+        for ru, layer, start, count in layout:
+            run.descriptor(1700, ru, symbol, layer, start, count, width)
+    middle = run.strobe(symbols[2]) - 2400
+    run.tready(middle, 0, modes[1])
+    run.tready(middle, 1, modes[0])
+    run.finish(run.strobe(symbols[-1]) + 600)
+    return run
+
+
+def stall():
+    first = 0x0000FFFE
+    run = Run("stall", 3000, 1500, first)
+    symbol = first + 2
+    units = {0: (mac(0x0252_5500, 0x0500), 1800, 1200), 1: (mac(0x0252_5501, 0x0510), 1800, 1200)}
+    run.configure(0, SOURCE | 0x05, units)
+    odd = (1, 3, 5, 7)
+    even = (0, 2, 4, 6)
+    for written in range(symbol - 1, symbol + 5):
+        run.write(run.strobe(written) - 4000, written)
+    run.sections(1700, 0, symbol - 1, 12, split=(0, 137), layers=range(8))
+    run.sections(1700, 0, symbol, 12, split=(0, 137), layers=range(8))
+    run.sections(6000, 0, symbol + 1, 12, split=(0, 137), layers=odd)
+    run.sections(6000, 0, symbol + 2, 12, split=(0, 137), layers=range(8))
+    run.sections(run.strobe(symbol) + 1500, 0, symbol + 3, 12, split=(0, 137), layers=odd)
+    down = run.strobe(symbol + 1)
+    run.sections(down + 300, 0, symbol + 4, 12, split=(0, 137), layers=(0, 2))
+    run.sections(down + 300, 0, symbol + 4, 12, split=(0, 137), layers=odd)
+    stop = run.strobe(symbol) + 3600
+    run.sections(stop + 300, 1, symbol + 4, 12, split=(0, 137), layers=even)
+    begin = run.strobe(symbol) + 1 - 1200 + 90
+    run.tready(begin, 0, 0)
+    run.mark(begin, "stall_begin")
+    run.ahb_read(down + 400, STATUS_ADDRESS, 0x5, 0x7)
+    run.tready(stop, 0, 1)
+    run.mark(stop, "stall_end")
+    run.ahb_read(stop + 500, STATUS_ADDRESS, 0x4, 0x7)
+    run.finish(run.strobe(symbol + 4) + 1000, expect=("DROP_INVALID", "DROP_WINDOW", "DROP_STALE"),
+               extra={"FLUSH": 6, "DROP_LATE": 3, "ZERO_SECTIONS": 1})
+    return run
+
+
+def limits():
+    first = 0x00A5A5F0
+    run = Run("limits", 2400, 1500, first)
+    symbol = first + 7
+    units = {0: (mac(0x0252_5500, 0x0600), 2500, 1500), 2: (mac(0x0252_5502, 0x0620), 2000, 1200)}
+    run.configure(0, SOURCE | 0x06, units)
+    run.write(run.strobe(symbol) - 4300, symbol)
+    cases = [
+        (0, symbol, 0, 0, 273, 12),
+        (0, symbol, 2, 5, 0, 12),
+        (0, symbol, 1, 18, 255, 9),
+        (0, symbol, 3, 0, 256, 12),
+        (0, symbol, 4, 137, 137, 12),
+        (0, symbol, 5, 1, 273, 12),
+        (0, symbol, 6, 0, 10, 3),
+        (0, symbol + 1, 7, 0, 10, 12),
+        (0, symbol, 2, 272, 1, 8),
+        (0, first - 1, 3, 0, 10, 12),
+        (2, symbol, 0, 0, 272, 12),
+        (2, symbol, 1, 300, 1, 12),
+        (2, symbol, 4, 100, 173, 12),
+        (0, symbol, 6, 0, 255, 8),
+        (2, symbol, 5, 0, 1, 9),
+    ]
+    for ru, target, layer, start, count, width in cases:
+        run.descriptor(1700, ru, target, layer, start, count, width)
+    run.finish(run.strobe(symbol) + 200, expect=("DROP_STALE", "DROP_LATE", "ZERO_SECTIONS", "FLUSH"),
+               extra={"DROP_INVALID": 7, "DROP_WINDOW": 2})
+    return run
+
+
+def cplane():
+    first = 0x0001FFFC
+    run = Run("cplane", 2400, 1500, first)
+    units = {0: (mac(0x0252_5500, 0x0700), 8200, 1600),
+             1: (mac(0x0252_5501, 0x0710), 8400, 1200),
+             2: (mac(0x0252_5502, 0x0720), 6000, 1900)}
+    run.configure(0, SOURCE | 0x07, units)
+    symbols = [first + 4 + index for index in range(4)]
+    run.write(5600, symbols[0])
+    for symbol in symbols[1:]:
+        run.write(run.strobe(symbol) - 4250, symbol)
+    for symbol in symbols:
+        for layer in (0, 1, 2, 3):
+            run.descriptor(1700, 0, symbol, layer, 0, 200, 12)
+        run.descriptor(1700, 1, symbol, 4, 0, 180, 12)
+        run.descriptor(1700, 1, symbol, 5, 0, 180, 12)
+        for layer in (6, 7):
+            run.descriptor(1700, 2, symbol, layer, 0, 137, 12)
+            run.descriptor(1700, 2, symbol, layer, 137, 136, 12)
+    run.finish(run.strobe(symbols[-1]) + 200)
+    return run
+
+
+def core_reset():
+    first = 0x00000100
+    run = Run("core_reset", 3000, 1500, first)
+    symbol = first + 1
+    units = {0: (mac(0x0252_5500, 0x0800), 2400, 1500), 1: (mac(0x0252_5501, 0x0810), 2400, 1500)}
+    run.configure(0, SOURCE | 0x08, units)
+    run.write(100, symbol)
+    run.write(run.strobe(symbol) - 2000, symbol + 1)
+    run.sections(1700, 0, symbol, 12, split=(0, 137))
+    run.sections(1700, 0, symbol + 1, 12, split=(0, 137))
+    reset = run.strobe(symbol + 1) + 1 - 1500 + 90
+    length = 300
+    run.core_reset(reset, length)
+    run.mark(reset, "core_reset")
+    run.ahb_error(reset + 40, 0x000)
+    run.ahb_error(reset + 40, SYM_CYCLES_ADDRESS)
+    run.ahb_write(reset + 40, SYM_CYCLES_ADDRESS, 0x1234)
+    run.ahb_error(reset + 40, up_adv(0))
+    run.ahb_read(reset + 40, 0x040, 0)
+    after = reset + length
+    later = symbol + 4
+    run.descriptor(after, 0, later, 0, 0, 100, 12)
+    check = after + 100
+    run.ahb_read(check, SYM_CYCLES_ADDRESS, DEFAULTS[SYM_CYCLES_ADDRESS])
+    run.ahb_read(check, SRC_MAC_LO, 0)
+    run.ahb_read(check, SRC_MAC_HI, 0)
+    for ru in (0, 1):
+        run.ahb_read(check, dst_lo(ru), 0)
+        run.ahb_read(check, dst_hi(ru), 0)
+        run.ahb_read(check, cp_adv(ru), DEFAULTS[cp_adv(ru)])
+        run.ahb_read(check, up_adv(ru), DEFAULTS[up_adv(ru)])
+    for name in ("DROP_INVALID", "DROP_LATE", "FLUSH"):
+        run.ahb_read(check, COUNTERS[name], 0)
+    run.configure(check, run.source, units)
+    run.read_back(check)
+    run.write(run.strobe(later) - 4500, later)
+    run.descriptor(8000, 1, later, 1, 0, 100, 12)
+    run.sections(8000, 0, later, 12, split=(100, 180, 273), layers=(0,))
+    run.sections(8000, 1, later, 12, split=(100, 273), layers=(1,))
+    run.sections(8000, 0, later, 9, split=(0, 137, 273), layers=range(2, 8))
+    run.finish(run.strobe(later) + 200)
+    return run
+
+
+def fabric_reset():
+    first = 0x00C0FFEE
+    run = Run("fabric_reset", 3000, 1500, first)
+    units = {0: (mac(0x0252_5500, 0x0900), 2400, 1500), 3: (mac(0x0252_5503, 0x0930), 2000, 1300)}
+    run.configure(0, SOURCE | 0x09, units)
+    symbols = [first + 2 + index for index in range(3)]
+    for symbol in symbols:
+        run.write(run.strobe(symbol) - 4300, symbol)
+        run.sections(1700, 0, symbol, 12, split=(0, 137, 273), layers=(0, 1, 2, 3))
+        run.sections(1700, 3, symbol, 9, split=(20, 200), layers=(4, 5, 6, 7))
+    cut = run.strobe(symbols[1]) + 1 - 1500 + 200
+    run.ahb_write(cut, SRC_MAC_LO, run.source & 0xFFFFFFFF)
+    length = 20
+    run.fabric_reset(cut + 6, length)
+    run.mark(cut + 6, "fabric_reset")
+    first_after = cut + 6 + int((0.25 + length * engine.HCLK_NS / engine.CLK_NS)) + 1
+    run.ahb_read(first_after, 0x000, ID_VALUE)
+    run.read_back(first_after + 40)
+    run.finish(run.strobe(symbols[-1]) + 200)
+    return run
+
+
+def conflicts():
+    first = 0x0007FFF0
+    run = Run("conflicts", 3000, 1500, first)
+    symbol = first + 2
+    run.configure(0, SOURCE | 0x0A, {0: (mac(0x0252_5500, 0x0A00), 2000, 1500)})
+    release = run.strobe(symbol) + 1 - 1500
+    run.write(2500, symbol)
+    pairs = [(0, 1, 150), (1, 0, 150), (2, 1, 150), (3, 0, 150), (4, 1, 120), (5, 0, 120)]
+    for layer, start, count in pairs:
+        run.descriptor(1700, 0, symbol, layer, start, count, 12)
+    chase = run.strobe(symbol + 1) + 1 - 1500
+    run.write(chase - 100, symbol + 1, 0, 1200)
+    for layer, width in ((0, 8), (1, 9), (2, 8), (3, 9)):
+        count = 273 if layer < 2 else 137
+        run.descriptor(1700, 0, symbol + 1, layer, 0, count, width)
+    run.write(chase + 1200, symbol + 2)
+    for layer in range(4):
+        run.descriptor(1700, 0, symbol + 2, layer, layer & 1 ^ 1, 255, 12)
+    run.write(run.strobe(symbol + 2) + 1 - 1500, symbol + 3)
+    run.mark(release, "collide")
+    run.mark(chase, "chase")
+    run.finish(run.strobe(symbol + 2) + 600)
+    return run
+
+
+def late_write():
+    first = 0x00FFFFF8
+    run = Run("late_write", 2400, 1500, first)
+    units = {0: (mac(0x0252_5500, 0x0B00), 4400, 4000), 1: (mac(0x0252_5501, 0x0B10), 3600, 3500)}
+    run.configure(0, SOURCE | 0x0B, units)
+    passed = first + 2
+    run.write(20, passed)
+    run.write(20, passed + 1)
+    run.descriptor(5600, 1, passed, 0, 0, 50, 12)
+    late = first + 4
+    release = run.strobe(late) + 1 - 4000
+    run.write(release - 100, late)
+    run.sections(1700, 0, late, 12)
+    never = first + 5
+    run.descriptor(1700, 0, never, 2, 20, 40, 12)
+    run.write(run.strobe(never) + 100, never, 0, 300)
+    run.mark(release, "late_release")
+    run.finish(run.strobe(never) + 600, expect=("DROP_INVALID", "DROP_WINDOW", "ZERO_SECTIONS", "FLUSH"),
+               extra={"DROP_STALE": 1, "DROP_LATE": 1})
+    return run
+
+
+def store():
+    first = 0x0000FE00
+    run = Run("store", 2600, 1500, first)
+    uplane = 1500
+    cplane = uplane + 3 * 2600
+    run.configure(0, SOURCE | 0x0C, {0: (mac(0x0252_5500, 0x0C00), cplane, uplane)})
+    symbols = [first + 4 + index for index in range(5)]
+    for symbol in symbols:
+        run.write(run.strobe(symbol) - uplane - 2600 + 100, symbol)
+        offer = run.strobe(symbol) + 1 - cplane - 600
+        run.sections(offer, 0, symbol, 12)
+        run.mark(offer + 600, f"cplane_{symbol & 0xFFFF:04x}")
+    run.finish(run.strobe(symbols[-1]) + 200)
+    return run
+
+
+RUNS = [workload, latency,
+        lambda: width_run("width8", 8, 0x00003000, (2, 3)),
+        lambda: width_run("width9", 9, 0x00004000, (3, 2)),
+        stall, limits, cplane, core_reset, fabric_reset, conflicts, late_write, store]
+
+
+def main():
+    for build in RUNS:
+        run = build()
+        prediction = run.prediction
+        sizes = [len(prediction.messages[link]) for link in range(2)]
+        print(f"{run.scenario.name}: end {run.scenario.end}, messages {sizes[0]} and {sizes[1]}")
+
+
+if __name__ == "__main__":
+    main()
