@@ -8,7 +8,7 @@ module reset_sync (
   logic clear_n;
   logic meta;
 
-  // scan shift holds the reset released so the chain is not cleared mid-shift
+  // the reset pin is not controlled during scan, so scan_en holds it released
   assign clear_n = rst_async_n | scan_en;
 
   always_ff @(posedge clk or negedge clear_n) begin
