@@ -196,13 +196,16 @@ Descriptor port
      - mantissa width: 0 for 8 bits, 1 for 9, 2 for 12; 3 is invalid
 
 The port takes a descriptor into a one-entry holding register. ``desc_ready``
-is the inverted state of that register, so the port takes at most one
-descriptor every second cycle. The held descriptor is then checked. It is
+is the inverted state of that register, and the check of the held descriptor
+is registered, so the port takes at most one descriptor every third cycle. The
+held descriptor is checked in this order, and the first failing check counts
+it. It is
 dropped and counted in ``DROP_INVALID`` when ``width`` is 3, or when ``count``
 is 0, or when ``count`` is above 255 and the section is not exactly PRBs 0 to
 272, or when ``start + count`` is above 273. It is dropped and counted in
 ``DROP_WINDOW`` unless its symbol lies 0 to 7 symbols ahead of the current
-symbol (see Symbol time in the plan). A held descriptor for a link that is
+symbol (see Symbol time in the plan). The window is checked again in every
+cycle in which the descriptor waits for the store. A held descriptor for a link that is
 down (see Link stall in the plan) is discarded and counted in ``FLUSH``. Any
 other held descriptor enters the section store as soon as the store has a free
 entry and its queue (radio unit and link) holds fewer than 32 sections; until
@@ -247,7 +250,12 @@ two-cycle ERROR response. Reads of unused addresses return 0 and writes to
 them are ignored; both end with OKAY. Every access to a core register is
 carried into the ``clk`` domain by a four-phase handshake, and ``hreadyout``
 is low until it completes (about 8 ``hclk`` cycles). ``hreadyout`` is 1 and
-``hresp`` 0 while no transfer is in progress.
+``hresp`` 0 while no transfer is in progress, except during a fabric reset.
+From the assertion of ``hresetn`` until the slave's reset synchronizer has
+released it, ``hreadyout`` is 0, so that no transfer is taken by logic that is
+still in reset. This departs from the AHB-Lite recommendation that a slave
+drive ``hreadyout`` high in reset; a master that starts a transfer in the first
+cycle after the reset waits two cycles for it.
 
 Registers
 ---------
@@ -347,8 +355,11 @@ clears it.
      - 19,728
      - [19:0] U-plane advance in ``clk`` cycles
 
-A new ``SYM_CYCLES`` or advance value takes effect for releases decided after
-the write completes. The C-plane advance must not be smaller than the
+A new advance or ``SYM_CYCLES`` value takes effect for releases decided from
+100 core cycles after the write completes, since the release unit divides the
+advances by the symbol length in a sequential divider. The phase count takes a
+new ``SYM_CYCLES`` at the next strobe. Advances are meant to be set before
+traffic starts. The C-plane advance must not be smaller than the
 U-plane advance, and must not exceed it by more than three times
 ``SYM_CYCLES`` (see Section store in the plan).
 
@@ -417,7 +428,8 @@ Resets
    * - ``hreadyout``, ``hresp``
      - unchanged; core registers answer OKAY once the fabric side has seen
        the reset end, within 4 ``hclk`` cycles
-     - 1 and 0 (idle)
+     - 0 and 0; ``hreadyout`` rises at the third ``hclk`` edge after
+       ``hresetn`` rises, so a transfer offered earlier waits
    * - ``hrdata``
      - unchanged
      - 0

@@ -165,7 +165,12 @@ are not continuous.
 
 A descriptor's 8-bit ``symbol`` names the symbol ``K_s = K + a``, where ``a =
 (symbol - K) mod 256``. Only ``a`` = 0 to 7 is accepted. The descriptor's time
-fields follow from the current ones by ``a`` symbols.
+fields follow from the current ones by ``a`` symbols. A section with ``a`` = 0
+is for a symbol that has already started: its C-plane message is sent, and its
+U-plane is dropped as late (see Release). The store keeps a section's symbol
+modulo 16, so a section that waits in its queue until 9 or more symbols after
+its own symbol can be released with a wrong distance; the symbol window and the
+late drop keep sections from waiting that long.
 
 Release
 -------
@@ -184,8 +189,10 @@ so the descriptors of one radio unit and link must come in symbol order.
 Sections released in the same cycle for one link are taken in radio-unit
 order.
 
-At its U-plane release a section is checked once more. If its first PRB is
-overwritten, it is dropped and counted in ``DROP_STALE``. A section that is
+When the walker takes a section from its U-plane release, the section is
+checked once more. If its first PRB is overwritten, it is dropped and counted
+in ``DROP_STALE``; a first PRB that is overwritten later, before its read, is
+sent as a zero PRB like any other. A section that is
 still waiting for its first read when its own symbol starts (``L < 0`` after
 the strobe of ``K_s``) is dropped and counted in ``DROP_LATE``. A section
 whose reads have begun and which meets a PRB that is not written when its
@@ -212,7 +219,10 @@ without a transfer since the previous strobe. The release unit then removes
 every section of that link from the store, sent or not as C-plane, and counts
 each in ``FLUSH``. While the link is down, descriptors for it are taken and
 discarded, and also counted. The section in progress stays in the walker and
-the framer. The link is up again after its next transfer, and the section in
+the framer, and so do C-plane messages that the framer has already taken; a
+release shown to the walker or framer but not yet taken is withdrawn and
+counted. Whether a section that is due to be dropped as late in the same
+strobe is counted in ``DROP_LATE`` or ``FLUSH`` is not specified. The link is up again after its next transfer, and the section in
 progress then completes, with zero PRBs for what was overwritten meanwhile.
 The other link is not affected.
 

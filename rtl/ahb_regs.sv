@@ -139,11 +139,14 @@ module ahb_regs (
   end
 
   always_ff @(posedge hclk) begin
+    // hreadyout stays low until the reset synchronizer has released the
+    // slave, so a transfer offered in the first cycle after hresetn rises
+    // waits instead of being taken by logic that is still in reset
     if (!hrst_n) begin
       busy <= 1'b0;
       error_first <= 1'b0;
       request <= 1'b0;
-      hreadyout <= 1'b1;
+      hreadyout <= 1'b0;
       hresp <= 1'b0;
       hrdata <= '0;
     end else if (error_first) begin
@@ -177,6 +180,7 @@ module ahb_regs (
         hresp <= 1'b0;
       end
     end else begin
+      hreadyout <= 1'b1;
       hresp <= 1'b0;
     end
   end

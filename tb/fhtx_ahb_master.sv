@@ -126,9 +126,11 @@ module fhtx_ahb_master (
       // idle bus after a fabric reset
       if (checking && since_reset <= 2 && hrdata !== 32'h0) fail($sformatf("hrdata %08h after the fabric reset", hrdata));
 
+      // hreadyout is low until the slave's reset synchronizer has released it,
+      // at most three hclk edges after hresetn rises
       case (state)
         IDLE, ADDRESS: begin
-          if (checking && (hreadyout !== 1'b1 || hresp !== 1'b0)) begin
+          if (checking && since_reset > 3 && (hreadyout !== 1'b1 || hresp !== 1'b0)) begin
             fail($sformatf("hreadyout %b, hresp %b with no transfer in progress", hreadyout, hresp));
           end
         end
