@@ -321,9 +321,38 @@ from byte 32 with no gap between PRBs. A C-plane message is 38 bytes, two
 beats. At a packet boundary a framer sends any released C-plane messages
 before the next U-plane packet.
 
-For the bench, the first data beat of a U-plane packet in an idle engine with
-``tready`` high appears exactly ``8 + L`` cycles after the section's U-plane
-release cycle.
+A U-plane header beat waits until the framer holds the packet's first PRB, so
+that at 12-bit mantissas ``tvalid`` stays high from the header to the last
+beat while ``tready`` is high. A C-plane message that is ready may go ahead of
+a header that is still waiting.
+
+Idle timing
+-----------
+
+In an idle engine with ``tready`` high, the beat that carries byte 32 of a
+U-plane packet (its first PRB byte) appears exactly ``14 + L`` cycles after
+the section's U-plane release cycle, for a one-PRB section at any width and
+for any section at 12 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stretch
+     - Cycles
+   * - release condition true to ``ur_valid`` (release unit, inputs
+       registered, store read)
+     - 7
+   * - release handshake to the walker's request register (stage 0)
+     - 4
+   * - stage 0 to the lane register
+     - ``L``
+   * - lane register to the lane buffer's output register
+     - 1
+   * - lane buffer output to the first data beat (header beat in between)
+     - 2
+
+The bench measures the read latency from the ports as that beat's cycle minus
+the release cycle minus 14.
 
 Throughput
 ----------

@@ -81,7 +81,7 @@ class Variant:
 
 
 # the fast variant meets the idle latency of the interface document exactly
-FAST = Variant("fast", read_latency=7, framer_delay=7, entry_delay=1, conversion=40,
+FAST = Variant("fast", read_latency=7, framer_delay=13, entry_delay=1, conversion=40,
                write_rate=1.0, frontier_delay=1, walker_rate=1.0,
                tready_density={2: 1.0, 3: 1.0}, ahb_core=hclk_to_clk(9),
                ahb_short=hclk_to_clk(2), reset_release=3, cplane_delay=2)

@@ -286,7 +286,9 @@ module fhtx_link_monitor #(
     end
 
     if (plane == PLANE_U && (messages[index].flags & FLAG_LATENCY)) begin
-      latency = int'(packet_data - messages[index].release_cycle - 8);
+      // idle path outside the read latency, from the plan (Read latency): 11 cycles from
+      // release to the request register and 3 from the lane register to the beat
+      latency = int'(packet_data - messages[index].release_cycle - 14);
       bank = messages[index].prbs == 1 ? section_bank(index) : -1;
       latency_values.push_back(latency);
       latency_banks.push_back(bank);
