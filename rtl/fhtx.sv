@@ -11,7 +11,7 @@ module fhtx
   // verilator lint_off UNUSEDSIGNAL
   input  logic [39:0]         scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [39:0]         scan_out,
+  output wire  [39:0]         scan_out,
 
   input  logic                gw_valid,
   output logic                gw_ready,
