@@ -1,8 +1,6 @@
 module fhtx
   import fhtx_pkg::*;
-#(
-  parameter int RE_PER_CYCLE = 12
-) (
+(
   input  logic                clk,
   input  logic                rst_n,
   input  logic                hclk,
@@ -209,9 +207,7 @@ module fhtx
   );
 
   // section walker
-  section_walker #(
-    .RE_PER_CYCLE (RE_PER_CYCLE)
-  ) u_walker (
+  section_walker u_walker (
     .clk              (clk),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
@@ -239,9 +235,7 @@ module fhtx
   );
 
   // grid banks
-  grid_bank #(
-    .RE_PER_CYCLE (RE_PER_CYCLE)
-  ) u_bank0 (
+  grid_bank u_bank0 (
     .clk       (clk),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
@@ -260,9 +254,7 @@ module fhtx
     .rt_data   (rt_data[0])
   );
 
-  grid_bank #(
-    .RE_PER_CYCLE (RE_PER_CYCLE)
-  ) u_bank1 (
+  grid_bank u_bank1 (
     .clk       (clk),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
@@ -281,9 +273,7 @@ module fhtx
     .rt_data   (rt_data[1])
   );
 
-  grid_bank #(
-    .RE_PER_CYCLE (RE_PER_CYCLE)
-  ) u_bank2 (
+  grid_bank u_bank2 (
     .clk       (clk),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
@@ -302,9 +292,7 @@ module fhtx
     .rt_data   (rt_data[2])
   );
 
-  grid_bank #(
-    .RE_PER_CYCLE (RE_PER_CYCLE)
-  ) u_bank3 (
+  grid_bank u_bank3 (
     .clk       (clk),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
@@ -323,9 +311,7 @@ module fhtx
     .rt_data   (rt_data[3])
   );
 
-  grid_bank #(
-    .RE_PER_CYCLE (RE_PER_CYCLE)
-  ) u_bank4 (
+  grid_bank u_bank4 (
     .clk       (clk),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
@@ -344,9 +330,7 @@ module fhtx
     .rt_data   (rt_data[4])
   );
 
-  grid_bank #(
-    .RE_PER_CYCLE (RE_PER_CYCLE)
-  ) u_bank5 (
+  grid_bank u_bank5 (
     .clk       (clk),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
@@ -365,9 +349,7 @@ module fhtx
     .rt_data   (rt_data[5])
   );
 
-  grid_bank #(
-    .RE_PER_CYCLE (RE_PER_CYCLE)
-  ) u_bank6 (
+  grid_bank u_bank6 (
     .clk       (clk),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
@@ -386,9 +368,7 @@ module fhtx
     .rt_data   (rt_data[6])
   );
 
-  grid_bank #(
-    .RE_PER_CYCLE (RE_PER_CYCLE)
-  ) u_bank7 (
+  grid_bank u_bank7 (
     .clk       (clk),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
@@ -411,9 +391,7 @@ module fhtx
   assign scan_out[39:32] = '0;
 
   // gather and lane buffers
-  gather #(
-    .RE_PER_CYCLE (RE_PER_CYCLE)
-  ) u_gather (
+  gather u_gather (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),

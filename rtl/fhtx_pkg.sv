@@ -1,5 +1,8 @@
 package fhtx_pkg;
 
+  // sizing: REs compressed per cycle in each bank, 12 or 6
+  localparam int RE_PER_CYCLE = 12;
+
   // ring geometry
   localparam int RING_SLOTS = 4096;
   localparam int SYMBOL_PRBS = 2184;

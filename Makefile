@@ -1,0 +1,28 @@
+export TMPDIR ?= /tmp
+FLOW_HOME ?= /opt/orfs/flow
+
+# the partition is built first, because the top reads its views
+.PHONY: all ci signoff clean
+all: grid_bank grid_bank-views fhtx-place
+
+include flow/grid_bank/grid_bank.mk
+include flow/fhtx/fhtx.mk
+
+fhtx-synth fhtx-floorplan fhtx-place: grid_bank-views
+
+# both levels share build folders, so their steps run one at a time
+.NOTPARALLEL:
+
+# every landing: the partition placed and checked, the top synthesized, both levels' constraints
+# judged early, and the design and its bench
+ci: grid_bank-ci fhtx-synth
+	signoff run signoff/fhtx.toml -j 4 --early $(FHTX_RESULTS)/1_2_yosys.v --out build/signoff/fhtx.early
+	signoff run signoff/fhtx.toml -j 4 --only lock,design,bench
+	scripts/reset_x.sh
+
+# both levels from a clean checkout, then sign-off of the partition and the top
+signoff: all
+	signoff run signoff/grid_bank.toml -j 4
+	signoff run signoff/fhtx.toml -j 4
+
+clean: grid_bank-clean fhtx-clean

@@ -1,0 +1,67 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(CHECK_ODB)
+set failures {}
+
+# constraints as committed, with every object they name
+sta::redirect_string_begin
+read_sdc $::env(SDC_FILE)
+set unmatched [sta::redirect_string_end]
+puts $unmatched
+if {[regexp {WARNING STA} $unmatched]} {
+  lappend failures "the SDC names objects that do not exist"
+}
+
+source $::env(SET_RC_TCL)
+estimate_parasitics -placement
+
+# unconstrained endpoints, missing port delays, unclocked registers, loops
+sta::redirect_string_begin
+check_setup -verbose
+set setup [sta::redirect_string_end]
+puts $setup
+if {[regexp {Warning} $setup]} {
+  lappend failures "check_setup reports unconstrained logic"
+}
+
+# legal placement, macros included
+if {[catch {check_placement -verbose} message]} {
+  lappend failures "check_placement: $message"
+}
+
+# every supply pin on a supply net of its kind, and each supply net in one piece
+set floating {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if {$kind ni {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne $kind} {
+      lappend floating [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+if {[llength $floating]} {
+  lappend failures "[llength $floating] supply pins off the grid, [lrange $floating 0 4]"
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    lappend failures "check_power_grid $net: $message"
+  }
+}
+
+# slack at SS after placement
+report_tns
+report_wns
+report_worst_slack -max
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded
+
+if {[llength $failures]} {
+  puts "grid_bank checks failed:"
+  foreach failure $failures {
+    puts "  $failure"
+  }
+  exit 1
+}
+puts "grid_bank checks passed"

@@ -1,0 +1,47 @@
+export PLATFORM = asap7
+export DESIGN_NAME = grid_bank
+
+export VERILOG_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/grid_bank.json'))['files']))")
+export SDC_FILE = constraints/grid_bank.sdc
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+
+# SRAM views from the kit
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# setup at SS, hold at SS and FF
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan: the core holds cells and SRAMs at 53%, in the planned partition's aspect (192 / 111 um)
+export CORE_UTILIZATION = 53
+export CORE_ASPECT_RATIO = 1.73
+export CORE_MARGIN = 1.08
+export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# placement; the placer's own congestion estimate only inflated cells, since the global router
+# finds 18% of the M2 to M6 tracks in use and no overflow
+export PLACE_DENSITY = 0.60
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/post_place.tcl
+
+# clock tree; ORFS drops SDC_FILE after synthesis, so the committed constraints go under a name of their own
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
+export GRID_BANK_SDC = constraints/grid_bank.sdc

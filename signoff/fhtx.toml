@@ -1,0 +1,58 @@
+include = "signoff/fhtx.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/fhtx/results/asap7/fhtx/base/1_2_yosys.v"
+odb = "build/fhtx/results/asap7/fhtx/base/6_final.odb"
+gds = "build/fhtx/results/asap7/fhtx/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
+
+[[macro]]
+name = "grid_bank"
+lef = "build/grid_bank/views/grid_bank.lef"
+gds = "build/grid_bank/results/asap7/grid_bank/base/6_final.gds"
+lib = { slow = "build/grid_bank/views/grid_bank_slow.lib", typical = "build/grid_bank/views/grid_bank_typical.lib", fast = "build/grid_bank/views/grid_bank_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fhtx.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fhtx_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped to their scan twins after synthesis, and the chains are stitched during placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through u_core_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+modes = ["func"]
+reason = "the fabric reset is asserted asynchronously and released through u_fabric_reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request", "u_regs.acknowledge", "u_core_reset.rst_sync_n"]
+reason = "the handshake's request and acknowledge flags and the core's reset state each pass a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.request_index", "u_regs.request_write", "u_regs.request_data", "u_regs.read_back"]
+reason = "the handshake holds the address, write data and read-back value still until the other side has seen its synchronized flag"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en"]
+reason = "the test enable is 0 in functional operation and changes only while the clocks are stopped"
