@@ -213,7 +213,8 @@ then ``desc_ready`` stays low.
 
 ``desc_ready`` is low while the core is in reset and from the end of a core
 reset until the first ``sym_strobe`` has been converted (about 40 cycles after
-it).
+it), and in any case for the first 80 cycles after the reset, while the
+release unit divides the default advances by the symbol length.
 
 Symbol timing port
 ------------------

@@ -318,8 +318,10 @@ radio unit and layer, one for each plane, starting at 0 after a core reset.
 
 A U-plane packet is ``32 + N B`` bytes: one header beat and the PRBs packed
 from byte 32 with no gap between PRBs. A C-plane message is 38 bytes, two
-beats. At a packet boundary a framer sends any released C-plane messages
-before the next U-plane packet.
+beats. At a packet boundary a framer sends every released C-plane message
+before the next U-plane packet. The release unit hands over one C-plane
+release about every six cycles, so the framer holds the next U-plane header
+while a C-plane release for its link is due but not yet handed over.
 
 A U-plane header beat waits until the framer holds the packet's first PRB, so
 that at 12-bit mantissas ``tvalid`` stays high from the header to the last

@@ -11,6 +11,10 @@ from timing import lead
 CLK_NS = 1.0 / 1.10592
 HCLK_NS = 2.5
 
+# flag 16 bound on a C-plane message's first beat, and the margin that both model runs must keep to it
+CPLANE_WAIT = 256
+CPLANE_MARGIN = 32
+
 STORE_ENTRIES = 64
 QUEUE_ENTRIES = 32
 LANE_CREDITS = 12
@@ -105,6 +109,7 @@ class Scenario:
     marks: list = field(default_factory=list)
     figure_symbol: int = None
     latency: bool = False
+    cplane_bound: bool = False
     expect: tuple = ()
     end: int = 0
 
@@ -713,6 +718,8 @@ class Prediction:
             data = cplane_message(config[0], config[1], descriptor, reference.symbol,
                                   reference.section_id, sequence)
             order = reference.c_start if reference.c_start is not None else release
+            if self.scenario.cplane_bound and flags == 0 and self.cplane_sure(fast, slow, release):
+                flags |= 16
         else:
             prbs = [compress(grid.prb_components(reference.symbol, descriptor.layer, descriptor.start + i), width)
                     for i in range(descriptor.count)]
@@ -729,6 +736,21 @@ class Prediction:
         self.messages[descriptor.layer & 1].append(Expected(
             plane, flags, release, reference.symbol, data, descriptor.count, width,
             (order, plane, fast.number), fast))
+
+    def cplane_sure(self, fast, slow, release):
+        # U-plane packets released in the same cycle as a C-plane message may go first, so the bound is only known
+        # for a message with no such release on its link among the messages that may still be ahead of it
+        starts = [fast.c_start, slow.c_start]
+        if None in starts or max(starts) - release + CPLANE_MARGIN > CPLANE_WAIT:
+            return False
+        for simulation, own in ((self.fast, fast), (self.slow, slow)):
+            ahead = {section.c_release for section in simulation.sections
+                     if section.link == own.link and section.c_release is not None
+                     and own.c_release - CPLANE_WAIT <= section.c_release <= own.c_release}
+            for section in simulation.sections:
+                if section.link == own.link and section.u_release in ahead:
+                    return False
+        return True
 
     def check_sequences(self):
         for link in range(LINKS):

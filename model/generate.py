@@ -4,6 +4,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import engine
+import grid
 from descriptor import Descriptor
 from engine import (Scenario, Prediction, dst_lo, dst_hi, cp_adv, up_adv, COUNTERS, DEFAULTS,
                     SYM_CYCLES_ADDRESS, SRC_MAC_LO, SRC_MAC_HI, STATUS_ADDRESS, ID_VALUE)
@@ -23,12 +24,22 @@ class Run:
         self.events = []
         self.units = {}
         self.source = None
+        self.trains = [(first_strobe, first_count)]
 
     def event(self, cycle, text):
         self.events.append((cycle, len(self.events), text))
 
+    def jump(self, cycle, count):
+        # from this strobe on the count restarts at a value that does not follow
+        self.trains.append((cycle, count))
+
     def strobe(self, count):
-        return self.first_strobe + (count - self.first_count) * self.sym_cycles
+        for position, (start, first) in enumerate(self.trains):
+            cycle = start + (count - first) * self.sym_cycles
+            stop = self.trains[position + 1][0] if position + 1 < len(self.trains) else None
+            if count >= first and (stop is None or cycle < stop):
+                return cycle
+        raise KeyError(count)
 
     # configuration port
 
@@ -73,7 +84,11 @@ class Run:
     # traffic
 
     def strobes(self, last_cycle):
-        self.scenario.strobe_train(self.first_strobe, self.first_count, self.sym_cycles, last_cycle)
+        for position, (start, first) in enumerate(self.trains):
+            stop = last_cycle
+            if position + 1 < len(self.trains):
+                stop = min(stop, self.trains[position + 1][0] - 1)
+            self.scenario.strobe_train(start, first, self.sym_cycles, stop)
 
     def descriptor(self, cycle, ru, symbol, layer, start, count, width, eaxc=None, beam=None):
         if eaxc is None:
@@ -95,6 +110,10 @@ class Run:
         self.scenario.writes.append((cycle, symbol, offset, count))
         self.event(cycle, f"WRITE {symbol & 0xFFFFFFFF:08X} {offset} {count}")
 
+    def slot(self, cycle, index, symbol, offset):
+        self.scenario.slots.append((cycle, index, symbol, offset))
+        self.event(cycle, f"SLOT {index} {symbol & 0xFFFFFFFF:08X} {offset}")
+
     def tready(self, cycle, link, mode):
         self.scenario.tready.append((cycle, link, mode))
         self.event(cycle, f"TREADY {link} {mode}")
@@ -114,6 +133,9 @@ class Run:
     # prediction and output
 
     def finish(self, last_strobe, expect=ZERO_COUNTERS, extra=None):
+        # the testbench takes descriptors and AHB accesses in the order of the events file
+        self.scenario.descriptors.sort(key=lambda item: item[0])
+        self.scenario.ahb.sort(key=lambda item: item[0])
         self.strobes(last_strobe)
         for cycle, count in self.scenario.strobes:
             self.event(cycle, f"STROBE {count:08X}")
@@ -208,7 +230,8 @@ def workload():
 def latency():
     first = 0x00001230
     run = Run("latency", 2400, 1500, first)
-    advances = {0: 1900, 1: 1400, 2: 900, 3: 400}
+    # the advances differ modulo 4, so each lane's releases meet every phase of the release unit's read slots
+    advances = {0: 1900, 1: 1401, 2: 902, 3: 403}
     run.configure(0, SOURCE | 0x02, {ru: (mac(0x0252_5500, 0x0200 + ru), advance + 200, advance)
                                      for ru, advance in advances.items()})
     widths = (12, 9, 8)
@@ -219,7 +242,7 @@ def latency():
         layer = number % 2
         prb = (bank_index - layer) % 8 + 8 * (3 + 11 * round_index + (number % 3))
         symbol = first + 2 + number // 4
-        plan.setdefault(symbol, []).append((number % 4, layer, prb, widths[number % 3]))
+        plan.setdefault(symbol, []).append(((number + number // 4) % 4, layer, prb, widths[number % 3]))
     for symbol, sections in sorted(plan.items()):
         top = max(273 * layer + prb for _, layer, prb, _ in sections)
         run.write(run.strobe(symbol) - 2750, symbol, 0, top + 1)
@@ -278,8 +301,26 @@ def stall():
     run.tready(stop, 0, 1)
     run.mark(stop, "stall_end")
     run.ahb_read(stop + 500, STATUS_ADDRESS, 0x4, 0x7)
-    run.finish(run.strobe(symbol + 4) + 1000, expect=("DROP_INVALID", "DROP_WINDOW", "DROP_STALE"),
-               extra={"FLUSH": 6, "DROP_LATE": 3, "ZERO_SECTIONS": 1})
+
+    # Link 1 stalls in turn, from inside a packet of symbol + 5 until after it is declared down at the strobe of
+    # symbol + 6. No link 1 section of symbol + 6 is queued, so nothing is both late and flushed at that strobe.
+    for written in range(symbol + 5, symbol + 9):
+        run.write(run.strobe(written) - 4000, written)
+    run.sections(run.strobe(symbol + 4) + 200, 1, symbol + 5, 12, split=(0, 137), layers=(0, 1, 2, 3))
+    run.sections(run.strobe(symbol + 5) + 200, 1, symbol + 7, 12, split=(0, 137), layers=(0, 1, 3))
+    second = run.strobe(symbol + 5) + 1 - 1200 + 100
+    second_down = run.strobe(symbol + 6)
+    run.tready(second, 1, 0)
+    run.mark(second, "stall_1_begin")
+    run.sections(second_down + 300, 1, symbol + 8, 12, split=(0, 137), layers=(5,))
+    run.ahb_read(second_down + 400, STATUS_ADDRESS, 0x6, 0x7)
+    second_stop = second_down + 500
+    run.tready(second_stop, 1, 1)
+    run.mark(second_stop, "stall_1_end")
+    run.ahb_read(second_stop + 500, STATUS_ADDRESS, 0x4, 0x7)
+    run.sections(second_stop + 300, 1, symbol + 8, 12, split=(0, 137), layers=(2, 7))
+    run.finish(run.strobe(symbol + 8) + 200, expect=("DROP_INVALID", "DROP_WINDOW", "DROP_STALE"),
+               extra={"FLUSH": 9, "DROP_LATE": 4, "ZERO_SECTIONS": 2})
     return run
 
 
@@ -306,10 +347,27 @@ def limits():
         (2, symbol, 4, 100, 173, 12),
         (0, symbol, 6, 0, 255, 8),
         (2, symbol, 5, 0, 1, 9),
+        (0, symbol, 7, 40, 4, 12),
+        (2, symbol, 3, 0, 273, 12),
+        (2, symbol, 6, 8, 4, 9),
     ]
     for ru, target, layer, start, count, width in cases:
         run.descriptor(1700, ru, target, layer, start, count, width)
-    run.finish(run.strobe(symbol) + 200, expect=("DROP_STALE", "DROP_LATE", "ZERO_SECTIONS", "FLUSH"),
+
+    # Two jumps of the symbol count restart the time conversion. The first lands two symbols before a frame ends in
+    # frame 255, so the sections after it carry the wrap of every field.
+    frame_end = 280 * 255 + 278
+    far = 280 * 256 * 0xE000 + 280 * 17 + 28 * 5 + 14 + 3
+    jumps = [(run.strobe(symbol) + 700, frame_end, 4), (run.strobe(symbol) + 700 + 4 * 2400 + 400, far, 2)]
+    for jump, count, length in jumps:
+        run.jump(jump, count)
+        for target in range(count + 1, count + length + 1):
+            run.write(run.strobe(target) - 2500, target)
+            run.descriptor(jump + 200, 0, target, 0, 3 * (target - count), 10, 12)
+            run.descriptor(jump + 200, 2, target, 1, 100, 12 + target - count, 9)
+        run.mark(jump, f"jump_{count & 0xFFFFFFFF:08x}")
+    last = jumps[-1][1] + jumps[-1][2]
+    run.finish(run.strobe(last) + 200, expect=("DROP_STALE", "DROP_LATE", "ZERO_SECTIONS", "FLUSH"),
                extra={"DROP_INVALID": 7, "DROP_WINDOW": 2})
     return run
 
@@ -319,8 +377,10 @@ def cplane():
     run = Run("cplane", 2400, 1500, first)
     units = {0: (mac(0x0252_5500, 0x0700), 8200, 1600),
              1: (mac(0x0252_5501, 0x0710), 8400, 1200),
-             2: (mac(0x0252_5502, 0x0720), 6000, 1900)}
+             2: (mac(0x0252_5502, 0x0720), 6000, 1900),
+             3: (mac(0x0252_5503, 0x0730), 1000, 900)}
     run.configure(0, SOURCE | 0x07, units)
+    run.scenario.cplane_bound = True
     symbols = [first + 4 + index for index in range(4)]
     run.write(5600, symbols[0])
     for symbol in symbols[1:]:
@@ -333,7 +393,17 @@ def cplane():
         for layer in (6, 7):
             run.descriptor(1700, 2, symbol, layer, 0, 137, 12)
             run.descriptor(1700, 2, symbol, layer, 137, 136, 12)
-    run.finish(run.strobe(symbols[-1]) + 200)
+
+    # Link 0 stops before a one-PRB section at 8 bits is released, so its C-plane message fills the output and skid
+    # registers and its only PRB is packed while the header still waits.
+    held = symbols[-1] + 1
+    run.write(run.strobe(held) - 4250, held)
+    run.descriptor(run.strobe(symbols[-1]) + 100, 3, held, 0, 40, 1, 8)
+    stop = run.strobe(held) + 1 - 1000 - 50
+    run.tready(stop, 0, 0)
+    run.tready(stop + 250, 0, 1)
+    run.mark(stop, "held_header")
+    run.finish(run.strobe(held) + 200)
     return run
 
 
@@ -377,7 +447,20 @@ def core_reset():
     run.sections(8000, 0, later, 12, split=(100, 180, 273), layers=(0,))
     run.sections(8000, 1, later, 12, split=(100, 273), layers=(1,))
     run.sections(8000, 0, later, 9, split=(0, 137, 273), layers=range(2, 8))
-    run.finish(run.strobe(later) + 200)
+
+    # A one-cycle reset while both lanes read and the next symbol is written at full rate, so reads are in flight
+    # and writes wait in the partitions. The interrupted symbol is left incomplete, and the one after it starts out
+    # of order, which anchors the grid again.
+    short = run.strobe(later) + 1 - 1500 + 400
+    run.write(short - 100, later + 1, 0, 600)
+    run.core_reset(short, 1)
+    run.mark(short, "short_core_reset")
+    run.configure(short + 100, run.source, units)
+    final = later + 2
+    run.write(short + 1600, final)
+    run.sections(short + 1600, 0, final, 12, split=(0, 137, 273), layers=(0, 1, 6, 7))
+    run.sections(short + 1600, 1, final, 9, split=(0, 273), layers=(2, 3))
+    run.finish(run.strobe(final) + 200)
     return run
 
 
@@ -399,6 +482,15 @@ def fabric_reset():
     first_after = cut + 6 + int((0.25 + length * engine.HCLK_NS / engine.CLK_NS)) + 1
     run.ahb_read(first_after, 0x000, ID_VALUE)
     run.read_back(first_after + 40)
+
+    # second reset on an idle bus, while hrdata still holds the last value read
+    idle = first_after + 1200
+    short = 6
+    run.fabric_reset(idle, short)
+    run.mark(idle, "fabric_reset_idle")
+    after_idle = idle + int((0.25 + short * engine.HCLK_NS / engine.CLK_NS)) + 1
+    run.ahb_read(after_idle, SYM_CYCLES_ADDRESS, run.sym_cycles)
+    run.read_back(after_idle + 40)
     run.finish(run.strobe(symbols[-1]) + 200)
     return run
 
@@ -407,7 +499,11 @@ def conflicts():
     first = 0x0007FFF0
     run = Run("conflicts", 3000, 1500, first)
     symbol = first + 2
-    run.configure(0, SOURCE | 0x0A, {0: (mac(0x0252_5500, 0x0A00), 2000, 1500)})
+    # radio units 1 and 2 release C-plane and U-plane together, at advances 2 and 1 modulo 4
+    units = {0: (mac(0x0252_5500, 0x0A00), 2000, 1500),
+             1: (mac(0x0252_5501, 0x0A10), 1002, 1002),
+             2: (mac(0x0252_5502, 0x0A20), 901, 901)}
+    run.configure(0, SOURCE | 0x0A, units)
     release = run.strobe(symbol) + 1 - 1500
     run.write(2500, symbol)
     pairs = [(0, 1, 150), (1, 0, 150), (2, 1, 150), (3, 0, 150), (4, 1, 120), (5, 0, 120)]
@@ -424,7 +520,24 @@ def conflicts():
     run.write(run.strobe(symbol + 2) + 1 - 1500, symbol + 3)
     run.mark(release, "collide")
     run.mark(chase, "chase")
-    run.finish(run.strobe(symbol + 2) + 600)
+
+    # radio unit 0 is idle by then and moves its U-plane release 300 cycles behind its C-plane release
+    units[0] = (units[0][0], 1402, 1102)
+    run.ahb_write(run.strobe(symbol + 2), up_adv(0), units[0][2])
+    run.ahb_write(run.strobe(symbol + 2), cp_adv(0), units[0][1])
+
+    # Each descriptor of these three queues comes one to three cycles after the U-plane release of the only section
+    # before it, so it enters the store between that release and the store read that serves it.
+    chain = range(symbol + 3, symbol + 7)
+    for target in chain[1:]:
+        run.write(run.strobe(target) - 3000, target)
+    offsets = {0: (1, 2, 1), 1: (1, 2, 1), 2: (2, 1, 3)}
+    for ru, layer in ((0, 3), (1, 1), (2, 0)):
+        advance = units[ru][2]
+        run.descriptor(run.strobe(symbol + 2) + 1000, ru, chain[0], layer, 0, 8, 12)
+        for target, offset in zip(chain[1:], offsets[ru]):
+            run.descriptor(run.strobe(target - 1) + 1 - advance + offset, ru, target, layer, 0, 8, 12)
+    run.finish(run.strobe(chain[-1]) + 200)
     return run
 
 
@@ -433,10 +546,17 @@ def late_write():
     run = Run("late_write", 2400, 1500, first)
     units = {0: (mac(0x0252_5500, 0x0B00), 4400, 4000), 1: (mac(0x0252_5501, 0x0B10), 3600, 3500)}
     run.configure(0, SOURCE | 0x0B, units)
+
+    # two writes to bank 1 in consecutive cycles while the grid order is unknown, the first read back later
+    prior = first + 1
+    run.slot(4, grid.slot(prior, 1), prior, 1)
+    run.slot(5, grid.slot(prior, 9), prior, 9)
+
     passed = first + 2
     run.write(20, passed)
     run.write(20, passed + 1)
     run.descriptor(5600, 1, passed, 0, 0, 50, 12)
+    run.descriptor(1700, 0, prior, 0, 1, 1, 12)
     late = first + 4
     release = run.strobe(late) + 1 - 4000
     run.write(release - 100, late)
@@ -445,7 +565,19 @@ def late_write():
     run.descriptor(1700, 0, never, 2, 20, 40, 12)
     run.write(run.strobe(never) + 100, never, 0, 300)
     run.mark(release, "late_release")
-    run.finish(run.strobe(never) + 600, expect=("DROP_INVALID", "DROP_WINDOW", "ZERO_SECTIONS", "FLUSH"),
+
+    # Reads chase writes that come one every four cycles on layer 1, and layer 2 is written only to offset 600, so a
+    # section there must not wait for PRBs beyond its own.
+    chase = first + 7
+    chase_release = run.strobe(chase) + 1 - 4000
+    run.descriptor(run.strobe(never) + 100, 0, chase, 1, 0, 40, 12)
+    run.descriptor(run.strobe(never) + 100, 0, chase, 2, 0, 40, 12)
+    run.write(chase_release - 350, chase, 0, 273)
+    for offset in range(273, 313):
+        run.write(chase_release + 30 + 4 * (offset - 273), chase, offset, 1)
+    run.write(chase_release + 200, chase, 313, 288)
+    run.mark(chase_release, "chase_release")
+    run.finish(run.strobe(chase), expect=("DROP_INVALID", "DROP_WINDOW", "ZERO_SECTIONS", "FLUSH"),
                extra={"DROP_STALE": 1, "DROP_LATE": 1})
     return run
 
@@ -454,8 +586,9 @@ def store():
     first = 0x0000FE00
     run = Run("store", 2600, 1500, first)
     uplane = 1500
-    cplane = uplane + 3 * 2600
+    cplane = uplane + 3 * 2600 - 300
     run.configure(0, SOURCE | 0x0C, {0: (mac(0x0252_5500, 0x0C00), cplane, uplane)})
+    run.scenario.cplane_bound = True
     symbols = [first + 4 + index for index in range(5)]
     for symbol in symbols:
         run.write(run.strobe(symbol) - uplane - 2600 + 100, symbol)

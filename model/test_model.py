@@ -6,7 +6,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import grid
 from bfp import compress, exponent
 from descriptor import Descriptor, fields_valid, symbols_ahead, in_window
-from engine import FAST, Scenario, Simulation, cp_adv, up_adv
+from engine import FAST, Prediction, Scenario, Simulation, cp_adv, up_adv
 from framing import uplane_packet, cplane_message
 from timing import time_fields, lead, release_cycle
 
@@ -127,6 +127,35 @@ def test_release_cycles():
         assert section.c_release == release_cycle(start, 4200)
         assert section.u_release == release_cycle(start, 1800)
     assert [section.section_id for section in simulation.sections] == [0, 1]
+
+
+def test_strobe_jump_restarts_conversion():
+    scenario = Scenario("jump")
+    scenario.strobe_train(100, 0x200, 3000, 3100)
+    scenario.strobe_train(5000, 280 * 255 + 278, 3000, 20000)
+    scenario.ahb = [(0, "W", up_adv(1), 1800, 0), (0, "W", cp_adv(1), 4200, 0), (0, "W", 0x004, 3000, 0)]
+    scenario.descriptors = [(5002, Descriptor(1, 0xFF, 1, 7, 0, 10, 0, 2))]
+    simulation = Simulation(scenario, FAST, 12000)
+    simulation.run()
+    section = simulation.sections[0]
+    assert section.taken == 5001 + FAST.conversion
+    assert section.symbol == 280 * 255 + 279
+    assert time_fields(section.symbol) == {"frame": 255, "subframe": 9, "slot": 1, "symbol": 13}
+    assert section.u_release == release_cycle(8000, 1800)
+
+
+def test_cplane_bound_left_off_where_releases_meet():
+    scenario = Scenario("bound")
+    scenario.cplane_bound = True
+    scenario.strobe_train(100, 0x300, 3000, 30000)
+    scenario.ahb = [(0, "W", up_adv(0), 1500, 0), (0, "W", cp_adv(0), 4500, 0), (0, "W", 0x004, 3000, 0)]
+    scenario.writes = [(3000 * step - 3900, 0x300 + step, 0, grid.SYMBOL_PRBS) for step in range(2, 7)]
+    scenario.descriptors = [(400 + 3000 * (step - 2), Descriptor(0, 0x302 + step, 0, 7, 0, 40, 0, 2))
+                            for step in range(2, 5)]
+    prediction = Prediction(scenario, 20000)
+    flags = [message.flags for message in prediction.messages[0] if message.plane == "C"]
+    # the second and third C-plane releases meet the U-plane release of the section before
+    assert flags == [16, 0, 0]
 
 
 if __name__ == "__main__":

@@ -18,6 +18,7 @@ module desc_release
   input  logic [1:0]       ur_ready,
   output section_t [1:0]   ur_section,
   output logic [1:0]       cr_valid,
+  output logic [1:0]       cr_pending,
   input  logic [1:0]       cr_ready,
   output section_t [1:0]   cr_section,
   output logic [8:0]       cur_sym,
@@ -379,6 +380,9 @@ module desc_release
     assign cplane_pick[lane] = cplane_first;
     assign uplane_pick[lane] = uplane_first;
     assign cplane_select[lane] = time_valid && !stream_busy[lane * 2] && (cplane_wanted != '0);
+
+    // a C-plane release is due or on its way, so the framer holds its next U-plane header
+    assign cr_pending[lane] = (cplane_wanted != '0) || stream_busy[lane * 2];
     assign uplane_select[lane] = time_valid && !stream_busy[lane * 2 + 1] && (uplane_wanted != '0);
   end
 

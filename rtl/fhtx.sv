@@ -76,6 +76,7 @@ module fhtx
   logic [LANES-1:0]                  ur_ready;
   section_t [LANES-1:0]              ur_section;
   logic [LANES-1:0]                  cr_valid;
+  logic [LANES-1:0]                  cr_pending;
   logic [LANES-1:0]                  cr_ready;
   section_t [LANES-1:0]              cr_section;
   logic [LANES-1:0]                  sh_valid;
@@ -176,6 +177,7 @@ module fhtx
     .ur_ready         (ur_ready),
     .ur_section       (ur_section),
     .cr_valid         (cr_valid),
+    .cr_pending       (cr_pending),
     .cr_ready         (cr_ready),
     .cr_section       (cr_section),
     .cur_sym          (cur_sym),
@@ -438,6 +440,7 @@ module fhtx
     .sh_section (sh_section[0]),
     .sh_ready   (sh_ready[0]),
     .cr_valid   (cr_valid[0]),
+    .cr_pending (cr_pending[0]),
     .cr_section (cr_section[0]),
     .cr_ready   (cr_ready[0]),
     .prb_valid  (prb_valid[0]),
@@ -462,6 +465,7 @@ module fhtx
     .sh_section (sh_section[1]),
     .sh_ready   (sh_ready[1]),
     .cr_valid   (cr_valid[1]),
+    .cr_pending (cr_pending[1]),
     .cr_section (cr_section[1]),
     .cr_ready   (cr_ready[1]),
     .prb_valid  (prb_valid[1]),

@@ -1,7 +1,7 @@
 package fhtx_pkg;
 
   // sizing: REs compressed per cycle in each bank, 12 or 6
-  localparam int RE_PER_CYCLE = 12;
+  localparam int BANK_RE_PER_CYCLE = 12;
 
   // ring geometry
   localparam int RING_SLOTS = 4096;

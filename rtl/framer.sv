@@ -10,6 +10,7 @@ module framer
   input  section_t             sh_section,
   output logic                 sh_ready,
   input  logic                 cr_valid,
+  input  logic                 cr_pending,
   input  section_t             cr_section,
   output logic                 cr_ready,
   input  logic                 prb_valid,
@@ -178,7 +179,7 @@ module framer
   assign send_data = beat_ready & beat_valid;
   assign send_cplane_second = cplane_second & take;
   assign send_cplane_first = !data_phase & !cplane_second & cplane_valid & take;
-  assign send_header = !data_phase & !cplane_valid & !cr_valid & uplane_valid & data_waiting & take;
+  assign send_header = !data_phase & !cplane_valid & !cr_valid & !cr_pending & uplane_valid & data_waiting & take;
   assign send = send_data | send_cplane_first | send_cplane_second | send_header;
 
   always_ff @(posedge clk) begin

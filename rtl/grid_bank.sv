@@ -1,7 +1,7 @@
 module grid_bank
   import fhtx_pkg::*;
 #(
-  parameter int RE_PER_CYCLE = fhtx_pkg::RE_PER_CYCLE
+  parameter int RE_PER_CYCLE = fhtx_pkg::BANK_RE_PER_CYCLE
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

@@ -69,6 +69,7 @@ module symbol_clock (
   logic [8:0] remainder_next;
   logic       last_step;
   logic       converted;
+  logic       divided;
 
   always_comb begin
     if (by_slot) begin
@@ -83,7 +84,7 @@ module symbol_clock (
   assign quotient_bit = !trial_left[9];
   assign remainder_next = quotient_bit ? trial_left[8:0] : trial[8:0];
   assign last_step = (bit_index == 5'd0);
-  assign converted = converting && by_slot && last_step;
+  assign converted = converting && by_slot && last_step && divided;
   assign time_valid_next = !restart && (time_valid || converted);
 
   always_ff @(posedge clk) begin
@@ -111,7 +112,7 @@ module symbol_clock (
         bit_index <= 5'd8;
         remainder <= '0;
         quotient <= remainder_next;
-      end else begin
+      end else if (divided) begin
         converting <= 1'b0;
         time_valid <= 1'b1;
       end
@@ -203,6 +204,16 @@ module symbol_clock (
   assign {fits, high_difference} = {1'b1, dividend[21:11]} - {1'b0, divisor_high} - {11'd0, low_borrow};
 
   // steps: 0 load, odd low half, even high half and quotient bit, 9 store
+  // time stays invalid after a reset until every advance has been divided once, so
+  // that no release is decided with an advance from before the reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      divided <= 1'b0;
+    end else if ((step == 4'd9) && (job == 3'd7)) begin
+      divided <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       job <= '0;

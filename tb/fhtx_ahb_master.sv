@@ -109,12 +109,22 @@ module fhtx_ahb_master (
     state = IDLE;
   endtask
 
+  task automatic check_reset_outputs(input string when);
+    if (hreadyout !== 1'b0 || hresp !== 1'b0 || hrdata !== 32'h0) begin
+      fail($sformatf("hreadyout %b, hresp %b, hrdata %08h %s", hreadyout, hresp, hrdata, when));
+    end
+  endtask
+
   always @(posedge hclk) begin
     if (!hresetn) begin
       if (state != IDLE) $display("ahb at %0.3f ns: %s abandoned by the fabric reset", $realtime, describe(current));
       state = IDLE;
       low_edges++;
       since_reset = 0;
+
+      // slave outputs in reset, from the second edge after hresetn falls
+      if (checking && low_edges >= 2) check_reset_outputs("during the fabric reset");
+
       if (low_edges >= 3) checking = 1'b1;
       hsel <= 1'b0;
       htrans <= 2'b00;
@@ -123,11 +133,10 @@ module fhtx_ahb_master (
       since_reset++;
       if (checking && ($isunknown(hreadyout) || $isunknown(hresp))) fail("hreadyout or hresp unknown");
 
-      // idle bus after a fabric reset
-      if (checking && since_reset <= 2 && hrdata !== 32'h0) fail($sformatf("hrdata %08h after the fabric reset", hrdata));
+      // The slave's reset synchronizer releases it at the third edge after hresetn rises, so the edges before that
+      // still see the reset values.
+      if (checking && since_reset <= 3) check_reset_outputs("after the fabric reset");
 
-      // hreadyout is low until the slave's reset synchronizer has released it,
-      // at most three hclk edges after hresetn rises
       case (state)
         IDLE, ADDRESS: begin
           if (checking && since_reset > 3 && (hreadyout !== 1'b1 || hresp !== 1'b0)) begin

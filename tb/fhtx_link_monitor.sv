@@ -22,6 +22,8 @@ module fhtx_link_monitor #(
   localparam int FLAG_ZERO_PRB = 2;
   localparam int FLAG_LATENCY = 4;
   localparam int FLAG_SYMBOL = 8;
+  localparam int FLAG_CPLANE_BOUND = 16;
+  localparam int CPLANE_WAIT = 256;
 
   typedef struct {
     int plane;
@@ -55,6 +57,8 @@ module fhtx_link_monitor #(
   int errors = 0;
   int packets = 0;
   int gaps = 0;
+  int cplane_bound_count = 0;
+  longint cplane_wait_max = 0;
 
   // latency records of flag-4 messages
   int latency_values[$];
@@ -277,6 +281,18 @@ module fhtx_link_monitor #(
     if (packet_first < messages[index].release_cycle) begin
       fail($sformatf("%s-plane packet %0d (symbol %h) began at cycle %0d, before its release at %0d", plane_name(plane),
                      position, messages[index].symbol, packet_first, messages[index].release_cycle));
+    end
+
+    // a C-plane message that waited longer was held back before its release, for example at the descriptor port
+    if (plane == PLANE_C && (messages[index].flags & FLAG_CPLANE_BOUND)) begin
+      cplane_bound_count++;
+      if (packet_first - messages[index].release_cycle > cplane_wait_max) begin
+        cplane_wait_max = packet_first - messages[index].release_cycle;
+      end
+      if (packet_first > messages[index].release_cycle + CPLANE_WAIT) begin
+        fail($sformatf("C-plane packet %0d (symbol %h) began at cycle %0d, more than %0d cycles after its release at %0d",
+                       position, messages[index].symbol, packet_first, CPLANE_WAIT, messages[index].release_cycle));
+      end
     end
 
     // Only the workload's packets are held to this, because a PRB that is not yet written stalls a packet in other runs.

@@ -550,6 +550,10 @@ module fhtx_tb;
 
     $display("link 0: %0d packets, %0d cycles with tvalid low inside a packet", u_link0.packets, u_link0.gaps);
     $display("link 1: %0d packets, %0d cycles with tvalid low inside a packet", u_link1.packets, u_link1.gaps);
+    if (u_link0.cplane_bound_count + u_link1.cplane_bound_count > 0) begin
+      $display("C-plane messages with a bound: %0d and %0d, first beat up to %0d and %0d cycles after the release",
+               u_link0.cplane_bound_count, u_link1.cplane_bound_count, u_link0.cplane_wait_max, u_link1.cplane_wait_max);
+    end
 
     // read latency
     latency_count = 0;
