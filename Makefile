@@ -8,16 +8,20 @@ all: grid_bank grid_bank-views fhtx-place
 include flow/grid_bank/grid_bank.mk
 include flow/fhtx/fhtx.mk
 
-fhtx-synth fhtx-floorplan fhtx-place: grid_bank-views
+# the top reads the routed partition's views; CI synthesizes it on the placed partition's views
+FHTX_VIEW_TARGET ?= grid_bank-views
+fhtx-synth fhtx-floorplan fhtx-place: $(FHTX_VIEW_TARGET)
 
 # both levels share build folders, so their steps run one at a time
 .NOTPARALLEL:
 
 # every landing: the partition placed and checked, the top synthesized, both levels' constraints
 # judged early, and the design and its bench
-ci: grid_bank-ci fhtx-synth
+ci: grid_bank-ci
+	python3 -m pytest -q model
+	$(MAKE) --no-print-directory fhtx-synth FHTX_VIEW_TARGET=grid_bank-views-early
 	signoff run signoff/fhtx.toml -j 4 --early $(FHTX_RESULTS)/1_2_yosys.v --out build/signoff/fhtx.early
-	signoff run signoff/fhtx.toml -j 4 --only lock,design,bench
+	signoff run signoff/fhtx.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/fhtx.function
 	scripts/reset_x.sh
 
 # both levels from a clean checkout, then sign-off of the partition and the top

@@ -12,7 +12,7 @@ if {[regexp {WARNING STA} $unmatched]} {
   lappend failures "the SDC names objects that do not exist"
 }
 
-source $::env(SET_RC_TCL)
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
 # unconstrained endpoints, missing port delays, unclocked registers, loops
@@ -49,6 +49,57 @@ foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net} message]} {
     lappend failures "check_power_grid $net: $message"
   }
+}
+
+# scan chains: each from scan_in[i] to scan_out[i] through buffers and SDFH flops, all flops in
+# exactly one chain, lengths within one flop of each other
+proc scan_targets {net} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend found [$bterm getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend found $inst
+    } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[scan_targets [$output getNet]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set block [ord::get_db_block]
+set stitched 0
+set lengths {}
+set chain 0
+while {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
+  set length 0
+  set targets [scan_targets [$port getNet]]
+  while {[llength $targets] == 1 && ![string match scan_out* [lindex $targets 0]]} {
+    incr length
+    set targets [scan_targets [[[lindex $targets 0] findITerm QN] getNet]]
+  }
+  if {$targets ne [list "scan_out\[$chain\]"]} {
+    lappend failures "scan chain $chain ends after $length flops at [lmap target $targets {expr {[string match scan_out* $target] ? $target : [$target getName]}}]"
+  }
+  lappend lengths $length
+  incr stitched $length
+  incr chain
+}
+set flops [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] SDFH*]]
+puts "scan chains: [llength $lengths] chains of $lengths flops, $flops scan flops"
+if {$stitched != $flops || [llength $lengths] != 4 || [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+  lappend failures "scan chains of $lengths flops hold $stitched of $flops scan flops, four balanced chains are planned"
 }
 
 # slack at SS after placement

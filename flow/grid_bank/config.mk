@@ -21,6 +21,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/parasitics.tcl
 
 # floorplan: the core holds cells and SRAMs at 53%, in the planned partition's aspect (192 / 111 um)
 export CORE_UTILIZATION = 53
@@ -39,9 +40,26 @@ export MAX_ROUTING_LAYER = M6
 # finds 18% of the M2 to M6 tracks in use and no overflow
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_RESIZE_TCL = $(DESIGN_DIR)/pre_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/post_place.tcl
 
+# scan chains, stitched once the flops have their places
+export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
+export SCAN_CHAINS = clk 4
+export SCAN_BAND_ROWS = 8
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+
 # clock tree; ORFS drops SDC_FILE after synthesis, so the committed constraints go under a name of their own
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export PRE_CTS_TCL = $(DESIGN_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
 export GRID_BANK_SDC = constraints/grid_bank.sdc
+export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export SRAM_CLOCK_SPAN = 100
+export SRAM_HOLD_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
+
+# routing and finishing; plain fillers, since decaps that the fill step adds after routing can break
+# spacing to the wires
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L

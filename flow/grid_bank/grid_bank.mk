@@ -12,7 +12,8 @@ GRID_BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=4 \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
 
-.PHONY: grid_bank grid_bank-synth grid_bank-floorplan grid_bank-place grid_bank-views
+.PHONY: grid_bank grid_bank-synth grid_bank-floorplan grid_bank-place grid_bank-cts grid_bank-route
+.PHONY: grid_bank-views grid_bank-views-early grid_bank-scan grid_bank-scan-broken
 .PHONY: grid_bank-checks grid_bank-floorplan-check grid_bank-early grid_bank-ci grid_bank-clean
 
 grid_bank:
@@ -27,14 +28,40 @@ grid_bank-floorplan:
 grid_bank-place:
 	$(GRID_BANK_ORFS) place
 
-# early views for the top, one session a corner
-grid_bank-views: grid_bank-place
+grid_bank-cts:
+	$(GRID_BANK_ORFS) cts
+
+grid_bank-route:
+	$(GRID_BANK_ORFS) route
+
+# views for the top from the routed partition, one session a corner
+grid_bank-views: grid_bank
+	for corner in slow typical fast; do \
+	  $(GRID_BANK_ORFS) run RUN_SCRIPT=flow/grid_bank/views.tcl RUN_LOG_NAME_STEM=6_views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_ODB=$(GRID_BANK_RESULTS)/6_final.odb VIEW_SPEF=$(GRID_BANK_RESULTS)/6_final.spef \
+	    VIEW_DIR=$(GRID_BANK_VIEWS) || exit 1; \
+	done
+	cp $(GRID_BANK_RESULTS)/6_final.gds $(GRID_BANK_VIEWS)/grid_bank.gds
+
+# the same views from the placed partition, with estimated wires, so that the top can start early
+grid_bank-views-early: grid_bank-place
 	for corner in slow typical fast; do \
 	  $(GRID_BANK_ORFS) run RUN_SCRIPT=flow/grid_bank/views.tcl RUN_LOG_NAME_STEM=3_views_$$corner \
 	    VIEW_CORNER=$$corner VIEW_ODB=$(GRID_BANK_RESULTS)/3_place.odb VIEW_DIR=$(GRID_BANK_VIEWS) || exit 1; \
 	done
 
-# constraints, placement and supply grid of the placed partition
+# a pattern through every scan chain of the final netlist
+grid_bank-scan: grid_bank
+	scripts/scan_shift.sh $(GRID_BANK_RESULTS)/6_final.v
+
+# the same simulation must fail on a copy of that netlist with the first SI it names tied low
+grid_bank-scan-broken: grid_bank
+	sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(GRID_BANK_RESULTS)/6_final.v > $(GRID_BANK_WORK)/scan_cut.v
+	if SCAN_SHIFT_OUT=build/scan_shift_broken scripts/scan_shift.sh $(GRID_BANK_WORK)/scan_cut.v; then \
+	  echo "scan_shift.sh passed a netlist with a cut chain"; exit 1; \
+	fi
+
+# constraints, placement, supply grid and chains of the placed partition
 grid_bank-checks: grid_bank-place
 	$(GRID_BANK_ORFS) run RUN_SCRIPT=flow/grid_bank/checks.tcl RUN_LOG_NAME_STEM=3_checks \
 	  CHECK_ODB=$(GRID_BANK_RESULTS)/3_place.odb

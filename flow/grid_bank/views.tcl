@@ -16,10 +16,20 @@ close $source
 set copy [open $folder/grid_bank_views.sdc w]
 puts $copy [regsub -all -line {^set_driving_cell .*$} $constraints {}]
 close $copy
-read_sdc $folder/grid_bank_views.sdc
 
-source $::env(SET_RC_TCL)
-estimate_parasitics -placement
+# A routed partition has its tree, whose insertion delay the view must carry for the top to balance
+# against. Its SPEF is read again after the constraints, since a load set later is timed wrongly
+# until then.
+if {[info exists ::env(VIEW_SPEF)]} {
+  set ::clock_tree_built 1
+  read_spef $::env(VIEW_SPEF)
+  read_sdc $folder/grid_bank_views.sdc
+  read_spef $::env(VIEW_SPEF)
+} else {
+  read_sdc $folder/grid_bank_views.sdc
+  source $::env(LAYER_PARASITICS_FILE)
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name grid_bank_$corner $folder/grid_bank_$corner.lib
 if {$corner eq "slow"} {

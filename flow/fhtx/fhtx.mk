@@ -1,0 +1,67 @@
+# the top through ORFS, with results under build/fhtx
+FHTX_WORK ?= build/fhtx
+FHTX_RESULTS = $(FHTX_WORK)/results/asap7/fhtx/base
+FHTX_VIEWS ?= build/grid_bank/views
+FHTX_BANK_LEF ?= $(FHTX_VIEWS)/grid_bank.lef
+FHTX_BANK_SLOW_LIB ?= $(FHTX_VIEWS)/grid_bank_slow.lib
+FHTX_BANK_FAST_LIB ?= $(FHTX_VIEWS)/grid_bank_fast.lib
+FHTX_SDC ?= constraints/fhtx.sdc
+
+# the top's RTL is design.json without the partition's own files, which its views replace
+FHTX_PARTITION_RTL = rtl/grid_bank.sv rtl/bank_port.sv rtl/bank_array.sv rtl/bfp_compress.sv rtl/sram_256x128.sv
+FHTX_RTL ?= $(filter-out $(FHTX_PARTITION_RTL), \
+  $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
+
+# the platform sets DONT_USE_CELLS itself, so the whole list goes on the command line,
+# with DFFHQx4 barred because it has no scan twin
+FHTX_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/fhtx/config.mk \
+  WORK_HOME=$(FHTX_WORK) \
+  NUM_CORES=4 \
+  FHTX_RTL='$(FHTX_RTL)' \
+  FHTX_SDC=$(FHTX_SDC) \
+  FHTX_BANK_LEF=$(FHTX_BANK_LEF) \
+  FHTX_BANK_SLOW_LIB=$(FHTX_BANK_SLOW_LIB) \
+  FHTX_BANK_FAST_LIB=$(FHTX_BANK_FAST_LIB) \
+  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
+
+FHTX_CHECK = openroad -python -exit flow/check_floorplan.py --level fhtx --config flow/fhtx/config.mk
+
+.PHONY: fhtx-synth fhtx-floorplan fhtx-place fhtx-timing fhtx-grt
+.PHONY: fhtx-check-floorplan fhtx-check-floorplan-fault fhtx-clean
+
+fhtx-synth:
+	$(FHTX_ORFS) synth
+
+fhtx-floorplan:
+	$(FHTX_ORFS) floorplan
+
+# the top's flow ends with placement: global placement, repair_design and legalization
+fhtx-place:
+	$(FHTX_ORFS) place
+
+# the reports and checks below read the placed top as it stands, so that a change
+# of the partition's views does not start the whole flow again under them
+
+# slack after global placement and after legalization
+fhtx-timing:
+	$(FHTX_ORFS) run RUN_SCRIPT=flow/fhtx/report_timing.tcl RUN_LOG_NAME_STEM=3_3_timing TIMING_ODB=3_3_place_gp.odb
+	$(FHTX_ORFS) run RUN_SCRIPT=flow/fhtx/report_timing.tcl RUN_LOG_NAME_STEM=3_timing TIMING_ODB=3_place.odb
+
+# one global route of the placed top, for its overflow and congestion report
+fhtx-grt:
+	$(FHTX_ORFS) run RUN_SCRIPT=flow/fhtx/global_route.tcl RUN_LOG_NAME_STEM=3_global_route
+
+fhtx-check-floorplan:
+	$(FHTX_CHECK) --odb $(FHTX_RESULTS)/3_place.odb
+
+# the same check must fail, and say why, on a copy of the database with u_bank5 turned back to R0
+fhtx-check-floorplan-fault:
+	cp $(FHTX_RESULTS)/3_place.odb $(FHTX_WORK)/fault_flip.odb
+	FAULT_ODB=$(FHTX_WORK)/fault_flip.odb openroad -no_init -exit flow/fhtx/fault_flip_bank.tcl
+	! $(FHTX_CHECK) --odb $(FHTX_WORK)/fault_flip.odb > $(FHTX_WORK)/fault_flip.log
+	grep FAIL $(FHTX_WORK)/fault_flip.log
+	grep -q "^FAIL orientation: u_bank5 is R0, expected MX" $(FHTX_WORK)/fault_flip.log
+
+fhtx-clean:
+	rm -rf $(FHTX_WORK)

@@ -1,0 +1,53 @@
+source flow/fhtx/geometry.tcl
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+# notch for the MAC: OpenROAD's die is a rectangle, so the notch is a hard
+# placement blockage plus a routing obstruction on every metal layer
+set notch [list [ord::microns_to_dbu $notch_x] [ord::microns_to_dbu $notch_y] \
+  [ord::microns_to_dbu $die_w] [ord::microns_to_dbu $die_h]]
+odb::dbBlockage_create $block {*}$notch
+foreach layer [$tech getLayers] {
+  if { [$layer getType] == "ROUTING" } {
+    odb::dbObstruction_create $block $layer {*}$notch
+  }
+}
+
+# rows that reach into the notch end at its west edge, so no tap or rail lands there
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box yMax] > [lindex $notch 1] && [$box xMax] > [lindex $notch 0] } {
+    set name [$row getName]
+    set site [$row getSite]
+    set origin [$row getOrigin]
+    set orient [$row getOrient]
+    set sites [expr { ([lindex $notch 0] - [lindex $origin 0]) / [$site getWidth] }]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [$site getWidth]
+  }
+}
+
+# partitions: bottom row as drawn, top row mirrored about the x axis so that its pins face the spine
+foreach entry $bank_place {
+  lassign $entry name x y orient
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient
+}
+
+# placement halo on every partition, as wide as the row cut around it
+set halo_x [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_X)]
+set halo_y [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_Y)]
+foreach entry $bank_place {
+  odb::dbBox_create [$block findInst [lindex $entry 0]] $halo_x $halo_y $halo_x $halo_y
+}
+
+# pin edges from the partitions as placed, which place_macro has put on the track grid
+proc edge { name side } {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  return [ord::dbu_to_microns [$box $side]]
+}
+set spine_lo [edge u_bank0 yMax]
+set spine_hi [edge u_bank5 yMin]
+set south_lo [edge u_bank2 xMax]
+set south_hi [edge u_bank3 xMin]
+
+source flow/fhtx/pins.tcl

@@ -1,0 +1,73 @@
+# the notch edge lies inside OpenROAD's rectangular die, out of reach of ppl's
+# edge regions, so every pin is placed here on the track grid instead
+
+proc port_names { pattern } {
+  set names {}
+  foreach port [get_ports $pattern] {
+    lappend names [get_name $port]
+  }
+  return [lsort -dictionary $names]
+}
+
+# slots are every second track of each layer between lo and hi (microns), merged
+# in order along the edge, and the pins take evenly spaced slots from them
+proc place_edge { names layers lo hi edge } {
+  set block [ord::get_db_block]
+  set slots {}
+  foreach layer $layers {
+    set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+    set tracks [expr { $edge == "west" ? [$grid getGridY] : [$grid getGridX] }]
+    set inside {}
+    foreach track $tracks {
+      set position [ord::dbu_to_microns $track]
+      if { $position >= $lo && $position <= $hi } {
+        lappend inside $position
+      }
+    }
+    for { set i 0 } { $i < [llength $inside] } { incr i 2 } {
+      lappend slots [list [lindex $inside $i] $layer]
+    }
+  }
+  set slots [lsort -real -index 0 $slots]
+  if { [llength $slots] < [llength $names] } {
+    error "[llength $names] pins on the $edge edge, but only [llength $slots] slots from $lo to $hi um"
+  }
+
+  set length 0.192
+  set step [expr { double([llength $slots]) / [llength $names] }]
+  set i 0
+  foreach name $names {
+    lassign [lindex $slots [expr { int($i * $step) }]] position layer
+    set width [ord::dbu_to_microns [[[[ord::get_db] getTech] findLayer $layer] getWidth]]
+    switch $edge {
+      west { set location [list [expr { $length / 2 }] $position] ; set size [list $length $width] }
+      south { set location [list $position [expr { $length / 2 }]] ; set size [list $width $length] }
+      notch { set location [list $position [expr { $::notch_y - $length / 2 }]] ; set size [list $width $length] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+    incr i
+  }
+}
+
+# grid writes on the west edge at the spine's height
+set west [concat gw_valid gw_ready [port_names gw_slot*] [port_names gw_data*]]
+place_edge $west {M4} [expr { $spine_lo + 1.0 }] [expr { $spine_hi - 1.0 }] west
+
+# links to the MAC on the notch's south edge, from the elbow eastwards, tx0 first
+set links {}
+foreach link {tx0 tx1} {
+  lappend links {*}[port_names ${link}_tdata*] {*}[port_names ${link}_tkeep*] \
+    ${link}_tlast ${link}_tvalid ${link}_tready
+}
+set ::notch_y $notch_y
+place_edge $links {M5} [expr { $notch_x + 2.0 }] [expr { $notch_x + 2.0 + 0.096 * [llength $links] }] notch
+
+# descriptors, symbol time, clocks, resets, AHB and scan from the south, in the
+# channel between the third and fourth bottom partitions, clocks near its middle
+set south [concat \
+  desc_valid desc_ready [port_names desc_data*] sym_strobe [port_names sym_time*] \
+  rst_n scan_en clk hclk hresetn \
+  hsel [port_names haddr*] [port_names htrans*] hwrite [port_names hsize*] \
+  [port_names hwdata*] hready hreadyout hresp [port_names hrdata*] \
+  [port_names scan_in*] [port_names scan_out*]]
+place_edge $south {M3 M5 M7} [expr { $south_lo + 0.5 }] [expr { $south_hi - 0.5 }] south
