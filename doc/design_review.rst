@@ -27,7 +27,7 @@ and names the run.
      - 12 entries a lane (0.865 x 13 = 11.2).
      - bench run ``workload`` (``symbol_cycles`` at most 1,400, no gap inside
        a 12-bit packet while the link is ready)
-     - open
+     - passed, bench at cf02ae5
    * - R2
      - A fabric reset clears a toggle handshake and the core loads defaults in
        mid-traffic; after a core reset alone the fabric reads back stale
@@ -37,7 +37,7 @@ and names the run.
        flag is the only fabric register with a reset, ERROR for core
        registers during a core reset.
      - bench runs ``core_reset`` and ``fabric_reset``
-     - open
+     - passed, bench at cf02ae5
    * - R3
      - A stalled link fills a shared queue, holds ``desc_ready`` low and stops
        the other link; its queued sections later go out with overwritten
@@ -47,7 +47,7 @@ and names the run.
        only for a full store or queue, overwritten sections dropped at
        release.
      - bench run ``stall``
-     - open
+     - passed, bench at cf02ae5
    * - R4
      - Start 200 with count 100 reads the next layer; count 0 announces 273
        PRBs without data; counts of 256 to 272 do not fit ``numPrbu``.
@@ -55,7 +55,7 @@ and names the run.
      - Accept 1 to 255 PRBs, or 273 from PRB 0 as ``numPrbu`` 0, ending by
        PRB 272; drop and count the rest.
      - bench run ``limits``
-     - open
+     - passed, bench at cf02ae5
    * - R5
      - Asynchronous resets in the top either lose their reset in the scan swap
        or stay out of the chains.
@@ -80,21 +80,21 @@ and names the run.
      - Two advances per radio unit; the section stays queued between its
        C-plane and U-plane releases.
      - bench runs ``cplane`` and ``store``
-     - open
+     - passed, bench at cf02ae5
    * - R8
      - The kit's SRAM model ORs writes into old data and reads X while
        disabled, so benches that pass the ring's wrap fail.
      - minor
      - A project model of the macro that overwrites.
      - bench run ``workload`` writes more than 4,096 PRBs
-     - open
+     - passed, bench at cf02ae5
    * - R9
      - A descriptor in the first cycle after a core reset is extended with a
        stale ``sym_time`` and lands 2,048 slots off.
      - minor
      - ``desc_ready`` stays low until the first strobe has been converted.
      - bench run ``core_reset``
-     - open
+     - passed, bench at cf02ae5
    * - R10
      - The crossing figures assumed 300 um and 15 ps per 50 um; the farthest
        pins are 400 um away at 25 to 30 ps per 50 um.
@@ -108,7 +108,7 @@ and names the run.
      - minor
      - The interface document states the gaps; throughput is met.
      - bench runs ``width8`` and ``width9`` report the gaps
-     - open
+     - passed, bench at cf02ae5
    * - E1
      - The 320 ps output budget counted from the clock pin leaves the link
        outputs 480 ps late.
@@ -125,7 +125,7 @@ and names the run.
      - Every PRB is classified against the write frontier before its read;
        an overwritten PRB is sent as zeros and the section counted.
      - bench run ``stall``
-     - open
+     - passed, bench at cf02ae5
    * - S2
      - U-plane reads begin by time alone and read layer 7 before the precoder
        has written it, sending the previous symbol's data.
@@ -133,7 +133,7 @@ and names the run.
      - The walker waits for each PRB to be written; a section still waiting
        when its symbol starts is dropped or zero-filled and counted.
      - bench run ``late_write``
-     - open
+     - passed, bench at cf02ae5
    * - S3
      - A stalled link fills its queue, the held descriptor blocks the single
        port, and the other link falls silent.
@@ -142,7 +142,7 @@ and names the run.
        sections are flushed and new ones discarded, all counted, until it
        moves again.
      - bench run ``stall``
-     - open
+     - passed, bench at cf02ae5
    * - S4
      - With eight entries a queue, one radio unit with eight layers cannot
        queue more than one symbol, so a C-plane advance of more than one
@@ -150,5 +150,6 @@ and names the run.
      - serious
      - The gap between the advances is limited to three symbols and each
        queue may hold 32 sections of the 64-entry store.
-     - bench run ``store``
-     - open
+     - bench run ``store``: 32 sections a queue, every C-plane message on
+       the link within 256 cycles of its release
+     - passed, bench at cf02ae5

@@ -10,8 +10,9 @@ proc port_names { pattern } {
 }
 
 # slots are every second track of each layer between lo and hi (microns), merged
-# in order along the edge, and the pins take evenly spaced slots from them
-proc place_edge { names layers lo hi edge } {
+# in order along the edge, and the pins take evenly spaced slots from them.
+# each pin reaches from the edge at edge_at into the L
+proc place_edge { names layers lo hi edge edge_at } {
   set block [ord::get_db_block]
   set slots {}
   foreach layer $layers {
@@ -40,9 +41,18 @@ proc place_edge { names layers lo hi edge } {
     lassign [lindex $slots [expr { int($i * $step) }]] position layer
     set width [ord::dbu_to_microns [[[[ord::get_db] getTech] findLayer $layer] getWidth]]
     switch $edge {
-      west { set location [list [expr { $length / 2 }] $position] ; set size [list $length $width] }
-      south { set location [list $position [expr { $length / 2 }]] ; set size [list $width $length] }
-      notch { set location [list $position [expr { $::notch_y - $length / 2 }]] ; set size [list $width $length] }
+      west {
+        set location [list [expr { $edge_at + $length / 2 }] $position]
+        set size [list $length $width]
+      }
+      south {
+        set location [list $position [expr { $edge_at + $length / 2 }]]
+        set size [list $width $length]
+      }
+      notch {
+        set location [list $position [expr { $edge_at - $length / 2 }]]
+        set size [list $width $length]
+      }
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size
     incr i
@@ -51,7 +61,7 @@ proc place_edge { names layers lo hi edge } {
 
 # grid writes on the west edge at the spine's height
 set west [concat gw_valid gw_ready [port_names gw_slot*] [port_names gw_data*]]
-place_edge $west {M4} [expr { $spine_lo + 1.0 }] [expr { $spine_hi - 1.0 }] west
+place_edge $west {M4} [expr { $spine_lo + 1.0 }] [expr { $spine_hi - 1.0 }] west 0.0
 
 # links to the MAC on the notch's south edge, from the elbow eastwards, tx0 first
 set links {}
@@ -59,8 +69,7 @@ foreach link {tx0 tx1} {
   lappend links {*}[port_names ${link}_tdata*] {*}[port_names ${link}_tkeep*] \
     ${link}_tlast ${link}_tvalid ${link}_tready
 }
-set ::notch_y $notch_y
-place_edge $links {M5} [expr { $notch_x + 2.0 }] [expr { $notch_x + 2.0 + 0.096 * [llength $links] }] notch
+place_edge $links {M5} [expr { $notch_x + 2.0 }] [expr { $notch_x + 2.0 + 0.096 * [llength $links] }] notch $notch_y
 
 # descriptors, symbol time, clocks, resets, AHB and scan from the south, in the
 # channel between the third and fourth bottom partitions, clocks near its middle
@@ -70,4 +79,4 @@ set south [concat \
   hsel [port_names haddr*] [port_names htrans*] hwrite [port_names hsize*] \
   [port_names hwdata*] hready hreadyout hresp [port_names hrdata*] \
   [port_names scan_in*] [port_names scan_out*]]
-place_edge $south {M3 M5 M7} [expr { $south_lo + 0.5 }] [expr { $south_hi - 0.5 }] south
+place_edge $south {M3 M5 M7} [expr { $south_lo + 0.5 }] [expr { $south_hi - 0.5 }] south 0.0

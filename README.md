@@ -11,26 +11,52 @@ tests are in `doc/design_review.rst`.
 
 ![placed top level](runs/fhtx_placed.png)
 
-The design is **not signed off**. It has been carried through global
-placement at both levels; clock trees, routing, GDS and the full sign-off run
-are still open (see Status).
+The picture is the top after placement (run 5 of runs/runs.rst): the L
+outline with the notch for the MAC blocked, five partitions in the bottom row
+and three mirrored west of the notch, and the spine between them.
+
+The design is **not signed off**. Both levels are placed. The top misses its
+placed timing target and its global route overflows, and no full `signoff
+run` has been made at either level. The partition's clock tree, routing and
+GDS steps have been run but their results are not yet judged or recorded
+here. What is open is listed under Status.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Symbol of 2,184 PRBs at 12 bits | at most 1,400 cycles | 1,335 cycles (to the last beat on the link) | bench `test=workload`, cf02ae5 |
+| Symbol of 2,184 PRBs at 12 bits | at most 1,400 cycles | 1,335 cycles, to the last beat on the link | bench `test=workload`, cf02ae5 |
 | Read latency, every bank | at most 10, identical | 7 for all eight banks | bench `test=latency`, cf02ae5 |
 | Bench runs | all pass | 12 of 12 | `signoff --only bench`, cf02ae5 |
 | Coverage, lines and branches | 90% | 97.6% and 96.0% | `signoff --only coverage`, cf02ae5 |
 | Mutants, all and control | 85% and 70% | 96.7% and 95% | `signoff --only mutants`, cf02ae5 |
-| Partition cells (synthesis) | planned about 20,000 | see runs/runs.rst | |
-| Partition placed WNS at SS | at least -45 ps | see runs/runs.rst | |
-| Top placed WNS at SS | at least -45 ps | see runs/runs.rst | |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | not run in full | |
+| Partition cells, synthesis | about 20,000 planned | 12,845, 11,951 without buffers | runs/runs.rst run 3, d4808b8 |
+| Top cells of its own, synthesis | about 18,000 planned, 54,000 allowed | about 60,000 with buffers (not yet judged by `signoff`) | runs/runs.rst run 5, 1f4fb39 |
+| Partition placed WNS at SS | at least -45 ps | 0 (worst slack +161 ps) | runs/runs.rst run 3, d4808b8 |
+| Partition utilization | 53% at the start | 55.5% after placement | runs/runs.rst run 3, d4808b8 |
+| Top WNS at SS, global placement | at least -45 ps | -29.2 ps | runs/runs.rst run 5, 1f4fb39 |
+| Top WNS at SS, legalized | at least -45 ps | -193.9 ps, **open** | runs/runs.rst run 5, 1f4fb39 |
+| Top global route overflow | none | 371,573, **open** | runs/runs.rst run 5, 1f4fb39 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | not run in full, **open** | |
 
-`RE_PER_CYCLE` is 12. The partition came out at about half its estimate at
-either setting (see runs/runs.rst), and 12 is the nearer to 20,000 cells.
+`RE_PER_CYCLE` is 12. The partition came out at about 60% of its estimate,
+and a quick count at 6 gave fewer cells still (9,212 against 10,156), so 12 is
+the nearer to 20,000 cells.
+
+## Status
+
+- Closed: the specification, the reference model, the RTL at full size, the
+  bench with all twelve runs, coverage and mutants, the four-state reset
+  simulation, the constraints of both levels and modes, the partition through
+  placement with its checks and early sign-off, the top's floorplan.
+- Open: the top's placed timing (the descriptor port and the symbol clock's
+  `time_valid` fan-out, see runs/fhtx-placement.rst), the top's global-route
+  overflow, scan stitching, clock trees, routing and GDS of the top, the full
+  sign-off runs, flat timing and the hand-off table.
+- Known weaknesses: a symbol that the precoder skips reads as written; the
+  store keeps a section's symbol modulo 16; with the nominal symbol length a
+  release can come up to 576 cycles early in a long-cyclic-prefix symbol; the
+  top's own cell count is above its plan of 18,000.
 
 ## Required tools
 
