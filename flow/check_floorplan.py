@@ -177,12 +177,6 @@ def check_top(c, block, settings):
         for left, right in zip(row, row[1:]):
             gap = boxes[right][0] - boxes[left][2]
             c.check("channel", 0.0 < gap <= CHANNEL_MAX + 0.001, f"{left} to {right}: {gap:.3f} um, at most {CHANNEL_MAX}")
-    hard = [rect_um(block, b.getBBox()) for b in block.getBlockages() if not b.isSoft()]
-    for row in (BOTTOM_ROW, TOP_ROW):
-        for left, right in zip(row, row[1:]):
-            middle = ((boxes[left][2] + boxes[right][0]) / 2, (boxes[left][1] + boxes[left][3]) / 2)
-            blocked = any(b[0] <= middle[0] <= b[2] and b[1] <= middle[1] <= b[3] for b in hard)
-            c.check("channel keep-out", blocked, f"placement blockage in the channel from {left} to {right}")
     spine = (die[0], max(boxes[n][3] for n in BOTTOM_ROW), die[2], min(boxes[n][1] for n in TOP_ROW))
     c.check("spine", spine[3] > spine[1], f"spine from y {spine[1]:.2f} to {spine[3]:.2f} um")
     c.check("top row west of the notch", max(boxes[n][2] for n in TOP_ROW) <= notch[0],

@@ -20,9 +20,13 @@ inside the first framer's byte packer::
 
 Six gates, but 45 to 51 fF on each: the packer's cells had spread along the
 spine between the lane buffers and the link pins, so its shift-amount logic
-drove wires of about 100 um. Run 5 held the lane registers, lane buffers and
-framers in regions beside the elbow under the notch, as the plan places them,
-with timing-driven placement.
+drove wires of about 100 um. Placement regions for the lane group crashed
+(signal 11 in the timing-driven step) or diverged (GPL-0307), because global
+placement treats a region as a fence and counted the notch blockage inside
+it. Run 5 instead fixed the 594 lane registers just east of the elbow before
+global placement (``flow/fhtx/lane_registers.tcl``). Lane buffer 1 and
+framer 1 then sit east of the elbow; lane buffer 0, framer 0, the walker and
+the release unit still land west of it, not under the notch as planned.
 
 Run 5 after global placement::
 
@@ -51,10 +55,14 @@ A global route of run 5 overflowed::
    M4   1355282   680851   50.24%   10 /  1 / 115384
    Total 7266922 2628568  36.17%   39 / 26 / 371573
 
-The overflow lies on M2 and M4, the layers that local wiring uses, with the
-total track use at 36%, so it comes from cell density in the spine rather
-than from the buses across it. Its cause has not been traced yet; the top
-is not ready for clock tree synthesis.
+About 40,000 of the 56,000 overflowing gcells lie over the partitions, which
+leave the top no horizontal capacity (M2, M4 and M6 blocked) and only M7
+vertically; another 10,300 lie in the spine west of the elbow. Blocking the
+channels and margins made it worse (overflow 471,902, global-placement WNS
+-163.9 ps), so that change was dropped. The top's own logic, about 60,000
+cells and 13,000 um2, needs about 55% of a 42 um spine before any bus wiring:
+the spine must be taller or the top's logic smaller, a change to the plan and
+the outline. The top is not ready for clock tree synthesis.
 
 .. list-table::
    :header-rows: 1

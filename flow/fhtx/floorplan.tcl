@@ -50,30 +50,4 @@ set spine_hi [edge u_bank5 yMin]
 set south_lo [edge u_bank2 xMax]
 set south_hi [edge u_bank3 xMin]
 
-# the channels between partitions and the margins beside them carry wires only. Cells that global
-# placement put there joined the spine over the partitions, whose horizontal capacity is zero, and
-# global route overflowed there. The pin channel stays open at its foot for the port buffers
-proc keep_out { x0 y0 x1 y1 } {
-  odb::dbBlockage_create [ord::get_db_block] [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
-    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
-}
-set core [$block getCoreArea]
-set core_x0 [ord::dbu_to_microns [$core xMin]]
-set core_x1 [ord::dbu_to_microns [$core xMax]]
-set core_y1 [ord::dbu_to_microns [$core yMax]]
-set bottom_lo [edge u_bank0 yMin]
-set top_hi [edge u_bank5 yMax]
-foreach {west east} {u_bank0 u_bank1 u_bank1 u_bank2 u_bank3 u_bank4} {
-  keep_out [edge $west xMax] $bottom_lo [edge $east xMin] $spine_lo
-}
-keep_out $south_lo [expr { $bottom_lo + 6.0 }] $south_hi $spine_lo
-foreach {west east} {u_bank5 u_bank6 u_bank6 u_bank7} {
-  keep_out [edge $west xMax] $spine_hi [edge $east xMin] $top_hi
-}
-keep_out $core_x0 $bottom_lo [edge u_bank0 xMin] $spine_lo
-keep_out [edge u_bank4 xMax] $bottom_lo $core_x1 $spine_lo
-keep_out $core_x0 $spine_hi [edge u_bank5 xMin] $core_y1
-keep_out [edge u_bank7 xMax] $spine_hi $notch_x $core_y1
-keep_out [edge u_bank5 xMin] $top_hi [edge u_bank7 xMax] $core_y1
-
 source flow/fhtx/pins.tcl
