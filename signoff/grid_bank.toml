@@ -43,3 +43,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped to their scan twins after synthesis, and the chains are stitched during placement"
+
+[[allow]]
+what = "constant_output"
+names = ["rt_data[4]", "rt_data[5]", "rt_data[6]", "rt_data[7]"]
+reason = "byte 0 of a compressed PRB is udCompParam, whose upper four bits are reserved and always zero (the plan, Block floating-point compression)"

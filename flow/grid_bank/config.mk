@@ -58,7 +58,10 @@ export GRID_BANK_SDC = constraints/grid_bank.sdc
 export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export SRAM_CLOCK_SPAN = 100
 export SRAM_HOLD_MARGIN = 20
-export HOLD_SLACK_MARGIN = 10
+
+# Hold repair keeps 15 ps in hand, because detailed routing took 6 ps of the 10 that an earlier run
+# left at global route, and the top's flat timing reads hold inside a block a few ps lower again.
+export HOLD_SLACK_MARGIN = 15
 
 # routing and finishing; plain fillers, since decaps that the fill step adds after routing can break
 # spacing to the wires

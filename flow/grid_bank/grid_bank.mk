@@ -52,12 +52,12 @@ grid_bank-views-early: grid_bank-place
 
 # a pattern through every scan chain of the final netlist
 grid_bank-scan: grid_bank
-	scripts/scan_shift.sh $(GRID_BANK_RESULTS)/6_final.v
+	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh $(GRID_BANK_RESULTS)/6_final.v
 
 # the same simulation must fail on a copy of that netlist with the first SI it names tied low
 grid_bank-scan-broken: grid_bank
 	sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(GRID_BANK_RESULTS)/6_final.v > $(GRID_BANK_WORK)/scan_cut.v
-	if SCAN_SHIFT_OUT=build/scan_shift_broken scripts/scan_shift.sh $(GRID_BANK_WORK)/scan_cut.v; then \
+	if FLOW_HOME=$(FLOW_HOME) SCAN_SHIFT_OUT=build/scan_shift_broken scripts/scan_shift.sh $(GRID_BANK_WORK)/scan_cut.v; then \
 	  echo "scan_shift.sh passed a netlist with a cut chain"; exit 1; \
 	fi
 

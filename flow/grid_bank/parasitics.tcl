@@ -1,4 +1,5 @@
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# the platform's clock wire estimate is a mix of lower layers at 51 ohm/um, the tree's trunks run on M5
+# Clock wires are estimated with M5's values, not the platform's 51 ohm/um. The tree's insertion delay
+# at SS then came within 5% of the routed and extracted one (253 against 241 ps).
 set_wire_rc -clock -layer M5

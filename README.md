@@ -37,7 +37,7 @@ here. What is open is listed under Status.
 | Top WNS at SS, global placement | at least -45 ps | -29.2 ps | runs/runs.rst run 5, 1f4fb39 |
 | Top WNS at SS, legalized | at least -45 ps | -193.9 ps, **open** | runs/runs.rst run 5, 1f4fb39 |
 | Top global route overflow | none | 371,573, **open** | runs/runs.rst run 5, 1f4fb39 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | not run in full, **open** | |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | `grid_bank`: SIGNOFF PASS (+8.2 ps setup, +11.0 ps hold, runs/grid_bank-signoff.rst); `fhtx`: not run, **open** | this commit |
 
 `RE_PER_CYCLE` is 12. The partition came out at about 60% of its estimate,
 and a quick count at 6 gave fewer cells still (9,212 against 10,156), so 12 is
