@@ -17,9 +17,8 @@ and three mirrored west of the notch, and the spine between them.
 
 The design is **not signed off**. Both levels are placed. The top misses its
 placed timing target and its global route overflows, and no full `signoff
-run` has been made at either level. The partition's clock tree, routing and
-GDS steps have been run but their results are not yet judged or recorded
-here. What is open is listed under Status.
+run` has been made at the top. The partition `grid_bank` has been routed to
+GDS and gives SIGNOFF PASS on its own (runs/grid_bank-signoff.rst). What is open is listed under Status.
 
 ## Targets and measured results
 
@@ -51,7 +50,7 @@ the nearer to 20,000 cells.
   placement with its checks and early sign-off, the top's floorplan.
 - Open: the top's placed timing (the descriptor port and the symbol clock's
   `time_valid` fan-out, see runs/fhtx-placement.rst), the top's global-route
-  overflow, scan stitching, clock trees, routing and GDS of the top, the full
+  overflow, scan stitching, clock tree, routing and GDS of the top, the full
   sign-off runs, flat timing and the hand-off table.
 - Known weaknesses: a symbol that the precoder skips reads as written; the
   store keeps a section's symbol modulo 16; with the nominal symbol length a
