@@ -3,14 +3,15 @@ FLOW_HOME ?= /opt/orfs/flow
 
 # the partition is built first, because the top reads its views
 .PHONY: all ci signoff clean
-all: grid_bank grid_bank-views fhtx-place
+all: grid_bank grid_bank-views fhtx
 
 include flow/grid_bank/grid_bank.mk
 include flow/fhtx/fhtx.mk
+include flow/fhtx/bumps.mk
 
 # the top reads the routed partition's views; CI synthesizes it on the placed partition's views
 FHTX_VIEW_TARGET ?= grid_bank-views
-fhtx-synth fhtx-floorplan fhtx-place: $(FHTX_VIEW_TARGET)
+fhtx-synth fhtx-floorplan fhtx-place fhtx-cts fhtx-route fhtx: $(FHTX_VIEW_TARGET)
 
 # both levels share build folders, so their steps run one at a time
 .NOTPARALLEL:

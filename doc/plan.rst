@@ -394,6 +394,81 @@ register in the spine (7). Read latency is therefore 7 cycles at
 ``RE_PER_CYCLE`` = 12 and 8 at 6, the same for every bank, against the limit
 of 10. No bank is matched by extra registers.
 
+Partition budgets
+-----------------
+
+Every partition port is registered within a few microns of its pin, so each
+crossing between the levels is one register-to-register path that the two
+levels share. The top takes 600 ps of the 904.2 ps period on every crossing,
+both ways, and the partition the remaining 304 ps. Both shares count from the
+mean clock arrival at the registers, which the balanced trees make the same
+on both sides.
+
+The top's share covers its clock-to-output (about 60 ps at SS), the lane
+select and merge gates on the return, and up to 400 um of buffered wire
+between the farthest partition and the spine's registers at 25 to 30 ps per
+50 um, about 520 ps with the 5% derate. The partition's share covers a port
+buffer, setup of the register beside the pin and the 27 ps of setup
+uncertainty, or its clock-to-output and the output buffer. These budgets
+stand in the partition's own constraints as input and output delays of
+600 ps on every port.
+
+Floorplan
+---------
+
+The outline is an L: a bounding box of 590.65 x 459.54 um with the northeast
+notch of 236.36 x 189.81 um left to the MAC. Every size follows from the
+partition, whose core is sized at 53% utilization, and from the spine's
+height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+     - Size
+   * - bottom row
+     - ``u_bank0`` to ``u_bank4`` from the west, pins on the north edge
+     - five partitions of 107.09 x 183.69 um, 6 um from the die edge
+   * - spine
+     - the top's cells and buses, full width
+     - y from 189.69 to 269.73 um, 80 um tall
+   * - top row, west of the notch
+     - ``u_bank5`` to ``u_bank7`` above banks 0 to 2, mirrored about the x
+       axis, pins on the south edge
+     - three partitions, 6 um from the die edge
+   * - channels between neighbours
+     - the south-edge inputs and the clock between banks 2 and 3
+     - 10.8 um
+   * - notch
+     - nothing, blocked for placement and on every routing layer
+     - from x 354.29 um (the middle of the channel east of the top row) and
+       y 269.73 um (the top of the spine)
+
+The spine is the top's placement region. Its busiest cuts, on either side of
+the lane group, carry the two 296-bit lane buses, the 396-bit write broadcast
+and the requests, about 1,020 nets. The partitions block M1 to M6 for the
+top, so every horizontal bus runs in the spine on M4 and M6, which give 20.8
+and 15.6 tracks per micron. The top's own logic is about 60,000 cells and
+12,600 um2 after placement, three times the first estimate, and its local
+wiring takes most of M2 and M3. At 42 um the spine overflowed in global
+routing, even before the buses (see the runs table). At 80 um the buses take
+35% of the M4 and M6 tracks, and the cells fill about a quarter of the spine's
+area, which leaves the rest of the horizontal tracks to their own nets.
+
+The lane registers are fixed just east of the elbow, beneath the notch, and
+the lane buffers and framers are placed around them. The links leave on the
+notch's south edge beside the elbow, the grid write enters on the west edge at
+the spine's height, and the descriptor, symbol-time, fabric, clock, reset and
+the top's own scan pins sit on the south edge in the channel between banks 2
+and 3. Each partition's four scan chains leave on the south edge through the
+gap west of its column, so that no chain runs the length of the spine.
+
+Apart from that central channel and an 8 um strip along the south edge for
+port buffers, the channels and margins beside the partitions are blocked for
+placement. The top has no horizontal track over a partition, so cells in two
+different channels could only be joined across one.
+
 Clocking
 --------
 

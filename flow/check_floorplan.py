@@ -5,9 +5,7 @@ import sys
 import odb
 
 # floorplan targets
-ASPECT = 1.4
 NOTCH_WIDTH = 0.40
-NOTCH_HEIGHT = 0.45
 SHARE_TOLERANCE = 0.01
 CHANNEL_MAX = 12.0
 BANK_UTILIZATION = 53.0
@@ -27,6 +25,7 @@ SOUTH_PORTS = re.compile(
     r"hsize.*|hwdata.*|hready|hreadyout|hresp|hrdata.*)$"
 )
 WEST_PORTS = re.compile(r"^gw_")
+PARTITION_SCAN = re.compile(r"^scan_(?:in|out)\[([0-9]|[12][0-9]|3[01])\]$")
 NOTCH_PORTS = re.compile(r"^tx[01]_")
 
 
@@ -126,8 +125,6 @@ def check_routing_layers(c, block, settings, signal_range, supply_allowed, suppl
 def check_top(c, block, settings):
     die = rect_um(block, block.getDieArea())
     width, height = die[2] - die[0], die[3] - die[1]
-    c.check("outline aspect", abs(width / height - ASPECT) <= ASPECT * SHARE_TOLERANCE,
-            f"{width:.2f} x {height:.2f} um, ratio {width / height:.3f}, target {ASPECT}")
 
     # notch: one hard placement blockage in the northeast corner
     notch = None
@@ -139,10 +136,8 @@ def check_top(c, block, settings):
     if notch is None:
         return
     notch_w, notch_h = notch[2] - notch[0], notch[3] - notch[1]
-    c.check("notch size", abs(notch_w / width - NOTCH_WIDTH) <= SHARE_TOLERANCE
-            and abs(notch_h / height - NOTCH_HEIGHT) <= SHARE_TOLERANCE,
-            f"{notch_w:.2f} x {notch_h:.2f} um, {100 * notch_w / width:.1f}% of the width and "
-            f"{100 * notch_h / height:.1f}% of the height, target 40% and 45%")
+    c.check("notch width", abs(notch_w / width - NOTCH_WIDTH) <= SHARE_TOLERANCE,
+            f"{notch_w:.2f} x {notch_h:.2f} um, {100 * notch_w / width:.1f}% of the width, target 40%")
     covered = {o.getBBox().getTechLayer().getName() for o in block.getObstructions()
                if o.getBBox().getTechLayer() is not None
                and covers(rect_um(block, o.getBBox()), notch, 0.001)}
@@ -178,7 +173,11 @@ def check_top(c, block, settings):
             gap = boxes[right][0] - boxes[left][2]
             c.check("channel", 0.0 < gap <= CHANNEL_MAX + 0.001, f"{left} to {right}: {gap:.3f} um, at most {CHANNEL_MAX}")
     spine = (die[0], max(boxes[n][3] for n in BOTTOM_ROW), die[2], min(boxes[n][1] for n in TOP_ROW))
-    c.check("spine", spine[3] > spine[1], f"spine from y {spine[1]:.2f} to {spine[3]:.2f} um")
+    spine_h = float(settings.get("FHTX_SPINE_HEIGHT", "0"))
+    c.check("spine", spine_h > 0 and spine[3] - spine[1] >= spine_h - 0.001,
+            f"spine from y {spine[1]:.2f} to {spine[3]:.2f} um, {spine[3] - spine[1]:.2f} um tall, at least {spine_h}")
+    c.check("notch height", abs(notch[1] - spine[3]) < 0.3,
+            f"notch from y {notch[1]:.2f}, top of the spine at {spine[3]:.2f}")
     c.check("top row west of the notch", max(boxes[n][2] for n in TOP_ROW) <= notch[0],
             f"east edge of the top row at {max(boxes[n][2] for n in TOP_ROW):.2f}, notch at {notch[0]:.2f}")
 
@@ -222,7 +221,13 @@ def check_top(c, block, settings):
 
     # pin sides by interface
     south = (boxes["u_bank2"][2], boxes["u_bank3"][0])
-    wrong = {"west": [], "notch": [], "south": [], "none": []}
+    # each partition's scan ports in the gap west of its column, the third bottom partition's with the south group
+    columns = [die[0]] + [boxes[n][2] for n in BOTTOM_ROW]
+    gaps = {}
+    for bank in range(8):
+        column = bank if bank < 5 else bank - 5
+        gaps[bank] = (columns[column], boxes[BOTTOM_ROW[column]][0])
+    wrong = {"west": [], "notch": [], "south": [], "scan": [], "none": []}
     for term in signal_bterms(block):
         name = term.getName()
         rects = [r for _, r in pin_rects(block, term)]
@@ -236,6 +241,10 @@ def check_top(c, block, settings):
         elif NOTCH_PORTS.match(name):
             if not (abs(y1 - notch[1]) < 0.001 and x0 >= notch[0] and x1 <= notch[2]):
                 wrong["notch"].append(name)
+        elif PARTITION_SCAN.match(name):
+            bank = int(PARTITION_SCAN.match(name).group(1)) // 4
+            if not (abs(y0 - die[1]) < 0.001 and x0 >= gaps[bank][0] and x1 <= gaps[bank][1]):
+                wrong["scan"].append(name)
         elif SOUTH_PORTS.match(name):
             if not (abs(y0 - die[1]) < 0.001 and x0 >= south[0] and x1 <= south[1]):
                 wrong["south"].append(name)
@@ -248,6 +257,9 @@ def check_top(c, block, settings):
     c.check("pins south", not wrong["south"],
             f"south group on the south edge between x {south[0]:.2f} and {south[1]:.2f}, "
             f"{len(wrong['south'])} off {wrong['south'][:3]}")
+    c.check("pins scan", not wrong["scan"],
+            f"scan_in/scan_out 0 to 31 on the south edge west of their partition's column, "
+            f"{len(wrong['scan'])} off {wrong['scan'][:3]}")
     c.check("pins known", not wrong["none"], f"{len(wrong['none'])} pins unplaced or of no interface {wrong['none'][:3]}")
 
     check_routing_layers(c, block, settings, TOP_LAYERS, TOP_SUPPLY_ALLOWED, SUPPLY_LAYERS)

@@ -1,4 +1,4 @@
-include = "signoff/fhtx.limits.toml"
+include = ["signoff/fhtx.limits.toml", "signoff/fhtx_power.toml"]
 design = "design.json"
 
 [files]

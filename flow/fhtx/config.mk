@@ -6,8 +6,10 @@ export PLATFORM = asap7
 export VERILOG_FILES = $(FHTX_RTL)
 export SDC_FILE = $(FHTX_SDC)
 export SYNTH_HDL_FRONTEND = slang
-export SYNTH_HIERARCHICAL = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
+# flat, because the kept module boundaries cost about 950 cells (54,521 against 53,576 without
+# buffers and ties), which put the top over its size limit of 54,000, and lost the synchronizers'
+# register names
+export SYNTH_HIERARCHICAL = 0
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ASAP7_USE_VT = LVT SLVT
@@ -24,6 +26,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FHTX_BANK_FAST_LIB)
 # the partitions and every pin, so that ORFS's own pin and macro placers find nothing to do.
 # the flops become scan flops by the partition's own script
 export PRE_FLOORPLAN_TCL = flow/fhtx/outline.tcl
+# the spine's height is derived in the plan, Floorplan
+export FHTX_SPINE_HEIGHT = 80
 export FOOTPRINT_TCL = flow/fhtx/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/grid_bank/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 1.08
@@ -38,8 +42,22 @@ export MAX_ROUTING_LAYER = M7
 # routability mode never reached its target here, because the spine's capacity sets the
 # congestion, and it doubled the run time, so congestion is judged by global route instead
 export PRE_GLOBAL_PLACE_TCL = flow/fhtx/lane_registers.tcl
-# the top's cells need about 57% of the spine, and at 0.6 global placement pushed the rest into the channels
-export PLACE_DENSITY = 0.70
+# the top's cells take about a quarter of the spine, and the rest is left to the buses
+export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export SKIP_REPORT_METRICS = 1
+export LAYER_PARASITICS_FILE = flow/common/parasitics.tcl
+export PRE_RESIZE_TCL = flow/common/pre_resize.tcl
+export POST_DETAIL_PLACE_TCL = flow/common/post_place.tcl
+
+# clock tree; ORFS drops SDC_FILE after synthesis, so the committed constraints go under a name of their own
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/fhtx/post_cts.tcl
+export FHTX_SDC_PATH = $(FHTX_SDC)
+export HOLD_SLACK_MARGIN = 15
+
+# routing and finishing
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+export ADDITIONAL_GDS = $(FHTX_BANK_GDS)

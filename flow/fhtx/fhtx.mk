@@ -5,7 +5,10 @@ FHTX_VIEWS ?= build/grid_bank/views
 FHTX_BANK_LEF ?= $(FHTX_VIEWS)/grid_bank.lef
 FHTX_BANK_SLOW_LIB ?= $(FHTX_VIEWS)/grid_bank_slow.lib
 FHTX_BANK_FAST_LIB ?= $(FHTX_VIEWS)/grid_bank_fast.lib
+FHTX_BANK_GDS ?= $(FHTX_VIEWS)/grid_bank.gds
 FHTX_SDC ?= constraints/fhtx.sdc
+# runs repeat exactly only at one thread count
+FHTX_CORES ?= 8
 
 # the top's RTL is design.json without the partition's own files, which its views replace
 FHTX_PARTITION_RTL = rtl/grid_bank.sv rtl/bank_port.sv rtl/bank_array.sv rtl/bfp_compress.sv rtl/sram_256x128.sv
@@ -17,17 +20,18 @@ FHTX_RTL ?= $(filter-out $(FHTX_PARTITION_RTL), \
 FHTX_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/fhtx/config.mk \
   WORK_HOME=$(FHTX_WORK) \
-  NUM_CORES=4 \
+  NUM_CORES=$(FHTX_CORES) \
   FHTX_RTL='$(FHTX_RTL)' \
   FHTX_SDC=$(FHTX_SDC) \
   FHTX_BANK_LEF=$(FHTX_BANK_LEF) \
   FHTX_BANK_SLOW_LIB=$(FHTX_BANK_SLOW_LIB) \
   FHTX_BANK_FAST_LIB=$(FHTX_BANK_FAST_LIB) \
+  FHTX_BANK_GDS=$(FHTX_BANK_GDS) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
 
 FHTX_CHECK = openroad -python -exit flow/check_floorplan.py --level fhtx --config flow/fhtx/config.mk
 
-.PHONY: fhtx-synth fhtx-floorplan fhtx-place fhtx-timing fhtx-grt
+.PHONY: fhtx fhtx-synth fhtx-floorplan fhtx-place fhtx-cts fhtx-route fhtx-timing fhtx-grt
 .PHONY: fhtx-check-floorplan fhtx-check-floorplan-fault fhtx-clean
 
 fhtx-synth:
@@ -36,9 +40,17 @@ fhtx-synth:
 fhtx-floorplan:
 	$(FHTX_ORFS) floorplan
 
-# the top's flow ends with placement: global placement, repair_design and legalization
 fhtx-place:
 	$(FHTX_ORFS) place
+
+fhtx-cts:
+	$(FHTX_ORFS) cts
+
+fhtx-route:
+	$(FHTX_ORFS) route
+
+fhtx:
+	$(FHTX_ORFS) finish
 
 # the reports and checks below read the placed top as it stands, so that a change
 # of the partition's views does not start the whole flow again under them

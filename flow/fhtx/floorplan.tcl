@@ -13,10 +13,12 @@ foreach layer [$tech getLayers] {
   }
 }
 
-# rows that reach into the notch end at its west edge, so no tap or rail lands there
+# rows that reach into the notch end at its west edge, so no tap or rail lands there. The row just
+# below it ends there too, because its upper rail would lie on the notch's edge, where the grid
+# leaves it out and cuts off the row's cells
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if { [$box yMax] > [lindex $notch 1] && [$box xMax] > [lindex $notch 0] } {
+  if { [$box yMax] >= [lindex $notch 1] && [$box xMax] > [lindex $notch 0] } {
     set name [$row getName]
     set site [$row getSite]
     set origin [$row getOrigin]
@@ -49,5 +51,15 @@ set spine_lo [edge u_bank0 yMax]
 set spine_hi [edge u_bank5 yMin]
 set south_lo [edge u_bank2 xMax]
 set south_hi [edge u_bank3 xMin]
+
+# The gaps beside the partitions stay empty but for the south pins' central channel and a strip
+# along the south edge for port buffers. Logic that the placer pulled into two different gaps
+# was joined by wires straight across a partition, where the top has no horizontal track.
+set pin_strip 8.0
+set band_lo [ord::microns_to_dbu $pin_strip]
+set band_hi [ord::microns_to_dbu $spine_lo]
+odb::dbBlockage_create $block 0 $band_lo [ord::microns_to_dbu $south_lo] $band_hi
+odb::dbBlockage_create $block [ord::microns_to_dbu $south_hi] $band_lo [ord::microns_to_dbu $die_w] $band_hi
+odb::dbBlockage_create $block 0 [ord::microns_to_dbu $spine_hi] [lindex $notch 0] [lindex $notch 3]
 
 source flow/fhtx/pins.tcl

@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 proc lane_registers { lane } {
   set registers {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if { ![regexp {^u_gather/lane_(data|valid)\\\[(\d+)\\\]} [$inst getName] -> field index] } {
+    if { ![regexp {^u_gather[./]lane_(data|valid)\\\[(\d+)\\\]} [$inst getName] -> field index] } {
       continue
     }
     if { [[$inst getMaster] findMTerm CLK] == "NULL" } {

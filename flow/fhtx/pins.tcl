@@ -71,12 +71,33 @@ foreach link {tx0 tx1} {
 }
 place_edge $links {M5} [expr { $notch_x + 2.0 }] [expr { $notch_x + 2.0 + 0.096 * [llength $links] }] notch $notch_y
 
-# descriptors, symbol time, clocks, resets, AHB and scan from the south, in the
-# channel between the third and fourth bottom partitions, clocks near its middle
+# Each partition's scan ports leave on the south edge through the gap west of its column, because
+# chains of the western partitions ran 500 um to the central channel and missed the scan ports'
+# 40% budget in the functional mode.
+proc partition_scan { banks } {
+  set names {}
+  foreach bank $banks {
+    for { set chain [expr { 4 * $bank }] } { $chain < 4 * $bank + 4 } { incr chain } {
+      lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+  }
+  return $names
+}
+place_edge [partition_scan {0 5}] {M3 M5} 0.5 [expr { [edge u_bank0 xMin] - 0.5 }] south 0.0
+place_edge [partition_scan {1 6}] {M3 M5} [expr { [edge u_bank0 xMax] + 0.5 }] [expr { [edge u_bank1 xMin] - 0.5 }] south 0.0
+place_edge [partition_scan {2 7}] {M3 M5} [expr { [edge u_bank1 xMax] + 0.5 }] [expr { [edge u_bank2 xMin] - 0.5 }] south 0.0
+place_edge [partition_scan {4}] {M3 M5} [expr { [edge u_bank3 xMax] + 0.5 }] [expr { [edge u_bank4 xMin] - 0.5 }] south 0.0
+
+# descriptors, symbol time, clocks, resets, AHB, the top's own scan ports and the third bottom
+# partition's from the south, in the channel between the third and fourth bottom partitions
+set top_scan {}
+for { set chain 32 } { $chain < 40 } { incr chain } {
+  lappend top_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
 set south [concat \
   desc_valid desc_ready [port_names desc_data*] sym_strobe [port_names sym_time*] \
   rst_n scan_en clk hclk hresetn \
   hsel [port_names haddr*] [port_names htrans*] hwrite [port_names hsize*] \
   [port_names hwdata*] hready hreadyout hresp [port_names hrdata*] \
-  [port_names scan_in*] [port_names scan_out*]]
+  $top_scan [partition_scan {3}]]
 place_edge $south {M3 M5 M7} [expr { $south_lo + 0.5 }] [expr { $south_hi - 0.5 }] south 0.0

@@ -21,7 +21,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/parasitics.tcl
+export LAYER_PARASITICS_FILE = flow/common/parasitics.tcl
 
 # floorplan: the core holds cells and SRAMs at 53%, in the planned partition's aspect (192 / 111 um)
 export CORE_UTILIZATION = 53
@@ -40,8 +40,8 @@ export MAX_ROUTING_LAYER = M6
 # finds 18% of the M2 to M6 tracks in use and no overflow
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
-export PRE_RESIZE_TCL = $(DESIGN_DIR)/pre_resize.tcl
-export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/post_place.tcl
+export PRE_RESIZE_TCL = flow/common/pre_resize.tcl
+export POST_DETAIL_PLACE_TCL = flow/common/post_place.tcl
 
 # scan chains, stitched once the flops have their places
 export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl

@@ -1,0 +1,20 @@
+# port budgets count from the built tree's mean arrival, so the constraints are read again
+set ::clock_tree_built 1
+read_sdc $::env(FHTX_SDC_PATH)
+
+# scan_en is left free from here on, as in the partition, so that the chains' hold paths are
+# repaired with the functional ones; it changes only at the shift rate, which the shift mode times
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+
+estimate_parasitics -placement
+unset_dont_use [get_lib_cells */HB*]
+repair_timing_helper
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_skew
