@@ -2,16 +2,18 @@ export TMPDIR ?= /tmp
 FLOW_HOME ?= /opt/orfs/flow
 
 # the partition is built first, because the top reads its views
-.PHONY: all ci signoff clean
+.PHONY: all ci signoff views clean
 all: grid_bank grid_bank-views fhtx
 
 include flow/grid_bank/grid_bank.mk
 include flow/fhtx/fhtx.mk
 include flow/fhtx/bumps.mk
+include flow/common/measure.mk
+include flow/common/scan.mk
 
 # the top reads the routed partition's views; CI synthesizes it on the placed partition's views
 FHTX_VIEW_TARGET ?= grid_bank-views
-fhtx-synth fhtx-floorplan fhtx-place fhtx-cts fhtx-route fhtx: $(FHTX_VIEW_TARGET)
+fhtx-synth fhtx-floorplan fhtx-place fhtx-cts fhtx-route fhtx fhtx-views: $(FHTX_VIEW_TARGET)
 
 # both levels share build folders, so their steps run one at a time
 .NOTPARALLEL:
@@ -27,7 +29,14 @@ ci: grid_bank-ci
 
 # both levels from a clean checkout, then sign-off of the partition and the top
 signoff: all
+	$(MAKE) --no-print-directory fhtx-bumps
 	signoff run signoff/grid_bank.toml -j 4
-	signoff run signoff/fhtx.toml -j 4
+	signoff run signoff/fhtx.toml -j 4 --out build/signoff/fhtx
+	$(MAKE) --no-print-directory measure measure-fault
+	$(MAKE) --no-print-directory grid_bank-scan grid_bank-scan-broken fhtx-scan fhtx-scan-broken
+	scripts/reset_x.sh
+
+# hand-off views of both levels: GDS, abstract, Liberty at each corner, netlist, SPEF and SDC
+views: grid_bank-views fhtx-views
 
 clean: grid_bank-clean fhtx-clean

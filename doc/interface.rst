@@ -196,20 +196,32 @@ Descriptor port
      - mantissa width: 0 for 8 bits, 1 for 9, 2 for 12; 3 is invalid
 
 The port takes a descriptor into a one-entry holding register. ``desc_ready``
-is the inverted state of that register, and the check of the held descriptor
-is registered, so the port takes at most one descriptor every third cycle. The
-held descriptor is checked in this order, and the first failing check counts
-it. It is
-dropped and counted in ``DROP_INVALID`` when ``width`` is 3, or when ``count``
-is 0, or when ``count`` is above 255 and the section is not exactly PRBs 0 to
-272, or when ``start + count`` is above 273. It is dropped and counted in
-``DROP_WINDOW`` unless its symbol lies 0 to 7 symbols ahead of the current
-symbol (see Symbol time in the plan). The window is checked again in every
-cycle in which the descriptor waits for the store. A held descriptor for a link that is
-down (see Link stall in the plan) is discarded and counted in ``FLUSH``. Any
-other held descriptor enters the section store as soon as the store has a free
-entry and its queue (radio unit and link) holds fewer than 32 sections; until
-then ``desc_ready`` stays low.
+is driven from a register whose input depends only on registered state, never
+on ``desc_valid`` or ``desc_data`` in the same cycle. It is high only while
+the holding register is empty, and it is low in the cycle after every cycle in
+which it was high, because a descriptor may have been taken in that cycle. An
+idle port is therefore ready every other cycle. It is also low in the second
+cycle of every symbol (phase 1, see Symbol time in the plan), because the
+register cannot see in time whether the strobe restarts the time conversion.
+The check of the held descriptor is registered, so the port takes at most one
+descriptor every third cycle, and keeps that rate while descriptors are offered
+back to back and the store has room.
+
+The held descriptor is checked in this order, and the first failing check
+counts it. It is dropped and counted in ``DROP_INVALID`` when ``width`` is 3,
+or when ``count`` is 0, or when ``count`` is above 255 and the section is not
+exactly PRBs 0 to 272, or when ``start + count`` is above 273. It is dropped
+and counted in ``DROP_WINDOW`` unless its symbol lies 0 to 7 symbols ahead of
+the current symbol (see Symbol time in the plan). The window is checked again
+in every cycle in which the descriptor waits for the store. A held descriptor
+for a link that is down (see Link stall in the plan) is discarded and counted
+in ``FLUSH``. Any other held descriptor enters the section store once the
+store has a free entry and its queue (radio unit and link) holds fewer than 32
+sections; until then ``desc_ready`` stays low. The free entries and the
+queue's fill are registered, so an entry that a release frees is used two
+cycles after that release at the earliest. No descriptor enters the store in
+the first cycle of a symbol (phase 0, see Symbol time in the plan), in which a
+link can be declared down.
 
 ``desc_ready`` is low while the core is in reset and from the end of a core
 reset until the first ``sym_strobe`` has been converted (about 40 cycles after

@@ -526,3 +526,25 @@ The 3% static IR-drop limit is shared as 1% inside a partition and 2% in the
 top, since the drops add. Partitions carry their grid on M1 to M6 with supply
 pins on M6; the top carries supply on M8 and M9 with landings on M7. Each SRAM
 is taken at 5 mW, as at one access per cycle.
+
+The top is fed from an array of 16 um square bumps on M9, laid out as a
+checkerboard turned by 45 degrees. The bump columns stand on the M9 strap
+pairs, one strap pitch (21.6 um) apart, and alternate between VDD and VSS.
+Along a column the bumps are 43.2 um apart, and neighbouring columns are
+offset by half that, so each net has a 43.2 um square grid of bumps and the
+nearest bumps of opposite nets are 30.5 um apart on the diagonal. Pads that
+would reach past the die or into the notch are left out, which leaves 113 VDD
+and 110 VSS bumps. Each bump feeds its own net's strap at five points over
+the 16 um that the pad covers, because M9 is thin (0.4 ohm a square) and a
+single point per bump would overstate the drop.
+
+The spacing follows from the top's 2% share of the static drop. The eight
+partitions draw about 50 mW each, about 0.41 W over 0.227 mm2 of die before
+the top's own logic is added, so about 2 W/mm2 is planned for. The drop of an
+M8 and M9 mesh grows with the current density and roughly with the square of
+the bump spacing. Since the columns must stand on strap pairs, a net's spacing
+is a multiple of 21.6 um, and 43.2 um keeps the estimate near 1.2%, where
+64.8 um would reach about 2.7%.
+
+At most 32% of the standard cells of each level are SLVT. LVT is the first
+choice of synthesis and of every repair.

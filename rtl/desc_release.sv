@@ -52,6 +52,7 @@ module desc_release
 
   // timing and link inputs are registered first, because they arrive late at the pins
   logic        strobe;
+  logic        port_strobe;
   logic [31:0] strobe_time;
   logic [1:0]  link_valid_seen;
   logic [1:0]  link_ready_seen;
@@ -80,9 +81,14 @@ module desc_release
     end
   end
 
+  // a copy of the strobe for the descriptor port. It has no reset, since no store is made
+  // in reset, and that keeps synthesis from merging it with strobe
+  always_ff @(posedge clk) begin
+    port_strobe <= sym_strobe;
+  end
+
   // symbol time
   logic [8:0]      sym_count;
-  logic            time_valid_next;
   logic [3:0]      symbol_id;
   logic [4:0]      slot_index;
   logic [7:0]      frame_id;
@@ -100,7 +106,6 @@ module desc_release
     .up_adv          (up_adv),
     .count           (sym_count),
     .time_valid      (time_valid),
-    .time_valid_next (time_valid_next),
     .symbol_id       (symbol_id),
     .slot_index      (slot_index),
     .frame_id        (frame_id),
@@ -109,6 +114,18 @@ module desc_release
   );
 
   assign cur_sym = sym_count;
+
+  // a copy of the symbol count for the release logic, loaded the same way, so that the
+  // symbol clock's copy serves only the divider and the walker
+  logic [8:0] release_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_count <= '0;
+    end else if (strobe) begin
+      release_count <= strobe_time[8:0];
+    end
+  end
 
   // queue state, indexed by {ru, lane}
   logic [QUEUES-1:0][5:0] head;
@@ -146,7 +163,6 @@ module desc_release
 
   // holding register
   logic        hold_valid;
-  logic        hold_valid_next;
   logic [63:0] hold;
   logic        hold_clk;
   logic        take;
@@ -190,7 +206,9 @@ module desc_release
                   && (hold_count != '0)
                   && ((hold_count <= 9'd255) || ((hold_start == '0) && (hold_count == 9'd273)))
                   && (hold_end <= 10'd273);
-  assign hold_distance = hold_symbol - (strobe ? strobe_time[7:0] : sym_count[7:0]);
+  // whenever time is valid, strobe_time already holds the count of the cycle in which the
+  // check is used, because the count is loaded from it, so the window needs no strobe select
+  assign hold_distance = hold_symbol - strobe_time[7:0];
 
   // check results are registered, against the symbol count of the cycle they are used in
   logic hold_checked;
@@ -209,10 +227,12 @@ module desc_release
   logic [1:0] moved;
   logic [1:0] blocked;
   logic [1:0] declare;
+  logic [1:0] link_down_next;
 
   assign stuck = link_valid_seen & ~link_ready_seen;
   assign moved = link_valid_seen & link_ready_seen;
   assign declare = {2{strobe}} & blocked & stuck;
+  assign link_down_next = declare | (link_down & ~moved);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -225,8 +245,8 @@ module desc_release
         end else if (!stuck[lane]) begin
           blocked[lane] <= 1'b0;
         end
-        link_down[lane] <= declare[lane] || (link_down[lane] && !moved[lane]);
       end
+      link_down <= link_down_next;
     end
   end
 
@@ -248,19 +268,31 @@ module desc_release
   entry_t        read_entry;
   link_t         read_link;
   logic [1:0]    read_slot;
-  logic [5:0]    read_index;
+  logic [5:0]    read_index_next;
   logic [3:0][11:0] section_count;
 
   assign unit_in_flight = stream_busy[{hold_lane, 1'b1}] && (stream_ru[{hold_lane, 1'b1}] == hold_ru);
   assign queue_fill = linked[hold_queue] + {5'd0, unit_in_flight};
   assign queue_room = (queue_fill < QUEUE_LIMIT);
 
-  assign checking = hold_valid && hold_checked && time_valid;
+  // the queue room and the link state of the held descriptor are registered a cycle ahead,
+  // like the checks. A queue's fill only falls between stores, so the registered room may
+  // hold a store back one cycle but never admits one too many
+  logic room_checked;
+  logic lane_down_checked;
+
+  always_ff @(posedge clk) begin
+    room_checked <= queue_room;
+    lane_down_checked <= link_down_next[hold_lane];
+  end
+
+  // no store is made in a strobe cycle, in which its link may be declared down
+  assign checking = hold_checked && time_valid;
   assign drop_invalid = checking && !fields_checked;
   assign drop_window = checking && fields_checked && !window_ok;
   assign admitted = checking && fields_checked && window_ok;
-  assign discard = admitted && link_down[hold_lane];
-  assign store = admitted && !link_down[hold_lane] && !declare[hold_lane] && free_valid && queue_room;
+  assign discard = admitted && lane_down_checked;
+  assign store = admitted && !lane_down_checked && !port_strobe && free_valid && room_checked;
   assign dispose = drop_invalid || drop_window || discard || store;
 
   assign write_entry.layer_high = hold_layer[2:1];
@@ -292,13 +324,17 @@ module desc_release
     .release_enable ({stream_taken[3], stream_taken[1]}),
     .release_index  ({stream_index[3], stream_index[1]}),
     .flush          (declare),
-    .read_index     (read_index),
+    .read_next      (read_index_next),
     .read_data      (read_entry),
     .read_link      (read_link)
   );
 
-  // descriptor port
-  assign hold_valid_next = take || (hold_valid && !dispose);
+  // descriptor port; desc_ready comes from registered state alone, so it falls for a cycle
+  // after every cycle in which it was high, in case that cycle took a descriptor, and after
+  // every strobe, which may end valid time a cycle later
+  logic hold_waits;
+
+  assign hold_waits = hold_valid && !dispose;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -307,9 +343,9 @@ module desc_release
       desc_ready <= 1'b0;
       section_count <= '0;
     end else begin
-      hold_valid <= hold_valid_next;
-      hold_checked <= hold_valid && !dispose;
-      desc_ready <= time_valid_next && !hold_valid_next;
+      hold_valid <= take || hold_waits;
+      hold_checked <= hold_waits;
+      desc_ready <= time_valid && !port_strobe && !desc_ready && !hold_waits;
       if (dispose) begin
         section_count[hold_ru] <= section_count[hold_ru] + 12'd1;
       end
@@ -326,8 +362,8 @@ module desc_release
     logic [3:0] head_distance;
     logic [3:0] cplane_distance;
 
-    assign head_distance = head_symbol[queue] - sym_count[3:0];
-    assign cplane_distance = cplane_symbol[queue] - sym_count[3:0];
+    assign head_distance = head_symbol[queue] - release_count[3:0];
+    assign cplane_distance = cplane_symbol[queue] - release_count[3:0];
     assign head_behind[queue] = head_distance[3];
     assign cplane_behind[queue] = cplane_distance[3];
     assign head_due_now[queue] = time_valid && (linked[queue] != '0)
@@ -390,14 +426,15 @@ module desc_release
   logic [STREAMS-1:0] reading;
   logic [STREAMS-1:0] entry_shared;
 
-  // the read of the next slot is decided a cycle ahead, to keep the slot mux off the read path
+  // the read of the next slot is decided a cycle ahead, to keep the slot mux off the read path.
+  // Valid time is applied where the read is used, because a strobe that restarts the time
+  // conversion is only known late in its cycle
   logic [1:0] next_slot;
   logic       read_go;
   logic       read_go_next;
-  logic [5:0] read_index_next;
 
   assign next_slot = read_slot + 2'd1;
-  assign read_go_next = time_valid_next && !declare[next_slot[1]]
+  assign read_go_next = !declare[next_slot[1]]
                      && (stream_select[next_slot] || (stream_busy[next_slot] && !stream_read[next_slot]));
   assign read_index_next = stream_select[next_slot] ? pick_index[next_slot] : stream_index[next_slot];
 
@@ -411,13 +448,9 @@ module desc_release
     end
   end
 
-  always_ff @(posedge clk) begin
-    read_index <= read_index_next;
-  end
-
   always_comb begin
     for (int stream = 0; stream < STREAMS; stream++) begin
-      reading[stream] = read_go && (read_slot == 2'(stream));
+      reading[stream] = read_go && time_valid && (read_slot == 2'(stream));
     end
   end
 
@@ -611,7 +644,7 @@ module desc_release
   logic [4:0] section_slot;
   logic [7:0] section_frame;
 
-  assign read_distance = stream_symbol[read_slot] - sym_count[3:0];
+  assign read_distance = stream_symbol[read_slot] - release_count[3:0];
   assign symbol_sum = {2'd0, symbol_id} + {{2{read_distance[3]}}, read_distance};
 
   always_comb begin
@@ -663,7 +696,7 @@ module desc_release
     fresh.start = read_entry.start;
     fresh.count = read_entry.count;
     fresh.width = read_entry.width;
-    fresh.ksym = sym_count + {{5{read_distance[3]}}, read_distance};
+    fresh.ksym = release_count + {{5{read_distance[3]}}, read_distance};
     fresh.frame_id = section_frame;
     fresh.subframe_id = section_slot[4:1];
     fresh.slot_id = section_slot[0];

@@ -16,7 +16,7 @@ module section_store #(
   input  logic [1:0]            release_enable,
   input  logic [1:0][5:0]       release_index,
   input  logic [1:0]            flush,
-  input  logic [5:0]            read_index,
+  input  logic [5:0]            read_next,
   output logic [WIDTH-1:0]      read_data,
   output logic [LINK_WIDTH-1:0] read_link
 );
@@ -41,7 +41,6 @@ module section_store #(
       linked[index] = link_enable && (link_index == 6'(index));
       released[index] = (release_enable[0] && (release_index[0] == 6'(index)))
                      || (release_enable[1] && (release_index[1] == 6'(index)));
-      selected[index] = (read_index == 6'(index));
     end
   end
 
@@ -113,7 +112,14 @@ module section_store #(
     end
   end
 
-  // shared read port
+  // shared read port; the entry is named a cycle ahead and its select registered one-hot,
+  // so that the wide read mux starts from flops instead of from a decoder
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < ENTRIES; index++) begin
+      selected[index] <= (read_next == 6'(index));
+    end
+  end
+
   always_comb begin
     read_data = '0;
     read_link = '0;

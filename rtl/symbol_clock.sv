@@ -9,7 +9,6 @@ module symbol_clock (
   input  logic [3:0][19:0] up_adv,
   output logic [8:0]       count,
   output logic             time_valid,
-  output logic             time_valid_next,
   output logic [3:0]       symbol_id,
   output logic [4:0]       slot_index,
   output logic [7:0]       frame_id,
@@ -26,21 +25,37 @@ module symbol_clock (
   logic        continuous;
   logic        restart;
 
-  // sym_time == symbol_count + 1, written without a carry chain: the two differ in a run of
+  // the check compares sym_time with its own copy of the previous count, which has no other
+  // load, so that it sits beside the strobe time register and not beside the divider. The copy
+  // has no reset, because the check is ignored until time is valid after a reset
+  logic [31:0] check_count;
+
+  always_ff @(posedge clk) begin
+    if (sym_strobe) begin
+      check_count <= sym_time;
+    end
+  end
+
+  // sym_time == check_count + 1, written without a carry chain: the two differ in a run of
   // low bits, below which the old count has ones, and whose top bit the new count has set
   logic [32:0] differ;
   logic [31:0] follows;
 
-  assign differ = {1'b0, sym_time ^ symbol_count};
+  assign differ = {1'b0, sym_time ^ check_count};
 
   always_comb begin
     for (int index = 0; index < 32; index++) begin
-      follows[index] = (!differ[index + 1] || (differ[index] && symbol_count[index]))
+      follows[index] = (!differ[index + 1] || (differ[index] && check_count[index]))
                     && (!differ[index] || differ[index + 1] || sym_time[index]);
     end
   end
 
-  assign continuous = time_valid && differ[0] && (&follows);
+  // a second copy of time_valid for the check, so that the output copy can sit near its
+  // loads across the top. Each copy feeds back its own state, which keeps synthesis from
+  // merging them
+  logic time_held;
+
+  assign continuous = time_held && differ[0] && (&follows);
   assign restart = sym_strobe && !continuous;
   assign count = symbol_count[8:0];
 
@@ -70,6 +85,7 @@ module symbol_clock (
   logic       last_step;
   logic       converted;
   logic       divided;
+  logic       restarted;
 
   always_comb begin
     if (by_slot) begin
@@ -84,8 +100,22 @@ module symbol_clock (
   assign quotient_bit = !trial_left[9];
   assign remainder_next = quotient_bit ? trial_left[8:0] : trial[8:0];
   assign last_step = (bit_index == 5'd0);
-  assign converted = converting && by_slot && last_step && divided;
-  assign time_valid_next = !restart && (time_valid || converted);
+
+  // the division starts a cycle after the strobe, from a registered restart, and a division
+  // that ends in that cycle is discarded, because it was for the count before the strobe
+  assign converted = converting && by_slot && last_step && divided && !restarted;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restarted <= 1'b0;
+      time_held <= 1'b0;
+      time_valid <= 1'b0;
+    end else begin
+      restarted <= restart;
+      time_held <= !restart && (time_held || converted);
+      time_valid <= !restart && (time_valid || converted);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -94,14 +124,12 @@ module symbol_clock (
       bit_index <= '0;
       remainder <= '0;
       quotient <= '0;
-      time_valid <= 1'b0;
-    end else if (restart) begin
+    end else if (restarted) begin
       converting <= 1'b1;
       by_slot <= 1'b0;
       bit_index <= 5'd31;
       remainder <= '0;
       quotient <= '0;
-      time_valid <= 1'b0;
     end else if (converting) begin
       if (!last_step) begin
         remainder <= remainder_next;
@@ -114,7 +142,26 @@ module symbol_clock (
         quotient <= remainder_next;
       end else if (divided) begin
         converting <= 1'b0;
-        time_valid <= 1'b1;
+      end
+    end
+  end
+
+  // time fields one symbol on. Every strobe steps them, because after a strobe that restarts
+  // the division they are invalid anyway until the division writes them
+  logic [3:0] symbol_id_step;
+  logic [4:0] slot_index_step;
+  logic [7:0] frame_id_step;
+
+  always_comb begin
+    symbol_id_step = symbol_id + 4'd1;
+    slot_index_step = slot_index;
+    frame_id_step = frame_id;
+    if (symbol_id == 4'd13) begin
+      symbol_id_step = '0;
+      slot_index_step = slot_index + 5'd1;
+      if (slot_index == 5'd19) begin
+        slot_index_step = '0;
+        frame_id_step = frame_id + 8'd1;
       end
     end
   end
@@ -130,18 +177,10 @@ module symbol_clock (
     end else if (converted) begin
       slot_index <= {quotient[3:0], quotient_bit};
       symbol_id <= remainder_next[3:0];
-    end else if (sym_strobe && continuous) begin
-      if (symbol_id != 4'd13) begin
-        symbol_id <= symbol_id + 4'd1;
-      end else begin
-        symbol_id <= '0;
-        if (slot_index != 5'd19) begin
-          slot_index <= slot_index + 5'd1;
-        end else begin
-          slot_index <= '0;
-          frame_id <= frame_id + 8'd1;
-        end
-      end
+    end else if (sym_strobe) begin
+      symbol_id <= symbol_id_step;
+      slot_index <= slot_index_step;
+      frame_id <= frame_id_step;
     end
   end
 

@@ -82,3 +82,111 @@ the outline. The top is not ready for clock tree synthesis.
    * - global-route overflow
      - not run
      - 371,573
+
+Run 6: an 80 um spine
+---------------------
+
+Run 6 placed the RTL of 438a8fe on an outline with the spine raised from 42
+to 80 um (590.65 x 459.54 um, the notch from x 354.29 and y 269.73), at a
+placement density of 0.55, on the routed partition's views. Nothing else
+changed. The functional paths met after legalization, the descriptor port and
+``time_valid`` among them, because the release unit no longer had to squeeze
+into a full spine::
+
+   u_release/section_count[35]$_SDFFE_PN0P_/D (SDFHx1_ASAP7_75t_L)  849.01  839.14    9.87 (MET)
+
+What missed were the scan outputs of the western partitions, whose pins sat
+in the central channel about 500 um away::
+
+   scan_out[22] (output)                 515.50  626.66 -111.16 (VIOLATED)
+
+Global route overflowed by 4,985 instead of 371,573::
+
+   M2             1931713        515267           26.67%             4 /  2 / 3485
+   M4             1957091        695920           35.56%             4 /  0 / 1045
+   Total         10529054       2479161           23.55%            15 / 10 / 4985
+
+About twenty nets made all of it. Each joined cells in two different
+channels, at x 233 to 240 um and x 350 to 358 um, mostly buffers and part of
+the symbol clock that the placer had pulled south toward the descriptor and
+symbol-time pins, so their wires crossed bank 2 or bank 3, where the top has
+no horizontal track. Run 7 therefore blocks the channels and margins beside
+the partitions for placement, except the central channel and an 8 um strip
+along the south edge, and places each partition's scan pins in the gap west
+of its column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 5 (42 um spine)
+     - Run 6 (80 um spine)
+   * - WNS after global placement
+     - -29.2 ps
+     - -141.1 ps (scan outputs)
+   * - WNS after legalization
+     - -193.9 ps
+     - -111.2 ps (scan outputs); functional +9.9 ps
+   * - global-route overflow
+     - 371,573
+     - 4,985
+   * - WNS after global route, no timing repair
+     - -250.2 ps
+     - -166.8 ps (scan outputs, then lane registers at -127.6 ps)
+
+Run 7: blocked gaps, scan pins by column, flat synthesis
+-------------------------------------------------------
+
+Run 7 placed the same RTL, synthesized flat (53,576 cells without buffers and
+ties), with the gaps beside the partitions blocked for global placement and
+each partition's scan pins in the gap west of its column (commit 15a1b89,
+with the blockages kept off the partitions, because the macro placer counted
+the overlap twice and stopped with MPL-0065). Legalization then stopped on
+one repeater that ``repair_design`` had put on a wire through a blocked gap::
+
+   [INFO DPL-0035]  wire47230
+   [ERROR DPL-0036] Detailed placement failed.
+
+With the gap blockages made soft after global placement, so that such
+repeaters can be legalized inside the gaps, the design placed. The scan
+outputs now meet, and the worst paths are the walker's head registers::
+
+   u_walker.head_off_next[13]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  849.32  868.00  -18.68 (VIOLATED)
+   worst slack max -18.68
+
+which is within the 45 ps that the placed design may miss. Global routing
+of the placed design with the clock still unbuilt stops in FastRoute's
+overflow iterations::
+
+   [WARNING GRT-0281] Net clk has a large fanout of 2021 terminals.
+   [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (385, 358) usage=65535 limit=3400
+
+The same happens with 30 iterations. Without the iterations, the first pass
+ends at 195,334 overflow, nearly all of it in the gcells just inside the
+bottom partitions' north edges, where their 717 pins on M5 sit under the
+abstract's obstruction, and the estimated slack is +0.1 ps.
+
+Global routing without the overflow iterations' stop came only once the
+clock net was left out: with ``-skip_large_fanout_nets 1000`` the iterations
+ran past the point where they had stopped, and were ended at the 22nd of 30
+for time, so no final overflow was read from run 7. After the clock tree the
+net is buffered and the question no longer arises in this form.
+
+Run 8: the RTL of this commit
+-----------------------------
+
+Run 8 is the flow of run 7 with the gap blockages turned soft by the global
+placement hook, the scan chains stitched there (seven on ``clk`` of 2,730 to
+2,732 flops and one on ``hclk`` of 79), and the RTL that registers the
+descriptor port, gives the release logic its own copies of the strobe and the
+symbol count, and registers the store's room and link checks a cycle ahead.
+It synthesized to 53,648 cells without buffers and ties. After legalization::
+
+   u_release.hold_valid$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)  854.13  875.10  -20.96 (VIOLATED)
+   desc_ready (output)                   387.20  395.60   -8.40 (VIOLATED)
+   worst slack max -20.96
+   tns max -29.36
+
+which is within the 45 ps that the placed design may miss. Before
+``repair_design`` the freshly stitched scan links were still unbuffered, and
+the worst of them read -296 ps.

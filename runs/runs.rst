@@ -89,7 +89,77 @@ Commits name the RTL and scripts that the run used.
      - 
      - 36% of tracks used
      - 1f4fb39
+   * - 6
+     - ``fhtx``
+     - global placement
+     - -141.1
+     - -747
+     - -60.1
+     - 
+     - 
+     - 
+     - 438a8fe, 80 um spine
+   * - 6
+     - ``fhtx``
+     - placed, legalized
+     - -111.2 (functional +9.9)
+     - -420
+     - -60.2
+     - 
+     - 
+     - 
+     - 438a8fe, 80 um spine
+   * - 6
+     - ``fhtx``
+     - global route
+     - -166.8
+     - -9,336
+     - 
+     - 4,985 (4 H, 2 V at worst)
+     - 
+     - 24% of tracks used
+     - 438a8fe, 80 um spine
+   * - 7
+     - ``fhtx``
+     - global placement
+     - -18.0
+     - -375
+     - -60.2
+     - 
+     - 
+     - 
+     - 15a1b89
+   * - 7
+     - ``fhtx``
+     - placed, legalized
+     - -18.7
+     - -413
+     - -60.2
+     - stopped (GRT-0229)
+     - 
+     - 
+     - 15a1b89, gap blockages soft for legalization
+   * - 8
+     - ``fhtx``
+     - global placement, chains stitched
+     - -296.0 (scan links, before repair)
+     - -682
+     - -57.8
+     - 
+     - 
+     - 
+     - RTL of this commit
+   * - 8
+     - ``fhtx``
+     - placed, legalized
+     - -21.0
+     - -29
+     - -57.7
+     - 
+     - 
+     - 53,648 cells without buffers and ties at synthesis
+     - RTL of this commit
 
 Records of the runs that decided something: ``grid_bank-placement.rst``
-(runs 1 to 3), ``fhtx-placement.rst`` (runs 4 and 5),
+(runs 1 to 3), ``fhtx-placement.rst`` (runs 4 to 8),
 ``bench-latency-constant.rst`` and ``bench-mutants.rst``.

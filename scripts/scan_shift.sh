@@ -1,10 +1,14 @@
 #!/bin/bash
-# scan shift through every chain of the partition's netlist, in Icarus with the kit's cell models
+# scan shift through every chain of the partition's netlist, or of the top's with the partition's
+# netlist in each of its eight instances, in Icarus with the kit's cell models
 set -euo pipefail
 cd "$(dirname "$0")/.."
 netlist=${1:-build/grid_bank/results/asap7/grid_bank/base/6_final.v}
+design=$(grep -q '^module fhtx\b' "$netlist" && echo fhtx || echo grid_bank)
+report=${2:-build/$design/reports/asap7/$design/base/scan_chains.rpt}
+partition=${SCAN_SHIFT_PARTITION:-build/grid_bank/results/asap7/grid_bank/base/6_final.v}
+partition_report=${SCAN_SHIFT_PARTITION_REPORT:-build/grid_bank/reports/asap7/grid_bank/base/scan_chains.rpt}
 out=${SCAN_SHIFT_OUT:-build/scan_shift}
-chains=4
 mkdir -p "$out"
 
 # The kit models only its RVT cells, so the netlist's LVT and SLVT cells are run-time copies of them.
@@ -21,13 +25,56 @@ done | awk '
   /^endprimitive/ { skipping = 0 }
 ' | sed -E 's/^(\s*)buf \((QN?), (int_fwire_IQN?)\);/\1buf #0.05 (\2, \3);/' > "$out/cells.v"
 
-# balanced chains, the first ones a flop longer where the count does not divide
-flops=$(grep -cE '^\s*SDFH' "$netlist")
-lengths=""
-for ((chain = 0; chain < chains; chain++)); do
-  lengths="$lengths +length$chain=$((flops / chains + (chain < flops % chains ? 1 : 0)))"
-done
+# chain lengths from the stitch reports, whose lengths must add up to the netlist's scan flops
+length_of() {
+  local length
+  length=$(awk -v chain="$2" '$1 == chain { print $3 }' "$1")
+  if [[ ! $length =~ ^[0-9]+$ ]]; then
+    echo "scan_shift: no length for chain $2 in $1" >&2
+    return 1
+  fi
+  echo "$length"
+}
+check_total() {
+  local flops total
+  flops=$(grep -cE '^\s*SDFH' "$1" || true)
+  total=$(awk '{ total += $3 } END { print total + 0 }' "$2")
+  if ((flops != total)); then
+    echo "scan_shift: $1 holds $flops scan flops, but $2 chains $total" >&2
+    return 1
+  fi
+}
 
-iverilog -g2012 -o "$out/sim" -s scan_shift_tb "$netlist" tb/fakeram_256x128.sv "$out/cells.v" scripts/scan_shift_tb.sv
-vvp -n "$out/sim" $lengths | tee "$out/log"
+# at the top, bits 4N to 4N + 3 are the chains of u_bankN and bits 32 to 39 the top's own
+lengths=""
+if [[ $design == fhtx ]]; then
+  chains=40
+  sources=("$netlist" "$partition")
+  check_total "$netlist" "$report"
+  check_total "$partition" "$partition_report"
+  for ((chain = 0; chain < chains; chain++)); do
+    if ((chain < 32)); then
+      lengths="$lengths +length$chain=$(length_of "$partition_report" $((chain % 4)))"
+    else
+      lengths="$lengths +length$chain=$(length_of "$report" $chain)"
+    fi
+  done
+  define=-DFHTX
+else
+  chains=4
+  sources=("$netlist")
+  define=
+  check_total "$netlist" "$report"
+  for ((chain = 0; chain < chains; chain++)); do
+    lengths="$lengths +length$chain=$(length_of "$report" $chain)"
+  done
+fi
+
+# SCAN_SHIFT_EXTRA shortens the pattern to the longest chain and that many bits more, and
+# SCAN_SHIFT_HOLD holds each random bit for that many cycles
+pattern="${SCAN_SHIFT_EXTRA:+ +extra=$SCAN_SHIFT_EXTRA}${SCAN_SHIFT_HOLD:+ +hold=$SCAN_SHIFT_HOLD}"
+
+iverilog -g2012 $define -o "$out/sim" -s scan_shift_tb "${sources[@]}" tb/fakeram_256x128.sv "$out/cells.v" \
+  scripts/scan_shift_tb.sv
+vvp -n "$out/sim" $lengths $pattern | tee "$out/log"
 grep -q "^$chains passed, 0 failed" "$out/log"

@@ -1,5 +1,5 @@
 # SCAN_CHAINS pairs each clock port with its number of chains ("clk 4"), which take scan_in and
-# scan_out bits in that order
+# scan_out bits in that order, from bit SCAN_PORT_OFFSET on (0 if unset)
 set block [ord::get_db_block]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
@@ -26,10 +26,6 @@ proc first_input {inst} {
   return ""
 }
 
-proc is_tie {iterm} {
-  return [expr {$iterm ne "" && [string match TIE* [[[$iterm getInst] getMaster] getName]]}]
-}
-
 # the clock port behind a flop, through buffers and clock gates
 proc clock_port {flop} {
   set net [[$flop findITerm CLK] getNet]
@@ -40,9 +36,45 @@ proc clock_port {flop} {
     }
     set inst [$driver getInst]
     set clock [$inst findITerm CLK]
-    set net [expr {$clock ne "NULL" ? [$clock getNet] : [[first_input $inst] getNet]}]
+    set input [expr {$clock ne "NULL" ? $clock : [first_input $inst]}]
+    if {$input eq "" || [$input getNet] eq "NULL"} {
+      error "scan_stitch: the clock of [$flop getName] comes from [$inst getName], which has no clock input"
+    }
+    set net [$input getNet]
   }
   return [[lindex [$net getBTerms] 0] getName]
+}
+
+# the flop that a synchronizer's first stage feeds, through the gates between them
+proc second_stage {flop} {
+  set stages {}
+  set gates 0
+  set nets [list [[$flop findITerm QN] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend stages $inst
+      } elseif {[regexp {^(SDF|DFF|ICG|grid_bank)} $master] || [incr gates] > 8} {
+        error "scan_stitch: synchronizer stage [$flop getName] drives [$inst getName] ($master)"
+      } else {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  if {[llength $stages] != 1} {
+    error "scan_stitch: synchronizer stage [$flop getName] feeds [llength $stages] flip-flops, not one"
+  }
+  return [lindex $stages 0]
 }
 
 # bands of rows, north to south when southward is set, taken west to east and back in turn
@@ -85,7 +117,7 @@ proc drop_unloaded {net} {
   }
 }
 
-# a buffer beside a port, between the nets given
+# a buffer between the nets given, beside the port's pin and inside the core
 proc port_buffer {port name input output} {
   set block [$port getBlock]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)] $name]
@@ -108,7 +140,10 @@ proc port_buffer {port name input output} {
   set pin [$port getBBox]
   set core [$block getCoreArea]
   set height [[[lindex [$block getRows] 0] getSite] getHeight]
-  $buffer setLocation [$pin xMin] [expr {[$core yMax] - $height}]
+  set width [[$buffer getMaster] getWidth]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - $height)}]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
 
@@ -118,34 +153,78 @@ foreach inst [$block getInsts] {
     dict lappend domains [clock_port $inst] [list {*}[centre $inst] $inst]
   }
 }
-foreach domain [dict keys $domains] {
+dict for {domain flops} $domains {
   if {![dict exists $::env(SCAN_CHAINS) $domain]} {
-    error "scan_stitch: flops clocked by $domain, which SCAN_CHAINS leaves out"
+    error "scan_stitch: [llength $flops] scan flops are clocked by $domain, which SCAN_CHAINS leaves out"
+  }
+}
+dict for {domain chains} $::env(SCAN_CHAINS) {
+  if {![dict exists $domains $domain]} {
+    error "scan_stitch: SCAN_CHAINS gives $domain $chains chains, but no scan flop is clocked by it"
   }
 }
 
+# The second stage of each synchronizer is taken out of the strips and follows its first stage,
+# so that the first stage drives nothing else and never ends a chain.
+set followers {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [regexp {_sync[./]meta[^./]*$} [$inst getName]]} {
+    dict set followers $inst [second_stage $inst]
+  }
+}
+set paired [dict values $followers]
+
 # strips of equal count from west to east, one a chain
 set chain 0
+if {[info exists ::env(SCAN_PORT_OFFSET)] && $::env(SCAN_PORT_OFFSET) ne ""} {
+  set chain $::env(SCAN_PORT_OFFSET)
+}
 set report {}
 dict for {domain chains} $::env(SCAN_CHAINS) {
-  set flops [lsort -integer -index 0 [dict get $domains $domain]]
+  set flops {}
+  foreach flop [lsort -integer -index 0 [dict get $domains $domain]] {
+    if {[lindex $flop 2] ni $paired} {
+      lappend flops $flop
+    }
+  }
   set total [llength $flops]
+  if {$total < $chains} {
+    error "scan_stitch: $total scan flops clocked by $domain are too few for $chains chains"
+  }
   set start 0
   for {set strip 0} {$strip < $chains} {incr strip} {
     set length [expr {$total / $chains + ($strip < $total % $chains ? 1 : 0)}]
     set members [lrange $flops $start [expr {$start + $length - 1}]]
     incr start $length
 
-    # A chain runs down the west half of its strip and back up the east half, so that it starts and
-    # ends beside the ports on the north edge.
+    # A chain runs away from its ports through the west half of its strip and back through the east
+    # half, so that it starts and ends on the side that faces them.
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL"} {
+      error "scan_stitch: chain $chain has no scan_in\[$chain\] port"
+    }
+    set pin [$port getBBox]
+    set middle [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set sum 0
+    foreach flop $members {
+      incr sum [lindex $flop 1]
+    }
+    set away [expr {$middle * [llength $members] > $sum}]
     set half [expr {$length / 2}]
     set band [expr {$::env(SCAN_BAND_ROWS) * $row_height}]
-    set order [concat \
-      [serpentine [lrange $members 0 [expr {$half - 1}]] $band 1] \
-      [serpentine [lrange $members $half end] $band 0]]
+    set order {}
+    foreach flop [concat \
+      [serpentine [lrange $members 0 [expr {$half - 1}]] $band $away] \
+      [serpentine [lrange $members $half end] $band [expr {!$away}]]] {
+      lappend order $flop
+      set inst [lindex $flop 2]
+      if {[dict exists $followers $inst]} {
+        set follower [dict get $followers $inst]
+        lappend order [list {*}[centre $follower] $follower]
+      }
+    }
 
     # scan_in feeds the first SI through a port buffer, and each QN the next SI
-    set port [$block findBTerm "scan_in\[$chain\]"]
     if {[$port getNet] eq "NULL"} {
       $port connect [odb::dbNet_create $block "scan_in\[$chain\]"]
     }
@@ -169,12 +248,17 @@ dict for {domain chains} $::env(SCAN_CHAINS) {
 
     # the last QN drives scan_out through a port buffer, in place of the constant
     set port [$block findBTerm "scan_out\[$chain\]"]
+    if {$port eq "NULL"} {
+      error "scan_stitch: chain $chain has no scan_out\[$chain\] port"
+    }
     set constant [$port getNet]
-    $port disconnect
-    drop_unloaded $constant
+    if {$constant ne "NULL"} {
+      $port disconnect
+      drop_unloaded $constant
+    }
     port_buffer $port "scan_output_buffer$chain" $source [odb::dbNet_create $block "scan_out\[$chain\]"]
 
-    lappend report [list $chain $domain $length [[lindex $order 0 2] getName] [[lindex $order end 2] getName]]
+    lappend report [list $chain $domain [llength $order] [[lindex $order 0 2] getName] [[lindex $order end 2] getName]]
     incr chain
   }
 }

@@ -42,6 +42,13 @@ export MAX_ROUTING_LAYER = M7
 # routability mode never reached its target here, because the spine's capacity sets the
 # congestion, and it doubled the run time, so congestion is judged by global route instead
 export PRE_GLOBAL_PLACE_TCL = flow/fhtx/lane_registers.tcl
+# then the gap blockages turn soft and the scan chains are stitched: seven on clk and one on hclk,
+# on scan_in and scan_out bits 32 to 39 after the partitions' 32
+export POST_GLOBAL_PLACE_TCL = flow/fhtx/post_global_place.tcl
+export SCAN_CHAINS = clk 7 hclk 1
+export SCAN_PORT_OFFSET = 32
+export SCAN_BAND_ROWS = 8
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 # the top's cells take about a quarter of the spine, and the rest is left to the buses
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1

@@ -31,7 +31,7 @@ FHTX_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FHTX_CHECK = openroad -python -exit flow/check_floorplan.py --level fhtx --config flow/fhtx/config.mk
 
-.PHONY: fhtx fhtx-synth fhtx-floorplan fhtx-place fhtx-cts fhtx-route fhtx-timing fhtx-grt
+.PHONY: fhtx fhtx-views fhtx-synth fhtx-floorplan fhtx-place fhtx-cts fhtx-route fhtx-timing fhtx-grt
 .PHONY: fhtx-check-floorplan fhtx-check-floorplan-fault fhtx-clean
 
 fhtx-synth:
@@ -51,6 +51,18 @@ fhtx-route:
 
 fhtx:
 	$(FHTX_ORFS) finish
+
+# hand-off views of the routed top, one session a corner, each with the partition's view of that corner
+FHTX_HANDOFF = $(FHTX_WORK)/views
+fhtx-views: fhtx
+	for corner in slow typical fast; do \
+	  $(FHTX_ORFS) run RUN_SCRIPT=flow/common/views.tcl RUN_LOG_NAME_STEM=6_views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_ODB=$(FHTX_RESULTS)/6_final.odb VIEW_SPEF=$(FHTX_RESULTS)/6_final.spef \
+	    VIEW_LIBS=$(FHTX_VIEWS)/grid_bank_$$corner.lib VIEW_DIR=$(FHTX_HANDOFF) || exit 1; \
+	done
+	cp $(FHTX_RESULTS)/6_final.gds $(FHTX_HANDOFF)/fhtx.gds
+	cp $(FHTX_RESULTS)/6_final.v $(FHTX_HANDOFF)/fhtx.v
+	cp $(FHTX_RESULTS)/6_final.spef $(FHTX_HANDOFF)/fhtx.spef
 
 # the reports and checks below read the placed top as it stands, so that a change
 # of the partition's views does not start the whole flow again under them

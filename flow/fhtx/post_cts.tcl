@@ -9,7 +9,11 @@ set_false_path -setup -from [get_ports scan_en]
 
 estimate_parasitics -placement
 unset_dont_use [get_lib_cells */HB*]
-repair_timing_helper
+repair_timing_helper -setup
+
+# Hold repair is bounded, because in the first run its total stopped improving near -2.3 ns after
+# about 12,000 iterations and it went on adding buffers that fixed nothing.
+repair_timing_helper -hold -max_iterations 12000
 
 detailed_placement
 check_placement -verbose

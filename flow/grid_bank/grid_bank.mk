@@ -37,16 +37,18 @@ grid_bank-route:
 # views for the top from the routed partition, one session a corner
 grid_bank-views: grid_bank
 	for corner in slow typical fast; do \
-	  $(GRID_BANK_ORFS) run RUN_SCRIPT=flow/grid_bank/views.tcl RUN_LOG_NAME_STEM=6_views_$$corner \
+	  $(GRID_BANK_ORFS) run RUN_SCRIPT=flow/common/views.tcl RUN_LOG_NAME_STEM=6_views_$$corner \
 	    VIEW_CORNER=$$corner VIEW_ODB=$(GRID_BANK_RESULTS)/6_final.odb VIEW_SPEF=$(GRID_BANK_RESULTS)/6_final.spef \
 	    VIEW_DIR=$(GRID_BANK_VIEWS) || exit 1; \
 	done
 	cp $(GRID_BANK_RESULTS)/6_final.gds $(GRID_BANK_VIEWS)/grid_bank.gds
+	cp $(GRID_BANK_RESULTS)/6_final.v $(GRID_BANK_VIEWS)/grid_bank.v
+	cp $(GRID_BANK_RESULTS)/6_final.spef $(GRID_BANK_VIEWS)/grid_bank.spef
 
 # the same views from the placed partition, with estimated wires, so that the top can start early
 grid_bank-views-early: grid_bank-place
 	for corner in slow typical fast; do \
-	  $(GRID_BANK_ORFS) run RUN_SCRIPT=flow/grid_bank/views.tcl RUN_LOG_NAME_STEM=3_views_$$corner \
+	  $(GRID_BANK_ORFS) run RUN_SCRIPT=flow/common/views.tcl RUN_LOG_NAME_STEM=3_views_$$corner \
 	    VIEW_CORNER=$$corner VIEW_ODB=$(GRID_BANK_RESULTS)/3_place.odb VIEW_DIR=$(GRID_BANK_VIEWS) || exit 1; \
 	done
 

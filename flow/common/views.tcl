@@ -1,10 +1,13 @@
 # one corner a session, because with several loaded every view takes the slow clock-to-output
 set corner $::env(VIEW_CORNER)
 set folder $::env(VIEW_DIR)
+set design $::env(DESIGN_NAME)
 file mkdir $folder
 
 set libraries [dict get {slow WC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner]
-foreach library [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
+# a hardened block's own view of the same corner comes in VIEW_LIBS, the kit's SRAM view in ADDITIONAL_LIBS
+set macro_libraries [expr { [info exists ::env(VIEW_LIBS)] ? $::env(VIEW_LIBS) : $::env(ADDITIONAL_LIBS) }]
+foreach library [concat $::env($libraries) $macro_libraries] {
   read_liberty $library
 }
 read_db $::env(VIEW_ODB)
@@ -13,7 +16,7 @@ read_db $::env(VIEW_ODB)
 set source [open $::env(SDC_FILE)]
 set constraints [read $source]
 close $source
-set copy [open $folder/grid_bank_views.sdc w]
+set copy [open $folder/${design}_views.sdc w]
 puts $copy [regsub -all -line {^set_driving_cell .*$} $constraints {}]
 close $copy
 
@@ -23,15 +26,15 @@ close $copy
 if {[info exists ::env(VIEW_SPEF)]} {
   set ::clock_tree_built 1
   read_spef $::env(VIEW_SPEF)
-  read_sdc $folder/grid_bank_views.sdc
+  read_sdc $folder/${design}_views.sdc
   read_spef $::env(VIEW_SPEF)
 } else {
-  read_sdc $folder/grid_bank_views.sdc
+  read_sdc $folder/${design}_views.sdc
   source $::env(LAYER_PARASITICS_FILE)
   estimate_parasitics -placement
 }
 
-write_timing_model -library_name grid_bank_$corner $folder/grid_bank_$corner.lib
+write_timing_model -library_name ${design}_$corner $folder/${design}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $folder/grid_bank.lef
+  write_abstract_lef -bloat_occupied_layers $folder/$design.lef
 }
