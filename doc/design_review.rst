@@ -64,7 +64,11 @@ and names the run.
        synchronizers keep the asynchronous cell, outside the chains.
      - scan shift simulation, equivalence after the scan swap, four-state
        reset simulation
-     - open
+     - partition passed (its four chains shift in ``make grid_bank-scan``,
+       and sign-off's equivalence of the final netlist passes); the reset
+       simulation passes at 056be45; the top's 40 chains shifted on the
+       netlist stitched at global placement, but not yet on a final netlist,
+       so open at the top
    * - R6
      - The cut just east of the elbow carries about 1,600 nets against 1,603
        tracks.
@@ -72,7 +76,9 @@ and names the run.
      - Lane registers, lane buffers and framers together under the notch east
        of the elbow; about 1,020 nets on the busiest cut.
      - global route of the top without overflow, congestion map in runs/
-     - open
+     - open: with the first 42 um spine the top overflowed by 371,573, and
+       with the 80 um spine of the specification's Floorplan by 4,985 (runs
+       5 and 6); the top with the RTL of 056be45 is not yet routed
    * - R7
      - With one release per section, the C-plane message leads its U-plane by
        at most 1.27 us, far less than the radio unit's C-plane advance.
@@ -101,7 +107,8 @@ and names the run.
      - minor
      - Figures corrected: about 650 ps for the worst return path.
      - flat timing with extracted parasitics, per-bank table
-     - open
+     - open: the script (``make measure-flat``) runs on the partition, and
+       the top is not yet routed
    * - R11
      - At 8 and 9-bit mantissas one PRB a cycle fills less than a beat, so
        ``tvalid`` falls inside packets.

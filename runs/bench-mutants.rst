@@ -54,3 +54,45 @@ advance divider's round from 80 to 96 cycles, within the 100 cycles that the
 interface document allows for a new advance, and the other changes the
 partition's ``wr_credit`` only in a cycle in which the write port is still in
 reset.
+
+Survivors at 056be45
+--------------------
+
+With the RTL of commit 056be45 the draw left three survivors
+(``build/signoff-r8-function``: 28 of 30 and 19 of 20 caught). The divider
+survivor above was judged invisible at the ports, but the interface document
+states that ``desc_ready`` stays low for the first 80 cycles after a core
+reset while the advances are divided, so its 96-cycle round is visible after
+all. Every run now ends with one more core reset and a strobe, and fails
+unless ``desc_ready`` first rises 80 to 90 cycles after the reset ends (84 on
+the design). With the mutant applied to a copy of the RTL, all twelve runs
+fail (``desc_ready first high 98 cycles after a core reset, not 80 to 90``),
+and with the lower bound set to 86 the unmutated design fails too.
+
+The other two survivors have no effect at the ports:
+
+- ``uplane_wanted[3]`` stuck at 1 changes the priority encoder's answer only
+  when no radio unit wants a U-plane release, and every use of that answer is
+  gated by ``uplane_select``, which is computed without that bit.
+- ``wr_credit`` without its reset gives one credit pulse in the cycle after
+  the partition's first reset edge, while the top's credit counter is still
+  held in reset, because the partition leaves reset a cycle after the top
+  and the top's reset passes a two-stage synchronizer. A reset pulse shorter
+  than one ``clk`` period could let the pulse through; the interface document
+  gives no minimum reset width, which is listed here as a weakness.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 056be45
+     - with the closing reset check
+   * - mutants caught, all
+     - 28 of 30
+     - 29 of 30
+   * - mutants caught, control
+     - 19 of 20
+     - 19 of 20
+   * - bench items
+     - 16 of 16
+     - 16 of 16

@@ -172,8 +172,8 @@ ran past the point where they had stopped, and were ended at the 22nd of 30
 for time, so no final overflow was read from run 7. After the clock tree the
 net is buffered and the question no longer arises in this form.
 
-Run 8: the RTL of this commit
------------------------------
+Run 8: the RTL of 056be45
+-------------------------
 
 Run 8 is the flow of run 7 with the gap blockages turned soft by the global
 placement hook, the scan chains stitched there (seven on ``clk`` of 2,730 to
@@ -190,3 +190,30 @@ It synthesized to 53,648 cells without buffers and ties. After legalization::
 which is within the 45 ps that the placed design may miss. Before
 ``repair_design`` the freshly stitched scan links were still unbuffered, and
 the worst of them read -296 ps.
+
+Run 8: clock tree
+-----------------
+
+The tree builder put the eight partitions' ``clk`` pins and the 302 clock
+gates on the macro tree and balanced it against the register tree with 195
+delay buffers. Setup repair after the tree ended at::
+
+       final |     280 |     562 |      400 |      0 |     6 |    +0.0% |  -70.192 |    -3926.2 |      -90.0 |      2 | u_bank5/scan_in[2]
+
+The scan inputs of the partitions farthest from their pins miss the 40% of
+the period that the scan ports are given in the functional mode, as the
+scan outputs did in run 6. Hold repair started from 20,316 violating
+endpoints and -144.4 ns of total slack, most of them grid-write data
+registers and scan links, and reached -2.3 ns after about 12,000 iterations
+and 6,400 buffers. From there it kept adding buffers without changing the
+total or the worst endpoint::
+
+       17670 |       0 |     910 |            0 |    +0.9% | -51.510 | -2285.049 | u_regs.u_request_sync.meta$_DFF_P_/SI
+
+That scan link, from ``u_release.hold[1]`` into the first stage of a
+synchronizer, is the worst hold path throughout, and its cause is not yet
+found. A second attempt with ``-max_iterations 12000`` ran past 15,000
+iterations and 10,800 buffers, so both were stopped. Run 8 is now repeated
+from the clock tree with hold repair bounded by ``-max_buffer_percent 10`` and no
+repair after global routing, so that the first pass reaches routing with its
+misses measured.

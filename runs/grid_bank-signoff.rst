@@ -51,3 +51,10 @@ Register skew 31.6 ps, mean insertion 240.7 ps at SS; four scan chains of
 650, 650, 650 and 649 flops pass ``make grid_bank-scan`` (4 passed), and the
 broken-chain copy fails as intended. The outputs ``rt_data[7:4]`` are the
 reserved zero bits of udCompParam, listed under ``[[allow]]``.
+
+The full run was repeated on the unchanged layout with the RTL and bench of
+commit 056be45 and the closing reset check of the next commit, because the
+bench, coverage and mutants run the whole design's RTL and the top's
+``levels`` check wants a partition run on the same RTL: SIGNOFF PASS again,
+setup +8.2 ps at SS, power 50.6 mW (``signoff run signoff/grid_bank.toml -j 3``,
+37 minutes).

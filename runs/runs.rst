@@ -148,7 +148,7 @@ Commits name the RTL and scripts that the run used.
      - 
      - 
      - 
-     - RTL of this commit
+     - 056be45
    * - 8
      - ``fhtx``
      - placed, legalized
@@ -158,7 +158,7 @@ Commits name the RTL and scripts that the run used.
      - 
      - 
      - 53,648 cells without buffers and ties at synthesis
-     - RTL of this commit
+     - 056be45
 
 Records of the runs that decided something: ``grid_bank-placement.rst``
 (runs 1 to 3), ``fhtx-placement.rst`` (runs 4 to 8),

@@ -9,6 +9,9 @@ module fhtx_tb;
   localparam int AHB_WRITE = 0;
   localparam int AHB_READ = 1;
   localparam int AHB_READ_ERROR = 2;
+  localparam int CLOSING_STROBE = 10;
+  localparam int READY_AFTER_RESET = 80;
+  localparam int READY_SLACK = 10;
 
   typedef enum int {
     STROBE,
@@ -277,6 +280,10 @@ module fhtx_tb;
   bit desc_taken = 0;
   int core_hold = 0;
   int fabric_hold = 0;
+
+  // closing reset
+  bit closing = 0;
+  longint closing_start = 0;
 
   task automatic fail(input string text);
     errors++;
@@ -734,12 +741,41 @@ module fhtx_tb;
         gw_valid <= 1'b0;
       end
 
-      // end of run: case accesses first, then the counters
+      // end of run: case accesses first, then the counters, then a core reset
       if (ending && !counters_queued && !u_ahb.busy()) begin
         counters_queued = 1;
         load_counters({folder, "/expect.txt"});
       end
-      if (ending && counters_queued && !u_ahb.busy()) finish_run();
+      if (ending && counters_queued && !u_ahb.busy() && !closing) begin
+        closing = 1;
+        closing_start = cycle;
+        core_hold = 4;
+        ->core_reset_start;
+      end
+
+      // closing reset
+      // A strobe 10 cycles after the reset is converted well within the 80 cycles in which the default advances are
+      // divided, so desc_ready first rises between 80 and 90 cycles after the reset. The 10 cover the reset
+      // synchronizer and the registered ready.
+      if (closing && !finished) begin
+        desc_valid <= 1'b0;
+        gw_valid <= 1'b0;
+        if (core_end > closing_start && cycle == core_end + CLOSING_STROBE - 1) begin
+          sym_strobe <= 1'b1;
+          sym_time <= 32'h0000_1000;
+        end
+        if (core_end > closing_start && rst_n && desc_ready === 1'b1) begin
+          $display("closing reset: desc_ready first high %0d cycles after the reset", cycle - core_end);
+          if (cycle - core_end < READY_AFTER_RESET || cycle - core_end > READY_AFTER_RESET + READY_SLACK) begin
+            fail($sformatf("desc_ready first high %0d cycles after a core reset, not %0d to %0d", cycle - core_end,
+                           READY_AFTER_RESET, READY_AFTER_RESET + READY_SLACK));
+          end
+          finish_run();
+        end else if (cycle > closing_start + 4 * READY_AFTER_RESET) begin
+          fail("desc_ready never high after the closing core reset");
+          finish_run();
+        end
+      end
 
       if (!finished && (total_errors() >= ERROR_LIMIT || (loaded && end_cycle == NEVER))) abort();
       if (!finished && end_cycle != NEVER && cycle > end_cycle + WATCHDOG_CYCLES) begin

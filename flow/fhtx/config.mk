@@ -68,3 +68,8 @@ export HOLD_SLACK_MARGIN = 15
 # routing and finishing
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 export ADDITIONAL_GDS = $(FHTX_BANK_GDS)
+
+# global route: no repair after it, because in run 8 the hold repair after the tree stopped
+# converging, and a dirty first pass goes on to detailed routing with any overflow measured
+export SKIP_INCREMENTAL_REPAIR = 1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

@@ -11,9 +11,10 @@ estimate_parasitics -placement
 unset_dont_use [get_lib_cells */HB*]
 repair_timing_helper -setup
 
-# Hold repair is bounded, because in the first run its total stopped improving near -2.3 ns after
-# about 12,000 iterations and it went on adding buffers that fixed nothing.
-repair_timing_helper -hold -max_iterations 12000
+# Hold repair is bounded by the buffers it may add, because its total stopped improving near
+# -2.3 ns after about 10,000 iterations and 6,400 buffers, and it went on adding buffers that
+# fixed nothing; -max_iterations did not stop it.
+repair_timing_helper -hold -max_buffer_percent 10
 
 detailed_placement
 check_placement -verbose

@@ -5,57 +5,71 @@ it buffers the resource grid that the precoder writes, reads it back one
 section at a time, compresses every PRB with block floating point and sends
 U-plane and C-plane messages on two 256-bit AXI4-Stream links to the
 fronthaul MAC. It is built in ASAP7 at 1,105.92 MHz as a top level and eight
-hardened `grid_bank` partitions of six 256x128 SRAMs each. The design is
-specified in `doc/plan.rst` and `doc/interface.rst`; review findings and their
-tests are in `doc/design_review.rst`.
+hardened `grid_bank` partitions of six 256x128 SRAMs each. The specification
+(Fronthaul transmit engine, and Interface) and the Design review with the
+tests of its findings are in `doc/`.
 
 ![placed top level](runs/fhtx_placed.png)
 
-The picture is the top after placement (run 5 of runs/runs.rst): the L
-outline with the notch for the MAC blocked, five partitions in the bottom row
-and three mirrored west of the notch, and the spine between them.
+The picture is the top after placement (run 8 of the runs table, commit
+056be45): the L outline of 590.65 x 459.54 um with the notch for the MAC
+hatched, the eight partitions in grey, and the top's cells in the spine
+between them, coloured by unit (release red, walker orange, gather green,
+lane buffers blue and cyan, framers purple and pink, grid write brown, AHB
+registers olive, buffers dark grey). The green bars are the lane registers,
+fixed east of the elbow.
 
-The design is **not signed off**. Both levels are placed. The top misses its
-placed timing target and its global route overflows, and no full `signoff
-run` has been made at the top. The partition `grid_bank` has been routed to
-GDS and gives SIGNOFF PASS on its own (runs/grid_bank-signoff.rst). What is open is listed under Status.
+The design is **not signed off**. The partition `grid_bank` is routed to GDS
+and gives SIGNOFF PASS on its own. The top is placed within its timing target
+and stitched for scan; its clock tree, routing, GDS and full sign-off are not
+done. What is open is listed under Status.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Symbol of 2,184 PRBs at 12 bits | at most 1,400 cycles | 1,335 cycles, to the last beat on the link | bench `test=workload`, cf02ae5 |
-| Read latency, every bank | at most 10, identical | 7 for all eight banks | bench `test=latency`, cf02ae5 |
-| Bench runs | all pass | 12 of 12 | `signoff --only bench`, cf02ae5 |
-| Coverage, lines and branches | 90% | 97.6% and 96.0% | `signoff --only coverage`, cf02ae5 |
-| Mutants, all and control | 85% and 70% | 96.7% and 95% | `signoff --only mutants`, cf02ae5 |
-| Partition cells, synthesis | about 20,000 planned | 12,845, 11,951 without buffers | runs/runs.rst run 3, d4808b8 |
-| Top cells of its own, synthesis | about 18,000 planned, 54,000 allowed | about 60,000 with buffers (not yet judged by `signoff`) | runs/runs.rst run 5, 1f4fb39 |
-| Partition placed WNS at SS | at least -45 ps | 0 (worst slack +161 ps) | runs/runs.rst run 3, d4808b8 |
-| Partition utilization | 53% at the start | 55.5% after placement | runs/runs.rst run 3, d4808b8 |
-| Top WNS at SS, global placement | at least -45 ps | -29.2 ps | runs/runs.rst run 5, 1f4fb39 |
-| Top WNS at SS, legalized | at least -45 ps | -193.9 ps, **open** | runs/runs.rst run 5, 1f4fb39 |
-| Top global route overflow | none | 371,573, **open** | runs/runs.rst run 5, 1f4fb39 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | `grid_bank`: SIGNOFF PASS (+8.2 ps setup, +11.0 ps hold, runs/grid_bank-signoff.rst); `fhtx`: not run, **open** | this commit |
+| Symbol of 2,184 PRBs at 12 bits | at most 1,400 cycles | 1,335 cycles, to the last beat on the link | bench `test=workload`, 056be45 |
+| Read latency, every bank | at most 10, identical | 7 for all eight banks | bench `test=latency`, 056be45 |
+| Bench runs | all pass | 12 of 12 (16 of 16 items) | `signoff --only bench`, 056be45 |
+| Coverage, lines and branches | 90% | 97.6% and 96.1% | `signoff --only coverage`, 056be45 |
+| Mutants, all and control | 85% and 70% | 96.7% (29 of 30) and 95% (19 of 20); the two survivors have no effect at the ports, see runs/bench-mutants.rst | `signoff --only mutants`, bench of this commit on the RTL of 056be45 |
+| Partition cells, synthesis | about 20,000 planned | 12,845, 11,951 without buffers | runs table run 3, d4808b8 |
+| Top cells of its own, synthesis | about 18,000 planned, 54,000 allowed without buffers and ties | 58,183, 53,648 without buffers and ties | runs table run 8, 056be45 |
+| Partition placed WNS at SS | at least -45 ps | 0 (worst slack +161 ps) | runs table run 3, d4808b8 |
+| Top placed WNS at SS, legalized | at least -45 ps | -21.0 ps (TNS -29 ps) | runs table run 8, 056be45 |
+| Top global route overflow | none | 4,985 with the RTL of 438a8fe (run 6); not yet read since | runs table run 6 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +8.2 ps at SS, hold +11.0 ps at FF, skew 31.6 ps | runs/grid_bank-signoff.rst |
+| Partition SLVT share | at most 32% | 19.1% | `make measure-slvt-grid_bank`, 056be45 |
+| Top sign-off | SIGNOFF PASS | not run, **open** | |
+| Flat timing and per-bank table | met at SS and FF | not run, **open** (the top is not routed) | |
 
 `RE_PER_CYCLE` is 12. The partition came out at about 60% of its estimate,
 and a quick count at 6 gave fewer cells still (9,212 against 10,156), so 12 is
-the nearer to 20,000 cells.
+the nearer to 20,000 cells. The top's own logic is three times its estimate,
+because its lane buffers and section store hold about 11,300 flip-flops. It
+is synthesized flat, which keeps it 352 cells under the size limit; with
+module boundaries kept it was 521 cells over.
 
 ## Status
 
 - Closed: the specification, the reference model, the RTL at full size, the
   bench with all twelve runs, coverage and mutants, the four-state reset
-  simulation, the constraints of both levels and modes, the partition through
-  placement with its checks and early sign-off, the top's floorplan.
-- Open: the top's placed timing (the descriptor port and the symbol clock's
-  `time_valid` fan-out, see runs/fhtx-placement.rst), the top's global-route
-  overflow, scan stitching, clock tree, routing and GDS of the top, the full
-  sign-off runs, flat timing and the hand-off table.
+  simulation, the constraints of both levels and modes, the partition routed
+  to GDS with SIGNOFF PASS and its hand-off views, the top's outline (80 um
+  spine, derived in the specification's Floorplan), its placement within
+  45 ps of the period, scan stitched at both levels, the bump array.
+- Open: the top's clock tree (its hold repair stopped converging near
+  -2.3 ns of total slack, see runs/fhtx-placement.rst), routing, GDS and full
+  sign-off; flat timing and the per-bank hand-off table; the scan shift
+  simulation and the measurement scripts on the routed top; RTL freeze.
 - Known weaknesses: a symbol that the precoder skips reads as written; the
   store keeps a section's symbol modulo 16; with the nominal symbol length a
-  release can come up to 576 cycles early in a long-cyclic-prefix symbol; the
-  top's own cell count is above its plan of 18,000.
+  release can come up to 576 cycles early in a long-cyclic-prefix symbol;
+  the scan ports are timed in the functional mode at 40% of the period, which
+  the partitions farthest from their scan pins missed by up to 85 ps at the
+  clock-tree stage; the interface gives no minimum reset width, and a core
+  reset shorter than one `clk` period could give bank 0 a spurious write
+  credit.
 
 ## Required tools
 
@@ -73,6 +87,21 @@ partition through global placement with its constraint, placement, supply and
 floorplan checks, `signoff run --early` on the placed partition and on the
 synthesized top, `signoff run --only lock,design,bench,coverage,mutants` on
 the top, and the four-state reset simulation.
+
+## Build targets
+
+| Target | What it does |
+|---|---|
+| `make` | both levels from a clean checkout: the partition to GDS and its views, then the top to GDS |
+| `make signoff` | the same, then the bump sources, `signoff run` on both levels, the measurement scripts and their fault runs, the scan shift simulations of both levels and their broken-chain runs, and the four-state reset simulation |
+| `make views` | hand-off views of both levels under `build/*/views`: GDS, abstract LEF, Liberty at SS, TT and FF (each written in a session of its own), netlist, SPEF and SDC |
+| `make measure`, `make measure-fault` | SLVT share, utilization, clock skew and insertion across both levels, flat timing at SS and FF with the per-bank table; each has a run on a bad input that must fail |
+| `make fhtx-bumps` | the top's bump array as `signoff`'s power sources (`signoff/fhtx_power.toml`, generated) |
+| `make grid_bank-scan`, `make fhtx-scan` | scan shift through every chain of the final netlists |
+
+Where `signoff` does not measure a figure (the SLVT share, the utilization of
+the top outside its partitions, skew and insertion across both levels, flat
+timing, scan shift), the project's own scripts above stand in.
 
 ## Layout of the repository
 
