@@ -217,3 +217,28 @@ iterations and 10,800 buffers, so both were stopped. Run 8 is now repeated
 from the clock tree with hold repair bounded by ``-max_buffer_percent 10`` and no
 repair after global routing, so that the first pass reaches routing with its
 misses measured.
+
+The repeat, with the post-tree script of the commit that carries this
+record (which catches RSZ-0060 so that the step ends), stopped hold repair at
+its bound of 8% of the instances::
+
+   [INFO RSZ-0032] Inserted 6950 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+   post_cts: hold repair ended: RSZ-0060
+   worst slack max -70.19
+   worst slack min -51.58
+   tns max -315.34
+
+The clock tree itself is the cause to chase next. ``report_clock_skew``
+reads 405 ps of setup skew::
+
+    790.67 source latency u_grid_write.wr_row[8]$_DFF_P_/CLK ^
+   -392.84 target latency u_bank2/clk ^
+
+so the top's registers are clocked far later than the partitions'
+``clk`` pins, against the plan's balance of the top's registers with each
+partition's pin plus the insertion delay of its view (about 240 ps). The
+macro tree carries the partitions and the 302 clock gates together, and the
+195 delay buffers that balanced it against the register tree are the likely
+cause; that and the hold misses it leaves (20,316 endpoints before repair)
+are the next run's work.

@@ -159,6 +159,16 @@ Commits name the RTL and scripts that the run used.
      - 
      - 53,648 cells without buffers and ties at synthesis
      - 056be45
+   * - 8
+     - ``fhtx``
+     - clock tree, repaired
+     - -70.2 (partition scan inputs)
+     - -315
+     - -51.6
+     - 
+     - 
+     - 6,950 hold buffers, repair stopped at its bound
+     - 056be45, with the hold bound of the commit after c41ca72
 
 Records of the runs that decided something: ``grid_bank-placement.rst``
 (runs 1 to 3), ``fhtx-placement.rst`` (runs 4 to 8),

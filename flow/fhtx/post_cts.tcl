@@ -13,8 +13,11 @@ repair_timing_helper -setup
 
 # Hold repair is bounded by the buffers it may add, because its total stopped improving near
 # -2.3 ns after about 10,000 iterations and 6,400 buffers, and it went on adding buffers that
-# fixed nothing; -max_iterations did not stop it.
-repair_timing_helper -hold -max_buffer_percent 10
+# fixed nothing; -max_iterations did not stop it. Reaching the bound is an error (RSZ-0060),
+# which would end the step, so it is reported and the misses are left to sign-off.
+if { [catch { repair_timing_helper -hold -max_buffer_percent 8 } message] } {
+  puts "post_cts: hold repair ended: $message"
+}
 
 detailed_placement
 check_placement -verbose

@@ -21,7 +21,8 @@ fixed east of the elbow.
 
 The design is **not signed off**. The partition `grid_bank` is routed to GDS
 and gives SIGNOFF PASS on its own. The top is placed within its timing target
-and stitched for scan; its clock tree, routing, GDS and full sign-off are not
+and stitched for scan, and its first clock tree is built but skewed by about
+400 ps against the partitions; its routing, GDS and full sign-off are not
 done. What is open is listed under Status.
 
 ## Targets and measured results
@@ -37,7 +38,8 @@ done. What is open is listed under Status.
 | Top cells of its own, synthesis | about 18,000 planned, 54,000 allowed without buffers and ties | 58,183, 53,648 without buffers and ties | runs table run 8, 056be45 |
 | Partition placed WNS at SS | at least -45 ps | 0 (worst slack +161 ps) | runs table run 3, d4808b8 |
 | Top placed WNS at SS, legalized | at least -45 ps | -21.0 ps (TNS -29 ps) | runs table run 8, 056be45 |
-| Top global route overflow | none | 4,985 with the RTL of 438a8fe (run 6); not yet read since | runs table run 6 |
+| Top after the clock tree, SS | WNS at least -45 ps at placement; met at sign-off | setup -70.2 ps (the partitions' scan inputs), hold -51.6 ps, 6,950 hold buffers, 405 ps of setup skew by `report_clock_skew`, **open** | runs table run 8, 056be45 with the hold bound of this commit |
+| Top global route overflow | none | 4,985 with the RTL of 438a8fe (run 6); run 8's global route had not ended at this commit | runs table run 6 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +8.2 ps at SS, hold +11.0 ps at FF, skew 31.6 ps | runs/grid_bank-signoff.rst |
 | Partition SLVT share | at most 32% | 19.1% | `make measure-slvt-grid_bank`, 056be45 |
 | Top sign-off | SIGNOFF PASS | not run, **open** | |
@@ -58,10 +60,13 @@ module boundaries kept it was 521 cells over.
   to GDS with SIGNOFF PASS and its hand-off views, the top's outline (80 um
   spine, derived in the specification's Floorplan), its placement within
   45 ps of the period, scan stitched at both levels, the bump array.
-- Open: the top's clock tree (its hold repair stopped converging near
-  -2.3 ns of total slack, see runs/fhtx-placement.rst), routing, GDS and full
-  sign-off; flat timing and the per-bank hand-off table; the scan shift
-  simulation and the measurement scripts on the routed top; RTL freeze.
+- Open: the top's clock tree (its registers are clocked about 400 ps after
+  the partitions' pins, and hold repair stopped converging near -2.3 ns of
+  total slack, see runs/fhtx-placement.rst), routing, GDS and full sign-off;
+  flat timing and the per-bank hand-off table; the scan shift simulation and
+  the measurement scripts on the routed top; the partitions' scan inputs,
+  which miss their functional-mode budget by up to 85 ps; RTL freeze, which
+  waits for flat timing.
 - Known weaknesses: a symbol that the precoder skips reads as written; the
   store keeps a section's symbol modulo 16; with the nominal symbol length a
   release can come up to 576 cycles early in a long-cyclic-prefix symbol;
