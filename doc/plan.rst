@@ -469,6 +469,19 @@ port buffers, the channels and margins beside the partitions are blocked for
 placement. The top has no horizontal track over a partition, so cells in two
 different channels could only be joined across one.
 
+RTL freeze
+----------
+
+The RTL is frozen at the state of commit 056be45, which the top's placement
+(run 8) and clock tree (run 9) used: the top's first clock tree met setup
+after repair, so no run called for a further change. Later RTL changes need
+a reason from a report, a review or a failing test, named in the commit. The
+final outline is the one above: a bounding box of 590.65 x 459.54 um, with
+the northeast notch of 236.36 x 189.81 um from x 354.29 um and y 269.73 um.
+It is derived from the partition's size, 107.09 x 183.69 um with its core at
+53% utilization, two rows of partitions about 6 um from the die's edges with
+10.8 um channels, and the 80 um spine.
+
 Clocking
 --------
 
@@ -477,7 +490,14 @@ fourth bottom partitions and runs along the spine. Each partition has its own
 tree from its ``clk`` pin. The top's tree balances its own registers against
 each partition's ``clk`` pin plus the insertion delay that the partition's
 view reports, so registers on both sides of a crossing see the same edge.
-SRAM clock pins hang on the register tree. Clock gates (``clock_gate``) sit
+The tree builder does not do this by itself: it puts the partitions' pins and
+the clock gates on one macro tree and does not count what hangs below a
+gate. After the tree is built, a script of the flow therefore groups the
+sinks, the registers on each leaf net and each partition's pin with its
+view's insertion delay added, and delays every group that arrives more than
+10 ps before the 95th percentile of the groups' mean arrivals at SS, first
+ahead of whole clock gates and then ahead of single leaf buffers, one buffer
+a round. Inside a partition, SRAM clock pins hang on the register tree. Clock gates (``clock_gate``) sit
 in front of the lane buffer entries, the write buffer, the pipeline stages
 that carry a valid bit, the section store entries and the framers' packing
 and output registers.

@@ -169,7 +169,18 @@ Commits name the RTL and scripts that the run used.
      - 
      - 6,950 hold buffers, repair stopped at its bound
      - 056be45, with the hold bound of the commit after c41ca72
+   * - 9
+     - ``fhtx``
+     - clock tree balanced, repaired
+     - -0.95
+     - -1.85
+     - +4.65
+     - 
+     - 
+     - 88,805 cells placed, 677 balancing buffers and 19,965 hold delay cells among them
+     - RTL of 056be45, flow of the commit that carries this row
 
 Records of the runs that decided something: ``grid_bank-placement.rst``
-(runs 1 to 3), ``fhtx-placement.rst`` (runs 4 to 8),
+(runs 1 to 3), ``fhtx-placement.rst`` (runs 4 to 8), ``fhtx-route.rst``
+(run 9),
 ``bench-latency-constant.rst`` and ``bench-mutants.rst``.

@@ -8,16 +8,24 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
 estimate_parasitics -placement
+
+# the tree builder leaves the registers below clock gates, the free ones and the partitions'
+# registers up to 156 ps apart at SS (run 8); each group is delayed towards a common arrival
+source flow/fhtx/clock_balance.tcl
+::balance_clock_tree
+report_clock_skew
+
 unset_dont_use [get_lib_cells */HB*]
 repair_timing_helper -setup
 
-# Hold repair is bounded by the buffers it may add, because its total stopped improving near
-# -2.3 ns after about 10,000 iterations and 6,400 buffers, and it went on adding buffers that
-# fixed nothing; -max_iterations did not stop it. Reaching the bound is an error (RSZ-0060),
-# which would end the step, so it is reported and the misses are left to sign-off.
-if { [catch { repair_timing_helper -hold -max_buffer_percent 8 } message] } {
-  puts "post_cts: hold repair ended: $message"
-}
+# a restart point for the hold stage below
+write_db $::env(RESULTS_DIR)/4_1_cts_setup.odb
+
+# Hold: the flow's repair fixed about 25 endpoints a minute here and would have needed hours for
+# the 16,180 endpoints that the balanced tree left (run 9a), most of them scan links and inputs
+# held at 0 ps against a tree of 780 ps, so delay cells go in by rounds, see hold_fix.tcl
+source flow/fhtx/hold_fix.tcl
+::hold_fix
 
 detailed_placement
 check_placement -verbose

@@ -1,0 +1,173 @@
+# Balances the top's clock tree after clock_tree_synthesis, ahead of timing repair.
+#
+# The tree builder puts the partitions' clk pins and the clock gates on one macro tree and
+# balances the register tree against it, but it does not count what lies below a clock gate, and
+# a partition's registers sit the insertion delay of its view behind its pin. In run 8 the gated
+# registers arrived 680 to 790 ps after the clock port at SS, the free ones 748 to 828 and the
+# partitions' registers 672 to 713 (pin plus the view's max_clock_tree_path).
+#
+# Here every leaf group, that is the registers on one clock net, or one partition's clk pin with
+# its view's insertion added, is delayed towards a common target arrival at SS, one buffer a
+# round, by insert_buffer ahead of the cell that drives the group, and the arrivals are read
+# again after each round. The target is the given percentile of the groups' mean arrivals, so
+# that a few late groups do not pull the whole tree up; those are left as they are.
+#
+# Variables: FHTX_BANK_SLOW_LIB (the partition's slow view), CLOCK_BALANCE_PERCENTILE,
+# CLOCK_BALANCE_TOLERANCE (ps), CLOCK_BALANCE_ROUNDS, CLOCK_BALANCE_BUFFER.
+
+proc ::balance_view_insertion { lib } {
+  # the partition's registers follow its clk pin by the view's max_clock_tree_path, rising edge
+  set text [read [set f [open $lib]]]
+  close $f
+  if { ![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} \
+          $text -> value] } {
+    error "clock_balance: no max_clock_tree_path in $lib"
+  }
+  return $value
+}
+
+# the leaf groups: name -> {driver-side pin to delay, offset (ps), sink pins}
+proc ::balance_groups { bank_offset } {
+  set groups [dict create]
+  set block [ord::get_db_block]
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set inst [get_cells -of_objects $pin]
+    set ref [get_property $inst ref_name]
+    if { [string match grid_bank* $ref] } {
+      # a partition: its own pin is delayed
+      set name [get_full_name $pin]
+      dict set groups $name [list $name $bank_offset [list $name]]
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set net_name [get_full_name $net]
+    if { [dict exists $groups $net_name] } {
+      set entry [dict get $groups $net_name]
+      dict set groups $net_name [lreplace $entry 2 2 [concat [lindex $entry 2] [list [get_full_name $pin]]]]
+      continue
+    }
+    # the driver of the leaf net: a buffer's input, or a clock gate's clock input
+    set driver [::balance_driver_input [get_full_name $pin]]
+    if { $driver eq "" } {
+      # driven straight from a port or by another cell: left as it is
+      continue
+    }
+    dict set groups $net_name [list $driver 0.0 [list [get_full_name $pin]]]
+  }
+  return $groups
+}
+
+proc ::balance_mean { entry } {
+  set sum 0.0
+  set count 0
+  foreach name [lindex $entry 2] {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    set sum [expr { $sum + $arrival }]
+    incr count
+  }
+  return [expr { $sum / $count + [lindex $entry 1] }]
+}
+
+proc ::balance_report { groups label } {
+  set means {}
+  dict for {name entry} $groups {
+    lappend means [::balance_mean $entry]
+  }
+  set means [lsort -real $means]
+  set count [llength $means]
+  puts [format "clock_balance: %s: %d groups, mean arrival at SS from %.1f to %.1f ps, median %.1f" \
+    $label $count [lindex $means 0] [lindex $means end] [lindex $means [expr { $count / 2 }]]]
+  return $means
+}
+
+# the cell input that drives a pin's net through the tree: a buffer's input or a clock gate's clock
+proc ::balance_driver_input { pin } {
+  set net [get_nets -of_objects [get_pins $pin]]
+  foreach driver_pin [get_pins -of_objects $net -filter "direction==output"] {
+    set driver_inst [get_cells -of_objects $driver_pin]
+    set driver_ref [get_property $driver_inst ref_name]
+    if { [string match ICG* $driver_ref] } {
+      return [get_full_name $driver_inst]/CLK
+    } elseif { [string match BUF* $driver_ref] } {
+      return [get_full_name $driver_inst]/A
+    }
+  }
+  return ""
+}
+
+# the clock gate above a leaf group, found through the buffers between them, or ""
+proc ::balance_gate_of { pin } {
+  while { $pin ne "" } {
+    if { [string match */CLK $pin] } {
+      return $pin
+    }
+    set pin [::balance_driver_input $pin]
+  }
+  return ""
+}
+
+# one round: each group below the target by more than the tolerance gets one buffer ahead of it
+proc ::balance_round { groups_var target tolerance buffer } {
+  upvar $groups_var groups
+  set inserted 0
+  dict for {name entry} $groups {
+    if { [::balance_mean $entry] >= $target - $tolerance } {
+      continue
+    }
+    set pin [lindex $entry 0]
+    set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+    insert_buffer -buffer_cell $buffer -load_pins [list $pin] \
+      -buffer_name "clkbal_${::balance_added}" -net_name "clkbal_net_${::balance_added}"
+    incr ::balance_added
+    incr inserted
+    # the group is now driven through the new buffer, whose input is delayed next round
+    dict set groups $name [lreplace $entry 0 0 [::balance_driver_input $pin]]
+  }
+  estimate_parasitics -placement
+  return $inserted
+}
+
+proc ::balance_clock_tree { } {
+  set percentile $::env(CLOCK_BALANCE_PERCENTILE)
+  set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
+  set rounds $::env(CLOCK_BALANCE_ROUNDS)
+  set buffer $::env(CLOCK_BALANCE_BUFFER)
+  set bank_offset [::balance_view_insertion $::env(FHTX_BANK_SLOW_LIB)]
+  puts "clock_balance: the partition's view puts its registers $bank_offset ps behind its clk pin at SS"
+
+  set groups [::balance_groups $bank_offset]
+  set means [::balance_report $groups before]
+  set target [lindex $means [expr { int(($percentile / 100.0) * ([llength $means] - 1)) }]]
+  puts [format "clock_balance: target %.1f ps, the %s th percentile of the groups' means" $target $percentile]
+
+  # first whole gated subtrees, ahead of their clock gate, with the mean of all their registers
+  set gates [dict create]
+  dict for {name entry} $groups {
+    set gate [::balance_gate_of [lindex $entry 0]]
+    if { $gate ne "" && ![string match u_bank* $name] } {
+      set pins [lindex $entry 2]
+      if { [dict exists $gates $gate] } {
+        set pins [concat [lindex [dict get $gates $gate] 2] $pins]
+      }
+      dict set gates $gate [list $gate 0.0 $pins]
+    }
+  }
+  set ::balance_added 0
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    set inserted [::balance_round gates $target $tolerance $buffer]
+    puts "clock_balance: clock gates, round $round: $inserted buffers"
+    if { $inserted == 0 } {
+      break
+    }
+  }
+  # then each leaf group and each partition
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    set inserted [::balance_round groups $target $tolerance $buffer]
+    puts "clock_balance: leaf groups, round $round: $inserted buffers"
+    if { $inserted == 0 } {
+      break
+    }
+  }
+  puts "clock_balance: $::balance_added buffers added"
+  ::balance_report $groups after
+}

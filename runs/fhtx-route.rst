@@ -1,0 +1,112 @@
+Top: clock tree, routing and sign-off (run 9)
+=============================================
+
+Run 9 takes the placement of run 8 (RTL of 056be45, the same placed
+database) through a rebuilt clock-tree step, global and detailed routing,
+fill and the final report. Figures are at SS unless a corner is named, read
+from the flow's logs under ``build/fhtx/logs``.
+
+Clock tree: the builder's balance
+---------------------------------
+
+The tree builder split ``clk`` as in run 8::
+
+   [INFO CTS-0011]  Clock net "clk" for macros has 310 sinks.
+   [INFO CTS-0011]  Clock net "clk_regs" for registers has 1814 sinks.
+
+The macro tree carries the eight partitions' ``clk`` pins and the 302 clock
+gates; 17,304 of the top's 19,118 ``clk`` registers hang below the gates. The
+builder balances the macro tree's sinks by their pins, so a gate's own
+subtree, and a partition's insertion behind its pin, are not counted. A
+scratch session on run 8's tree read the mean arrival of each group of
+sinks at SS (late) and FF (early), a partition's registers taken as its pin
+plus the ``max_clock_tree_path`` of its view (233.6 ps at SS, 149.7 at FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Sinks
+     - SS, min to max (ps)
+     - FF, min to max (ps)
+   * - partitions' registers
+     - 8
+     - 672.0 to 713.4
+     - 399.3 to 442.4
+   * - registers on the register tree
+     - 1,814
+     - 747.8 to 827.7
+     - 413.2 to 470.3
+   * - registers below clock gates
+     - 17,304
+     - 680.1 to 790.2
+     - 372.0 to 437.3
+
+That is the 405 ps of setup skew that ``report_clock_skew`` read in run 8;
+the tool's figure compares registers with a partition's pin, so it stays
+near 355 ps whatever the balance. The same session showed why hold repair
+had so much to do: on run 8's worst hold path the launching register's
+clock passed 7 of the builder's delay buffers and the capturing one's 10,
+the 10 at the root of the register tree, and the two arrived 110 ps apart
+at FF.
+
+``-no_insertion_delay`` gave one tree without the split, with the registers
+from 466.8 to 722.3 ps; ``-balance_levels`` changed nothing, and
+``-macro_clustering_size 1`` crashed the tool (exit 139).
+
+Clock tree: balancing after the builder
+---------------------------------------
+
+``flow/fhtx/clock_balance.tcl`` now runs after the tree, ahead of timing
+repair. It groups the sinks (the registers on each leaf net, and each
+partition's pin with its view's insertion added) and delays each group that
+arrives more than 10 ps before the 95th percentile of the groups' means,
+first ahead of whole clock gates, then ahead of single leaf buffers, one
+BUFx4 a round::
+
+   clock_balance: before: 2357 groups, mean arrival at SS from 675.7 to 787.0 ps, median 754.7
+   clock_balance: target 775.6 ps, the 95 th percentile of the groups' means
+   clock_balance: clock gates, round 1: 210 buffers
+   clock_balance: leaf groups, round 1: 273 buffers
+   clock_balance: 677 buffers added
+   clock_balance: after: 2357 groups, mean arrival at SS from 765.6 to 813.1 ps, median 778.1
+
+Setup repair then started from 222 violating endpoints, the worst at
+-137.0 ps on a framer's clock-gate enable, and met the period but for
+1 ps::
+
+       final |      36 |     139 |      112 |      0 |     6 |    +0.0% |    0.054 |    -3836.2 |        0.0 |      0 | u_framer1.u_out_gate.u_icg/ENA
+
+The partitions' scan inputs, which missed by up to 85 ps in run 8, now
+meet, since the balance put the partitions' registers about 60 ps later.
+
+Hold by rounds of delay cells
+-----------------------------
+
+The flow's ``repair_timing -hold`` started on the balanced tree from 16,180
+endpoints under the 8 ps margin and -146.2 ns of total slack, and fixed
+about 25 endpoints a minute (run 9a, stopped after 2,360 iterations at
+-59.5 ns). Nearly all endpoints are scan links, where the next register's
+``SI`` takes the previous one's output straight, and inputs held at 0 ps
+against a tree of about 780 ps: with the 5% derates, the clock paths'
+uncommon part alone costs about 27 ps at FF. ``flow/fhtx/hold_fix.tcl``
+therefore puts one delay cell ahead of each violating net's violating pins
+in a round, sized by the worst deficit, and times the design once a round::
+
+   hold_fix: round 1: 16180 endpoints under 8 ps, worst -94.4 ps, total -169857.0 ps
+   hold_fix: round 1: 15663 delay cells
+   hold_fix: round 2: 4371 endpoints under 8 ps, worst -40.2 ps, total -17227.4 ps
+   hold_fix: round 3: 392 endpoints under 8 ps, worst -7.0 ps, total -71.7 ps
+   hold_fix: round 6: 1 endpoints under 8 ps, worst 7.9 ps, total 0.0 ps
+   hold_fix: 19965 delay cells added, 0 endpoints left for setup or as outputs
+
+The step ended, after legalization, at::
+
+   worst slack max -0.95
+   worst slack min 4.65
+   tns max -1.85
+
+with 88,805 cells (68,087 before the hold cells) in 19 minutes 25 seconds
+at 8 threads. The delay cells are a fifth of the top's cells; most sit on
+scan links, and stitching each chain in the order of its registers' clock
+arrival would have avoided many of them. That is not done.
