@@ -110,3 +110,96 @@ with 88,805 cells (68,087 before the hold cells) in 19 minutes 25 seconds
 at 8 threads. The delay cells are a fifth of the top's cells; most sit on
 scan links, and stitching each chain in the order of its registers' clock
 arrival would have avoided many of them. That is not done.
+
+Global route
+------------
+
+The first global route ran with the stock 30 extra iterations. The overflow
+that FastRoute reported every five iterations stood still at about 95,000
+(``congestion-10.rpt`` to ``congestion-25.rpt``, 9,754 to 11,369 gcells). At
+the end of the 30 it dropped the clock tree's non-default rule on the nets
+through the worst gcells and began 30 more::
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: delaynet_186_clk
+   [INFO GRT-0102] Start extra iteration 1/30
+
+after which the overflow was 31,157 and, five iterations later, 33,355 over
+9,347 gcells. That run was stopped after an hour. A second, with three
+iterations a round, restarted nine times, each time after dropping the rule
+on 4 to 31 more clock nets, and was stopped too. The third takes the
+non-default rule off all 646 clock nets that carry it before routing
+(``flow/fhtx/pre_global_route.tcl``).
+
+Where the overflow of the second round lay, by region and 50 um column of
+the congestion report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Direction
+     - Gcells over capacity
+     - Where
+   * - spine
+     - horizontal
+     - 5,436
+     - 4,546 of them at x 300 to 350 um, west of the notch, around the
+       section store and the lane merge
+   * - bottom partitions' north edge
+     - horizontal and vertical
+     - 3,780
+     - the gcells just inside the edge, where the partitions' pins lie under
+       their abstracts' obstruction
+   * - over the top partitions
+     - both
+     - 93
+     - x 300 to 354 um
+   * - spine
+     - vertical
+     - 38
+     - 
+
+Of the 9,347 gcells in the report, 3,869 have no capacity at all in the
+direction that overflows.
+
+The third route ended with overflow, as allowed, but the flow's step then
+routes incrementally around power recovery without that allowance, and
+stopped there after 17 minutes without writing a database::
+
+   global_route -end_incremental -congestion_report_file build/fhtx/reports/asap7/fhtx/base/congestion_post_recover_power.rpt
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+With ``-allow_congestion`` given to that incremental route too, the step
+went on to antenna repair and then lost its routes, again after 17 minutes::
+
+   [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   estimate_parasitics -global_routing
+   [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+Neither repair has work at the top (timing repair after global routing is
+off, and the kit has no antenna rules), so the top now routes globally by a
+step of its own, ``flow/fhtx/global_route_step.tcl``: the non-default rules
+taken off, pin access, the main route, and the guides and database that
+detailed routing reads. The main route's own report, the same in the last
+two attempts, read::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1931068        567012           29.36%             9 /  1 / 12396
+   M3             2367034        622510           26.30%             1 /  5 / 2905
+   M4             1957091        724556           37.02%             5 /  1 / 6201
+   M5             1777661        392609           22.09%             2 /  4 / 1217
+   M6             1334451        387226           29.02%             5 /  1 / 3173
+   M7             1161104        102312            8.81%             1 /  2 / 102
+   Total         10528409       2796225           26.56%            23 / 14 / 25994
+
+so R6 stays open: the top does not route globally without overflow.
+
+With the routes' own estimated parasitics the timing fell far from the
+tree step's::
+
+   worst slack max -300.80
+   worst slack min -105.46
+   tns max -100649.34
+
+No timing repair runs after global routing in this pass, so these misses go
+to detailed routing and sign-off as they are.

@@ -88,6 +88,12 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 export ADDITIONAL_GDS = $(FHTX_BANK_GDS)
 
 # global route: no repair after it, because in run 8 the hold repair after the tree stopped
-# converging, and a dirty first pass goes on to detailed routing with any overflow measured
+# converging, and a dirty first pass goes on to detailed routing with any overflow measured.
+# In run 9 the overflow stayed near 95,000 over 29 extra iterations of 2 minutes each, fell to
+# about 31,000 once the router had dropped the clock nets' non-default rules, and stayed there,
+# so three iterations are enough before and after that
 export SKIP_INCREMENTAL_REPAIR = 1
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -congestion_report_iter_step 3 -verbose -allow_congestion
+# the first pass is bounded in time, so that sign-off runs on it in the same session; whatever
+# violations remain are measured there
+export DETAILED_ROUTE_END_ITERATION = 15

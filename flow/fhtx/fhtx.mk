@@ -46,10 +46,19 @@ fhtx-place:
 fhtx-cts:
 	$(FHTX_ORFS) cts
 
-fhtx-route:
+# the flow's own make decides whether the tree is out of date
+.PHONY: fhtx-force
+$(FHTX_RESULTS)/4_cts.odb: fhtx-force $(FHTX_VIEW_TARGET)
+	$(FHTX_ORFS) cts
+
+# global routing by the project's own step, see global_route_step.tcl
+$(FHTX_RESULTS)/5_1_grt.odb: $(FHTX_RESULTS)/4_cts.odb flow/fhtx/global_route_step.tcl flow/fhtx/pre_global_route.tcl
+	$(FHTX_ORFS) run RUN_SCRIPT=flow/fhtx/global_route_step.tcl RUN_LOG_NAME_STEM=5_1_grt
+
+fhtx-route: $(FHTX_RESULTS)/5_1_grt.odb
 	$(FHTX_ORFS) route
 
-fhtx:
+fhtx: $(FHTX_RESULTS)/5_1_grt.odb
 	$(FHTX_ORFS) finish
 
 # hand-off views of the routed top, one session a corner, each with the partition's view of that corner

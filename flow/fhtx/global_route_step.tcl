@@ -1,0 +1,21 @@
+# The top's global-route step, in place of the flow's own. After its main route the flow's step
+# routes incrementally around power recovery and antenna repair; with overflow left, that stopped
+# with GRT-0116, and with the overflow allowed there too it lost the routes (EST-0005), each time
+# after 17 minutes (run 9). Neither repair has work here: timing repair after global routing is
+# off, and the kit has no antenna rules.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_cts.odb 4_cts.sdc
+source flow/fhtx/pre_global_route.tcl
+
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_guides $::env(RESULTS_DIR)/route.guide
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
