@@ -78,7 +78,10 @@ and names the run.
      - global route of the top without overflow, congestion map in runs/
      - open: with the first 42 um spine the top overflowed by 371,573, and
        with the 80 um spine of the specification's Floorplan by 4,985 (runs
-       5 and 6); the top with the RTL of 056be45 is not yet routed
+       5 and 6, before the clock tree); run 9, with the RTL of 056be45, its
+       balanced tree and 19,965 hold cells, overflowed by 25,994, most of it
+       in the spine west of the notch and at the bottom partitions' pins
+       (runs/fhtx-route.rst, congestion map ``runs/fhtx_congestion.png``)
    * - R7
      - With one release per section, the C-plane message leads its U-plane by
        at most 1.27 us, far less than the radio unit's C-plane advance.

@@ -203,3 +203,24 @@ tree step's::
 
 No timing repair runs after global routing in this pass, so these misses go
 to detailed routing and sign-off as they are.
+
+Congestion map
+--------------
+
+``runs/fhtx_congestion.png`` is drawn by ``scripts/congestion_map.py`` from
+the global router's own capacity and usage of each gcell, as stored in
+``5_1_grt.odb``; its summary is ``runs/fhtx_congestion.txt``. Horizontal
+layers are on the left, vertical ones on the right, red above capacity and
+dark grey exactly full (every gcell under a partition or the notch, whose
+blocked tracks the router counts as used). Its overflow adds up to 25,956
+against the router's 25,994; the database keeps one figure per gcell and
+layer for both edge directions, which is the likely cause of the 38. The
+script stops with exit status 1 on a database saved before global routing
+(``no gcell grid``).
+
+.. image:: fhtx_congestion.png
+
+The overflow lies in the spine from about x 300 um to the notch's west
+edge at 354 um, across the spine's whole height, where the section store,
+the lane merge and the clock tree's root meet, and in thin lines where nets
+were routed across partitions whose tracks are all blocked.
