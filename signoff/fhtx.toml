@@ -43,6 +43,23 @@ modes = ["func"]
 reason = "the fabric reset is asserted asynchronously and released through u_fabric_reset"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in shift the core reset reaches only u_core_reset, through the OR with scan_en that holds its clear released while scan_en is 1"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+modes = ["shift"]
+reason = "in shift the fabric reset reaches only u_fabric_reset, through the OR with scan_en that holds its clear released while scan_en is 1"
+
+[[crossing]]
+scheme = "static"
+from = ["u_bank*.rt_data"]
+reason = "rt_data[7:4] carry udCompParam's reserved bits, which each partition ties to 0 (constant outputs at its own level), so its view gives them no clock"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.request", "u_regs.acknowledge", "u_core_reset.rst_sync_n"]
 reason = "the handshake's request and acknowledge flags and the core's reset state each pass a sync_2ff"
@@ -56,3 +73,8 @@ reason = "the handshake holds the address, write data and read-back value still 
 scheme = "static"
 from = ["scan_en"]
 reason = "the test enable is 0 in functional operation and changes only while the clocks are stopped"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]"]
+reason = "the AHB-Lite slave takes single 32-bit transfers, so it decodes haddr[11:2] only, and it treats sequential and non-sequential transfers alike, so it reads htrans[1] only (Interface, AHB-Lite port)"
