@@ -64,11 +64,13 @@ and names the run.
        synchronizers keep the asynchronous cell, outside the chains.
      - scan shift simulation, equivalence after the scan swap, four-state
        reset simulation
-     - partition passed (its four chains shift in ``make grid_bank-scan``,
+     - passed: partition (its four chains shift in ``make grid_bank-scan``,
        and sign-off's equivalence of the final netlist passes); the reset
-       simulation passes at 056be45; the top's 40 chains shifted on the
-       netlist stitched at global placement, but not yet on a final netlist,
-       so open at the top
+       simulation passes at 056be45; the top's 40 chains (its own eight and
+       the partitions' 32) all shift on run 9's netlist with its hold delay
+       cells, written from the global-routed database, whose logic routing
+       does not change, and sign-off's equivalence passes on that netlist
+       (runs/fhtx-route.rst)
    * - R6
      - The cut just east of the elbow carries about 1,600 nets against 1,603
        tracks.

@@ -224,3 +224,141 @@ The overflow lies in the spine from about x 300 um to the notch's west
 edge at 354 um, across the spine's whole height, where the section store,
 the lane merge and the clock tree's root meet, and in thin lines where nets
 were routed across partitions whose tracks are all blocked.
+
+Logic checks and scan shift on run 9's netlist
+----------------------------------------------
+
+Routing and fill change no logic, so while detailed routing ran, sign-off's
+logic checks and the top's scan shift ran on the netlist of the
+global-routed database (a scratch configuration equal to
+``signoff/fhtx.toml`` but for its database; not a sign-off run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - equiv
+     - PASS, 6 of 6 items, 157 s
+   * - gatesim
+     - PASS, 24 of 24 items: every bench run on the synthesized and this
+       netlist, from three random starts and from all ones, 380 s
+   * - structure
+     - FAIL at first on three unread AHB inputs (``haddr[1:0]``,
+       ``htrans[0]``), which the slave does not decode; allowed with that
+       reason, then PASS
+   * - crossings
+     - FAIL at first on 64 crossings from the partitions' ``rt_data[7:4]``,
+       which carry udCompParam's reserved bits tied to 0 inside each
+       partition, so their view gives them no clock, and on the two reset
+       inputs in ``shift``; listed, then PASS, 12 of 12 items
+   * - scan shift (``scripts/scan_shift.sh``)
+     - 40 passed, 0 failed: the top's 7 ``clk`` chains and its ``hclk``
+       chain, and the eight partitions' four chains each, 14 minutes in
+       Icarus
+
+Detailed routing of run 9, stopped
+----------------------------------
+
+Detailed routing started on that global route, bounded first at 15 and then
+at 3 iterations. Its first iteration went::
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 248 violations.
+       Completing 20% with 29909 violations.
+
+with 20% of its work done 12 minutes in, after 14 minutes of preparation.
+It was stopped, since it could not end in this session, and since routing
+should start only from a global route without overflow and with timing
+nearly met. The worst paths on the global route's estimates were wires
+that the route had taken around the congestion, unbuffered, since no repair
+runs after global routing::
+
+   u_bank4/wr_data[4] (grid_bank)       1490.06 1790.56 -300.50 (VIOLATED)
+             1618.8  540.6 1790.6 v u_bank4/wr_data[4] (grid_bank)
+
+(a slew of 1,619 ps and 541 ps on the last net of the write broadcast to
+bank 4), and the worst hold paths scan links into the section store, whose
+entry clocks are routed through the same congestion::
+
+   u_release.u_store.g_entry[34].entry_lane$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  634.13  519.70 -114.43 (VIOLATED)
+
+Run 10: scan chains regrouped by clock leaf
+-------------------------------------------
+
+Of run 9's 19,965 hold delay cells, 17,457 drove a scan input, and 3,207
+stood in the 50 um column just west of the notch where the overflow is. The
+chains, stitched by location before the tree existed, changed clock net at
+16,370 of their links. ``flow/common/scan_reorder.tcl`` now runs first after
+the tree: it regroups each chain by the clock net at its flops, keeping its
+ends and each synchronizer's two stages together::
+
+   scan_reorder: 8 chains, links between different clock nets from 16370 to 3258
+   hold_fix: round 1: 4199 endpoints under 8 ps, worst -94.4 ps, total -82932.6 ps
+   hold_fix: 4875 delay cells added, 1 endpoints left for setup or as outputs
+
+and the step ended with 73,703 cells instead of 88,805. Its first attempt
+joined the first flop of each chain straight to its input buffer, dropping
+the buffers that placement had put on that link::
+
+   u_walker.rd_valid[0]$_SDFF_PN0_/SI (SDFHx1_ASAP7_75t_L) 1430.17 1693.53 -263.36 (VIOLATED)
+             1547.4  512.9 1693.5 v u_walker.rd_valid[0]$_SDFF_PN0_/SI (SDFHx1_ASAP7_75t_L)
+
+so each chain's links from its input buffer and to its output buffer were
+to stay as placed. Before that repeat ran, the global route of run 10 read::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1931068        612842           31.74%             8 /  1 / 27958
+   M4             1957091        755230           38.59%             8 /  1 / 16304
+   Total         10528409       2984303           28.35%            27 / 18 / 58558
+   worst slack max -499.95
+   worst slack min -133.45
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 9 (chains by location)
+     - Run 10 (chains by clock net)
+   * - links between different clock nets
+     - 16,370
+     - 3,258
+   * - hold delay cells
+     - 19,965
+     - 4,875
+   * - cells after the tree step
+     - 88,805
+     - 73,703
+   * - global-route demand
+     - 2,796,225
+     - 2,984,303
+   * - global-route overflow
+     - 25,994
+     - 58,558
+
+A group's flops lie scattered along the chain's old course, so the links
+grew long: even a second ordering, with each group following the chain's
+old course and each next flop the nearest one left in its group, made the
+links 4.4 times as long (28,990 to 126,446 um) in a scratch session on the
+same tree. The saving in cells did not pay for the wire in the spine, so the
+regrouping is not part of the flow, which stays that of run 9. The hold
+cost of the scan links has to be settled where the chains are stitched,
+during placement, by stitching in the order of the clock gates that the
+flops hang on as well as of their places; that is the next run's work,
+together with the congestion west of the notch and repair after global
+routing (the worst setup paths there were unbuffered detours).
+
+Sign-off of the top as it stands
+--------------------------------
+
+``signoff run signoff/fhtx.toml`` on the state of this record, with no routed
+database of the top::
+
+   SIGNOFF FAIL fhtx (not signed off): 7 passed; failed: gatesim, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels, record; not applicable: frozen, rebuilt, faults
+
+Lock, design, bench (16 of 16), coverage, mutants, size and goals pass, and
+gatesim passes on the synthesized netlist. Every failure is the missing
+``6_final.odb``, and ``record``, which has no row for the top yet; each
+stands in ``signoff/pending``. The logic checks' results on run 9's netlist
+are in the section above; the layout, timing and deck checks have not been
+run on the top in any form.

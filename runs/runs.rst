@@ -178,9 +178,39 @@ Commits name the RTL and scripts that the run used.
      - 
      - 
      - 88,805 cells placed, 677 balancing buffers and 19,965 hold delay cells among them
-     - RTL of 056be45, flow of the commit that carries this row
+     - RTL of 056be45, flow of 3562095
+   * - 9
+     - ``fhtx``
+     - global route, no repair
+     - -300.8
+     - -100,649
+     - -105.5
+     - 25,994
+     - 
+     - 
+     - RTL of 056be45, flow of 3b40bf7; detailed routing stopped in its first iteration
+   * - 10
+     - ``fhtx``
+     - clock tree, chains regrouped by clock net
+     - -263.4 (one scan input link)
+     - -263
+     - +6.3
+     - 
+     - 
+     - 73,703 cells placed, 4,875 hold delay cells
+     - RTL of 056be45; the regrouping is not kept
+   * - 10
+     - ``fhtx``
+     - global route, no repair
+     - -500.0
+     - -193,385
+     - -133.5
+     - 58,558
+     - 
+     - 
+     - as above
 
 Records of the runs that decided something: ``grid_bank-placement.rst``
 (runs 1 to 3), ``fhtx-placement.rst`` (runs 4 to 8), ``fhtx-route.rst``
-(run 9),
+(runs 9 and 10),
 ``bench-latency-constant.rst`` and ``bench-mutants.rst``.

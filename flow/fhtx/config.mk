@@ -94,6 +94,6 @@ export ADDITIONAL_GDS = $(FHTX_BANK_GDS)
 # so three iterations are enough before and after that
 export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -congestion_report_iter_step 3 -verbose -allow_congestion
-# the first pass is bounded in time, so that sign-off runs on it in the same session; whatever
-# violations remain are measured there
-export DETAILED_ROUTE_END_ITERATION = 15
+# a first pass of detailed routing is bounded to three iterations. On run 9's global route, with
+# its overflow, the first iteration had done a fifth of its work after 12 minutes and was stopped
+export DETAILED_ROUTE_END_ITERATION = 3

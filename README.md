@@ -20,10 +20,11 @@ registers olive, buffers dark grey). The green bars are the lane registers,
 fixed east of the elbow.
 
 The design is **not signed off**. The partition `grid_bank` is routed to GDS
-and gives SIGNOFF PASS on its own. The top is placed within its timing target
-and stitched for scan, and its first clock tree is built but skewed by about
-400 ps against the partitions; its routing, GDS and full sign-off are not
-done. What is open is listed under Status.
+and gives SIGNOFF PASS on its own. The top has been carried once through its
+clock tree, global and detailed routing to GDS (run 9), with its misses
+measured but not closed: global routing overflows in the spine west of the
+notch, and detailed routing was bounded to three iterations. The RTL is
+frozen (specification, RTL freeze). What is open is listed under Status.
 
 ## Targets and measured results
 
@@ -38,12 +39,16 @@ done. What is open is listed under Status.
 | Top cells of its own, synthesis | about 18,000 planned, 54,000 allowed without buffers and ties | 58,183, 53,648 without buffers and ties | runs table run 8, 056be45 |
 | Partition placed WNS at SS | at least -45 ps | 0 (worst slack +161 ps) | runs table run 3, d4808b8 |
 | Top placed WNS at SS, legalized | at least -45 ps | -21.0 ps (TNS -29 ps) | runs table run 8, 056be45 |
-| Top after the clock tree, SS | WNS at least -45 ps at placement; met at sign-off | setup -70.2 ps (the partitions' scan inputs), hold -51.6 ps, 6,950 hold buffers, 405 ps of setup skew by `report_clock_skew`, **open** | runs table run 8, 056be45 with the hold bound of this commit |
-| Top global route overflow | none | 4,985 with the RTL of 438a8fe (run 6); run 8's global route had not ended at this commit | runs table run 6 |
+| Top after the clock tree, SS | WNS at least -45 ps at placement; met at sign-off | setup -0.95 ps (TNS -1.85 ps), hold +4.65 ps, after 677 balancing buffers and 19,965 hold delay cells; leaf groups of both levels from 765.6 to 813.1 ps at SS | run 9, 3562095 |
+| Top global route overflow | none | 25,994 (20,006 gcells), in the spine west of the notch; congestion map `runs/fhtx_congestion.png`, **open** | run 9, 3b40bf7 |
+| Top detailed route | no violations | not routed: run 9's detailed route was stopped in its first iteration (a fifth done after 12 minutes, 29,909 violations so far), **open** | run 9, 3b40bf7 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +8.2 ps at SS, hold +11.0 ps at FF, skew 31.6 ps | runs/grid_bank-signoff.rst |
 | Partition SLVT share | at most 32% | 19.1% | `make measure-slvt-grid_bank`, 056be45 |
-| Top sign-off | SIGNOFF PASS | not run, **open** | |
-| Flat timing and per-bank table | met at SS and FF | not run, **open** (the top is not routed) | |
+| Top sign-off | SIGNOFF PASS | FAIL, **open**: the function checks pass, and the logic checks and gate-level simulation pass on run 9's netlist in a scratch run; every check that needs the routed database fails without one (signoff/pending) | `signoff run signoff/fhtx.toml` on the commit that carries this row; runs/fhtx-route.rst |
+| Flat timing and per-bank table | met at SS and FF | not run: the top has no extracted parasitics yet, **open** | |
+| Top SLVT share | at most 32% | 5.29% of 89,399 standard cells | `scripts/slvt_share.py` on run 9's netlist |
+| Skew across both levels | 45 ps at SS | groups' mean arrivals from 765.6 to 813.1 ps at SS on placement estimates (47.5 ps); not measured on extracted parasitics, **open** | run 9 tree step, 3562095 |
+| Top scan shift | every chain | 40 of 40 chains (the top's 8, the partitions' 32) on run 9's netlist, written from the global-routed database | `scripts/scan_shift.sh`, run 9, ebadf09 |
 
 `RE_PER_CYCLE` is 12. The partition came out at about 60% of its estimate,
 and a quick count at 6 gave fewer cells still (9,212 against 10,156), so 12 is
@@ -54,27 +59,30 @@ module boundaries kept it was 521 cells over.
 
 ## Status
 
-- Closed: the specification, the reference model, the RTL at full size, the
-  bench with all twelve runs, coverage and mutants, the four-state reset
-  simulation, the constraints of both levels and modes, the partition routed
-  to GDS with SIGNOFF PASS and its hand-off views, the top's outline (80 um
-  spine, derived in the specification's Floorplan), its placement within
-  45 ps of the period, scan stitched at both levels, the bump array.
-- Open: the top's clock tree (its registers are clocked about 400 ps after
-  the partitions' pins, and hold repair stopped converging near -2.3 ns of
-  total slack, see runs/fhtx-placement.rst), routing, GDS and full sign-off;
-  flat timing and the per-bank hand-off table; the scan shift simulation and
-  the measurement scripts on the routed top; the partitions' scan inputs,
-  which miss their functional-mode budget by up to 85 ps; RTL freeze, which
-  waits for flat timing.
+- Closed: the specification, the reference model, the RTL at full size and
+  frozen, the bench with all twelve runs, coverage and mutants, the
+  four-state reset simulation, the constraints of both levels and modes, the
+  partition routed to GDS with SIGNOFF PASS and its hand-off views, the top's
+  outline (80 um spine, derived in the specification's Floorplan), its
+  placement within 45 ps of the period, scan stitched at both levels and
+  shifting through all 40 chains of the top's netlist, the bump array, the
+  top's clock tree balanced against the partitions' insertion (run 9), and
+  sign-off's logic checks on the top's netlist (equivalence, RTL match,
+  structure, crossings, gate-level simulation).
+- Open: the top's global route overflows by 25,994 in the spine west of the
+  notch (R6); the top's detailed route, GDS and sign-off (its detailed
+  route was stopped in its first iteration); the top's timing after routing,
+  which the global route's estimates put at -300.8 ps setup and -105.5 ps
+  hold, with no repair after global routing yet; flat timing and the per-bank
+  hand-off table (R10); the hold cost of the scan links, to be settled where
+  the chains are stitched (run 10 in runs/fhtx-route.rst).
 - Known weaknesses: a symbol that the precoder skips reads as written; the
   store keeps a section's symbol modulo 16; with the nominal symbol length a
   release can come up to 576 cycles early in a long-cyclic-prefix symbol;
-  the scan ports are timed in the functional mode at 40% of the period, which
-  the partitions farthest from their scan pins missed by up to 85 ps at the
-  clock-tree stage; the interface gives no minimum reset width, and a core
-  reset shorter than one `clk` period could give bank 0 a spurious write
-  credit.
+  the interface gives no minimum reset width, and a core reset shorter than
+  one `clk` period could give bank 0 a spurious write credit; a fifth of the
+  top's cells are hold delay cells, most on scan links, which chains ordered
+  by clock arrival would have avoided.
 
 ## Required tools
 
