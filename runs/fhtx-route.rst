@@ -1,10 +1,11 @@
-Top: clock tree, routing and sign-off (run 9)
-=============================================
+Top: clock tree, routing and sign-off (runs 9 and 10)
+=====================================================
 
 Run 9 takes the placement of run 8 (RTL of 056be45, the same placed
-database) through a rebuilt clock-tree step, global and detailed routing,
-fill and the final report. Figures are at SS unless a corner is named, read
-from the flow's logs under ``build/fhtx/logs``.
+database) through a rebuilt clock-tree step and global routing; its
+detailed routing was stopped, as told below. Run 10 repeats the tree step
+with the scan chains regrouped. Figures are at SS unless a corner is named,
+read from the flow's logs under ``build/fhtx/logs``.
 
 Clock tree: the builder's balance
 ---------------------------------
@@ -18,7 +19,8 @@ The macro tree carries the eight partitions' ``clk`` pins and the 302 clock
 gates; 17,304 of the top's 19,118 ``clk`` registers hang below the gates. The
 builder balances the macro tree's sinks by their pins, so a gate's own
 subtree, and a partition's insertion behind its pin, are not counted. A
-scratch session on run 8's tree read the mean arrival of each group of
+scratch session that built the tree again on run 8's placement read the
+arrivals of each group of
 sinks at SS (late) and FF (early), a partition's registers taken as its pin
 plus the ``max_clock_tree_path`` of its view (233.6 ps at SS, 149.7 at FF):
 
@@ -42,9 +44,9 @@ plus the ``max_clock_tree_path`` of its view (233.6 ps at SS, 149.7 at FF):
      - 680.1 to 790.2
      - 372.0 to 437.3
 
-That is the 405 ps of setup skew that ``report_clock_skew`` read in run 8;
-the tool's figure compares registers with a partition's pin, so it stays
-near 355 ps whatever the balance. The same session showed why hold repair
+The 405 ps of setup skew that ``report_clock_skew`` read in run 8 compares a
+register with a partition's pin, without the view's insertion, so that
+figure stays near 355 ps whatever the balance. The same session showed why hold repair
 had so much to do: on run 8's worst hold path the launching register's
 clock passed 7 of the builder's delay buffers and the capturing one's 10,
 the 10 at the root of the register tree, and the two arrived 110 ps apart
@@ -88,8 +90,9 @@ endpoints under the 8 ps margin and -146.2 ns of total slack, and fixed
 about 25 endpoints a minute (run 9a, stopped after 2,360 iterations at
 -59.5 ns). Nearly all endpoints are scan links, where the next register's
 ``SI`` takes the previous one's output straight, and inputs held at 0 ps
-against a tree of about 780 ps: with the 5% derates, the clock paths'
-uncommon part alone costs about 27 ps at FF. ``flow/fhtx/hold_fix.tcl``
+against a tree of about 780 ps. With the 5% derates early and late, every
+100 ps of tree below the two clock paths' common point costs about 10 ps of
+hold, an estimate from the derates alone. ``flow/fhtx/hold_fix.tcl``
 therefore puts one delay cell ahead of each violating net's violating pins
 in a round, sized by the worst deficit, and times the design once a round::
 
@@ -108,8 +111,7 @@ The step ended, after legalization, at::
 
 with 88,805 cells (68,087 before the hold cells) in 19 minutes 25 seconds
 at 8 threads. The delay cells are a fifth of the top's cells; most sit on
-scan links, and stitching each chain in the order of its registers' clock
-arrival would have avoided many of them. That is not done.
+scan links. Run 10 below regroups the chains by clock net after the tree.
 
 Global route
 ------------
@@ -124,7 +126,7 @@ through the worst gcells and began 30 more::
    [INFO GRT-0102] Start extra iteration 1/30
 
 after which the overflow was 31,157 and, five iterations later, 33,355 over
-9,347 gcells. That run was stopped after an hour. A second, with three
+9,347 gcells. That run was stopped after 78 minutes. A second, with three
 iterations a round, restarted nine times, each time after dropping the rule
 on 4 to 31 more clock nets, and was stopped too. The third takes the
 non-default rule off all 646 clock nets that carry it before routing
@@ -181,7 +183,7 @@ off, and the kit has no antenna rules), so the top now routes globally by a
 step of its own, ``flow/fhtx/global_route_step.tcl``: the non-default rules
 taken off, pin access, the main route, and the guides and database that
 detailed routing reads. The main route's own report, the same in the last
-two attempts, read::
+three attempts, read::
 
    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
    M2             1931068        567012           29.36%             9 /  1 / 12396
@@ -240,6 +242,8 @@ global-routed database (a scratch configuration equal to
      - Result
    * - equiv
      - PASS, 6 of 6 items, 157 s
+   * - rtl
+     - PASS, 6 of 6 items, 1,388 s
    * - gatesim
      - PASS, 24 of 24 items: every bench run on the synthesized and this
        netlist, from three random starts and from all ones, 380 s
