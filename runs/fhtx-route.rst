@@ -363,6 +363,10 @@ database of the top::
 Lock, design, bench (16 of 16), coverage, mutants, size and goals pass, and
 gatesim passes on the synthesized netlist. Every failure is the missing
 ``6_final.odb``, and ``record``, which has no row for the top yet; each
-stands in ``signoff/pending``. The logic checks' results on run 9's netlist
+stands in ``signoff/pending``, and with those rows the same run reads::
+
+   SIGNOFF OPEN fhtx (not signed off): 7 passed; open: gatesim, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels, record; not applicable: frozen, rebuilt, faults
+
+The logic checks' results on run 9's netlist
 are in the section above; the layout, timing and deck checks have not been
 run on the top in any form.

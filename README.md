@@ -44,7 +44,7 @@ frozen (specification, RTL freeze). What is open is listed under Status.
 | Top detailed route | no violations | not routed: run 9's detailed route was stopped in its first iteration (a fifth done after 12 minutes, 29,909 violations so far), **open** | run 9, 3b40bf7 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +8.2 ps at SS, hold +11.0 ps at FF, skew 31.6 ps | runs/grid_bank-signoff.rst |
 | Partition SLVT share | at most 32% | 19.1% | `make measure-slvt-grid_bank`, 056be45 |
-| Top sign-off | SIGNOFF PASS | FAIL, **open**: the function checks pass, and the logic checks and gate-level simulation pass on run 9's netlist in a scratch run; every check that needs the routed database fails without one (signoff/pending) | `signoff run signoff/fhtx.toml` on the commit that carries this row; runs/fhtx-route.rst |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, **open**: the function checks pass, and the logic checks and gate-level simulation pass on run 9's netlist in a scratch run; every check that needs the routed database fails without one (signoff/pending) | `signoff run signoff/fhtx.toml` on the commit that carries this row; runs/fhtx-route.rst |
 | Flat timing and per-bank table | met at SS and FF | not run: the top has no extracted parasitics yet, **open** | |
 | Top SLVT share | at most 32% | 5.29% of 89,399 standard cells | `scripts/slvt_share.py` on run 9's netlist |
 | Skew across both levels | 45 ps at SS | groups' mean arrivals from 765.6 to 813.1 ps at SS on placement estimates (47.5 ps); not measured on extracted parasitics, **open** | run 9 tree step, 3562095 |
