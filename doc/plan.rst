@@ -457,7 +457,14 @@ routing, even before the buses (see the runs table). At 80 um the buses take
 area, which leaves the rest of the horizontal tracks to their own nets.
 
 The lane registers are fixed just east of the elbow, beneath the notch, and
-the lane buffers and framers are placed around them. The links leave on the
+the lane buffers and framers are placed around them. Each lane's merge runs in
+the order of the floorplan toward its lane register: from the west edge
+through the columns of banks 0 and 5, 1 and 6, 2 and 7, and from the east edge
+through banks 4 and 3. Its partial merges are kept through synthesis, which
+would otherwise balance the eight inputs into a tree that the placer could
+only put between the banks. With the tree of bank order, the cut just west of
+the elbow carried 2,873 nets after placement, and the lane data crossed it
+twice (run 9); with the chain it carries 2,279 (run 11). The links leave on the
 notch's south edge beside the elbow, the grid write enters on the west edge at
 the spine's height, and the descriptor, symbol-time, fabric, clock, reset and
 the top's own scan pins sit on the south edge in the channel between banks 2
@@ -475,7 +482,10 @@ RTL freeze
 The RTL is frozen at the state of commit 056be45, which the top's placement
 (run 8) and clock tree (run 9) used: the top's first clock tree met setup
 after repair, so no run called for a further change. Later RTL changes need
-a reason from a report, a review or a failing test, named in the commit. The
+a reason from a report, a review or a failing test, named in the commit.
+Since the freeze, the lane merge in ``gather`` follows the floorplan (the
+count of nets across the spine's cuts in run 9, see Floorplan); its function
+is unchanged. The
 final outline is the one above: a bounding box of 590.65 x 459.54 um, with
 the northeast notch of 236.36 x 189.81 um from x 354.29 um and y 269.73 um.
 It is derived from the partition's size, 107.09 x 183.69 um with its core at

@@ -35,12 +35,19 @@ module gather
       assign gated[b] = rt_data[b] & {CPRB_BITS{lane_select[lane][b]}};
     end
 
-    always_comb begin
-      lane_merge[lane] = '0;
-      for (int b = 0; b < BANKS; b++) begin
-        lane_merge[lane] = lane_merge[lane] | gated[b];
-      end
-    end
+    // The merge follows the floorplan, so that every partial merge runs toward the lane
+    // register: the three columns west of it (banks 0 and 5, 1 and 6, 2 and 7) from the west
+    // edge, and banks 4 and 3 from the east edge. The partial merges are kept, because
+    // synthesis would otherwise rebalance the chain into a tree whose nodes the placer can only
+    // put between the banks, with the buses doubling back.
+    (* keep *) logic [2:0][CPRB_BITS-1:0] west_merge;
+    (* keep *) logic [CPRB_BITS-1:0]      east_merge;
+
+    assign west_merge[0] = gated[0] | gated[5];
+    assign west_merge[1] = west_merge[0] | gated[1] | gated[6];
+    assign west_merge[2] = west_merge[1] | gated[2] | gated[7];
+    assign east_merge = gated[4] | gated[3];
+    assign lane_merge[lane] = west_merge[2] | east_merge;
 
     assign lane_hit[lane] = |lane_select[lane];
 

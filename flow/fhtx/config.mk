@@ -49,8 +49,10 @@ export SCAN_CHAINS = clk 7 hclk 1
 export SCAN_PORT_OFFSET = 32
 export SCAN_BAND_ROWS = 8
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
-# the top's cells take about a quarter of the spine, and the rest is left to the buses
-export PLACE_DENSITY = 0.55
+# The top's cells take about a quarter of the spine. At a density of 0.55 they packed to 64% in
+# the bins west of the notch, where M2 then carried half of the global route's overflow (run 9),
+# so they are spread further.
+export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export SKIP_REPORT_METRICS = 1
@@ -87,13 +89,14 @@ export GND_NETS_VOLTAGES =
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 export ADDITIONAL_GDS = $(FHTX_BANK_GDS)
 
-# global route: no repair after it, because in run 8 the hold repair after the tree stopped
-# converging, and a dirty first pass goes on to detailed routing with any overflow measured.
+# global route by the project's own step, which repairs slew, setup and hold after the main
+# route (FHTX_GRT_REPAIR), so the flow's own incremental repair stays off.
 # In run 9 the overflow stayed near 95,000 over 29 extra iterations of 2 minutes each, fell to
 # about 31,000 once the router had dropped the clock nets' non-default rules, and stayed there,
 # so three iterations are enough before and after that
 export SKIP_INCREMENTAL_REPAIR = 1
+export FHTX_GRT_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -congestion_report_iter_step 3 -verbose -allow_congestion
-# a first pass of detailed routing is bounded to three iterations. On run 9's global route, with
-# its overflow, the first iteration had done a fifth of its work after 12 minutes and was stopped
-export DETAILED_ROUTE_END_ITERATION = 3
+# detailed routing is bounded to 25 iterations, so that a few nets that cannot close leave a
+# routed database for the ECO stage instead of holding the run for the stock 64
+export DETAILED_ROUTE_END_ITERATION = 25

@@ -14,6 +14,29 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+
+# Repair on the routes' parasitics. Run 9 went on without it and kept unbuffered detours of up to
+# 541 ps, so setup is repaired here and the hold delay cells topped up, followed by detailed
+# placement and an incremental route of the nets that moved. repair_design is left out: on run
+# 11's route it stopped advancing after 5,000 of 91,000 nets and was still there 10 minutes later.
+if { $::env(FHTX_GRT_REPAIR) } {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+  estimate_parasitics -global_routing
+  unset_dont_use [get_lib_cells */HB*]
+
+  global_route -start_incremental
+  repair_timing_helper -setup
+  source flow/fhtx/hold_fix.tcl
+  ::hold_fix holdfix_grt -global_routing
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  check_placement -verbose
+  report_worst_slack -max
+}
+
+report_worst_slack -min
 report_tns
 report_checks -path_delay max -group_path_count 20 -format end
 report_checks -path_delay min -group_path_count 20 -format end

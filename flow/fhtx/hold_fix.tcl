@@ -32,7 +32,7 @@ proc ::hold_fix_cell { deficit } {
   return $chosen
 }
 
-proc ::hold_fix { } {
+proc ::hold_fix { {prefix holdfix} {parasitics -placement} } {
   set margin $::env(HOLD_SLACK_MARGIN)
   set rounds $::env(HOLD_FIX_ROUNDS)
   set guard $::env(HOLD_FIX_SETUP_GUARD)
@@ -93,11 +93,11 @@ proc ::hold_fix { } {
         continue
       }
       insert_buffer -buffer_cell $cell -load_pins $loads \
-        -buffer_name "holdfix_${added}" -net_name "holdfix_net_${added}"
+        -buffer_name "${prefix}_${added}" -net_name "${prefix}_net_${added}"
       incr added
       incr inserted
     }
-    estimate_parasitics -placement
+    estimate_parasitics $parasitics
     puts "hold_fix: round $round: $inserted delay cells"
     if { $inserted == 0 } {
       break
