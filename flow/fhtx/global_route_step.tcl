@@ -16,19 +16,26 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair on the routes' parasitics. Run 9 went on without it and kept unbuffered detours of up to
-# 541 ps, so setup is repaired here and the hold delay cells topped up, followed by detailed
-# placement and an incremental route of the nets that moved. repair_design is left out: on run
-# 11's route it stopped advancing after 5,000 of 91,000 nets and was still there 10 minutes later.
+# 541 ps, so slew and setup are repaired here and the hold delay cells topped up, as in the flow's
+# own step: each repair ahead of an incremental route around detailed placement. Placed inside
+# the incremental route instead, repair_design and repair_timing in run 11 had done no more than
+# 5,000 nets and 10 moves in ten minutes.
 if { $::env(FHTX_GRT_REPAIR) } {
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
   estimate_parasitics -global_routing
   unset_dont_use [get_lib_cells */HB*]
 
+  repair_design_helper
   global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+
   repair_timing_helper -setup
   source flow/fhtx/hold_fix.tcl
   ::hold_fix holdfix_grt -global_routing
+  global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
