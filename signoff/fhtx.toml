@@ -1,5 +1,7 @@
 include = ["signoff/fhtx.limits.toml", "signoff/fhtx_power.toml"]
 design = "design.json"
+# the top holds about seven times the partition's cells, so every tool gets four times the time
+patience = 4
 
 [files]
 synth = "build/fhtx/results/asap7/fhtx/base/1_2_yosys.v"

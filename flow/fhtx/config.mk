@@ -96,6 +96,7 @@ export ADDITIONAL_GDS = $(FHTX_BANK_GDS)
 # so three iterations are enough before and after that
 export SKIP_INCREMENTAL_REPAIR = 1
 export FHTX_GRT_REPAIR = 1
+export FHTX_GRT_REPAIR_MOVES = 300
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -congestion_report_iter_step 3 -verbose -allow_congestion
 # detailed routing is bounded to 25 iterations, so that a few nets that cannot close leave a
 # routed database for the ECO stage instead of holding the run for the stock 64

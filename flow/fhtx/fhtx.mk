@@ -7,8 +7,9 @@ FHTX_BANK_SLOW_LIB ?= $(FHTX_VIEWS)/grid_bank_slow.lib
 FHTX_BANK_FAST_LIB ?= $(FHTX_VIEWS)/grid_bank_fast.lib
 FHTX_BANK_GDS ?= $(FHTX_VIEWS)/grid_bank.gds
 FHTX_SDC ?= constraints/fhtx.sdc
-# runs repeat exactly only at one thread count
+# runs repeat exactly only at one thread count; detailed routing runs alone and takes twelve
 FHTX_CORES ?= 8
+FHTX_ROUTE_CORES ?= 12
 
 # the top's RTL is design.json without the partition's own files, which its views replace
 FHTX_PARTITION_RTL = rtl/grid_bank.sv rtl/bank_port.sv rtl/bank_array.sv rtl/bfp_compress.sv rtl/sram_256x128.sv
@@ -57,9 +58,10 @@ $(FHTX_RESULTS)/5_1_grt.odb: $(FHTX_RESULTS)/4_cts.odb flow/fhtx/global_route_st
 	$(FHTX_ORFS) run RUN_SCRIPT=flow/fhtx/global_route_step.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 fhtx-route: $(FHTX_RESULTS)/5_1_grt.odb
-	$(FHTX_ORFS) route
+	$(FHTX_ORFS) route NUM_CORES=$(FHTX_ROUTE_CORES)
 
 fhtx: $(FHTX_RESULTS)/5_1_grt.odb
+	$(FHTX_ORFS) route NUM_CORES=$(FHTX_ROUTE_CORES)
 	$(FHTX_ORFS) finish
 
 # hand-off views of the routed top, one session a corner, each with the partition's view of that corner

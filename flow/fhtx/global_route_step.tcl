@@ -32,7 +32,9 @@ if { $::env(FHTX_GRT_REPAIR) } {
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
 
-  repair_timing_helper -setup
+  # bounded: in run 11 the worst path (a partition's rt_valid into lane_valid) stayed at -144 ps
+  # from the 200th move on, and total slack stopped improving by the 800th
+  repair_timing_helper -setup -max_iterations $::env(FHTX_GRT_REPAIR_MOVES)
   source flow/fhtx/hold_fix.tcl
   ::hold_fix holdfix_grt -global_routing
   global_route -start_incremental

@@ -74,7 +74,8 @@ proc ::hold_fix { {prefix holdfix} {parasitics -placement} } {
       set net [get_full_name [get_nets -of_objects $pin]]
       dict lappend groups $net [list $pin $slack]
     }
-    set inserted 0
+    # the cells and their loads are chosen on the parasitics being repaired against
+    set planned {}
     dict for {net members} $groups {
       set worst [tcl::mathfunc::min {*}[lmap member $members { lindex $member 1 }]]
       lassign [::hold_fix_cell [expr { $margin - $worst }]] cell delay_ff delay_ss
@@ -89,9 +90,20 @@ proc ::hold_fix { {prefix holdfix} {parasitics -placement} } {
         }
         lappend loads $name
       }
-      if { [llength $loads] == 0 } {
-        continue
+      if { [llength $loads] } {
+        lappend planned [list $cell $loads]
       }
+    }
+
+    # On global-route parasitics every insert_buffer would route the design again (run 11: one
+    # round of 8,000 cells had not ended after 20 minutes), so the cells go in on placement
+    # estimates and the next estimate routes the new nets once.
+    if { $parasitics ne "-placement" } {
+      estimate_parasitics -placement
+    }
+    set inserted 0
+    foreach entry $planned {
+      lassign $entry cell loads
       insert_buffer -buffer_cell $cell -load_pins $loads \
         -buffer_name "${prefix}_${added}" -net_name "${prefix}_net_${added}"
       incr added
