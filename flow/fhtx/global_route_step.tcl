@@ -37,11 +37,15 @@ if { $::env(FHTX_GRT_REPAIR) } {
   repair_timing_helper -setup -max_iterations $::env(FHTX_GRT_REPAIR_MOVES)
   source flow/fhtx/hold_fix.tcl
   ::hold_fix holdfix_grt -global_routing
-  global_route -start_incremental
+
+  # The router knows nothing of the nets that the delay cells brought in on placement estimates,
+  # and detailed placement inside an incremental route stopped with a segmentation fault in
+  # addDirtyNet (run 11), so the design is legalized, saved and routed again in full.
+  write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
   detailed_placement
-  global_route -end_incremental -allow_congestion
-  estimate_parasitics -global_routing
   check_placement -verbose
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_repaired.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  estimate_parasitics -global_routing
   report_worst_slack -max
 }
 
