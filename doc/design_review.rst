@@ -70,7 +70,9 @@ and names the run.
        the partitions' 32) all shift on run 9's netlist with its hold delay
        cells, written from the global-routed database, whose logic routing
        does not change, and sign-off's equivalence passes on that netlist
-       (runs/fhtx-route.rst)
+       (runs/fhtx-route.rst); on run 11's netlist after the tree step, with
+       the lane merge reordered, all 40 chains shift and equivalence passes
+       again (runs/fhtx-route-11.rst)
    * - R6
      - The cut just east of the elbow carries about 1,600 nets against 1,603
        tracks.
@@ -83,7 +85,13 @@ and names the run.
        5 and 6, before the clock tree); run 9, with the RTL of 056be45, its
        balanced tree and 19,965 hold cells, overflowed by 25,994, most of it
        in the spine west of the notch and at the bottom partitions' pins
-       (runs/fhtx-route.rst, congestion map ``runs/fhtx_congestion.png``)
+       (runs/fhtx-route.rst, congestion map ``runs/fhtx_congestion_run9.png``).
+       There the lane merge ran in bank order and crossed the cut west of
+       the elbow twice (2,873 nets after placement); in floorplan order
+       (run 11, runs/fhtx-route-11.rst) the cut carries 2,279 and the tree's
+       global route overflows by 4,174, 3,360 of it in 19 scan and clock
+       nets over the partitions and less than 600 in the spine; after repair
+       and a second route, 3,824 (congestion map ``runs/fhtx_congestion.png``)
    * - R7
      - With one release per section, the C-plane message leads its U-plane by
        at most 1.27 us, far less than the radio unit's C-plane advance.

@@ -209,9 +209,9 @@ to detailed routing and sign-off as they are.
 Congestion map
 --------------
 
-``runs/fhtx_congestion.png`` is drawn by ``scripts/congestion_map.py`` from
+``runs/fhtx_congestion_run9.png`` is drawn by ``scripts/congestion_map.py`` from
 the global router's own capacity and usage of each gcell, as stored in
-``5_1_grt.odb``; its summary is ``runs/fhtx_congestion.txt``. Horizontal
+run 9's ``5_1_grt.odb``; its summary is ``runs/fhtx_congestion_run9.txt``. Horizontal
 layers are on the left, vertical ones on the right, red above capacity and
 dark grey exactly full (every gcell under a partition or the notch, whose
 blocked tracks the router counts as used). Its overflow adds up to 25,956
@@ -220,7 +220,7 @@ layer for both edge directions, which is the likely cause of the 38. The
 script stops with exit status 1 on a database saved before global routing
 (``no gcell grid``).
 
-.. image:: fhtx_congestion.png
+.. image:: fhtx_congestion_run9.png
 
 The overflow lies in the spine from about x 300 um to the notch's west
 edge at 354 um, across the spine's whole height, where the section store,

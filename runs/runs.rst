@@ -209,8 +209,48 @@ Commits name the RTL and scripts that the run used.
      - 
      - 
      - as above
+   * - 11
+     - ``fhtx``
+     - placed, legalized
+     - -5.6
+     - -23.5
+     - -51.3
+     - 3,313 (placed only, no tree)
+     - 
+     - 60,340 cells at synthesis, 53,565 without buffers and ties
+     - 4bcbe5d, lane merge in floorplan order, density 0.45
+   * - 11
+     - ``fhtx``
+     - clock tree balanced, repaired
+     - -13.3 (a partition's scan input)
+     - -42.9
+     - +4.0
+     - 
+     - 
+     - 87,431 cells placed, 879 balancing buffers and 19,507 hold delay cells among them
+     - 4bcbe5d
+   * - 11
+     - ``fhtx``
+     - global route, before repair
+     - -198.6
+     - -15,974
+     - -96.1
+     - 4,174
+     - 
+     - 
+     - 4bcbe5d; 3,360 of the overflow in 19 nets over the partitions
+   * - 11
+     - ``fhtx``
+     - global route, repaired and routed again
+     - -138.0
+     - -9,664
+     - -42.7
+     - 3,824
+     - 
+     - 94,672 cells placed, 7,085 more hold delay cells
+     - c5c182e; detailed routing not started
 
 Records of the runs that decided something: ``grid_bank-placement.rst``
 (runs 1 to 3), ``fhtx-placement.rst`` (runs 4 to 8), ``fhtx-route.rst``
-(runs 9 and 10),
+(runs 9 and 10), ``fhtx-route-11.rst`` (run 11),
 ``bench-latency-constant.rst`` and ``bench-mutants.rst``.

@@ -11,20 +11,21 @@ tests of its findings are in `doc/`.
 
 ![placed top level](runs/fhtx_placed.png)
 
-The picture is the top after placement (run 8 of the runs table, commit
-056be45): the L outline of 590.65 x 459.54 um with the notch for the MAC
+The picture is the top after placement (run 11 of the runs table, commit
+4bcbe5d): the L outline of 590.65 x 459.54 um with the notch for the MAC
 hatched, the eight partitions in grey, and the top's cells in the spine
 between them, coloured by unit (release red, walker orange, gather green,
 lane buffers blue and cyan, framers purple and pink, grid write brown, AHB
-registers olive, buffers dark grey). The green bars are the lane registers,
-fixed east of the elbow.
+registers olive, buffers and the lane merge's gates dark grey). The green
+bars are the lane registers, fixed east of the elbow.
 
 The design is **not signed off**. The partition `grid_bank` is routed to GDS
-and gives SIGNOFF PASS on its own. The top has been carried once through its
-clock tree, global and detailed routing to GDS (run 9), with its misses
-measured but not closed: global routing overflows in the spine west of the
-notch, and detailed routing was bounded to three iterations. The RTL is
-frozen (specification, RTL freeze). What is open is listed under Status.
+and gives SIGNOFF PASS on its own. The top has been carried through its
+clock tree and global routing (runs 9 and 11), with its misses measured but
+not closed; it has not been routed in detail, so it has no GDS yet. The RTL
+is frozen (specification, RTL freeze), with one change since, the order of
+the lane merge, which a placement report called for. What is open is listed
+under Status.
 
 ## Targets and measured results
 
@@ -32,23 +33,23 @@ frozen (specification, RTL freeze). What is open is listed under Status.
 |---|---|---|---|
 | Symbol of 2,184 PRBs at 12 bits | at most 1,400 cycles | 1,335 cycles, to the last beat on the link | bench `test=workload`, 056be45 |
 | Read latency, every bank | at most 10, identical | 7 for all eight banks | bench `test=latency`, 056be45 |
-| Bench runs | all pass | 12 of 12 (16 of 16 items) | `signoff --only bench`, 056be45 |
-| Coverage, lines and branches | 90% | 97.6% and 96.1% | `signoff --only coverage`, 056be45 |
-| Mutants, all and control | 85% and 70% | 96.7% (29 of 30) and 95% (19 of 20); the two survivors have no effect at the ports, see runs/bench-mutants.rst | `signoff --only mutants`, bench of this commit on the RTL of 056be45 |
+| Bench runs | all pass | 12 of 12 (16 of 16 items) | `signoff --only bench`, 4bcbe5d |
+| Coverage, lines and branches | 90% | 97.6% and 96.3% | `signoff --only coverage`, 4bcbe5d |
+| Mutants, all and control | 85% and 70% | 96.7% (29 of 30) and 95% (19 of 20); the two survivors have no effect at the ports, see runs/bench-mutants.rst | `signoff --only mutants`, 4bcbe5d |
 | Partition cells, synthesis | about 20,000 planned | 12,845, 11,951 without buffers | runs table run 3, d4808b8 |
-| Top cells of its own, synthesis | about 18,000 planned, 54,000 allowed without buffers and ties | 58,183, 53,648 without buffers and ties | runs table run 8, 056be45 |
+| Top cells of its own, synthesis | about 18,000 planned, 54,000 allowed without buffers and ties | 60,340, 53,565 without buffers and ties | runs table run 11, 4bcbe5d |
 | Partition placed WNS at SS | at least -45 ps | 0 (worst slack +161 ps) | runs table run 3, d4808b8 |
-| Top placed WNS at SS, legalized | at least -45 ps | -21.0 ps (TNS -29 ps) | runs table run 8, 056be45 |
-| Top after the clock tree, SS | WNS at least -45 ps at placement; met at sign-off | setup -0.95 ps (TNS -1.85 ps), hold +4.65 ps, after 677 balancing buffers and 19,965 hold delay cells; leaf groups of both levels from 765.6 to 813.1 ps at SS | run 9, 3562095 |
-| Top global route overflow | none | 25,994 (20,006 gcells), in the spine west of the notch; congestion map `runs/fhtx_congestion.png`, **open** | run 9, 3b40bf7 |
-| Top detailed route | no violations | not routed: run 9's detailed route was stopped in its first iteration (a fifth done after 12 minutes, 29,909 violations so far), **open** | run 9, 3b40bf7 |
+| Top placed WNS at SS, legalized | at least -45 ps | -5.6 ps (TNS -23.5 ps) | runs table run 11, 4bcbe5d |
+| Top after the clock tree, SS | WNS at least -45 ps at placement; met at sign-off | setup -13.3 ps on a partition's scan input (TNS -42.9 ps), hold +4.0 ps, after 879 balancing buffers and 19,507 hold delay cells | run 11, 4bcbe5d |
+| Top global route overflow | none | 3,824 after repair and a second route (4,174 after the tree; run 9: 25,994); most of it in 19 scan and clock nets that cross a partition, the spine below capacity but for a few gcells west of the elbow; congestion map `runs/fhtx_congestion.png`, **open** | run 11, c5c182e |
+| Top detailed route | no violations | not routed, **open**: run 9's detailed route was stopped in its first iteration; run 11's global-route step was repeated after its repair stages had to be changed, and its detailed route has not been run | runs/fhtx-route-11.rst |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +8.2 ps at SS, hold +11.0 ps at FF, skew 31.6 ps | runs/grid_bank-signoff.rst |
 | Partition SLVT share | at most 32% | 19.1% | `make measure-slvt-grid_bank`, 056be45 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, **open**: the function checks pass, and the logic checks and gate-level simulation pass on run 9's netlist in a scratch run; every check that needs the routed database fails without one (signoff/pending) | `signoff run signoff/fhtx.toml` on the commit that carries this row; runs/fhtx-route.rst |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, **open**: the function checks pass; equivalence, RTL match, structure, crossings and gate-level simulation (24 of 24) pass on run 11's netlist after the tree step in a scratch run; every check that needs the routed database fails without one (signoff/pending) | `signoff run signoff/fhtx.toml` on 2eafefa; runs/fhtx-route-11.rst |
 | Flat timing and per-bank table | met at SS and FF | not run: the top has no extracted parasitics yet, **open** | |
 | Top SLVT share | at most 32% | 5.29% of 89,399 standard cells | `scripts/slvt_share.py` on run 9's netlist |
-| Skew across both levels | 45 ps at SS | groups' mean arrivals from 765.6 to 813.1 ps at SS on placement estimates (47.5 ps); not measured on extracted parasitics, **open** | run 9 tree step, 3562095 |
-| Top scan shift | every chain | 40 of 40 chains (the top's 8, the partitions' 32) on run 9's netlist, written from the global-routed database | `scripts/scan_shift.sh`, run 9, ebadf09 |
+| Skew across both levels | 45 ps at SS | groups' mean arrivals from 721.9 to 817.6 ps at SS on placement estimates (95.7 ps; run 9 47.5 ps), since a buffer ahead of a clock gate moves all its groups by the gate's mean; not measured on extracted parasitics, **open** | run 11 tree step, 4bcbe5d |
+| Top scan shift | every chain | 40 of 40 chains (the top's 8, the partitions' 32) on run 11's netlist after the tree step, with its hold delay cells | `scripts/scan_shift.sh`, run 11, 4bcbe5d |
 
 `RE_PER_CYCLE` is 12. The partition came out at about 60% of its estimate,
 and a quick count at 6 gave fewer cells still (9,212 against 10,156), so 12 is
@@ -65,24 +66,25 @@ module boundaries kept it was 521 cells over.
   partition routed to GDS with SIGNOFF PASS and its hand-off views, the top's
   outline (80 um spine, derived in the specification's Floorplan), its
   placement within 45 ps of the period, scan stitched at both levels and
-  shifting through all 40 chains of the top's netlist, the bump array, the
-  top's clock tree balanced against the partitions' insertion (run 9), and
-  sign-off's logic checks on the top's netlist (equivalence, RTL match,
-  structure, crossings, gate-level simulation).
-- Open: the top's global route overflows by 25,994 in the spine west of the
-  notch (R6); the top's detailed route, GDS and sign-off (its detailed
-  route was stopped in its first iteration); the top's timing after routing,
-  which the global route's estimates put at -300.8 ps setup and -105.5 ps
-  hold, with no repair after global routing yet; flat timing and the per-bank
-  hand-off table (R10); the hold cost of the scan links, to be settled where
-  the chains are stitched (run 10 in runs/fhtx-route.rst).
+  shifting through all 40 chains of run 11's netlist, the bump array, the
+  top's clock tree balanced against the partitions' insertion, and
+  sign-off's logic checks on run 11's netlist after the tree step
+  (equivalence, RTL match, structure, crossings, gate-level simulation).
+- Open: the top's global route still overflows by 3,824 (R6), most of it in
+  19 scan and clock nets whose repeaters stand in the channels on either
+  side of a partition; the top's detailed route, GDS and sign-off; its timing
+  after routing (the repaired global route reads -138.0 ps setup on the write
+  broadcast to bank 4 and -42.7 ps hold on scan links into the section
+  store); flat timing and the per-bank hand-off table (R10).
 - Known weaknesses: a symbol that the precoder skips reads as written; the
   store keeps a section's symbol modulo 16; with the nominal symbol length a
   release can come up to 576 cycles early in a long-cyclic-prefix symbol;
   the interface gives no minimum reset width, and a core reset shorter than
   one `clk` period could give bank 0 a spurious write credit; a fifth of the
   top's cells are hold delay cells, most on scan links, which chains ordered
-  by clock arrival would have avoided.
+  by clock arrival would have avoided; the clock balancing overshoots below
+  clock gates whose leaf groups arrive far apart (95.7 ps spread of group
+  means in run 11).
 
 ## Required tools
 
