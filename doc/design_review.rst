@@ -90,7 +90,7 @@ and names the run.
        the elbow twice (2,873 nets after placement); in floorplan order
        (run 11, runs/fhtx-route-11.rst) the cut carries 2,279 and the tree's
        global route overflows by 4,174, 3,360 of it in 19 scan and clock
-       nets over the partitions and less than 600 in the spine; after repair
+       nets over the partitions and 584 in the spine and central channel; after repair
        and a second route, 3,824 (congestion map ``runs/fhtx_congestion.png``)
    * - R7
      - With one release per section, the C-plane message leads its U-plane by

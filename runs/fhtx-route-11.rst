@@ -24,8 +24,9 @@ are the bottom row from west to east and 5 to 7 the top row west of the
 notch, so that chain ran east along the bottom row, back west to bank 5 and
 east again to the lane registers. Synthesis balanced it into a tree, and the
 placer put the tree's gates near the middle of the eight banks, west of the
-lane registers, so that each lane's 296 bits crossed the cut twice and the
-partial merges crossed it in both directions.
+lane registers, so that each lane's 296 bits crossed the cut twice: 590 nets
+from the tree's last gates into the lane registers, beside 1,359 nets between
+gates that synthesis left unnamed.
 
 Fix
 ---
@@ -40,11 +41,13 @@ Fix
 - The placement density falls from 0.55 to 0.45: at 0.55 the cells packed to
   64% of the 20 um bins west of the notch, where M2 took half of run 9's
   overflow.
-- The own global-route step repairs setup and tops up the hold delay cells on
-  the routes' parasitics, with an incremental route of the nets that moved.
+- The project's global-route step repairs slew and setup and tops up the
+  hold delay cells on the routes' parasitics (below).
 
-After global placement the same cut carries 2,279 nets, the west half's
-merged lanes (593) entering the lane registers once::
+After global placement the same cut carries 2,279 nets. A scratch trace of
+each crossing net's ends through up to three gates found 593 of them
+carrying the west half's merged lanes into the lane registers, which they
+now enter once::
 
    cut at x 340 um: 2279 nets
       1333  logic -> logic
@@ -72,7 +75,7 @@ placements:
      - 3,313
      - about 200
 
-The rest of run 11's overflow at this stage lies in 18 nets that cross a
+Most of run 11's overflow at this stage (3,026) lies in 18 nets that cross a
 partition, see below. After legalization the worst setup slack is -5.6 ps
 (TNS -23.5 ps).
 
@@ -113,12 +116,12 @@ against 25,994 in run 9. Of the 3,944 overflow that the congestion report
 lists, 3,360 lie in gcells without capacity over the partitions, in 19 nets.
 Four are leaf clock nets of the section store whose registers were legalized
 into the central channel below the spine. The others are scan nets between
-the south edge and the spine, whose repeaters placement put on the straight
-line between their ends and legalization moved into the channels and the
-south strip, so that consecutive repeaters stand in different channels with
+the south edge and the spine, whose repeaters stand near the straight line
+between their ends, moved by legalization into the channels and the south
+strip, so that consecutive repeaters stand in different channels with
 a partition between them; for example ``scan_in[32]`` to the first register
 of chain 32 runs through repeaters at (291, 5), (233, 93) and (120, 141) um.
-The spine itself holds less than 600 of the overflow.
+The other 584 lie in the spine and the central channel.
 
 Repair after global routing
 ---------------------------
@@ -130,7 +133,8 @@ The global route's parasitics read::
 
 The first repair attempts ran inside ``global_route -start_incremental``,
 and made almost no progress: ``repair_design`` stood at 5,000 of 91,000 nets
-for ten minutes, and ``repair_timing`` did ten moves in as long. Run ahead of
+for ten minutes, and ``repair_timing`` had not reached its tenth move in as
+long. Run ahead of
 the incremental route, as in the flow's own step, ``repair_design`` took 3
 minutes (129 buffers on 110 nets with slew violations), and ``repair_timing``
 then stopped improving: the worst path, from a partition's ``rt_valid`` into

@@ -80,9 +80,9 @@ module boundaries kept it was 521 cells over.
   store keeps a section's symbol modulo 16; with the nominal symbol length a
   release can come up to 576 cycles early in a long-cyclic-prefix symbol;
   the interface gives no minimum reset width, and a core reset shorter than
-  one `clk` period could give bank 0 a spurious write credit; a fifth of the
-  top's cells are hold delay cells, most on scan links, which chains ordered
-  by clock arrival would have avoided; the clock balancing overshoots below
+  one `clk` period could give bank 0 a spurious write credit; 26,592 of the
+  top's 94,672 cells (run 11) are hold delay cells, most on scan links, which
+  chains ordered by clock arrival would have avoided; the clock balancing overshoots below
   clock gates whose leaf groups arrive far apart (95.7 ps spread of group
   means in run 11).
 
