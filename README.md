@@ -47,7 +47,7 @@ under Status.
 | Partition SLVT share | at most 32% | 19.1% | `make measure-slvt-grid_bank`, 056be45 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, **open**: the function checks pass; equivalence, RTL match, structure, crossings and gate-level simulation (24 of 24) pass on run 11's netlist after the tree step in a scratch run; every check that needs the routed database fails without one (signoff/pending) | `signoff run signoff/fhtx.toml` on 2eafefa; runs/fhtx-route-11.rst |
 | Flat timing and per-bank table | met at SS and FF | not run: the top has no extracted parasitics yet, **open** | |
-| Top SLVT share | at most 32% | 5.29% of 89,399 standard cells | `scripts/slvt_share.py` on run 9's netlist |
+| Top SLVT share | at most 32% | 7.36% of 95,266 standard cells | `scripts/slvt_share.py` on run 11's netlist after repair at global routing, c5c182e |
 | Skew across both levels | 45 ps at SS | groups' mean arrivals from 721.9 to 817.6 ps at SS on placement estimates (95.7 ps; run 9 47.5 ps), since a buffer ahead of a clock gate moves all its groups by the gate's mean; not measured on extracted parasitics, **open** | run 11 tree step, 4bcbe5d |
 | Top scan shift | every chain | 40 of 40 chains (the top's 8, the partitions' 32) on run 11's netlist after the tree step, with its hold delay cells | `scripts/scan_shift.sh`, run 11, 4bcbe5d |
 
