@@ -26,7 +26,7 @@ proc ::balance_view_insertion { lib } {
   return $value
 }
 
-# the leaf groups: name -> {driver-side pin to delay, offset (ps), sink pins}
+# the leaf groups: name -> {driver-side pin to delay, or "shared", offset (ps), sink pins}
 proc ::balance_groups { bank_offset } {
   set groups [dict create]
   set block [ord::get_db_block]
@@ -53,6 +53,21 @@ proc ::balance_groups { bank_offset } {
       continue
     }
     dict set groups $net_name [list $driver 0.0 [list [get_full_name $pin]]]
+  }
+  # A group whose driver also drives other loads, such as a buffer inside the tree that drives a
+  # few registers beside the next level's buffers, is delayed by a buffer between the driver and
+  # the group's own registers: ahead of the driver, the buffers delayed its whole subtree, and
+  # those groups came out up to 86 ps past the target (run 11).
+  dict for {name entry} $groups {
+    if { [string match u_bank* $name] } {
+      continue
+    }
+    set cell [get_cells -of_objects [get_pins [lindex $entry 0]]]
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    if { [llength $loads] > [llength [lindex $entry 2]] } {
+      dict set groups $name [lreplace $entry 0 0 shared]
+    }
   }
   return $groups
 }
@@ -115,8 +130,14 @@ proc ::balance_round { groups_var target tolerance buffer } {
       continue
     }
     set pin [lindex $entry 0]
-    set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
-    insert_buffer -buffer_cell $buffer -load_pins [list $pin] \
+    if { $pin eq "shared" } {
+      # the first buffer goes between the shared driver and the group's registers
+      set pin [lindex $entry 2 0]
+      set loads [lindex $entry 2]
+    } else {
+      set loads [list $pin]
+    }
+    insert_buffer -buffer_cell $buffer -load_pins $loads \
       -buffer_name "clkbal_${::balance_added}" -net_name "clkbal_net_${::balance_added}"
     incr ::balance_added
     incr inserted
@@ -140,10 +161,18 @@ proc ::balance_clock_tree { } {
   set target [lindex $means [expr { int(($percentile / 100.0) * ([llength $means] - 1)) }]]
   puts [format "clock_balance: target %.1f ps, the %s th percentile of the groups' means" $target $percentile]
 
-  # first whole gated subtrees, ahead of their clock gate, with the mean of all their registers
+  # first whole gated subtrees, ahead of their clock gate, with the mean of all their registers.
+  # Judged by the gate's latest group instead, the gates got fewer buffers and their leaf groups
+  # more (1,241 buffers against 879), and setup repair still stood at -55 ps on a gate's enable
+  # after 170 passes, since the gate's clock then arrives earlier than the registers that drive
+  # its enable (a trial on run 11's placement, stopped there)
   set gates [dict create]
   dict for {name entry} $groups {
-    set gate [::balance_gate_of [lindex $entry 0]]
+    set start [lindex $entry 0]
+    if { $start eq "shared" } {
+      set start [::balance_driver_input [lindex $entry 2 0]]
+    }
+    set gate [::balance_gate_of $start]
     if { $gate ne "" && ![string match u_bank* $name] } {
       set pins [lindex $entry 2]
       if { [dict exists $gates $gate] } {
