@@ -72,7 +72,9 @@ and names the run.
        does not change, and sign-off's equivalence passes on that netlist
        (runs/fhtx-route.rst); on run 11's netlist after the tree step, with
        the lane merge reordered, all 40 chains shift and equivalence passes
-       again (runs/fhtx-route-11.rst)
+       again (runs/fhtx-route-11.rst); on run 11's routed netlist all 40
+       chains shift and sign-off's equivalence passes (runs/fhtx-route-11.rst,
+       Sign-off and measurements)
    * - R6
      - The cut just east of the elbow carries about 1,600 nets against 1,603
        tracks.
@@ -91,7 +93,10 @@ and names the run.
        (run 11, runs/fhtx-route-11.rst) the cut carries 2,279 and the tree's
        global route overflows by 4,174, 3,360 of it in 19 scan and clock
        nets over the partitions and 584 in the spine and central channel; after repair
-       and a second route, 3,824 (congestion map ``runs/fhtx_congestion.png``)
+       and a second route, 3,824 (congestion map ``runs/fhtx_congestion.png``);
+       run 12, with the clock balance corrected, 5,503 (runs/fhtx-route-12.rst).
+       Run 11's detailed route, bounded to two iterations, left 17,326
+       violations, 90% of the router's markers in the spine
    * - R7
      - With one release per section, the C-plane message leads its U-plane by
        at most 1.27 us, far less than the radio unit's C-plane advance.
@@ -120,8 +125,11 @@ and names the run.
      - minor
      - Figures corrected: about 650 ps for the worst return path.
      - flat timing with extracted parasitics, per-bank table
-     - open: the script (``make measure-flat``) runs on the partition, and
-       the top is not yet routed
+     - open: on run 11's routed top and the routed partition, flat at SS
+       with extracted parasitics (``make measure-flat``), the table
+       ``runs/fhtx_handoff.rst`` gives 44 to 390 um from the partitions'
+       return pins to the lane registers and return setup slack from -157.0
+       ps (bank 4) to -7.6 ps (bank 6); requests have +318 to +509 ps
    * - R11
      - At 8 and 9-bit mantissas one PRB a cycle fills less than a beat, so
        ``tvalid`` falls inside packets.

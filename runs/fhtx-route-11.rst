@@ -251,15 +251,116 @@ and the worst hold paths scan links into the section store::
      - 88,805
      - 94,672
 
-Not done
---------
+Detailed route
+--------------
 
-Detailed routing was not started from this database, because it could not
-have ended before the work had to be committed; no GDS, no extracted timing
-and no flat timing exist for the top. What the next run needs, from these
-figures: the scan nets' repeaters kept out of the side channels (their
-routes cross partitions on layers that the partitions block, 3,360 of the
-overflow), the OR of the eight banks' ``rt_valid`` into ``lane_valid`` given
-the merge's order (it stayed at -144 ps through repair), the clock balance
-limited to what a gate's latest group allows, and repair once more on the
-final global route before detailed routing.
+Detailed routing started from this database (``5_1_grt.odb`` of commit
+c5c182e) with the flow's bound of 25 iterations at 12 threads. Iteration 0
+took 73 minutes, with run 12's steps running beside it, and ended at::
+
+   [INFO DRT-0199]   Number of violations = 64973.
+
+Iteration 1 stood at 46,207 at 40% of its work. At that rate the 25
+iterations could not have ended within the session, and a run that is
+stopped leaves no database, so it was stopped there and started again from
+the same database with ``DETAILED_ROUTE_END_ITERATION=1`` on the make command
+line, which gives iterations 0 and 1 and then the flow's fill and finishing
+steps. The committed configuration keeps the bound of 25. Iteration 0 came
+out the same (64,973), in 47 minutes; after iteration 1, 1 hour 46 minutes
+into the route::
+
+   [INFO DRT-0199]   Number of violations = 17326.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    518      0    373      0     46      0     88      0
+   EOL                  0    979      0    233      0    346      0    101      0     13      0      5
+   Metal Spacing       23    323      0   2018      0    217      0    365      0    176      0     19
+   Recheck             26    665      0    503      0    101      0     27      0      6      0      1
+   Short                0   1066     50   1013     20    411     13    123      6    315      1      7
+   eolKeepOut           0   4014      0    738      0   1892      0    360      0    110      0     15
+   Total wire length = 1509438 um.
+   Total number of vias = 1246811.
+   [INFO ANT-0002] Found 0 net violations.
+
+The whole route step took 2 hours at 12 threads (peak 23 GB). The router's
+report (``5_route_drc.rpt``) lists 14,095 markers; binned by height, 12,745
+of them (90%) lie between y = 180 and 260 um, in the spine, the most
+frequent end-of-line keep-out on M2 (3,876) and M4 (1,815) and shorts on M2
+(1,021) and M3 (933); 1,996 touch the supply nets, and 327 lie below
+y = 160 um, over and between the bottom partitions, where the picture below
+shows them on the scan nets' runs across banks 2 and 3 and in the channel
+between them.
+The flow then placed 1,575,409 fill cells, merged the partitions' GDS and
+wrote ``6_final`` (fill and finishing took about 8 minutes).
+
+The flow's own picture of the routed top, with the router's markers as white
+crosses, is ``runs/fhtx_routed.png`` (written by the flow's final report from
+``6_final.odb``, copied unchanged).
+
+Measurements on the routed top
+------------------------------
+
+``make measure`` at commit 030912d (its scripts unchanged since c5c182e) on
+run 11's ``6_final`` and the routed partition; the flat sessions read both
+netlists and each partition copy's SPEF::
+
+   PASS slvt fhtx: 7.36% SLVT of 95266 standard cells, at most 32%
+   PASS utilization fhtx: core utilization 0.6411 (cells, taps and macros over the core), at most 0.70
+   PASS utilization fhtx: free-core utilization 0.2439 (cells and taps over the free core), at most 0.70
+   FAIL clocks clk: skew 262.4 ps among 39910 registers of every level, at most 45 ps; insertion delay 1010.3 ps; report_clock_skew 325.4 setup, -327.8 hold
+   PASS clocks hclk: skew 10.4 ps among 81 registers of every level, at most 45 ps; insertion delay 172.7 ps; report_clock_skew 162.2 setup, -122.4 hold
+   FAIL flat timing setup SS: WNS -469.0 ps, TNS -78579.1 ps
+   FAIL flat timing hold SS: WNS -58.2 ps, TNS -3131.0 ps
+   FAIL flat timing setup FF: WNS -166.0 ps, TNS -1206.6 ps
+   FAIL flat timing hold FF: WNS -74.9 ps, TNS -57005.1 ps
+
+On the extracted wires the top's registers arrive from 747.9 to 1,010.3 ps
+and the partitions' from 796.4 to 909.7 ps, where the balance, made on
+placement estimates, had put the groups' means within 95.7 ps. The worst
+setup path is the write broadcast into bank 4: the top's last buffer before
+the partition's ``wr_data[16]`` pin drives the routed wire to it, and the
+partition's own hold delay cell behind the pin then takes 871.9 ps::
+
+   44.9 1116.1 v place36859/Y (BUFx10_ASAP7_75t_L)
+  871.9 1988.0 v u_bank4/hold5450/Y (HB4xp67_ASAP7_75t_L)
+        -469.0   slack (VIOLATED)
+
+The per-bank table of R10 is ``runs/fhtx_handoff.rst``, generated by
+``scripts/flat_timing.tcl`` in that run: the return paths miss by 7.6 ps
+(bank 6) to 157.0 ps (bank 4), the requests have 318 to 509 ps to spare.
+
+``scripts/scan_shift.sh`` on the final netlist, as ``make fhtx-scan`` runs
+it, shifted every chain::
+
+   chain 39: 79 flops, 2909 bits compared, 0 wrong, 0 unknown
+   40 passed, 0 failed
+
+Sign-off of the routed top
+--------------------------
+
+``signoff run signoff/fhtx.toml -j 8`` on run 11's ``6_final`` (started at
+commit 030912d with the pending rows of ab3a047) gave, in the order that the
+checks ended::
+
+   PASS  size         2 of 2 items passed, 115 s
+   PASS  design       14 of 14 items passed, 117 s
+   PASS  bench        16 of 16 items passed, 149 s
+   FAIL  structure    7 of 8 items passed, 188 s
+   PASS  coverage     3 of 3 items passed, 239 s
+   FAIL  antenna      0 of 1 items passed, 268 s
+   FAIL  equiv        6 of 7 items passed, 290 s
+   FAIL  placement    4 of 5 items passed, 510 s
+   FAIL  gatesim      24 of 25 items passed, 614 s
+   PASS  mutants      2 of 2 items passed, 762 s
+   FAIL  crossings    12 of 13 items passed, 1286 s
+   FAIL  rtl          6 of 7 items passed, 1315 s
+
+In each FAIL the one item that fails is the pending row, under which nothing
+fails any more (``nothing fails under the pending row ...: remove the row``):
+the check's own items pass on the routed netlist, and the antenna check has
+no item of its own, since the kit has no antenna rules. Those rows are taken
+out of signoff/pending. The run had not ended when the work was committed;
+the checks that it had not reached (the layout, timing and deck checks,
+levels and goals) stay in signoff/pending with that reason and with the
+project's own figures where there are any. The run was started without
+``--record``.
+

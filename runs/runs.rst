@@ -249,8 +249,28 @@ Commits name the RTL and scripts that the run used.
      - 
      - 94,672 cells placed, 7,085 more hold delay cells
      - c5c182e; detailed routing not started
+   * - 12
+     - ``fhtx``
+     - clock tree balanced, repaired
+     - -2.7
+     - -11.8
+     - +5.7
+     - 
+     - 
+     - 792 balancing buffers and 19,350 hold delay cells
+     - 030912d, run 11's placement, balance corrected
+   * - 12
+     - ``fhtx``
+     - global route, repaired and routed again
+     - -146.6
+     - -8,424
+     - -54.6
+     - 5,503
+     - 
+     - 93,494 cells placed, 6,137 more hold delay cells
+     - 030912d; not carried further
 
 Records of the runs that decided something: ``grid_bank-placement.rst``
 (runs 1 to 3), ``fhtx-placement.rst`` (runs 4 to 8), ``fhtx-route.rst``
-(runs 9 and 10), ``fhtx-route-11.rst`` (run 11),
+(runs 9 and 10), ``fhtx-route-11.rst`` (run 11), ``fhtx-route-12.rst`` (run 12),
 ``bench-latency-constant.rst`` and ``bench-mutants.rst``.

@@ -9,23 +9,25 @@ hardened `grid_bank` partitions of six 256x128 SRAMs each. The specification
 (Fronthaul transmit engine, and Interface) and the Design review with the
 tests of its findings are in `doc/`.
 
-![placed top level](runs/fhtx_placed.png)
+![routed top level](runs/fhtx_routed.png)
 
-The picture is the top after placement (run 11 of the runs table, commit
-4bcbe5d): the L outline of 590.65 x 459.54 um with the notch for the MAC
-hatched, the eight partitions in grey, and the top's cells in the spine
-between them, coloured by unit (release red, walker orange, gather green,
-lane buffers blue and cyan, framers purple and pink, grid write brown, AHB
-registers olive, buffers and the lane merge's gates dark grey). The green
-bars are the lane registers, fixed east of the elbow.
+The picture is the routed top, run 11 of the runs table (its global route
+from the flow of commit c5c182e, detailed routing bounded to two iterations
+on the command line): the flow's own image of `6_final.odb`, written by its
+final report and copied unchanged, with the eight partitions in light blue,
+the notch for the MAC empty at the top right, and the 17,326 violations that
+the detailed route left as white crosses, most of them in the spine. The
+placed top with its cells coloured by unit is `runs/fhtx_placed.png`.
 
 The design is **not signed off**. The partition `grid_bank` is routed to GDS
-and gives SIGNOFF PASS on its own. The top has been carried through its
-clock tree and global routing (runs 9 and 11), with its misses measured but
-not closed; it has not been routed in detail, so it has no GDS yet. The RTL
-is frozen (specification, RTL freeze), with one change since, the order of
-the lane merge, which a placement report called for. What is open is listed
-under Status.
+and gives SIGNOFF PASS on its own. The top (run 11) is routed to GDS with
+17,326 routing violations left, after two of the router's iterations, and
+misses timing after extraction by 469 ps (setup at SS) and 75 ps (hold at
+FF); its clock tree, balanced on placement estimates, spreads over 262 ps on
+the extracted wires. Every miss is measured below and listed in
+signoff/pending. The RTL is frozen (specification, RTL freeze), with one
+change since, the order of the lane merge, which a placement report called
+for.
 
 ## Targets and measured results
 
@@ -40,16 +42,17 @@ under Status.
 | Top cells of its own, synthesis | about 18,000 planned, 54,000 allowed without buffers and ties | 60,340, 53,565 without buffers and ties | runs table run 11, 4bcbe5d |
 | Partition placed WNS at SS | at least -45 ps | 0 (worst slack +161 ps) | runs table run 3, d4808b8 |
 | Top placed WNS at SS, legalized | at least -45 ps | -5.6 ps (TNS -23.5 ps) | runs table run 11, 4bcbe5d |
-| Top after the clock tree, SS | WNS at least -45 ps at placement; met at sign-off | setup -13.3 ps on a partition's scan input (TNS -42.9 ps), hold +4.0 ps, after 879 balancing buffers and 19,507 hold delay cells | run 11, 4bcbe5d |
-| Top global route overflow | none | 3,824 after repair and a second route (4,174 after the tree; run 9: 25,994); most of it in 19 scan and clock nets that cross a partition, the spine below capacity but for a few gcells west of the elbow; congestion map `runs/fhtx_congestion.png`, **open** | run 11, c5c182e |
-| Top detailed route | no violations | not routed, **open**: run 9's detailed route was stopped in its first iteration; run 11's global-route step was repeated after its repair stages had to be changed, and its detailed route has not been run | runs/fhtx-route-11.rst |
+| Top after the clock tree, SS | WNS at least -45 ps at placement; met at sign-off | run 11 (routed): setup -13.3 ps (TNS -42.9 ps), hold +4.0 ps, 879 balancing buffers, 19,507 hold delay cells; run 12 (current flow, not routed): setup -2.7 ps (TNS -11.8 ps), hold +5.7 ps, 792 balancing buffers, 19,350 hold delay cells | run 11 4bcbe5d; run 12 030912d, runs/fhtx-route-12.rst |
+| Top global route overflow | none | 3,824 after repair and a second route (4,174 after the tree, 3,360 of that in 19 scan and clock nets over the partitions; run 9: 25,994); the congestion map of the second route, `runs/fhtx_congestion.png`, puts its worst gcells west of the elbow; run 12: 5,503, **open** | run 11, c5c182e; run 12, 030912d |
+| Top detailed route | no violations | 17,326 violations after two iterations (64,973 after the first), 90% of the router's markers in the spine; bounded to two iterations on the command line for the session's time, **open** | run 11, detailed route from c5c182e's global route; runs/fhtx-route-11.rst |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +8.2 ps at SS, hold +11.0 ps at FF, skew 31.6 ps | runs/grid_bank-signoff.rst |
 | Partition SLVT share | at most 32% | 19.1% | `make measure-slvt-grid_bank`, 056be45 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, **open**: the function checks pass; equivalence, RTL match, structure, crossings and gate-level simulation (24 of 24) pass on run 11's netlist after the tree step in a scratch run; every check that needs the routed database fails without one (signoff/pending) | `signoff run signoff/fhtx.toml` on 2eafefa; runs/fhtx-route-11.rst |
-| Flat timing and per-bank table | met at SS and FF | not run: the top has no extracted parasitics yet, **open** | |
-| Top SLVT share | at most 32% | 7.36% of 95,266 standard cells | `scripts/slvt_share.py` on run 11's netlist after repair at global routing, c5c182e |
-| Skew across both levels | 45 ps at SS | groups' mean arrivals from 721.9 to 817.6 ps at SS on placement estimates (95.7 ps; run 9 47.5 ps), since a buffer ahead of a clock gate moves all its groups by the gate's mean; not measured on extracted parasitics, **open** | run 11 tree step, 4bcbe5d |
-| Top scan shift | every chain | 40 of 40 chains (the top's 8, the partitions' 32) on run 11's netlist after the tree step, with its hold delay cells | `scripts/scan_shift.sh`, run 11, 4bcbe5d |
+| Flat timing and per-bank table | met at SS and FF | top with its eight partitions, extracted: setup -469.0 ps at SS (TNS -78,579 ps) and -166.0 ps at FF, hold -58.2 ps at SS and -74.9 ps at FF (TNS -57,005 ps), **open**; per-bank table `runs/fhtx_handoff.rst`: return paths -157.0 ps (bank 4) to -7.6 ps (bank 6), requests +318 to +509 ps; the partition alone meets both corners (setup +8.1 ps at SS, hold +11.0 ps at FF) | `make measure-flat` at 030912d on run 11 |
+| Top SLVT share | at most 32% | 7.36% of 95,266 standard cells | `make measure-slvt` at 030912d on run 11's final netlist |
+| Utilization | at most 70% | top: 64.1% of the core with the partitions, 24.4% of the free core; partition: 56.6% and 24.0% | `make measure-util` at 030912d on run 11 and the partition |
+| Skew across both levels | 45 ps at SS | `clk`: 262.4 ps among 39,910 registers on the extracted wires (the top's 747.9 to 1,010.3 ps, the partitions' 796.4 to 909.7 ps), insertion 1,010.3 ps, **open**; `hclk`: 10.4 ps; the balance was made on placement estimates, which gave 95.7 ps | `make measure-clocks` at 030912d on run 11 |
+| Top scan shift | every chain | 40 of 40 chains (the top's 8, the partitions' 32) on run 11's final netlist | `scripts/scan_shift.sh` as `make fhtx-scan` runs it, at 030912d on run 11 |
 
 `RE_PER_CYCLE` is 12. The partition came out at about 60% of its estimate,
 and a quick count at 6 gave fewer cells still (9,212 against 10,156), so 12 is
@@ -66,25 +69,30 @@ module boundaries kept it was 521 cells over.
   partition routed to GDS with SIGNOFF PASS and its hand-off views, the top's
   outline (80 um spine, derived in the specification's Floorplan), its
   placement within 45 ps of the period, scan stitched at both levels and
-  shifting through all 40 chains of run 11's netlist, the bump array, the
-  top's clock tree balanced against the partitions' insertion, and
-  sign-off's logic checks on run 11's netlist after the tree step
-  (equivalence, RTL match, structure, crossings, gate-level simulation).
-- Open: the top's global route still overflows by 3,824 (R6), most of it in
-  19 scan and clock nets whose repeaters stand in the channels on either
-  side of a partition; the top's detailed route, GDS and sign-off; its timing
-  after routing (the repaired global route reads -138.0 ps setup on the write
-  broadcast to bank 4 and -42.7 ps hold on scan links into the section
-  store); flat timing and the per-bank hand-off table (R10).
+  shifting through all 40 chains of run 11's routed netlist, the bump array,
+  the top routed to GDS (with violations, below), sign-off's logic checks on
+  run 11's routed netlist, the SLVT share and utilization of both levels, and
+  the per-bank hand-off table (R10, with misses).
+- Open: the top's routing (17,326 violations after two of the router's
+  iterations, mostly in the spine; global route overflow 3,824, R6); its
+  timing after extraction (flat: setup -469.0 ps at SS, where the write
+  broadcast reaches bank 4's pins with a slew that its input delay cell turns
+  into 872 ps; hold -74.9 ps at FF; the partitions' return paths miss by up
+  to 157 ps); the clock tree's spread on the extracted wires (262.4 ps
+  against 45); the top's sign-off, whose misses stand in signoff/pending.
 - Known weaknesses: a symbol that the precoder skips reads as written; the
   store keeps a section's symbol modulo 16; with the nominal symbol length a
   release can come up to 576 cycles early in a long-cyclic-prefix symbol;
   the interface gives no minimum reset width, and a core reset shorter than
   one `clk` period could give bank 0 a spurious write credit; 26,592 of the
-  top's 94,672 cells (run 11) are hold delay cells, most on scan links, which
-  chains ordered by clock arrival would have avoided; the clock balancing overshoots below
-  clock gates whose leaf groups arrive far apart (95.7 ps spread of group
-  means in run 11).
+  top's 94,672 cells (run 11) are hold delay cells, most on scan links
+  (chains ordered by clock arrival have not been tried); the clock balance
+  is made on placement estimates and judges a clock gate by the mean of its
+  registers, so the later groups below a gate overshoot (runs 11 and 12);
+  the routed top was built with the flow of commit c5c182e and a route bound
+  of two iterations given on the command line, so `make` today gives run
+  12's tree (commit 030912d) and the committed bound of 25 iterations, which
+  has not been run to its end on the top.
 
 ## Required tools
 
