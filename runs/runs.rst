@@ -249,6 +249,16 @@ Commits name the RTL and scripts that the run used.
      - 
      - 94,672 cells placed, 7,085 more hold delay cells
      - c5c182e; detailed routing not started
+   * - 11
+     - ``fhtx``
+     - detailed route, two iterations; flat, extracted
+     - -469.0 (SS)
+     - -78,579 (SS)
+     - -74.9 (FF)
+     - 
+     - 17,326
+     - 95,266 cells and 8 partitions, 64.1% of the core
+     - c5c182e's global route, DETAILED_ROUTE_END_ITERATION=1 on the command line; measured at 030912d
    * - 12
      - ``fhtx``
      - clock tree balanced, repaired
