@@ -1,5 +1,5 @@
 Top: lane merge in floorplan order, and routing (run 11)
-=======================================================
+========================================================
 
 Run 11 starts again from synthesis, with the lane merge of ``gather``
 rewritten in the order of the floorplan and the top's cells spread further,
@@ -334,6 +334,15 @@ it, shifted every chain::
    chain 39: 79 flops, 2909 bits compared, 0 wrong, 0 unknown
    40 passed, 0 failed
 
+Hand-off views
+--------------
+
+The commands of ``make fhtx-views`` (one session a corner, each with the
+partition's view of that corner) wrote the top's views from this
+``6_final`` in 13 minutes at 4 threads: abstract LEF, Liberty at SS, TT and
+FF, the views' SDC, and copies of the GDS, netlist and SPEF, under
+``build/fhtx/views``. They carry run 11's misses.
+
 Sign-off of the routed top
 --------------------------
 
@@ -353,14 +362,41 @@ checks ended::
    PASS  mutants      2 of 2 items passed, 762 s
    FAIL  crossings    12 of 13 items passed, 1286 s
    FAIL  rtl          6 of 7 items passed, 1315 s
+   FAIL  grid         7 of 8 items passed, 3780 s
 
 In each FAIL the one item that fails is the pending row, under which nothing
 fails any more (``nothing fails under the pending row ...: remove the row``):
 the check's own items pass on the routed netlist, and the antenna check has
 no item of its own, since the kit has no antenna rules. Those rows are taken
 out of signoff/pending. The run had not ended when the work was committed;
-the checks that it had not reached (the layout, timing and deck checks,
-levels and goals) stay in signoff/pending with that reason and with the
-project's own figures where there are any. The run was started without
-``--record``.
+the checks that it had not reached (the other layout checks, the timing and
+deck checks, levels and goals) stay in signoff/pending with that reason and
+with the figures known. The timing reports that it had written by then
+(``timing/<mode>/<corner>/setup.rpt`` and ``hold.rpt`` in its folder), the
+worst of each file:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ps)
+     - Hold (ps)
+   * - func, SS
+     - -214.5, ``u_release.u_store.selected[17]`` into ``u_release.ur_section[88]``
+     - -58.2
+   * - func, FF
+     - -31.7
+     - -74.9, ``u_release.section_count[6]`` into the section store
+   * - shift, SS
+     - +2,436.7
+     - -58.2
+   * - shift, TT
+     - +2,971.6
+     - -66.3
+
+Sign-off times the partitions by their views, where the project's flat
+timing reads their netlists and SPEF; that is why its worst setup path at SS
+(-214.5 ps) is not the flat one (-469.0 ps, inside bank 4's input). The run
+was started without ``--record``. The deck check (KLayout, by tiles) was
+running when the work was committed.
 
