@@ -286,10 +286,9 @@ report (``5_route_drc.rpt``) lists 14,095 markers; binned by height, 12,745
 of them (90%) lie between y = 180 and 260 um, in the spine, the most
 frequent end-of-line keep-out on M2 (3,876) and M4 (1,815) and shorts on M2
 (1,021) and M3 (933); 1,996 touch the supply nets, and 327 lie below
-y = 160 um, over and between the bottom partitions, where the picture below
-shows them on the scan nets' runs across banks 2 and 3 and in the channel
-between them.
-The flow then placed 1,575,409 fill cells, merged the partitions' GDS and
+y = 160 um, over and between the bottom partitions, where the flow's picture
+below shows them on the scan nets' runs across banks 2 and 3 and in the
+channel between them. The flow then placed 1,575,409 fill cells, merged the partitions' GDS and
 wrote ``6_final`` (fill and finishing took about 8 minutes).
 
 The flow's own picture of the routed top, with the router's markers as white
@@ -318,7 +317,8 @@ and the partitions' from 796.4 to 909.7 ps, where the balance, made on
 placement estimates, had put the groups' means within 95.7 ps. The worst
 setup path is the write broadcast into bank 4: the top's last buffer before
 the partition's ``wr_data[16]`` pin drives the routed wire to it, and the
-partition's own hold delay cell behind the pin then takes 871.9 ps::
+partition's own hold delay cell behind the pin then takes 871.9 ps, most
+likely on the slew of that wire (the slew was not read out)::
 
    44.9 1116.1 v place36859/Y (BUFx10_ASAP7_75t_L)
   871.9 1988.0 v u_bank4/hold5450/Y (HB4xp67_ASAP7_75t_L)
