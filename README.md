@@ -77,8 +77,8 @@ module boundaries kept it was 521 cells over.
 - Open: the top's routing (17,326 violations after two of the router's
   iterations, mostly in the spine; global route overflow 3,824, R6); its
   timing after extraction (flat: setup -469.0 ps at SS, on the write
-  broadcast into bank 4, whose input delay cell behind the pin takes 872 ps,
-  most likely on the slew of the top's routed wire, not yet read out; hold -74.9 ps at FF; the partitions' return paths miss by up
+  broadcast into bank 4, where the top's routed wire (112.5 fF) and the
+  partition's input delay cell behind the pin take 872 ps together; hold -74.9 ps at FF; the partitions' return paths miss by up
   to 157 ps); the clock tree's spread on the extracted wires (262.4 ps
   against 45); the top's sign-off, whose misses stand in signoff/pending.
 - Known weaknesses: a symbol that the precoder skips reads as written; the
