@@ -364,10 +364,14 @@ checks ended::
    FAIL  crossings    12 of 13 items passed, 1286 s
    FAIL  rtl          6 of 7 items passed, 1315 s
    FAIL  grid         7 of 8 items passed, 3780 s
+   FAIL  power        4 of 5 items passed, 3983 s
 
 In each FAIL the one item that fails is the pending row, under which nothing
 fails any more (``nothing fails under the pending row ...: remove the row``):
-the check's own items pass on the routed netlist, and the antenna check has
+the check's own items pass on the routed netlist (power with the note that
+its activity comes from a run without cell delays, so that glitch power is
+left out, and that each partition counts with the 50.64 mW of its own run),
+and the antenna check has
 no item of its own, since the kit has no antenna rules. Those rows are taken
 out of signoff/pending. The run had not ended when the work was committed;
 the checks that it had not reached (the other layout checks, the timing and
