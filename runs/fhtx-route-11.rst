@@ -365,6 +365,7 @@ checks ended::
    FAIL  rtl          6 of 7 items passed, 1315 s
    FAIL  grid         7 of 8 items passed, 3780 s
    FAIL  power        4 of 5 items passed, 3983 s
+   FAIL  macros       7 of 8 items passed, 4453 s
 
 In each FAIL the one item that fails is the pending row, under which nothing
 fails any more (``nothing fails under the pending row ...: remove the row``):
