@@ -366,6 +366,7 @@ checks ended::
    FAIL  grid         7 of 8 items passed, 3780 s
    FAIL  power        4 of 5 items passed, 3983 s
    FAIL  macros       7 of 8 items passed, 4453 s
+   FAIL  corners      11 of 12 items passed, 5107 s
 
 In each FAIL the one item that fails is the pending row, under which nothing
 fails any more (``nothing fails under the pending row ...: remove the row``):
