@@ -279,8 +279,38 @@ Commits name the RTL and scripts that the run used.
      - 
      - 93,494 cells placed, 6,137 more hold delay cells
      - 030912d; not carried further
+   * - 13
+     - ``fhtx``
+     - clock tree balanced, setup repaired, no hold cells
+     - -13.0
+     - -48.1
+     - -94.6
+     - 
+     - 
+     - 68,466 cells, 792 balancing buffers
+     - run 11's placement; flow of this record's commit with FHTX_GRT_BALANCE = 1, FHTX_CTS_HOLD_FIX = 0
+   * - 13
+     - ``fhtx``
+     - global route, balanced again, repaired and routed again
+     - -385.8
+     - -59,614
+     - -85.6
+     - 4,561
+     - 
+     - 1,588 more balancing buffers, 22,070 hold delay cells
+     - same; worse than run 11, not carried further
+   * - 13b
+     - ``fhtx``
+     - global route with the clock on M6 and M7, balanced and routed again
+     - -237.3
+     - 
+     - -111.2
+     - 5,614
+     - 
+     - 600 and 1,270 balancing buffers; before repair
+     - as run 13 with MIN_CLK_ROUTING_LAYER=M6 FHTX_CLOCK_WIRE_LAYER=M6
 
 Records of the runs that decided something: ``grid_bank-placement.rst``
 (runs 1 to 3), ``fhtx-placement.rst`` (runs 4 to 8), ``fhtx-route.rst``
-(runs 9 and 10), ``fhtx-route-11.rst`` (run 11), ``fhtx-route-12.rst`` (run 12),
+(runs 9 and 10), ``fhtx-route-11.rst`` (run 11), ``fhtx-route-12.rst`` (run 12), ``fhtx-route-13.rst`` (runs 13 and 13b),
 ``bench-latency-constant.rst`` and ``bench-mutants.rst``.

@@ -121,14 +121,23 @@ proc ::balance_gate_of { pin } {
   return ""
 }
 
-# one round: each group below the target by more than the tolerance gets one buffer ahead of it
-proc ::balance_round { groups_var target tolerance buffer } {
+# one round: each group below the target by more than the tolerance gets one buffer ahead of it.
+# On global-route parasitics the groups are judged first and the buffers then inserted on placement
+# estimates, since every insert_buffer would otherwise route the design again (as in hold_fix.tcl).
+proc ::balance_round { groups_var target tolerance buffer {parasitics -placement} } {
   upvar $groups_var groups
   set inserted 0
+  set early {}
   dict for {name entry} $groups {
-    if { [::balance_mean $entry] >= $target - $tolerance } {
-      continue
+    if { [::balance_mean $entry] < $target - $tolerance } {
+      lappend early $name
     }
+  }
+  if { $parasitics ne "-placement" } {
+    estimate_parasitics -placement
+  }
+  foreach name $early {
+    set entry [dict get $groups $name]
     set pin [lindex $entry 0]
     if { $pin eq "shared" } {
       # the first buffer goes between the shared driver and the group's registers
@@ -138,17 +147,17 @@ proc ::balance_round { groups_var target tolerance buffer } {
       set loads [list $pin]
     }
     insert_buffer -buffer_cell $buffer -load_pins $loads \
-      -buffer_name "clkbal_${::balance_added}" -net_name "clkbal_net_${::balance_added}"
+      -buffer_name "${::balance_prefix}_${::balance_added}" -net_name "${::balance_prefix}_net_${::balance_added}"
     incr ::balance_added
     incr inserted
     # the group is now driven through the new buffer, whose input is delayed next round
     dict set groups $name [lreplace $entry 0 0 [::balance_driver_input $pin]]
   }
-  estimate_parasitics -placement
+  estimate_parasitics $parasitics
   return $inserted
 }
 
-proc ::balance_clock_tree { } {
+proc ::balance_clock_tree { {parasitics -placement} } {
   set percentile $::env(CLOCK_BALANCE_PERCENTILE)
   set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
   set rounds $::env(CLOCK_BALANCE_ROUNDS)
@@ -182,8 +191,9 @@ proc ::balance_clock_tree { } {
     }
   }
   set ::balance_added 0
+  set ::balance_prefix [expr { $parasitics eq "-placement" ? "clkbal" : "clkbal_grt" }]
   for { set round 1 } { $round <= $rounds } { incr round } {
-    set inserted [::balance_round gates $target $tolerance $buffer]
+    set inserted [::balance_round gates $target $tolerance $buffer $parasitics]
     puts "clock_balance: clock gates, round $round: $inserted buffers"
     if { $inserted == 0 } {
       break
@@ -191,7 +201,7 @@ proc ::balance_clock_tree { } {
   }
   # then each leaf group and each partition
   for { set round 1 } { $round <= $rounds } { incr round } {
-    set inserted [::balance_round groups $target $tolerance $buffer]
+    set inserted [::balance_round groups $target $tolerance $buffer $parasitics]
     puts "clock_balance: leaf groups, round $round: $inserted buffers"
     if { $inserted == 0 } {
       break

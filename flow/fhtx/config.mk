@@ -56,7 +56,11 @@ export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export SKIP_REPORT_METRICS = 1
-export LAYER_PARASITICS_FILE = flow/common/parasitics.tcl
+export LAYER_PARASITICS_FILE = flow/fhtx/parasitics.tcl
+# the clock's lowest routing layer, and the layer whose values estimate the clock's wires before
+# routing; run 13b tried M6 for both (runs/fhtx-route-13.rst)
+export MIN_CLK_ROUTING_LAYER = M4
+export FHTX_CLOCK_WIRE_LAYER = M5
 export PRE_RESIZE_TCL = flow/common/pre_resize.tcl
 export POST_DETAIL_PLACE_TCL = flow/common/post_place.tcl
 
@@ -72,6 +76,13 @@ export CLOCK_BALANCE_PERCENTILE = 95
 export CLOCK_BALANCE_TOLERANCE = 10
 export CLOCK_BALANCE_ROUNDS = 8
 export CLOCK_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
+# FHTX_GRT_BALANCE = 1 balances the groups again in the global-route step, on the routes'
+# parasitics, and FHTX_CTS_HOLD_FIX = 0 leaves hold to that step. Run 13 tried both: the balance
+# held only until the delay cells and the second full route moved the clock's routes (groups
+# within 68 ps after balancing, 161 ps after the second route against run 11's 185), and setup
+# ended at -386 ps against -138 ps, so both stay at run 12's choice (runs/fhtx-route-13.rst)
+export FHTX_GRT_BALANCE = 0
+export FHTX_CTS_HOLD_FIX = 1
 # the partition keeps 15 ps of hold margin for flat timing; the top's own paths take 8
 export HOLD_SLACK_MARGIN = 8
 # hold is repaired by rounds of delay cells, see hold_fix.tcl. The delays at FF and SS are
@@ -95,6 +106,9 @@ export ADDITIONAL_GDS = $(FHTX_BANK_GDS)
 # about 31,000 once the router had dropped the clock nets' non-default rules, and stayed there,
 # so three iterations are enough before and after that
 export SKIP_INCREMENTAL_REPAIR = 1
+# slew is repaired 20% under the limit: on run 11's extracted wires 788 pins broke the 320 ps
+# limit at SS after the repair on the global route's parasitics
+export SLEW_MARGIN = 20
 export FHTX_GRT_REPAIR = 1
 export FHTX_GRT_REPAIR_MOVES = 300
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -congestion_report_iter_step 3 -verbose -allow_congestion

@@ -15,6 +15,29 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# The tree was balanced on placement estimates, which missed the extracted arrivals of run 11's
+# leaf groups by 137 ps on average with a scatter (standard deviation) of 48 ps; the global
+# route's parasitics missed them by 36 ps with a scatter of 18 ps. With FHTX_GRT_BALANCE = 1 the
+# groups are balanced again here, on the routes' parasitics, ahead of timing and hold repair. In
+# run 13 that balance was lost again once the delay cells went in and the design was routed again
+# (runs/fhtx-route-13.rst), so it is off in the committed configuration.
+source flow/fhtx/clock_balance.tcl
+if { $::env(FHTX_GRT_BALANCE) } {
+  unset_case_analysis [get_ports scan_en]
+  ::balance_clock_tree -global_routing
+  report_clock_skew
+  # The balancing buffers stand unlegalized where insert_buffer put them, and the router's
+  # incremental updates for them stopped repair_design with a segmentation fault in addDirtyNet
+  # (run 13's first attempt), so the design is legalized and routed again in full first.
+  detailed_placement
+  check_placement -verbose
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_balanced.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  estimate_parasitics -global_routing
+  ::balance_report [::balance_groups [::balance_view_insertion $::env(FHTX_BANK_SLOW_LIB)]] "balanced, routed again"
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
 # Repair on the routes' parasitics. Run 9 went on without it and kept unbuffered detours of up to
 # 541 ps, so slew and setup are repaired here and the hold delay cells topped up, as in the flow's
 # own step: each repair ahead of an incremental route around detailed placement. Placed inside
@@ -42,18 +65,8 @@ if { $::env(FHTX_GRT_REPAIR) } {
   # and detailed placement inside an incremental route stopped with a segmentation fault in
   # addDirtyNet (run 11), so the design is legalized, saved and routed again in full.
   write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
-  detailed_placement
-  check_placement -verbose
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_repaired.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-  estimate_parasitics -global_routing
-  report_worst_slack -max
 }
 
-report_worst_slack -min
-report_tns
-report_checks -path_delay max -group_path_count 20 -format end
-report_checks -path_delay min -group_path_count 20 -format end
-
-write_guides $::env(RESULTS_DIR)/route.guide
-orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+# legalization, the second full route and the stage's reports and files; a restart point of its
+# own, see global_route_resume.tcl
+source flow/fhtx/global_route_final.tcl

@@ -24,8 +24,13 @@ write_db $::env(RESULTS_DIR)/4_1_cts_setup.odb
 # Hold: the flow's repair fixed about 25 endpoints a minute here and would have needed hours for
 # the 16,180 endpoints that the balanced tree left (run 9a), most of them scan links and inputs
 # held at 0 ps against a tree of 780 ps, so delay cells go in by rounds, see hold_fix.tcl
-source flow/fhtx/hold_fix.tcl
-::hold_fix
+# With FHTX_CTS_HOLD_FIX = 0 hold waits for the global-route step, where the tree is balanced again
+# on the routes' parasitics; delay cells put in here against placement estimates would answer
+# arrivals that the routes change (run 11: leaf groups 137 ps later on average once extracted)
+if { $::env(FHTX_CTS_HOLD_FIX) } {
+  source flow/fhtx/hold_fix.tcl
+  ::hold_fix
+}
 
 detailed_placement
 check_placement -verbose

@@ -10,3 +10,8 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "pre_global_route: non-default rule taken off $cleared nets"
+
+# the clock's routing layers, given again here since the floorplan's setting is stored with the
+# database that the top's later steps start from
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+puts "pre_global_route: clock nets on $::env(MIN_CLK_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"

@@ -1,0 +1,32 @@
+# The end of the top's global-route step, after the repairs that global_route_step.tcl makes and
+# saves as 5_1_grt_repaired.odb: legalization, a second full route, the reports and the stage's
+# files. global_route_resume.tcl starts here from the saved database.
+
+if { $::env(FHTX_GRT_REPAIR) } {
+  # Setup repair may size up a lane register, which lane_registers.tcl placed FIRM beside the
+  # elbow, into its neighbour, and the legalizer does not move FIRM cells (run 13: DPL-0033 on
+  # u_gather.lane_data[126] and [154]), so they are released to it first.
+  set released 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [$inst getPlacementStatus] eq "FIRM" } {
+      $inst setPlacementStatus PLACED
+      incr released
+    }
+  }
+  puts "global_route_final: $released FIRM cells released to the legalizer"
+  detailed_placement
+  check_placement -verbose
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_repaired.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+}
+
+report_worst_slack -min
+report_tns
+::balance_report [::balance_groups [::balance_view_insertion $::env(FHTX_BANK_SLOW_LIB)]] "final global route"
+report_checks -path_delay max -group_path_count 20 -format end
+report_checks -path_delay min -group_path_count 20 -format end
+
+write_guides $::env(RESULTS_DIR)/route.guide
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
