@@ -289,11 +289,32 @@ database)::
    * - balanced and routed again, overflow
      - 4,111
      - 5,614
+   * - hold delay cells in the step
+     - 22,070
+     - 20,687
+   * - repaired and routed again, groups (ps)
+     - 800.7 to 962.0
+     - 762.0 to 853.1
+   * - repaired and routed again, setup WNS and TNS (ps)
+     - -385.8, -59,614
+     - -198.5, -30,825
+   * - repaired and routed again, hold WNS (ps)
+     - -85.6
+     - -44.6
+   * - repaired and routed again, overflow
+     - 4,561
+     - 6,282
 
 On M6 and M7 the estimate comes nearer the route (the first route's spread
-128 ps against 186) and the insertion delay falls by about 90 ps, but the
-clock's stacked vias down to every register cost the spine 1,500 more
-overflow, and a second route still moves the groups by up to 36 ps.
+128 ps against 186) and the insertion delay falls by about 90 ps; at the end
+of the step the groups spread over 91 ps (run 11 at the same point: 185 ps),
+hold is within 45 ps with fewer delay cells, and setup is -198.5 ps (run 11:
+-138.0 ps, on the same write broadcast into bank 4). But the clock's stacked
+vias down to every register cost the spine 2,458 more overflow than run 11
+(6,282 against 3,824), and each route still moves the groups by up to 36 ps.
+Run 13b's step needed no restart: no FIRM cell was sized there. Its
+settings stay options on the make command line until the spine's routing is
+settled; it was not routed further.
 
 What follows
 ------------

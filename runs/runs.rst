@@ -301,14 +301,14 @@ Commits name the RTL and scripts that the run used.
      - same; worse than run 11, not carried further
    * - 13b
      - ``fhtx``
-     - global route with the clock on M6 and M7, balanced and routed again
-     - -237.3
+     - global route with the clock on M6 and M7, balanced again, repaired and routed again
+     - -198.5
+     - -30,825
+     - -44.6
+     - 6,282
      - 
-     - -111.2
-     - 5,614
-     - 
-     - 600 and 1,270 balancing buffers; before repair
-     - as run 13 with MIN_CLK_ROUTING_LAYER=M6 FHTX_CLOCK_WIRE_LAYER=M6
+     - 600 and 1,270 balancing buffers, 20,687 hold delay cells; groups within 91 ps
+     - as run 13 with MIN_CLK_ROUTING_LAYER=M6 FHTX_CLOCK_WIRE_LAYER=M6; not carried further
 
 Records of the runs that decided something: ``grid_bank-placement.rst``
 (runs 1 to 3), ``fhtx-placement.rst`` (runs 4 to 8), ``fhtx-route.rst``

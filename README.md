@@ -42,8 +42,8 @@ for.
 | Top cells of its own, synthesis | about 18,000 planned, 54,000 allowed without buffers and ties | 60,340, 53,565 without buffers and ties | runs table run 11, 4bcbe5d |
 | Partition placed WNS at SS | at least -45 ps | 0 (worst slack +161 ps) | runs table run 3, d4808b8 |
 | Top placed WNS at SS, legalized | at least -45 ps | -5.6 ps (TNS -23.5 ps) | runs table run 11, 4bcbe5d |
-| Top after the clock tree, SS | WNS at least -45 ps at placement; met at sign-off | run 11 (routed): setup -13.3 ps (TNS -42.9 ps), hold +4.0 ps, 879 balancing buffers, 19,507 hold delay cells; run 12 (current flow, not routed): setup -2.7 ps (TNS -11.8 ps), hold +5.7 ps, 792 balancing buffers, 19,350 hold delay cells | run 11 4bcbe5d; run 12 030912d, runs/fhtx-route-12.rst |
-| Top global route overflow | none | 3,824 after repair and a second route (4,174 after the tree, 3,360 of that in 19 scan and clock nets over the partitions; run 9: 25,994); the congestion map of the second route, `runs/fhtx_congestion.png`, puts its worst gcells west of the elbow; run 12: 5,503, **open** | run 11, c5c182e; run 12, 030912d |
+| Top after the clock tree, SS | WNS at least -45 ps at placement; met at sign-off | run 11 (routed): setup -13.3 ps (TNS -42.9 ps), hold +4.0 ps, 879 balancing buffers, 19,507 hold delay cells; run 12 (not routed): setup -2.7 ps (TNS -11.8 ps), hold +5.7 ps, 792 balancing buffers, 19,350 hold delay cells; run 13 (hold left to the global-route step): setup -13.0 ps, 792 balancing buffers | run 11 4bcbe5d; run 12 030912d, runs/fhtx-route-12.rst; run 13 1f630cb, runs/fhtx-route-13.rst |
+| Top global route overflow | none | 3,824 after repair and a second route (4,174 after the tree, 3,360 of that in 19 scan and clock nets over the partitions; run 9: 25,994); the congestion map of the second route, `runs/fhtx_congestion.png`, puts its worst gcells west of the elbow; run 12: 5,503; run 13 (tree balanced again on the route): 4,561; run 13b (clock on M6 and M7): 6,282, with its groups within 91 ps and setup -198.5 ps on the route's parasitics, **open** | run 11, c5c182e; run 12, 030912d; runs 13 and 13b, 1f630cb |
 | Top detailed route | no violations | 17,326 violations after two iterations (64,973 after the first), 90% of the router's markers in the spine; bounded to two iterations on the command line for the session's time, **open** | run 11, detailed route from c5c182e's global route; runs/fhtx-route-11.rst |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +8.2 ps at SS, hold +11.0 ps at FF, skew 31.6 ps | runs/grid_bank-signoff.rst |
 | Partition SLVT share | at most 32% | 19.1% | `make measure-slvt-grid_bank`, 056be45 |
@@ -51,7 +51,7 @@ for.
 | Flat timing and per-bank table | met at SS and FF | top with its eight partitions, extracted: setup -469.0 ps at SS (TNS -78,579 ps) and -166.0 ps at FF, hold -58.2 ps at SS and -74.9 ps at FF (TNS -57,005 ps), **open**; per-bank table `runs/fhtx_handoff.rst`: return paths -157.0 ps (bank 4) to -7.6 ps (bank 6), requests +318 to +509 ps; the partition alone meets both corners (setup +8.1 ps at SS, hold +11.0 ps at FF) | `make measure-flat` at 030912d on run 11 |
 | Top SLVT share | at most 32% | 7.36% of 95,266 standard cells | `make measure-slvt` at 030912d on run 11's final netlist |
 | Utilization | at most 70% | top: 64.1% of the core with the partitions, 24.4% of the free core; partition: 56.6% and 24.0% | `make measure-util` at 030912d on run 11 and the partition |
-| Skew across both levels | 45 ps at SS | `clk`: 262.4 ps among 39,910 registers on the extracted wires (the top's 747.9 to 1,010.3 ps, the partitions' 796.4 to 909.7 ps), insertion 1,010.3 ps, **open**; `hclk`: 10.4 ps; the balance was made on placement estimates, which gave 95.7 ps | `make measure-clocks` at 030912d on run 11 |
+| Skew across both levels | 45 ps at SS | `clk`: 262.4 ps among 39,910 registers on the extracted wires (the top's 747.9 to 1,010.3 ps, the partitions' 796.4 to 909.7 ps), insertion 1,010.3 ps, **open**; `hclk`: 10.4 ps; the balance was made on placement estimates, which gave 95.7 ps and missed the extracted group arrivals by 137 ps on average with a scatter of 48 ps (the global route's parasitics: 36 and 18 ps); balanced again on the global route (run 13), the groups spread over 161 ps after the next route | `make measure-clocks` at 030912d on run 11; runs/fhtx-route-13.rst |
 | Top scan shift | every chain | 40 of 40 chains (the top's 8, the partitions' 32) on run 11's final netlist | `scripts/scan_shift.sh` as `make fhtx-scan` runs it, at 030912d on run 11 |
 
 `RE_PER_CYCLE` is 12. The partition came out at about 60% of its estimate,
@@ -87,13 +87,18 @@ module boundaries kept it was 521 cells over.
   the interface gives no minimum reset width, and a core reset shorter than
   one `clk` period could give bank 0 a spurious write credit; 26,592 of the
   top's 94,672 cells (run 11) are hold delay cells, most on scan links
-  (chains ordered by clock arrival have not been tried); the clock balance
-  is made on placement estimates and judges a clock gate by the mean of its
-  registers, so the later groups below a gate overshoot (runs 11 and 12);
+  (chains regrouped by clock net, whole (run 10) or inside windows of 16 to
+  64 flops (runs/fhtx-route-13.rst), traded the hold cells for scan wire and
+  setup, and are not used); the clock balance is made on placement
+  estimates, whose scatter against the extracted arrivals (48 ps) exceeds
+  the skew budget, and a balance on the global route was lost at the next
+  route (run 13); each section store entry's clock gate reaches across the
+  whole store (about 240 ps below the gate on the extracted wires);
   the routed top was built with the flow of commit c5c182e and a route bound
   of two iterations given on the command line, so `make` today gives run
-  12's tree (commit 030912d) and the committed bound of 25 iterations, which
-  has not been run to its end on the top.
+  12's tree step and global-route step with the slew repaired 20% under the
+  limit (commit 1f630cb; not run to its end in that form) and the committed
+  bound of 25 iterations, which has not been run to its end on the top.
 
 ## Required tools
 
