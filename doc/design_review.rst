@@ -96,7 +96,10 @@ and names the run.
        and a second route, 3,824 (congestion map ``runs/fhtx_congestion.png``);
        run 12, with the clock balance corrected, 5,503 (runs/fhtx-route-12.rst).
        Run 11's detailed route, bounded to two iterations, left 17,326
-       violations, 90% of the router's markers in the spine
+       violations, 90% of the router's markers in the spine; a further
+       iteration on its wires left 15,938. Runs 13 and 13b (tree balanced
+       again on the global route; the clock on M6 and M7) overflowed by
+       4,561 and 6,282 (runs/fhtx-route-13.rst)
    * - R7
      - With one release per section, the C-plane message leads its U-plane by
        at most 1.27 us, far less than the radio unit's C-plane advance.

@@ -407,3 +407,94 @@ timing reads their netlists and SPEF; that is why its worst setup path at SS
 was started without ``--record``. The deck check (KLayout, by tiles) was
 running when the work was committed.
 
+Whole sign-off run with ``--record``
+------------------------------------
+
+``signoff run signoff/fhtx.toml -j 8 --record`` was started again on run
+11's routed database at commit 890f34d (``build/signoff/fhtx-rec``). Its
+first attempt was stopped by the kernel for want of memory, 74 minutes in,
+with a scratch detailed route of 21 GB beside it (its main process held
+25 GB); the second ran with only global-route steps beside it. In the
+order that the checks ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Items, seconds
+   * - lock, size, design, bench, structure, coverage, equiv, crossings, gatesim, mutants, rtl
+     - PASS
+     - every item; rtl at 2,062 s
+   * - antenna
+     - N/A
+     - the kit has no antenna rules
+   * - lvs
+     - OPEN
+     - 6 of 7, 3,753 s
+   * - grid, placement
+     - PASS
+     - 4,644 s and 5,110 s
+   * - parasitics
+     - FAIL, on its pending row only
+     - 3 of 4, 5,648 s
+   * - electrical
+     - OPEN
+     - 1 of 13, 5,648 s
+   * - slack
+     - OPEN
+     - 30 of 39, 5,653 s
+   * - corners, macros, power
+     - PASS
+     - 5,653 s to 6,047 s
+   * - drc
+     - OPEN
+     - 3 of 24, 9,364 s
+   * - exceptions, constrained, sdc
+     - FAIL, on their pending rows only
+     - 3 of 4, 19 of 20 and 21 of 22, about 9,770 s
+   * - clocks
+     - OPEN
+     - 11 of 16, 9,769 s
+
+What it found on the routed top:
+
+- lvs: 736 shorts between nets, among them ``tx1_tdata[190]`` to
+  ``tx1_tdata[191]`` and VDD to VSS, where the router left 3,025 short
+  markers; the kit has no LVS deck, so the GDS's metal and vias were traced
+  to the cells' pins.
+- drc: on 552 of the die's 2,760 windows, 21 rules break on M3 to M7, most
+  around x 338 to 381 um and y 163 to 219 um in the spine, for example::
+
+     fail rule/M4.S.2: 682 of 'Min. horizontal spacing between M4 : 40nm' at (370.54, 206.27) in fhtx, ...
+     fail rule/M5.S.2: 220 of 'Min. vertical spacing between M5 : 40nm' at (366.20, 206.32) in fhtx, ...
+
+  and 613,128 markers in 26 rules that stock blocks break too are not
+  judged.
+- electrical: 788 pins over the 320 ps slew limit at SS (441 at TT, 425 at
+  FF), the worst 775 ps at SS on the section store's write data (a BUFx10
+  driving 64 entries over 47 fF of routed wire, see
+  ``runs/fhtx-route-13.rst``), and one or two pins over the capacitance
+  limit (``_69520_/Y``, 29.0 fF against 23.04).
+- slack: setup -214.5 ps at SS in func (821 endpoints, section store select
+  into ``u_release.ur_section``), -79.1 ps at TT and -31.7 ps at FF (both
+  ``desc_valid`` into ``u_release.hold_valid``); hold -58.2 ps at SS, -66.3
+  ps at TT and -74.9 ps at FF (4,945 endpoints at FF, ``section_count`` into
+  the store's entries), the same in shift.
+- clocks: port skew 102.3 ps at SS against 45.2 ps (799 of 1,522 port
+  registers over; ``u_release.hold_valid`` at 719.1 ps against a mean of
+  821.4 ps), 90.5 ps at TT and 83.1 ps at FF; clock slew 162.9 ps at TT
+  against 60 ps on 690 of 19,199 pins, the worst on a section store entry.
+- ir: static drop 2.49% on VDD (17.5 mV, at ``u_bank3``) and 2.75% on VSS
+  (19.2 mV, at ``u_bank6``) against 2%, with the bump array's 565 and 550
+  source points; this is new, and not yet traced to the straps over the
+  partitions or to the bump pitch.
+
+The routing check, levels, goals and the record had not ended when the work
+was committed (the routing check was reading the die by strips of 17 and 21
+um tiles, 1,846 to 6,437 markers a strip), so runs/signoff.csv still has no
+row for the top. The checks that pass their own items had their pending
+rows removed; the others stand in signoff/pending with these figures. A
+whole run of the top takes over three hours at 8 jobs and 25 GB, so the
+next one starts first in a session, with nothing large beside it.
+

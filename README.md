@@ -47,7 +47,7 @@ for.
 | Top detailed route | no violations | 17,326 violations after two iterations (64,973 after the first), 90% of the router's markers in the spine; bounded to two iterations on the command line for the session's time, **open** | run 11, detailed route from c5c182e's global route; runs/fhtx-route-11.rst |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +8.2 ps at SS, hold +11.0 ps at FF, skew 31.6 ps | runs/grid_bank-signoff.rst |
 | Partition SLVT share | at most 32% | 19.1% | `make measure-slvt-grid_bank`, 056be45 |
-| Top sign-off | SIGNOFF PASS | not signed off, **open**: on run 11's routed database size, design, bench, coverage and mutants pass, and equivalence, RTL match, structure, crossings, placement, macros, supply grid, antenna, power, corners and gate-level simulation (24 of 24) pass their own items; the run had not given the other layout checks', the timing checks' and the deck checks' verdicts when the work was committed; its timing reports read setup -214.5 ps at SS and hold -74.9 ps at FF in func, and the project's own figures show that routing, timing and skew miss (signoff/pending) | `signoff run signoff/fhtx.toml` at 030912d on run 11; runs/fhtx-route-11.rst |
+| Top sign-off | SIGNOFF PASS | not signed off, **open**: the whole run on run 11's routed database (`--record`, second attempt) gave PASS for lock, size, design, bench, structure, coverage, equivalence, crossings, gate-level simulation (24 of 24), mutants, RTL match, supply grid, placement, corners, macros and power; parasitics, exceptions, constraints and SDC pass their own items; OPEN (in signoff/pending): lvs (736 shorts), drc (21 rules on M3 to M7 in the spine, on 552 of 2,760 windows), electrical (788 pins over the slew limit at SS), slack (setup -214.5 ps at SS, hold -74.9 ps at FF), clocks (port skew 102.3 ps against 45.2 ps, clock slew 162.9 ps at TT against 60) and ir (2.49% on VDD and 2.75% on VSS against 2%); routing, levels, goals and the record had no verdict when the work was committed, so runs/signoff.csv has no top row | `signoff run signoff/fhtx.toml -j 8 --record` at 890f34d on run 11; runs/fhtx-route-11.rst |
 | Flat timing and per-bank table | met at SS and FF | top with its eight partitions, extracted: setup -469.0 ps at SS (TNS -78,579 ps) and -166.0 ps at FF, hold -58.2 ps at SS and -74.9 ps at FF (TNS -57,005 ps), **open**; per-bank table `runs/fhtx_handoff.rst`: return paths -157.0 ps (bank 4) to -7.6 ps (bank 6), requests +318 to +509 ps; the partition alone meets both corners (setup +8.1 ps at SS, hold +11.0 ps at FF) | `make measure-flat` at 030912d on run 11 |
 | Top SLVT share | at most 32% | 7.36% of 95,266 standard cells | `make measure-slvt` at 030912d on run 11's final netlist |
 | Utilization | at most 70% | top: 64.1% of the core with the partitions, 24.4% of the free core; partition: 56.6% and 24.0% | `make measure-util` at 030912d on run 11 and the partition |
@@ -80,7 +80,8 @@ module boundaries kept it was 521 cells over.
   broadcast into bank 4, where the top's routed wire (112.5 fF) and the
   partition's input delay cell behind the pin take 872 ps together; hold -74.9 ps at FF; the partitions' return paths miss by up
   to 157 ps); the clock tree's spread on the extracted wires (262.4 ps
-  against 45); the top's sign-off, whose misses stand in signoff/pending.
+  against 45); the top's static drop (2.49% on VDD, 2.75% on VSS, against
+  2%); the top's sign-off, whose misses stand in signoff/pending.
 - Known weaknesses: a symbol that the precoder skips reads as written; the
   store keeps a section's symbol modulo 16; with the nominal symbol length a
   release can come up to 576 cycles early in a long-cyclic-prefix symbol;
