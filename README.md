@@ -37,7 +37,7 @@ for.
 | Read latency, every bank | at most 10, identical | 7 for all eight banks | bench `test=latency`, 056be45 |
 | Bench runs | all pass | 12 of 12 (16 of 16 items) | `signoff --only bench`, 4bcbe5d |
 | Coverage, lines and branches | 90% | 97.6% and 96.3% | `signoff --only coverage`, 4bcbe5d |
-| Mutants, all and control | 85% and 70% | 96.7% (29 of 30) and 95% (19 of 20); the two survivors have no effect at the ports, see runs/bench-mutants.rst; in the whole run on run 11's routed database, where survivor 25 was set aside by rule and redrawn, 30 of 30 and 19 of 20 (survivor 92 again) | `signoff --only mutants`, 4bcbe5d; `signoff run` at 030912d |
+| Mutants, all and control | 85% and 70% | 96.7% (29 of 30) and 95% (19 of 20); the two survivors have no effect at the ports, see runs/bench-mutants.rst; in the whole run on run 11's routed database, where survivor 25 was set aside by rule and redrawn, 30 of 30 and 19 of 20 (survivor 92 again); in the whole run with `--record`, 29 of 30 and 19 of 20 (survivors 25 and 92) | `signoff --only mutants`, 4bcbe5d; `signoff run` at 030912d and at 890f34d |
 | Partition cells, synthesis | about 20,000 planned | 12,845, 11,951 without buffers | runs table run 3, d4808b8 |
 | Top cells of its own, synthesis | about 18,000 planned, 54,000 allowed without buffers and ties | 60,340, 53,565 without buffers and ties | runs table run 11, 4bcbe5d |
 | Partition placed WNS at SS | at least -45 ps | 0 (worst slack +161 ps) | runs table run 3, d4808b8 |
