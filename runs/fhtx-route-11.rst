@@ -490,11 +490,22 @@ What it found on the routed top:
   source points; this is new, and not yet traced to the straps over the
   partitions or to the bump pitch.
 
-The routing check, levels, goals and the record had not ended when the work
-was committed (the routing check was reading the die by strips of 17 and 21
-um tiles, 1,846 to 6,437 markers a strip), so runs/signoff.csv still has no
-row for the top. The checks that pass their own items had their pending
-rows removed; the others stand in signoff/pending with these figures. A
-whole run of the top takes over three hours at 8 jobs and 25 GB, so the
-next one starts first in a session, with nothing large beside it.
+The run ended after 3 h 27 min (12,394 s for its routing check)::
 
+   SIGNOFF FAIL fhtx (not signed off): 17 passed; failed: parasitics, sdc, constrained, exceptions, record; open: routing, ir, drc, lvs, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+
+- routing: 35 of the router's rules broken, most in the spine, among them
+  end-of-line keep-out on M2 (4,014), M4 (1,892) and M3 (737), cut spacing
+  on V3 (513) and V4 (372) and cut shorts on V2 to V5 (81).
+- levels: ``grid_bank: build/signoff/grid_bank/report.json says PASS, but
+  changed since: rtl/gather.sv``. The partition's passing report predates the
+  lane merge's new order (commit 4bcbe5d), so its whole run is to be
+  repeated.
+- goals passed; record wrote 38 figures to runs/signoff.csv, the top's first
+  rows there.
+
+The FAILs are the pending rows under which nothing failed any more
+(parasitics, sdc, constrained, exceptions, record); those rows are removed,
+and the others stand in signoff/pending with these figures. A whole run of
+the top takes three and a half hours at 8 jobs and 25 GB at its peak, so
+the next one starts first in a session, with nothing large beside it.

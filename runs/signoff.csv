@@ -1,4 +1,42 @@
 name,figure,value
+fhtx,bench_chase,8144.59
+fhtx,bench_chase_release,12935.8
+fhtx,bench_collide,5432.59
+fhtx,bench_core_reset,5513.95
+fhtx,bench_cplane_fe04,2630.19
+fhtx,bench_cplane_fe05,4980.59
+fhtx,bench_cplane_fe06,7330.99
+fhtx,bench_cplane_fe07,9681.39
+fhtx,bench_cplane_fe08,12031.8
+fhtx,bench_fabric_reset,8330.81
+fhtx,bench_fabric_reset_idle,9466.24
+fhtx,bench_held_header,17772.2
+fhtx,bench_jump_000117fe,17183.7
+fhtx,bench_jump_f5001335,26223.7
+fhtx,bench_late_release,6426.99
+fhtx,bench_read_latency_max,7
+fhtx,bench_read_latency_min,7
+fhtx,bench_short_core_reset,13930.2
+fhtx,bench_stall_1_begin,19354.2
+fhtx,bench_stall_1_end,23511.7
+fhtx,bench_stall_begin,5785.15
+fhtx,bench_stall_end,10042.1
+fhtx,bench_symbol_cycles,1335
+fhtx,bench_symbol_release,7873.39
+fhtx,cell_area_um2,14677.3
+fhtx,core_area_um2,269164
+fhtx,die_area_um2,271428
+fhtx,excepted_endpoints,2646
+fhtx,exceptions,17
+fhtx,hold_slack_ns,-0.07486
+fhtx,max_delays_ns,13.4042
+fhtx,period_ns,0.9042
+fhtx,power_mw,432.318
+fhtx,read_latency_spread,0
+fhtx,setup_slack_ns,-0.214451
+fhtx,synth_cells,60340
+fhtx,timed_endpoints,104809
+fhtx,wire_length_um,1.50944e+06
 grid_bank,bench_chase,8144.59
 grid_bank,bench_chase_release,12935.8
 grid_bank,bench_collide,5432.59

@@ -47,7 +47,7 @@ for.
 | Top detailed route | no violations | 17,326 violations after two iterations (64,973 after the first), 90% of the router's markers in the spine; bounded to two iterations on the command line for the session's time, **open** | run 11, detailed route from c5c182e's global route; runs/fhtx-route-11.rst |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +8.2 ps at SS, hold +11.0 ps at FF, skew 31.6 ps | runs/grid_bank-signoff.rst |
 | Partition SLVT share | at most 32% | 19.1% | `make measure-slvt-grid_bank`, 056be45 |
-| Top sign-off | SIGNOFF PASS | not signed off, **open**: the whole run on run 11's routed database (`--record`, second attempt) gave PASS for lock, size, design, bench, structure, coverage, equivalence, crossings, gate-level simulation (24 of 24), mutants, RTL match, supply grid, placement, corners, macros and power; parasitics, exceptions, constraints and SDC pass their own items; OPEN (in signoff/pending): lvs (736 shorts), drc (21 rules on M3 to M7 in the spine, on 552 of 2,760 windows), electrical (788 pins over the slew limit at SS), slack (setup -214.5 ps at SS, hold -74.9 ps at FF), clocks (port skew 102.3 ps against 45.2 ps, clock slew 162.9 ps at TT against 60) and ir (2.49% on VDD and 2.75% on VSS against 2%); routing, levels, goals and the record had no verdict when the work was committed, so runs/signoff.csv has no top row | `signoff run signoff/fhtx.toml -j 8 --record` at 890f34d on run 11; runs/fhtx-route-11.rst |
+| Top sign-off | SIGNOFF PASS | not signed off, **open**: the whole run on run 11's routed database (`--record`, second attempt) gave PASS for lock, size, design, bench, structure, coverage, equivalence, crossings, gate-level simulation (24 of 24), mutants, RTL match, supply grid, placement, corners, macros and power; parasitics, exceptions, constraints and SDC pass their own items; OPEN (in signoff/pending): lvs (736 shorts), drc (21 rules on M3 to M7 in the spine, on 552 of 2,760 windows), electrical (788 pins over the slew limit at SS), slack (setup -214.5 ps at SS, hold -74.9 ps at FF), clocks (port skew 102.3 ps against 45.2 ps, clock slew 162.9 ps at TT against 60) and ir (2.49% on VDD and 2.75% on VSS against 2%), routing (35 of the router's rules, 4,014 end-of-line keep-outs on M2 the most) and levels (the partition's passing report predates the lane merge's change in rtl/gather.sv); goals pass; the run's 38 figures are the top's rows in runs/signoff.csv; its verdict was SIGNOFF FAIL only for pending rows under which nothing failed any more, since removed | `signoff run signoff/fhtx.toml -j 8 --record` at 890f34d on run 11; runs/fhtx-route-11.rst |
 | Flat timing and per-bank table | met at SS and FF | top with its eight partitions, extracted: setup -469.0 ps at SS (TNS -78,579 ps) and -166.0 ps at FF, hold -58.2 ps at SS and -74.9 ps at FF (TNS -57,005 ps), **open**; per-bank table `runs/fhtx_handoff.rst`: return paths -157.0 ps (bank 4) to -7.6 ps (bank 6), requests +318 to +509 ps; the partition alone meets both corners (setup +8.1 ps at SS, hold +11.0 ps at FF) | `make measure-flat` at 030912d on run 11 |
 | Top SLVT share | at most 32% | 7.36% of 95,266 standard cells | `make measure-slvt` at 030912d on run 11's final netlist |
 | Utilization | at most 70% | top: 64.1% of the core with the partitions, 24.4% of the free core; partition: 56.6% and 24.0% | `make measure-util` at 030912d on run 11 and the partition |
