@@ -1,7 +1,9 @@
 kind = "block"
 kit = "asap7"
-# twice the planned 18,000 cells of the top's own logic
-cells = 36000
+# twice the top's own logic as first synthesized at full size, about 54,000 cells without
+# buffers and ties; the first estimate of 18,000 left out the lane buffers' and the section
+# store's flip-flops
+cells = 108000
 
 [limits]
 # the top's share of the 3% static drop; each partition takes the other 1%
@@ -97,3 +99,10 @@ max = 10
 figure = "read_latency_spread"
 value = "bench_read_latency_max - bench_read_latency_min"
 max = 0
+
+# the outline: an L at 1.4:1 with its northeast notch 40% of the width and 45% of the height,
+# whose arm beneath the notch holds a row of partitions at 53% utilization (107.09 x 183.69 um,
+# 6 um from the edge) and an 80 um spine: 686.6 x 490.4 um at most
+[[goal]]
+figure = "die_area_um2"
+max = 337000

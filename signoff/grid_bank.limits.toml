@@ -1,7 +1,8 @@
 kind = "block"
 kit = "asap7"
-# twice the planned 20,000 cells of one partition
-cells = 40000
+# twice one partition's logic as first synthesized with RE_PER_CYCLE at 12, about 13,000
+# cells; the first estimate of 20,000 was high
+cells = 26000
 
 [limits]
 # the partition's share of the 3% static drop; the top takes the other 2%
