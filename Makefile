@@ -18,11 +18,12 @@ fhtx-synth fhtx-floorplan fhtx-place fhtx-cts fhtx-route fhtx fhtx-views: $(FHTX
 # both levels share build folders, so their steps run one at a time
 .NOTPARALLEL:
 
-# every landing: the partition placed and checked, the top synthesized, both levels' constraints
-# judged early, and the design and its bench
+# every landing: the partition placed and checked, the top synthesized and floorplanned with its
+# outline checked, both levels' constraints judged early, and the design and its bench
 ci: grid_bank-ci
 	python3 -m pytest -q model
 	$(MAKE) --no-print-directory fhtx-synth FHTX_VIEW_TARGET=grid_bank-views-early
+	$(MAKE) --no-print-directory fhtx-floorplan fhtx-check-outline FHTX_VIEW_TARGET=grid_bank-views-early
 	signoff run signoff/fhtx.toml -j 4 --early $(FHTX_RESULTS)/1_2_yosys.v --out build/signoff/fhtx.early
 	signoff run signoff/fhtx.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/fhtx.function
 	scripts/reset_x.sh

@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work began, in
 readings that each looked for one kind of failure: in normal operation, at
 limits, errors and mode changes, and against the budgets. A second reading of
-the plan added cases S1 to S4. Each row gives the failing case, its severity,
+the plan added cases S1 to S4, a review of the first full implementation
+added R12 to R21, and a review of the revised floorplan and budgets added F1
+to F9. Each row gives the failing case, its severity,
 the fix in the specification and the test or run that covers it. The status
 column says whether that test or run has passed on the design as it stands,
 and names the run.
@@ -148,6 +150,177 @@ and names the run.
        so the outputs keep 557 ps.
      - the top's port paths at SS in sign-off, port-register skew
      - open
+   * - R12
+     - The die, 590.65 x 459.54 um (1.285:1) with a notch of 41.3% of its
+       height, is not the L of the requirements, and the floorplan check no
+       longer held the aspect and notch height.
+     - serious
+     - Outline derived again at 1.4:1 with the 40% x 45% notch: 686.45 x
+       490.32 um, notch 274.59 x 220.59 um (specification, Floorplan). The
+       check's aspect and notch-height items are restored.
+     - floorplan check; sign-off goal ``die_area_um2``
+     - open: the restored items fail on run 11's placed database (1.285 and
+       41.3%) and pass on run 14a's floorplan and placement
+   * - R13
+     - Run 11's extracted ``clk`` arrivals spread over 262.4 ps, port skew
+       102.3 ps against 45.2, clock slew 162.9 ps against 60; the balance was
+       made on placement estimates and lost at every later route.
+     - serious
+     - Clock gates cloned by location, tree routed on M6 and M7 with the
+       trunk's non-default rule, balance after the tree (specification,
+       Clocking). Routing the tree first and balancing it on the detailed
+       route's extraction are not yet built.
+     - ``make measure-clocks`` on the routed database; sign-off ``clocks``
+     - open
+   * - R14
+     - 26,592 of the top's 94,672 cells are hold delay cells (run 11), and
+       every partition input carries delay cells because its minimum input
+       budget is 0.
+     - serious
+     - Minimum input delay of 30 ps at every partition input, the top's
+       fastest launch at FF (specification, Partition budgets); chains
+       restitched by clock group after the tree.
+     - hold at FF in sign-off and flat timing; hold cell count in the runs
+       table
+     - open
+   * - R15
+     - The partition is timed with a BUFx4 at each pin, but the top drove
+       bank 4's write inputs through 112.5 fF into a delay cell, 872 ps
+       together; flat setup read -469 ps though each level met its budget.
+     - serious
+     - A 60 ps maximum transition at every partition input, in the
+       partition's constraints and its views' Liberty, so the top's repair
+       and sign-off hold it (specification, Partition budgets).
+     - per-bank table at SS with flat extracted parasitics; hold at FF
+     - open
+   * - R16
+     - Run 11's global route overflowed by 3,824, 3,360 of it on 19 scan and
+       clock nets taken across partitions; two detailed-route iterations left
+       17,326 violations, and the LVS shorts and DRC misses follow from them.
+     - serious
+     - No top net crosses a partition except on M7; south pins' buffers at
+       their channels' mouths; lane group in the elbow; channels blocked for
+       global placement (specification, Floorplan).
+     - floorplan check item ``crossings`` on the global and detailed routes
+       (it finds 6 nets on run 11's routed database); overflow and DRC count
+       in the runs table; sign-off routing, drc and lvs
+     - open
+   * - R17
+     - The top's static drop is 2.49% on VDD and 2.75% on VSS against 2%
+       (run 11).
+     - serious
+     - M8 and M9 mesh at half its pitch, 10.8 um, with the bump columns on
+       every second strap pair (specification, Power).
+     - sign-off ``ir``
+     - open: not yet measured on the new grid
+   * - R18
+     - 788 pins over the 320 ps slew limit at SS after extraction; the store's
+       write data runs from one BUFx10 to 64 entries over 47 fF.
+     - moderate
+     - Buffer trees by location for the store's data and enables; slew and
+       capacitance repaired on the routed database's extraction as a
+       scripted stage.
+     - sign-off ``electrical``
+     - open: not yet built
+   * - R19
+     - The top's synthesis was chosen to stay under the old size limit.
+     - moderate
+     - Planned sizes corrected in the limits (the top 108,000 cells, the
+       partition 26,000); the top stays flat for the floorplan's reasons
+       (specification, RTL freeze).
+     - sign-off ``size``
+     - passed: 53,648 cells against 108,000 (synthesis of run 11's RTL)
+   * - R20
+     - A core reset shorter than one ``clk`` period can give bank 0 a
+       spurious write credit, and the interface gives no minimum width.
+     - moderate
+     - Minimum assertion of each reset in its clock's cycles, stated in the
+       interface specification, Resets.
+     - bench run at exactly the minimum width in mid-traffic
+     - open
+   * - R21
+     - Run 11 was routed with an iteration bound given on make's command
+       line and from an older flow, so the README's figures do not follow
+       from the committed files.
+     - moderate
+     - Every figure that the README or the per-bank table carries comes from
+       committed settings that ``make`` rebuilds.
+     - ``make signoff`` from a clean checkout
+     - open
+   * - F1
+     - A 16 um bump pad drawn on M9 over a strap pair covers both nets'
+       straps and shorts VDD to VSS.
+     - serious
+     - The bumps and pads lie above M9, outside the block, each with vias
+       only to its own net's straps (specification, Power).
+     - sign-off ``grid`` and ``ir`` with the generated feed points
+     - fixed in the specification; the feed points are those vias' landings
+   * - F2
+     - With the lane registers at the elbow's south end, north of the spine,
+       bank 0's farthest return pin is about 454 um away, past the 400 um in
+       the top's 600 ps share.
+     - moderate
+     - Lane registers in the spine at the elbow's west edge, halfway up; the
+       farthest return pins are 398 um away (specification, Floorplan).
+     - floorplan check item ``lane registers``; per-bank table at SS
+     - open: the table is not yet measured on the new outline
+   * - F3
+     - The 30 ps minimum input delay was derived from an LVT launch, though
+       SLVT flip-flops may launch, and left 6 ps for the clock spread.
+     - moderate
+     - Derived from the SLVT launch (31.5 ps at FF with derate); the spread
+       between the top's launch and the partition's mean arrival is the
+       top's to repair, from the views' hold constraints (specification,
+       Partition budgets).
+     - hold at FF in sign-off at both levels and in flat timing
+     - open
+   * - F4
+     - The clock balance delayed only groups before the 95th percentile, so
+       a later group, usually a partition, set the skew unchecked.
+     - moderate
+     - Balance to the latest group (specification, Clocking).
+     - ``make measure-clocks``; sign-off ``clocks``
+     - open
+   * - F5
+     - 242 south pins in the 10.8 um channel fit no single layer, and the
+       plan named none.
+     - moderate
+     - Every second track of M3, M5 and M7, 346 slots (specification,
+       Floorplan).
+     - floorplan check items ``pins south`` and ``pin layers``
+     - passed on run 14a's placement
+   * - F6
+     - The outline and the lane merge changed after the RTL freeze of
+       056be45, and the freeze text said no run called for a change.
+     - moderate
+     - Freeze restated at 4bcbe5d with the new outline (specification, RTL
+       freeze).
+     - none; a statement of the specification
+     - fixed
+   * - F7
+     - Halving the mesh's pitch meets 2% only if little of run 11's drop lies
+       in the landings, vias and rails, which was not split.
+     - minor
+     - The drop's split by layer is listed as not yet made (specification,
+       Power).
+     - sign-off ``ir``
+     - open
+   * - F8
+     - The partitions' edges lie off the top's row grid (183.69 um is 680.33
+       rows).
+     - minor
+     - None: a partition is a hard macro with its own rails and its supply
+       pins on M6, and the top's rows end at its halo.
+     - sign-off ``placement`` and ``grid``
+     - not a fault
+   * - F9
+     - The 8 um placement strip along the south edge is wider than the 6 um
+       margin below the partitions.
+     - minor
+     - The strip applies inside the channels and margins; the partitions'
+       halos keep cells out below them (specification, Floorplan).
+     - floorplan check item ``keep-out``
+     - passed on run 14a's placement
    * - S1
      - A section that passed the age check at release stalls on its link; the
        precoder overwrites its unread slots, and the next symbol's layer 7

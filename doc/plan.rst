@@ -413,13 +413,51 @@ uncertainty, or its clock-to-output and the output buffer. These budgets
 stand in the partition's own constraints as input and output delays of
 600 ps on every port.
 
+Two further budgets hold the levels to the same wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Value
+     - Derivation
+   * - maximum transition at every partition input
+     - 60 ps
+     - The partition is timed with a BUFx4 at each input pin. The top drives
+       each input from a buffer beside the pin and holds its transition within
+       60 ps, about what a BUFx4 gives into 20 fF at SS. The partition's views
+       carry the limit on every input pin, so the top's repair and sign-off
+       both see it. Without it, bank 4's write inputs were driven through
+       112.5 fF of wire into a delay cell, 872 ps together (run 11).
+   * - minimum input delay at every partition input
+     - 30 ps
+     - The top's fastest launch is an SLVT scan flip-flop (SDFHx1) and a
+       BUFx2 beside the pin: 21.3 ps and 11.8 ps at FF, 31.5 ps with the 5%
+       early derate, rounded down. The spread between the top's launch and
+       the partition's mean clock arrival is the top's to repair: its hold
+       repair and sign-off read the partition's hold constraint from the
+       views, so a top path that arrives earlier gets the delay at the top.
+       With a budget of 0 every partition input carried delay cells.
+
 Floorplan
 ---------
 
-The outline is an L: a bounding box of 590.65 x 459.54 um with the northeast
-notch of 236.36 x 189.81 um left to the MAC. Every size follows from the
-partition, whose core is sized at 53% utilization, and from the spine's
-height.
+The outline is an L: a bounding box of 686.45 x 490.32 um (336,579 um2, a
+ratio of 1.400) with the northeast notch of 274.59 x 220.59 um, 40.0% of the
+width and 45.0% of the height, from x 411.86 um and y 269.73 um, left to the
+MAC. Every size follows from the partition, whose core is sized at 53%
+utilization (107.09 x 183.69 um), from the 6 um margins and 10.8 um channels,
+and from the spine's height.
+
+The arm beneath the notch holds the bottom row and the spine, so its height,
+6 + 183.69 + 80 = 269.69 um, rounded up to the row grid, is 55% of the die's
+height. That gives 269.73 / 0.55 = 490.4 um, or 490.32 um on the row grid, and
+a width of 1.4 x 490.32 = 686.45 um. The notch starts at 60% of the width.
+Five partitions with four channels and the west margin take 584.65 um of the
+width, which leaves 101.8 um at the arm's east tip. The three partitions of
+the top row end at x 348.87 um, which leaves the elbow, 63.0 x 189.7 um, north
+of the spine between the top row and the notch's west edge. West of the notch
+the spine is 110.94 um tall, beneath it 80.04 um.
 
 .. list-table::
    :header-rows: 1
@@ -428,89 +466,174 @@ height.
      - Contents
      - Size
    * - bottom row
-     - ``u_bank0`` to ``u_bank4`` from the west, pins on the north edge
-     - five partitions of 107.09 x 183.69 um, 6 um from the die edge
-   * - spine
-     - the top's cells and buses, full width
-     - y from 189.69 to 269.73 um, 80 um tall
-   * - top row, west of the notch
+     - ``u_bank0`` to ``u_bank4`` from the west margin, pins on the north edge
+     - five partitions of 107.09 x 183.69 um, 6 um from the west and south
+       edges
+   * - top row
      - ``u_bank5`` to ``u_bank7`` above banks 0 to 2, mirrored about the x
        axis, pins on the south edge
-     - three partitions, 6 um from the die edge
+     - three partitions, 6 um from the west and north edges
+   * - spine
+     - the top's cells and buses, full width
+     - y from 189.69 to 300.63 um west of the notch, to 269.73 um beneath it
+   * - elbow
+     - the lane group: the merges' last stages, the lane registers, the lane
+       buffers and the framers
+     - x from 348.87 to 411.86 um, y from 300.63 um to the north edge
+   * - east tip
+     - open to the top's cells, otherwise fill
+     - 101.8 um wide east of ``u_bank4``, from the south edge to the spine
    * - channels between neighbours
-     - the south-edge inputs and the clock between banks 2 and 3
+     - wires only; the south-edge inputs and the clock between banks 2 and 3
      - 10.8 um
    * - notch
      - nothing, blocked for placement and on every routing layer
-     - from x 354.29 um (the middle of the channel east of the top row) and
-       y 269.73 um (the top of the spine)
+     - from x 411.86 um and y 269.73 um
 
-The spine is the top's placement region. Its busiest cuts, on either side of
-the lane group, carry the two 296-bit lane buses, the 396-bit write broadcast
-and the requests, about 1,020 nets. The partitions block M1 to M6 for the
-top, so every horizontal bus runs in the spine on M4 and M6, which give 20.8
-and 15.6 tracks per micron. The top's own logic is about 60,000 cells and
-12,600 um2 after placement, three times the first estimate, and its local
-wiring takes most of M2 and M3. At 42 um the spine overflowed in global
-routing, even before the buses (see the runs table). At 80 um the buses take
-35% of the M4 and M6 tracks, and the cells fill about a quarter of the spine's
-area, which leaves the rest of the horizontal tracks to their own nets.
+The partitions block M1 to M6 for the top, so every horizontal bus runs in the
+spine on M4 and M6, which give 20.8 and 15.6 tracks per micron. West of the
+elbow, where the west banks' requests, returns and the write broadcast pass,
+the cut carried 2,279 nets after placement (run 11). In an 80 um spine that
+was 78% of its 2,912 M4 and M6 tracks, and global routing overflowed there.
+At 110.94 um the cut has 4,038 tracks, so the same nets take 56%. Beneath the
+notch the cut carries the two east banks' requests and returns and the write
+broadcast, about 1,100 nets against 2,912 tracks. The top's own logic is
+about 60,000 cells and 12,600 um2 after placement (run 11), and its local
+wiring takes most of M2 and M3.
 
-The lane registers are fixed just east of the elbow, beneath the notch, and
-the lane buffers and framers are placed around them. Each lane's merge runs in
-the order of the floorplan toward its lane register: from the west edge
-through the columns of banks 0 and 5, 1 and 6, 2 and 7, and from the east edge
-through banks 4 and 3. Its partial merges are kept through synthesis, which
-would otherwise balance the eight inputs into a tree that the placer could
-only put between the banks. With the tree of bank order, the cut just west of
-the elbow carried 2,873 nets after placement, and the lane data crossed it
-twice (run 9); with the chain it carries 2,279 (run 11). The links leave on the
-notch's south edge beside the elbow, the grid write enters on the west edge at
-the spine's height, and the descriptor, symbol-time, fabric, clock, reset and
-the top's own scan pins sit on the south edge in the channel between banks 2
-and 3. Each partition's four scan chains leave on the south edge through the
-gap west of its column, so that no chain runs the length of the spine.
+The lane group sits at the elbow. Each lane's merge runs in the order of the
+floorplan toward its lane register: from the west edge through the columns
+of banks 0 and 5, 1 and 6, 2 and 7, and from the east tip through banks 4 and
+3, so both halves end at the elbow and no bus doubles back. Its partial merges
+are kept through synthesis, which would otherwise balance the eight inputs
+into a tree that the placer could only put between the banks. The lane
+registers are fixed in the spine at the elbow's west edge, halfway up the
+spine, lane 0 below lane 1, and the lane buffers and framers are placed north
+of them in the elbow. From there the return pins lie at these distances
+(Manhattan, from the partition's return pins to the nearer lane register
+block):
 
-Apart from that central channel and an 8 um strip along the south edge for
-port buffers, the channels and margins beside the partitions are blocked for
-placement. The top has no horizontal track over a partition, so cells in two
-different channels could only be joined across one.
+.. list-table::
+   :header-rows: 1
+
+   * - Banks
+     - Nearest return pin
+     - Farthest return pin
+   * - 0 and 5
+     - 356 um
+     - 398 um
+   * - 1 and 6
+     - 238 um
+     - 280 um
+   * - 2 and 7
+     - 120 um
+     - 162 um
+   * - 3
+     - 56 um
+     - 82 um
+   * - 4
+     - 158 um
+     - 200 um
+
+The farthest, banks 0 and 5, are within the 400 um of buffered wire in the
+top's 600 ps share (Partition budgets). The 7,104 flip-flops of
+the two lane buffers take about 2,600 um2 of the elbow's 11,950 um2. The links
+leave on the notch's west edge, tx0 nearer the spine, directly beside the
+framers, on M4 and M6.
+
+The width left at the east tip lies there, not at the west end, so that the
+columns of both rows stay aligned and each column's two partitions share the
+margin or channel west of them for their scan pins. It also keeps banks 3 and
+4, whose returns run to the elbow beneath the notch, as near to the elbow as
+the channels allow. The farthest pins, those of banks 0 and 5 at the west end,
+are about 400 um from the lane registers either way.
+
+The grid write enters on the west edge at the spine's height, on M4, and its
+broadcast runs the length of the spine. The descriptor, symbol-time, fabric,
+clock, reset and the top's own scan pins, and bank 3's scan pins, 242 pins,
+sit on the south edge in the channel between banks 2 and 3, on every second
+track of M3, M5 and M7 (346 slots). Each other partition's four
+scan chains leave on the south edge through the margin or channel west of its
+column. Every south pin's buffer stands at the mouth of its channel, at the
+spine's lower edge, so that the pin's wire runs straight up the channel and
+the rest lies in the spine. With the buffers beside the pins, repair strung
+repeaters along the straight line to the spine, which legalization put in
+different channels with a partition between them: 3,360 of run 11's 3,824
+global-route overflow lay on 19 such nets over the partitions.
+
+The margins and channels beside the partitions are blocked for global
+placement, except an 8 um strip along the south edge inside the channels and
+margins, where the pins' first buffers may stand. The top has no
+horizontal track over a partition, so cells in two different channels could
+only be joined across one. A top net crosses a partition only vertically on
+M7, which the floorplan check holds on the global and the detailed routes.
 
 RTL freeze
 ----------
 
-The RTL is frozen at the state of commit 056be45, which the top's placement
-(run 8) and clock tree (run 9) used: the top's first clock tree met setup
-after repair, so no run called for a further change. Later RTL changes need
-a reason from a report, a review or a failing test, named in the commit.
-Since the freeze, the lane merge in ``gather`` follows the floorplan (the
-count of nets across the spine's cuts in run 9, see Floorplan); its function
-is unchanged. The
-final outline is the one above: a bounding box of 590.65 x 459.54 um, with
-the northeast notch of 236.36 x 189.81 um from x 354.29 um and y 269.73 um.
-It is derived from the partition's size, 107.09 x 183.69 um with its core at
-53% utilization, two rows of partitions about 6 um from the die's edges with
-10.8 um channels, and the 80 um spine.
+The RTL was first frozen at the state of commit 056be45, which the top's
+placement (run 8) and clock tree (run 9) used. The lane merge in ``gather``
+then changed to follow the floorplan, because the count of nets across the
+spine's cuts in run 9 called for it (commit 4bcbe5d); its function is
+unchanged. The outline of that first freeze missed the required L (design
+review R12). The freeze therefore stands at the RTL of commit 4bcbe5d, which
+run 11 used, with the outline derived above: 686.45 x 490.32 um with the
+northeast notch of 274.59 x 220.59 um from x 411.86 um and y 269.73 um. Later
+RTL changes need a reason from a report, a review or a failing test, named in
+the commit.
+
+The top is synthesized flat. The floorplan places no module as a unit: it
+fixes the lane registers and finds the synchronizers' stages, the clock gates
+and the port buffers by their flat instance names, and placement regions for
+modules made global placement diverge (GPL-0307). Flat synthesis keeps those
+names and lets the merges and buffers of one bus spread along the spine.
 
 Clocking
 --------
 
-``clk`` enters at the south edge, climbs the channel between the third and
-fourth bottom partitions and runs along the spine. Each partition has its own
-tree from its ``clk`` pin. The top's tree balances its own registers against
-each partition's ``clk`` pin plus the insertion delay that the partition's
-view reports, so registers on both sides of a crossing see the same edge.
-The tree builder does not do this by itself: it puts the partitions' pins and
-the clock gates on one macro tree and does not count what hangs below a
-gate. After the tree is built, a script of the flow therefore groups the
-sinks, the registers on each leaf net and each partition's pin with its
-view's insertion delay added, and delays every group that arrives more than
-10 ps before the 95th percentile of the groups' mean arrivals at SS, first
-ahead of whole clock gates and then ahead of single leaf buffers, one buffer
-a round. Inside a partition, SRAM clock pins hang on the register tree. Clock gates (``clock_gate``) sit
-in front of the lane buffer entries, the write buffer, the pipeline stages
-that carry a valid bit, the section store entries and the framers' packing
-and output registers.
+``clk`` enters at the south edge in the channel between banks 2 and 3,
+directly beneath the elbow, which puts the root at the middle of the spine's
+length. Each partition has its own tree from its ``clk`` pin. The top's tree
+balances its own registers against each partition's ``clk`` pin plus the
+insertion delay that the partition's view reports, so registers on both
+sides of a crossing see the same edge.
+
+The top's tree is built in four steps:
+
+#. Clock gates are cloned by location before the tree is built. Each gate
+   whose registers spread over more than 80 um (half perimeter), about what
+   one leaf buffer of the tree serves, is split, its registers halved along
+   the longer side until each part fits, and each part gets its own copy of
+   the gate at its centre. A section store entry's gate reached over about
+   210 x 30 um and three buffer levels, about 240 ps below the gate (run 11).
+   At 40 um, 162 gates took 1,388 copies (run 14a, a placement trial).
+#. The tree builder builds the trunk and the leaf trees from the ``clk`` pin,
+   with BUFx12 and BUFx8 cells and its non-default rule (double spacing) on
+   the root nets.
+#. The tree is routed on M6 and M7 only, and estimated on M6's values until
+   it is routed, so that its wires keep off the signal nets' crowded lower
+   layers and the estimate holds: the groups ended global routing within
+   91 ps with M6 and M7, against 185 ps with M4 and up (runs 13b and 11).
+#. After the tree is built, a script of the flow groups the sinks, the
+   registers on each leaf net and each partition's pin with its view's
+   insertion delay added, and delays every group that arrives more than 10 ps
+   before the latest group's mean arrival at SS, first ahead of whole clock
+   gates and then ahead of single leaf buffers, one buffer a round. The
+   target is the latest group, because a group later than the target is
+   never corrected and sets the skew; the partitions, with their own trees
+   below the pin, are usually the latest.
+
+The balance is made on placement estimates, which missed run 11's extracted
+arrivals by 137 ps on average with a 48 ps scatter, so the target of 45 ps of
+skew across both levels on the routed database is not yet met by
+construction. Routing the tree first, fixing its routes, and correcting the
+balance on the detailed route's extraction as a scripted stage are the next
+steps.
+
+Inside a partition, SRAM clock pins hang on the register tree. Clock gates
+(``clock_gate``) sit in front of the lane buffer entries, the write buffer,
+the pipeline stages that carry a valid bit, the section store entries and the
+framers' packing and output registers.
 
 ``hclk`` reaches only ``ahb_regs`` and the fabric reset synchronizer. The only
 paths between ``clk`` and ``hclk`` are the handshake's request and
@@ -557,24 +680,33 @@ top, since the drops add. Partitions carry their grid on M1 to M6 with supply
 pins on M6; the top carries supply on M8 and M9 with landings on M7. Each SRAM
 is taken at 5 mW, as at one access per cycle.
 
-The top is fed from an array of 16 um square bumps on M9, laid out as a
-checkerboard turned by 45 degrees. The bump columns stand on the M9 strap
-pairs, one strap pitch (21.6 um) apart, and alternate between VDD and VSS.
+The top's M8 and M9 straps stand in VDD and VSS pairs 10.8 um apart. The top
+is fed from an array of 16 um square bumps, laid out as a checkerboard turned
+by 45 degrees. The bumps and their pads lie above M9, outside the block's
+layers, and each connects through its own vias only to its own net's M9
+straps under it; sign-off takes those vias' landings as the feed points. The bump columns stand on every second M9 strap pair,
+21.6 um apart, and alternate between VDD and VSS.
 Along a column the bumps are 43.2 um apart, and neighbouring columns are
 offset by half that, so each net has a 43.2 um square grid of bumps and the
 nearest bumps of opposite nets are 30.5 um apart on the diagonal. Pads that
-would reach past the die or into the notch are left out, which leaves 113 VDD
-and 110 VSS bumps. Each bump feeds its own net's strap at five points over
+would reach past the die or into the notch are left out. Each bump feeds its own net's strap at five points over
 the 16 um that the pad covers, because M9 is thin (0.4 ohm a square) and a
 single point per bump would overstate the drop.
 
 The spacing follows from the top's 2% share of the static drop. The eight
-partitions draw about 50 mW each, about 0.41 W over 0.227 mm2 of die before
-the top's own logic is added, so about 2 W/mm2 is planned for. The drop of an
+partitions draw about 50 mW each, 0.40 W, and the whole design drew 0.432 W
+in run 11's sign-off power check, about 1.6 W/mm2 over the L's 0.276 mm2, so
+2 W/mm2 is planned for. The drop of an
 M8 and M9 mesh grows with the current density and roughly with the square of
 the bump spacing. Since the columns must stand on strap pairs, a net's spacing
 is a multiple of 21.6 um, and 43.2 um keeps the estimate near 1.2%, where
-64.8 um would reach about 2.7%.
+64.8 um would reach about 2.7%. With the mesh at a 21.6 um pitch, sign-off
+read 2.49% on VDD and 2.75% on VSS (run 11), 2.3 times the estimate, so the
+mesh's pitch was halved, which doubles its metal and its vias to the M7
+landings. The landings keep their 10.8 um pitch, because each one's via
+stacks to the rails take tracks in the spine. The share of run 11's drop in
+the mesh, the landings and the rails has not been split, so whether halving
+the mesh's part brings the drop under 2% is not yet known.
 
 At most 32% of the standard cells of each level are SLVT. LVT is the first
 choice of synthesis and of every repair.

@@ -5,7 +5,9 @@ import sys
 import odb
 
 # floorplan targets
+ASPECT = 1.4
 NOTCH_WIDTH = 0.40
+NOTCH_HEIGHT = 0.45
 SHARE_TOLERANCE = 0.01
 CHANNEL_MAX = 12.0
 BANK_UTILIZATION = 53.0
@@ -27,6 +29,11 @@ SOUTH_PORTS = re.compile(
 WEST_PORTS = re.compile(r"^gw_")
 PARTITION_SCAN = re.compile(r"^scan_(?:in|out)\[([0-9]|[12][0-9]|3[01])\]$")
 NOTCH_PORTS = re.compile(r"^tx[01]_")
+LANE_REGISTERS = re.compile(r"^u_gather[./]lane_(?:data|valid)\\\[\d+\\\]")
+# layer on which top nets may cross a partition, and how far a wire may reach into one to its pins
+CROSSING_LAYER = "M7"
+PIN_REACH = 2.0
+GUIDE_REACH = 5.0
 
 
 class Checker:
@@ -125,6 +132,8 @@ def check_routing_layers(c, block, settings, signal_range, supply_allowed, suppl
 def check_top(c, block, settings):
     die = rect_um(block, block.getDieArea())
     width, height = die[2] - die[0], die[3] - die[1]
+    c.check("outline aspect", abs(width / height - ASPECT) <= ASPECT * SHARE_TOLERANCE,
+            f"{width:.2f} x {height:.2f} um, ratio {width / height:.3f}, target {ASPECT}")
 
     # notch: one hard placement blockage in the northeast corner
     notch = None
@@ -138,6 +147,8 @@ def check_top(c, block, settings):
     notch_w, notch_h = notch[2] - notch[0], notch[3] - notch[1]
     c.check("notch width", abs(notch_w / width - NOTCH_WIDTH) <= SHARE_TOLERANCE,
             f"{notch_w:.2f} x {notch_h:.2f} um, {100 * notch_w / width:.1f}% of the width, target 40%")
+    c.check("notch height", abs(notch_h / height - NOTCH_HEIGHT) <= SHARE_TOLERANCE,
+            f"{notch_w:.2f} x {notch_h:.2f} um, {100 * notch_h / height:.1f}% of the height, target 45%")
     covered = {o.getBBox().getTechLayer().getName() for o in block.getObstructions()
                if o.getBBox().getTechLayer() is not None
                and covers(rect_um(block, o.getBBox()), notch, 0.001)}
@@ -176,8 +187,9 @@ def check_top(c, block, settings):
     spine_h = float(settings.get("FHTX_SPINE_HEIGHT", "0"))
     c.check("spine", spine_h > 0 and spine[3] - spine[1] >= spine_h - 0.001,
             f"spine from y {spine[1]:.2f} to {spine[3]:.2f} um, {spine[3] - spine[1]:.2f} um tall, at least {spine_h}")
-    c.check("notch height", abs(notch[1] - spine[3]) < 0.3,
-            f"notch from y {notch[1]:.2f}, top of the spine at {spine[3]:.2f}")
+    arm = notch[1] - spine[1]
+    c.check("spine beneath the notch", spine_h > 0 and arm >= spine_h - 0.001,
+            f"from the bottom row at y {spine[1]:.2f} to the notch at {notch[1]:.2f} um, {arm:.2f} um, at least {spine_h}")
     c.check("top row west of the notch", max(boxes[n][2] for n in TOP_ROW) <= notch[0],
             f"east edge of the top row at {max(boxes[n][2] for n in TOP_ROW):.2f}, notch at {notch[0]:.2f}")
 
@@ -239,7 +251,7 @@ def check_top(c, block, settings):
             if not (abs(x0 - die[0]) < 0.001 and y0 >= spine[1] and y1 <= spine[3]):
                 wrong["west"].append(name)
         elif NOTCH_PORTS.match(name):
-            if not (abs(y1 - notch[1]) < 0.001 and x0 >= notch[0] and x1 <= notch[2]):
+            if not (abs(x1 - notch[0]) < 0.001 and y0 >= notch[1] and y1 <= notch[3]):
                 wrong["notch"].append(name)
         elif PARTITION_SCAN.match(name):
             bank = int(PARTITION_SCAN.match(name).group(1)) // 4
@@ -253,7 +265,7 @@ def check_top(c, block, settings):
     c.check("pins west", not wrong["west"],
             f"gw_* on the west edge between y {spine[1]:.2f} and {spine[3]:.2f}, {len(wrong['west'])} off {wrong['west'][:3]}")
     c.check("pins notch", not wrong["notch"],
-            f"tx0_*, tx1_* on the notch's south edge at y {notch[1]:.2f}, {len(wrong['notch'])} off {wrong['notch'][:3]}")
+            f"tx0_*, tx1_* on the notch's west edge at x {notch[0]:.2f}, {len(wrong['notch'])} off {wrong['notch'][:3]}")
     c.check("pins south", not wrong["south"],
             f"south group on the south edge between x {south[0]:.2f} and {south[1]:.2f}, "
             f"{len(wrong['south'])} off {wrong['south'][:3]}")
@@ -262,7 +274,78 @@ def check_top(c, block, settings):
             f"{len(wrong['scan'])} off {wrong['scan'][:3]}")
     c.check("pins known", not wrong["none"], f"{len(wrong['none'])} pins unplaced or of no interface {wrong['none'][:3]}")
 
+    # lane registers in the spine at the elbow, between the top row's east edge and the notch
+    elbow = (max(boxes[n][2] for n in TOP_ROW), spine[1], notch[0], spine[3])
+    lanes = [i for i in cells if LANE_REGISTERS.match(i.getName()) and i.getMaster().findMTerm("CLK") is not None]
+    if lanes and not any(i.isPlaced() for i in lanes):
+        print(f"SKIP lane registers: {len(lanes)} lane registers not placed yet, judged on the placed database")
+    else:
+        outside = [i.getName() for i in lanes if not covers(elbow, rect_um(block, i.getBBox()))]
+        c.check("lane registers", lanes and not outside,
+                f"{len(lanes)} lane registers, {len(outside)} outside the spine at the elbow, x {elbow[0]:.2f} to "
+                f"{elbow[2]:.2f} {outside[:3]}")
+
     check_routing_layers(c, block, settings, TOP_LAYERS, TOP_SUPPLY_ALLOWED, SUPPLY_LAYERS)
+    return boxes
+
+
+def wire_boxes(net):
+    wire = net.getWire()
+    if wire is None:
+        return []
+    boxes = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            box = shape.shape
+            if box.isVia():
+                layers = [box.getTechVia().getTopLayer(), box.getTechVia().getBottomLayer()] \
+                    if box.getTechVia() is not None else [shape.layer]
+            else:
+                layers = [box.getTechLayer()]
+            for layer in layers:
+                if layer is not None:
+                    boxes.append((layer.getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    return boxes
+
+
+# every top signal net crosses a partition only on M7: its routed wires, or its global-route guides
+# where it has no wires yet, reach no further into a partition than to the pins at its edge
+def check_crossings(c, block, boxes):
+    scale = block.getDbUnitsPerMicron()
+    routed = guided = 0
+    crossing = {}
+    for net in block.getNets():
+        if net.getSigType() != "SIGNAL" or net.isSpecial():
+            continue
+        shapes = wire_boxes(net)
+        reach = PIN_REACH
+        if shapes:
+            routed += 1
+        else:
+            shapes = [(g.getLayer().getName(), g.getBox().xMin(), g.getBox().yMin(), g.getBox().xMax(),
+                       g.getBox().yMax()) for g in net.getGuides()]
+            reach = GUIDE_REACH
+            if shapes:
+                guided += 1
+        for layer, *box in shapes:
+            if layer == CROSSING_LAYER:
+                continue
+            rect = tuple(v / scale for v in box)
+            for name, bank in boxes.items():
+                inner = (bank[0] + reach, bank[1] + reach, bank[2] - reach, bank[3] - reach)
+                if overlaps(rect, inner):
+                    crossing.setdefault(net.getName(), set()).add((name, layer))
+    c.check("routes present", routed + guided > 0, f"{routed} nets with wires, {guided} with global-route guides only")
+    if routed + guided == 0:
+        return
+    names = sorted(crossing)
+    c.check("crossings", not names,
+            f"{len(names)} top nets cross a partition on a layer other than {CROSSING_LAYER} "
+            f"{[(n, sorted(crossing[n])[:2]) for n in names[:3]]}")
 
 
 def check_bank(c, block, settings):
@@ -312,6 +395,8 @@ def main():
     parser.add_argument("--level", choices=("fhtx", "grid_bank"), required=True)
     parser.add_argument("--odb", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--routes", action="store_true",
+                        help="also hold the routed wires or global-route guides to the partition crossings")
     args = parser.parse_args()
 
     db = odb.dbDatabase.create()
@@ -321,7 +406,12 @@ def main():
 
     checker = Checker()
     if args.level == "fhtx":
-        check_top(checker, block, settings)
+        boxes = check_top(checker, block, settings)
+        if args.routes:
+            if boxes:
+                check_crossings(checker, block, boxes)
+            else:
+                checker.check("crossings", False, "the partitions were not found, so no crossing was judged")
     else:
         check_bank(checker, block, settings)
     print(f"floorplan: {checker.passed} passed, {checker.failed} failed")

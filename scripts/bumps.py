@@ -11,6 +11,8 @@ LAYER = "M9"
 NETS = ("VDD", "VSS")
 PAD = 16.0
 POINTS_PER_STRAP = 5
+# bump columns stand on strap pairs, at most this far apart and at a whole number of strap pitches
+COLUMN_PITCH = 21.6
 
 
 def fail(message):
@@ -65,13 +67,16 @@ for name in NETS:
         fail(f"{name} has no straps on {LAYER}")
     straps[name] = shapes
 
-# bump columns sit midway between a VDD strap and the VSS strap beside it, one strap pitch apart
+# bump columns sit midway between a VDD strap and the VSS strap beside it
 centres = {name: sorted({round((shape[0] + shape[2]) / 2, 3) for shape in shapes})
            for name, shapes in straps.items()}
 steps = collections.Counter(round(b - a, 3) for a, b in zip(centres["VDD"], centres["VDD"][1:]))
 if not steps:
     fail(f"VDD has a single strap on {LAYER}, so the strap pitch is unknown")
-pitch = steps.most_common(1)[0][0]
+strap_pitch = steps.most_common(1)[0][0]
+if COLUMN_PITCH < strap_pitch or abs(COLUMN_PITCH / strap_pitch - round(COLUMN_PITCH / strap_pitch)) > 1e-6:
+    fail(f"the strap pitch of {strap_pitch:g} um does not divide the bump column pitch of {COLUMN_PITCH:g} um")
+pitch = COLUMN_PITCH
 offsets = collections.Counter(round(min(centres["VSS"], key=lambda other: abs(other - centre)) - centre, 3)
                               for centre in centres["VDD"])
 anchor = centres["VDD"][0] + offsets.most_common(1)[0][0] / 2
@@ -135,4 +140,5 @@ with open(args.out, "w") as handle:
             handle.write(f'  ["{LAYER}", {x:.3f}, {y:.3f}],\n')
         handle.write("]\n")
 print(f"bumps: {counts['VDD']} VDD and {counts['VSS']} VSS bumps, {len(sources['VDD'])} and "
-      f"{len(sources['VSS'])} feed points, strap pitch {pitch:g} um, written to {args.out}")
+      f"{len(sources['VSS'])} feed points, strap pitch {strap_pitch:g} um, columns {pitch:g} um apart, "
+      f"written to {args.out}")

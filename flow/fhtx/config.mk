@@ -49,6 +49,9 @@ export SCAN_CHAINS = clk 7 hclk 1
 export SCAN_PORT_OFFSET = 32
 export SCAN_BAND_ROWS = 8
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+# and every clock gate whose registers spread over more than 80 um (half perimeter) is cloned by
+# location, see gate_clones.tcl
+export FHTX_GATE_SPAN = 80
 # The top's cells take about a quarter of the spine. At a density of 0.55 they packed to 64% in
 # the bins west of the notch, where M2 then carried half of the global route's overflow (run 9),
 # so they are spread further.
@@ -57,11 +60,15 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export SKIP_REPORT_METRICS = 1
 export LAYER_PARASITICS_FILE = flow/fhtx/parasitics.tcl
-# the clock's lowest routing layer, and the layer whose values estimate the clock's wires before
-# routing; run 13b tried M6 for both (runs/fhtx-route-13.rst)
-export MIN_CLK_ROUTING_LAYER = M4
-export FHTX_CLOCK_WIRE_LAYER = M5
+# The clock is routed on M6 and M7 and estimated on M6's values before routing. With M4 and M5 the
+# groups' arrivals spread over 185 ps at the end of the global-route step (run 11), with M6 over 91
+# (run 13b), since the clock's wires then kept off the crowded lower layers and the estimate held.
+export MIN_CLK_ROUTING_LAYER = M6
+export FHTX_CLOCK_WIRE_LAYER = M6
+export FHTX_CLOCK_NDR = 1
 export PRE_RESIZE_TCL = flow/common/pre_resize.tcl
+export POST_RESIZE_TCL = flow/fhtx/post_resize.tcl
+export FHTX_MAX_WIRE_LENGTH = 100
 export POST_DETAIL_PLACE_TCL = flow/common/post_place.tcl
 
 # clock tree; ORFS drops SDC_FILE after synthesis, so the committed constraints go under a name of their own
@@ -69,10 +76,11 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/fhtx/post_cts.tcl
 export FHTX_SDC_PATH = $(FHTX_SDC)
-# the top's registers and the partitions' are brought to one arrival at SS after the tree, see
-# clock_balance.tcl: groups more than 10 ps before the 95th percentile of the groups' means get
-# BUFx4 cells ahead of their clock gate or leaf buffer, one a round
-export CLOCK_BALANCE_PERCENTILE = 95
+# The top's registers and the partitions' are brought to one arrival at SS after the tree, see
+# clock_balance.tcl: groups more than 10 ps before the latest group's mean get BUFx4 cells ahead of
+# their clock gate or leaf buffer, one a round. The target is the latest group, not the 95th
+# percentile of run 11, because a group later than the target is never corrected and sets the skew.
+export CLOCK_BALANCE_PERCENTILE = 100
 export CLOCK_BALANCE_TOLERANCE = 10
 export CLOCK_BALANCE_ROUNDS = 8
 export CLOCK_BALANCE_BUFFER = BUFx4_ASAP7_75t_L

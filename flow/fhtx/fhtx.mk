@@ -33,7 +33,7 @@ FHTX_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FHTX_CHECK = openroad -python -exit flow/check_floorplan.py --level fhtx --config flow/fhtx/config.mk
 
 .PHONY: fhtx fhtx-views fhtx-synth fhtx-floorplan fhtx-place fhtx-cts fhtx-route fhtx-timing fhtx-grt
-.PHONY: fhtx-check-floorplan fhtx-check-floorplan-fault fhtx-clean
+.PHONY: fhtx-check-floorplan fhtx-check-floorplan-fault fhtx-check-outline fhtx-check-crossings fhtx-clean
 
 fhtx-synth:
 	$(FHTX_ORFS) synth
@@ -90,6 +90,15 @@ fhtx-grt:
 
 fhtx-check-floorplan:
 	$(FHTX_CHECK) --odb $(FHTX_RESULTS)/3_place.odb
+
+# the outline, partitions, pins and grid of the floorplan alone, as CI builds it
+fhtx-check-outline:
+	$(FHTX_CHECK) --odb $(FHTX_RESULTS)/2_floorplan.odb
+
+# partition crossings on the global route and on the detailed route
+fhtx-check-crossings:
+	$(FHTX_CHECK) --routes --odb $(FHTX_RESULTS)/5_1_grt.odb
+	$(FHTX_CHECK) --routes --odb $(FHTX_RESULTS)/6_final.odb
 
 # the same check must fail, and say why, on a copy of the database with u_bank5 turned back to R0
 fhtx-check-floorplan-fault:

@@ -52,21 +52,21 @@ set spine_hi [edge u_bank5 yMin]
 set south_lo [edge u_bank2 xMax]
 set south_hi [edge u_bank3 xMin]
 
-# The gaps beside the partitions stay empty but for the south pins' central channel and a strip
-# along the south edge for port buffers. Logic that the placer pulled into two different gaps
-# was joined by wires straight across a partition, where the top has no horizontal track.
-# The blockages stay off the partitions, because the macro placer's area count takes them twice.
+# The margins and channels beside the partitions stay empty but for a strip along the south edge
+# for port buffers, so the pins' wires run straight up the channels. Logic that the placer pulled
+# into two different gaps was joined by wires straight across a partition, where the top has no
+# horizontal track. The elbow north of the spine and the arm's east tip stay open for the top's
+# logic. The blockages stay off the partitions, because the macro placer's area count takes them
+# twice, and post_global_place.tcl makes them soft once global placement is done.
 set pin_strip 8.0
-# post_global_place.tcl makes them soft once global placement is done.
 proc block_um { x0 y0 x1 y1 } {
   odb::dbBlockage_create [ord::get_db_block] [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
     [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
 }
 set bottom_gaps [list [list 0 [edge u_bank0 xMin]]]
-foreach {west east} {u_bank0 u_bank1 u_bank1 u_bank2 u_bank3 u_bank4} {
+foreach {west east} {u_bank0 u_bank1 u_bank1 u_bank2 u_bank2 u_bank3 u_bank3 u_bank4} {
   lappend bottom_gaps [list [edge $west xMax] [edge $east xMin]]
 }
-lappend bottom_gaps [list [edge u_bank4 xMax] $die_w]
 foreach gap $bottom_gaps {
   block_um [lindex $gap 0] $pin_strip [lindex $gap 1] $spine_lo
 }
@@ -74,10 +74,9 @@ set top_gaps [list [list 0 [edge u_bank5 xMin]]]
 foreach {west east} {u_bank5 u_bank6 u_bank6 u_bank7} {
   lappend top_gaps [list [edge $west xMax] [edge $east xMin]]
 }
-lappend top_gaps [list [edge u_bank7 xMax] $notch_x]
 foreach gap $top_gaps {
   block_um [lindex $gap 0] $spine_hi [lindex $gap 1] [edge u_bank5 yMax]
 }
-block_um 0 [edge u_bank5 yMax] $notch_x $die_h
+block_um 0 [edge u_bank5 yMax] [edge u_bank7 xMax] $die_h
 
 source flow/fhtx/pins.tcl

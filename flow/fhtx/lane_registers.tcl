@@ -1,7 +1,9 @@
-# the lane registers are placed here, fixed, under the notch just east of the elbow. Left to
-# global placement they sat at the middle of the eight banks, and the lane buffers behind them
-# followed (lane buffer 0 centred at x 116 um, framers at the elbow). Placement regions did not
-# serve, because global placement treats them as fences and then diverged (GPL-0307)
+# The lane registers are placed here, fixed, in the spine at the elbow's west edge, halfway up the
+# spine, where both halves of each lane's merge end, and the lane buffers and framers follow them
+# into the elbow. The farthest return pins, banks 0 and 5, are then about 400 um away. Left to global
+# placement the registers sat at the middle of the eight banks, and the lane buffers behind them
+# followed. Placement regions did not serve, because global placement treats them as fences and
+# then diverged (GPL-0307)
 set block [ord::get_db_block]
 
 # lane_data is flattened to 592 bits, 296 for each lane, and lane_valid has one bit a lane
@@ -47,12 +49,12 @@ proc free_x { row x width taken } {
   return $x
 }
 
-# one block of rows for each lane, lane 0 first from the elbow, as the links' pins run,
-# in the middle of the spine
-set halo [[$block findInst u_bank7] getHalo]
-set x0 [expr { [[[$block findInst u_bank7] getBBox] xMax] + [$halo xMax] + [ord::microns_to_dbu 1.0] }]
+# one block of rows for each lane, lane 0 below lane 1 as the links' pins run
+set bank7 [$block findInst u_bank7]
+set halo [$bank7 getHalo]
+set x0 [expr { [[$bank7 getBBox] xMax] + [$halo xMax] + [ord::microns_to_dbu 0.5] }]
 set spine_lo [expr { [[[$block findInst u_bank0] getBBox] yMax] + [$halo yMax] }]
-set spine_hi [expr { [[[$block findInst u_bank5] getBBox] yMin] - [$halo yMin] }]
+set spine_hi [expr { [[$bank7 getBBox] yMin] - [$halo yMin] }]
 set taken {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
@@ -61,13 +63,22 @@ foreach inst [$block getInsts] {
   }
 }
 set per_row 20
+set gap [ord::microns_to_dbu 2.0]
+set blocks {}
 foreach lane {0 1} {
   set registers [lane_registers $lane]
-  set width [[[lindex $registers 0] getMaster] getWidth]
   set height [[[lindex $registers 0] getMaster] getHeight]
-  set rows [expr { ([llength $registers] + $per_row - 1) / $per_row }]
-  set y0 [expr { ($spine_lo + $spine_hi) / 2 - $rows * $height / 2 }]
-  set x_end $x0
+  lappend blocks [list $lane $registers [expr { ([llength $registers] + $per_row - 1) / $per_row }] $height]
+}
+set total [expr { $gap }]
+foreach entry $blocks {
+  lassign $entry lane registers rows height
+  set total [expr { $total + $rows * $height }]
+}
+set y0 [expr { ($spine_lo + $spine_hi) / 2 - $total / 2 }]
+foreach entry $blocks {
+  lassign $entry lane registers rows height
+  set width [[[lindex $registers 0] getMaster] getWidth]
   for { set r 0 } { $r < $rows } { incr r } {
     set row [row_at $x0 [expr { $y0 + $r * $height }]]
     set x $x0
@@ -78,8 +89,7 @@ foreach lane {0 1} {
       $inst setPlacementStatus FIRM
       set x [expr { $x + $width }]
     }
-    set x_end [expr { max($x_end, $x) }]
   }
-  puts "lane $lane: [llength $registers] registers in $rows rows from x [ord::dbu_to_microns $x0] um"
-  set x0 [expr { $x_end + [ord::microns_to_dbu 2.0] }]
+  puts "lane $lane: [llength $registers] registers in $rows rows from x [ord::dbu_to_microns $x0] um, y [ord::dbu_to_microns $y0] um"
+  set y0 [expr { $y0 + $rows * $height + $gap }]
 }

@@ -17,7 +17,7 @@ proc place_edge { names layers lo hi edge edge_at } {
   set slots {}
   foreach layer $layers {
     set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
-    set tracks [expr { $edge == "west" ? [$grid getGridY] : [$grid getGridX] }]
+    set tracks [expr { $edge == "south" ? [$grid getGridX] : [$grid getGridY] }]
     set inside {}
     foreach track $tracks {
       set position [ord::dbu_to_microns $track]
@@ -50,8 +50,8 @@ proc place_edge { names layers lo hi edge edge_at } {
         set size [list $width $length]
       }
       notch {
-        set location [list $position [expr { $edge_at - $length / 2 }]]
-        set size [list $width $length]
+        set location [list [expr { $edge_at - $length / 2 }] $position]
+        set size [list $length $width]
       }
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size
@@ -63,13 +63,13 @@ proc place_edge { names layers lo hi edge edge_at } {
 set west [concat gw_valid gw_ready [port_names gw_slot*] [port_names gw_data*]]
 place_edge $west {M4} [expr { $spine_lo + 1.0 }] [expr { $spine_hi - 1.0 }] west 0.0
 
-# links to the MAC on the notch's south edge, from the elbow eastwards, tx0 first
+# links to the MAC on the notch's west edge, beside the lane group in the elbow, tx0 nearer the spine
 set links {}
 foreach link {tx0 tx1} {
   lappend links {*}[port_names ${link}_tdata*] {*}[port_names ${link}_tkeep*] \
     ${link}_tlast ${link}_tvalid ${link}_tready
 }
-place_edge $links {M5} [expr { $notch_x + 2.0 }] [expr { $notch_x + 2.0 + 0.096 * [llength $links] }] notch $notch_y
+place_edge $links {M4 M6} [expr { $notch_y + 2.0 }] [expr { $die_h - 2.0 }] notch $notch_x
 
 # Each partition's scan ports leave on the south edge through the gap west of its column, because
 # chains of the western partitions ran 500 um to the central channel and missed the scan ports'

@@ -14,3 +14,35 @@ foreach blockage [$block getBlockages] {
 puts "post_global_place: $softened gap blockages made soft"
 
 source flow/common/scan_stitch.tcl
+source flow/fhtx/gate_clones.tcl
+
+# Each south pin's buffer moves to the mouth of its channel or margin at the spine, so that the wire
+# to the pin runs straight up the gap and the rest lies in the spine. Left beside the pins, repair
+# later strung repeaters along the straight line to the spine, which the legalizer put into
+# different gaps with a partition between them.
+set mouth_y 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "grid_bank" && [[$inst getBBox] yMin] < [$die yMax] / 2 } {
+    set mouth_y [expr { max($mouth_y, [[$inst getBBox] yMax] + [[$inst getHalo] yMax]) }]
+  }
+}
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net == "NULL" || [$net getSigType] != "SIGNAL" || [$net isSpecial] } {
+    continue
+  }
+  set pin [$bterm getBBox]
+  if { [$bterm getName] in {clk hclk} || [$pin yMin] != [$die yMin] || [llength [$net getITerms]] != 1 } {
+    continue
+  }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if { ![string match BUF* [[$buffer getMaster] getName]] } {
+    continue
+  }
+  set x [expr { ([$pin xMin] + [$pin xMax] - [[$buffer getMaster] getWidth]) / 2 }]
+  $buffer setLocation $x $mouth_y
+  $buffer setPlacementStatus PLACED
+  incr moved
+}
+puts "post_global_place: $moved south pin buffers moved to y [ord::dbu_to_microns $mouth_y] um"

@@ -1,15 +1,23 @@
-# The tree's nets carry the clock builder's non-default rule (double spacing). In the spine the
-# global router dropped it net by net to relieve congestion, and restarted its extra iterations
-# after each batch (run 9: nine restarts, 4 to 31 nets each, with no end in sight), so every
-# clock net is routed on the default rule from the start.
+# The tree's root nets carry the clock builder's non-default rule (double spacing). With the clock
+# on M4 and up, the global router dropped it net by net to relieve the spine, and restarted its
+# extra iterations after each batch (run 9: nine restarts, 4 to 31 nets each), so the rule was taken
+# off every clock net. On M6 and M7 the trunk keeps it, unless FHTX_CLOCK_NDR is 0.
 set cleared 0
-foreach net [[ord::get_db_block] getNets] {
-  if { [$net getNonDefaultRule] ne "NULL" } {
-    $net setNonDefaultRule NULL
-    incr cleared
+if { !$::env(FHTX_CLOCK_NDR) } {
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getNonDefaultRule] ne "NULL" } {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
   }
 }
-puts "pre_global_route: non-default rule taken off $cleared nets"
+set kept 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    incr kept
+  }
+}
+puts "pre_global_route: non-default rule taken off $cleared nets, kept on $kept"
 
 # the clock's routing layers, given again here since the floorplan's setting is stored with the
 # database that the top's later steps start from
