@@ -17,17 +17,20 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # scan_en is left free, so that shift, capture and the clock gates' test enable are timed at the test rate
 
-# drive and load at every port
+# drive and load at every port. The top drives each input from a buffer beside the pin, whose
+# transition must stay within 60 ps; the partition's views carry that limit on every input pin
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_max_transition 60 [all_inputs -no_clocks]
 set_load 5 [all_outputs]
 
-# budgets count from the mean clock arrival at the partition's registers
+# budgets count from the mean clock arrival at the partition's registers. No input changes earlier
+# than 30 ps after the clock, as in the functional mode
 source /opt/signoff/sdc.tcl
 set clock_at [at_mean_arrival clk]
 
 # scan chains, 40% of the period
 set_input_delay {*}$clock_at -max 4000 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$clock_at -min 0 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$clock_at -min 30 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$clock_at -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$clock_at -min 0 [get_ports {scan_out[*]}]
 
@@ -35,6 +38,6 @@ set_output_delay {*}$clock_at -min 0 [get_ports {scan_out[*]}]
 set inputs [get_ports {rst_n rd_valid rd_row[*] rd_width[*] rd_lane wr_valid wr_row[*] wr_data[*]}]
 set outputs [get_ports {wr_credit rt_valid rt_lane rt_data[*]}]
 set_input_delay {*}$clock_at -max 4000 $inputs
-set_input_delay {*}$clock_at -min 0 $inputs
+set_input_delay {*}$clock_at -min 30 $inputs
 set_output_delay {*}$clock_at -max 4000 $outputs
 set_output_delay {*}$clock_at -min 0 $outputs

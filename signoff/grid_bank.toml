@@ -18,18 +18,19 @@ sdc = ["constraints/grid_bank.sdc"]
 name = "shift"
 sdc = ["constraints/grid_bank_shift.sdc"]
 
-# the top keeps two thirds of the period on every crossing, the partition the rest
+# the top keeps two thirds of the period on every crossing, the partition the rest, and no input
+# changes earlier than the top's fastest launch
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.03, 0.6]
 output_ns = [0.0, 0.6]
 
 # scan shift, 40% of the shift period on every port
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.03, 4.0]
 output_ns = [0.0, 4.0]
 
 # the top's bus buffers drive and load every port

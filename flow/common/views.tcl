@@ -35,6 +35,20 @@ if {[info exists ::env(VIEW_SPEF)]} {
 }
 
 write_timing_model -library_name ${design}_$corner $folder/${design}_$corner.lib
+
+# write_timing_model leaves out the inputs' transition limit, which the top's repair and sign-off
+# read from the view, so it is added to every input pin but the clocks
+if {[info exists ::env(VIEW_INPUT_MAX_TRANSITION)]} {
+  set view $folder/${design}_$corner.lib
+  set source [open $view]
+  set text [read $source]
+  close $source
+  set limited [regsub -all {(pin\("[^"]+"\) \{\n +direction : input;\n)(?! +clock : true;)} $text \
+    "\\1      max_transition : $::env(VIEW_INPUT_MAX_TRANSITION);\n"]
+  set copy [open $view w]
+  puts -nonewline $copy $limited
+  close $copy
+}
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $folder/$design.lef
 }

@@ -63,6 +63,9 @@ export SRAM_HOLD_MARGIN = 20
 # left at global route, and the top's flat timing reads hold inside a block a few ps lower again.
 export HOLD_SLACK_MARGIN = 15
 
+# the views carry the inputs' transition limit of the constraints, in ps
+export VIEW_INPUT_MAX_TRANSITION = 60
+
 # routing and finishing; plain fillers, since decaps that the fill step adds after routing can break
 # spacing to the wires
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
