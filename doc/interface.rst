@@ -453,3 +453,27 @@ Grid contents are kept but count as not written. A transfer in progress on a
 link is cut off, and the MAC sees ``tvalid`` fall inside the packet. A fabric
 reset alone changes nothing in the core domain: the configuration, the
 counters and the traffic go on.
+
+Each reset must be held low for at least the time in the table below, counted
+in cycles of its own clock. A shorter pulse is outside the specification.
+
+.. list-table:: Minimum reset assertion
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Minimum
+   * - ``rst_n``
+     - ``clk``
+     - 6 cycles (5.4 ns)
+   * - ``hresetn``
+     - ``hclk``
+     - 2 cycles (5.0 ns)
+
+The core reset must outlast two ``hclk`` periods. The fabric side learns of it
+through a two-stage synchronizer and can still take an access to a core
+register and raise its request until then. A core reset of six cycles is
+still in progress when that request reaches the core, so the access ends with
+ERROR and its write is not carried out after the reset. Two cycles of the
+fabric reset cover the two stages of its own synchronizer, and no logic of the
+core domain depends on its length.

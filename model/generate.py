@@ -13,6 +13,8 @@ from grid import SYMBOL_PRBS
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 ZERO_COUNTERS = ("DROP_INVALID", "DROP_WINDOW", "DROP_STALE", "DROP_LATE", "ZERO_SECTIONS", "FLUSH")
 WIDTH_CODE = {8: 0, 9: 1, 12: 2}
+CORE_RESET_MIN = 6
+FABRIC_RESET_MIN = 2
 
 
 class Run:
@@ -460,7 +462,34 @@ def core_reset():
     run.write(short + 1600, final)
     run.sections(short + 1600, 0, final, 12, split=(0, 137, 273), layers=(0, 1, 6, 7))
     run.sections(short + 1600, 1, final, 9, split=(0, 273), layers=(2, 3))
-    run.finish(run.strobe(final) + 200)
+
+    # A core reset of the minimum width in the same traffic, with a descriptor waiting from the first cycle after
+    # it. The testbench starts this reset up to 12 cycles late, so nothing else happens at the ports around it.
+    minimum_symbol = final + 1
+    run.write(run.strobe(minimum_symbol) - 4500, minimum_symbol)
+    run.sections(run.strobe(final) + 200, 0, minimum_symbol, 12)
+    minimum = run.strobe(minimum_symbol) + 1 - 1500 + 400
+    run.write(minimum - 100, minimum_symbol + 1, 0, 600)
+    run.core_reset(minimum, CORE_RESET_MIN)
+    run.mark(minimum, "minimum_core_reset")
+    anchor = minimum_symbol + 2
+    run.descriptor(minimum + CORE_RESET_MIN, 0, anchor, 0, 0, 100, 12)
+    run.configure(minimum + 100, run.source, units)
+    run.read_back(minimum + 100)
+    run.write(minimum + 1600, anchor)
+    run.sections(minimum + 1600, 0, anchor, 12, split=(100, 273), layers=(0,))
+    run.sections(minimum + 1600, 0, anchor, 12, layers=range(1, 8))
+
+    # A fabric reset of the minimum width during a register write and while both links send, then a write and a
+    # read in the first hclk cycles after it. The cut write leaves the register as it was.
+    cut = run.strobe(anchor) + 1 - 1500 + 300
+    run.ahb_write(cut - 4, dst_lo(2), 0)
+    run.fabric_reset(cut, FABRIC_RESET_MIN)
+    run.mark(cut, "minimum_fabric_reset")
+    run.ahb_write(cut, dst_lo(2), 0x0252_5502)
+    run.ahb_read(cut, dst_lo(2), 0x0252_5502)
+    run.read_back(cut + 40)
+    run.finish(run.strobe(anchor) + 200)
     return run
 
 

@@ -19,6 +19,7 @@ module fhtx_ahb_master (
   localparam int WRITE = 0;
   localparam int READ = 1;
   localparam int READ_ERROR = 2;
+  localparam int WRITE_ERROR = 3;
   localparam int IDLE = 0;
   localparam int ADDRESS = 1;
   localparam int DATA = 2;
@@ -73,6 +74,26 @@ module fhtx_ahb_master (
     accesses.push_back(access);
   endtask
 
+  task automatic insert(input longint cycle, input int kind, input logic [11:0] address, input logic [31:0] data,
+                        input logic [31:0] mask, input string name);
+    access_t access;
+    int position;
+
+    access.cycle = cycle;
+    access.kind = kind;
+    access.address = address;
+    access.data = data;
+    access.mask = mask;
+    access.name = name;
+    position = 0;
+    while (position < accesses.size() && accesses[position].cycle <= cycle) position++;
+    accesses.insert(position, access);
+  endtask
+
+  function automatic bit quiet(input longint horizon);
+    return state == IDLE && (accesses.size() == 0 || accesses[0].cycle > horizon);
+  endfunction
+
   function automatic bit busy();
     return accesses.size() != 0 || state != IDLE;
   endfunction
@@ -82,6 +103,7 @@ module fhtx_ahb_master (
 
     case (access.kind)
       WRITE: text = $sformatf("write 0x%03h <- %08h", access.address, access.data);
+      WRITE_ERROR: text = $sformatf("write 0x%03h <- %08h, expecting ERROR", access.address, access.data);
       READ: text = $sformatf("read 0x%03h, expecting %08h under %08h", access.address, access.data, access.mask);
       default: text = $sformatf("read 0x%03h, expecting ERROR", access.address);
     endcase
@@ -95,6 +117,9 @@ module fhtx_ahb_master (
     case (current.kind)
       WRITE: begin
         if (response && settled_throughout) fail($sformatf("%s: ERROR response", describe(current)));
+      end
+      WRITE_ERROR: begin
+        if (!response) fail($sformatf("%s: OKAY response", describe(current)));
       end
       READ: begin
         if (response) fail($sformatf("%s: ERROR response", describe(current)));
@@ -160,7 +185,7 @@ module fhtx_ahb_master (
             hsel <= 1'b1;
             htrans <= 2'b10;
             haddr <= current.address;
-            hwrite <= current.kind == WRITE;
+            hwrite <= current.kind == WRITE || current.kind == WRITE_ERROR;
             hsize <= 3'd2;
             state = ADDRESS;
           end
@@ -169,7 +194,7 @@ module fhtx_ahb_master (
           if (hreadyout) begin
             hsel <= 1'b0;
             htrans <= 2'b00;
-            if (current.kind == WRITE) hwdata <= current.data;
+            if (current.kind == WRITE || current.kind == WRITE_ERROR) hwdata <= current.data;
             waited = 0;
             error_first = 1'b0;
             state = DATA;

@@ -9,9 +9,16 @@ module fhtx_tb;
   localparam int AHB_WRITE = 0;
   localparam int AHB_READ = 1;
   localparam int AHB_READ_ERROR = 2;
+  localparam int AHB_WRITE_ERROR = 3;
   localparam int CLOSING_STROBE = 10;
   localparam int READY_AFTER_RESET = 80;
   localparam int READY_SLACK = 10;
+  localparam int CORE_RESET_MIN = 6;
+  localparam int FABRIC_RESET_MIN = 2;
+  localparam int GW_READY_AFTER_RESET = 5;
+  localparam int CHECK_AFTER_RESET = 40;
+  localparam logic [11:0] SYM_CYCLES_ADDRESS = 12'h004;
+  localparam logic [31:0] SYM_CYCLES_DEFAULT = 32'd39456;
 
   typedef enum int {
     STROBE,
@@ -58,6 +65,23 @@ module fhtx_tb;
       clk = ~clk;
     end
   end
+
+  // phase of the clk grid, for placing the minimum-width core reset
+  realtime clk_rise = 0.0;
+  realtime clk_step = 0.9042;
+
+  always @(posedge clk) begin
+    if (clk_rise > 0.0) clk_step = $realtime - clk_rise;
+    clk_rise = $realtime;
+  end
+
+  function automatic bit late_in_cycle(input realtime at);
+    realtime phase;
+
+    phase = at - clk_rise;
+    while (phase >= clk_step) phase -= clk_step;
+    return phase >= 0.6 * clk_step && phase <= 0.9 * clk_step;
+  endfunction
 
   // hclk starts off the clk grid
   initial begin
@@ -280,6 +304,10 @@ module fhtx_tb;
   bit desc_taken = 0;
   int core_hold = 0;
   int fabric_hold = 0;
+  bit ready_since_reset = 0;
+  bit minimum_pending = 0;
+  bit minimum_reset = 0;
+  realtime minimum_start = 0.0;
 
   // closing reset
   bit closing = 0;
@@ -507,19 +535,44 @@ module fhtx_tb;
   event fabric_reset_start;
 
   always @(core_reset_start) begin
-    #(period_ns / 4.0);
-    rst_n = 1'b0;
-    repeat (core_hold) @(posedge clk);
-    #(period_ns / 4.0);
-    rst_n = 1'b1;
+    if (core_hold == CORE_RESET_MIN && !closing) begin
+      // The minimum-width reset starts 10 ps after an hclk edge late in a clk cycle, at which the bench offers a
+      // SYM_CYCLES write. The fabric side then learns of the reset as late as it can, and the write raises its
+      // request two hclk edges later, which the core must still see within its reset.
+      minimum_pending = 1;
+      do @(negedge hclk);
+      while (!u_ahb.quiet(clk_edge + 16) || !late_in_cycle($realtime + hclk_period_ns / 2.0));
+      u_ahb.insert(clk_edge, AHB_WRITE_ERROR, SYM_CYCLES_ADDRESS, 32'd3000, 32'hffff_ffff, "minimum core reset");
+      @(posedge hclk);
+      #0.01;
+      rst_n = 1'b0;
+      minimum_pending = 0;
+      minimum_reset = 1;
+      minimum_start = $realtime;
+      #(CORE_RESET_MIN * clk_step);
+      rst_n = 1'b1;
+      $display("minimum core reset: rst_n low from %0.3f to %0.3f ns, %0d clk periods of %0.3f ns", minimum_start,
+               $realtime, CORE_RESET_MIN, clk_step);
+    end else begin
+      #(period_ns / 4.0);
+      rst_n = 1'b0;
+      repeat (core_hold) @(posedge clk);
+      #(period_ns / 4.0);
+      rst_n = 1'b1;
+    end
   end
 
   always @(fabric_reset_start) begin
+    realtime start;
+
     #(period_ns / 4.0);
     hresetn = 1'b0;
-    repeat (fabric_hold) @(posedge hclk);
-    #(hclk_period_ns / 4.0);
+    start = $realtime;
+    #(fabric_hold * hclk_period_ns);
     hresetn = 1'b1;
+    if (fabric_hold == FABRIC_RESET_MIN) begin
+      $display("minimum fabric reset: hresetn low from %0.3f to %0.3f ns", start, $realtime);
+    end
   end
 
   task automatic write_target(output int slot, output logic [31:0] symbol, output int offset);
@@ -646,13 +699,19 @@ module fhtx_tb;
         if (core_low_edges > 0) begin
           core_end = cycle;
           strobe_since_reset = 0;
+          ready_since_reset = 0;
+          if (minimum_reset) begin
+            u_ahb.insert(cycle + CHECK_AFTER_RESET, AHB_READ, SYM_CYCLES_ADDRESS, SYM_CYCLES_DEFAULT, 32'hffff_ffff,
+                         "after the minimum core reset");
+            minimum_reset = 0;
+          end
         end
       end
       if (core_low_edges >= 3) core_checking = 1'b1;
 
-      // control outputs
+      // control outputs, from the second edge after rst_n falls
       if (core_checking && ($isunknown(gw_ready) || $isunknown(desc_ready))) fail("gw_ready or desc_ready unknown");
-      if (core_checking && (core_low_edges >= 2 || (rst_n && core_low_edges > 0) || cycle == core_end + 1)) begin
+      if (core_checking && (core_low_edges >= 1 || cycle == core_end + 1)) begin
         if (gw_ready !== 1'b0 || desc_ready !== 1'b0 || tx0_tvalid !== 1'b0 || tx1_tvalid !== 1'b0) begin
           fail($sformatf("gw_ready %b, desc_ready %b, tvalid %b %b in or just after a core reset", gw_ready, desc_ready,
                          tx0_tvalid, tx1_tvalid));
@@ -661,6 +720,23 @@ module fhtx_tb;
       if (core_checking && rst_n && desc_ready === 1'b1 && !strobe_since_reset) begin
         fail("desc_ready high before the first strobe after a core reset");
       end
+      if (core_checking && rst_n && desc_ready === 1'b1 && cycle - core_end < READY_AFTER_RESET) begin
+        fail($sformatf("desc_ready high %0d cycles after a core reset", cycle - core_end));
+      end
+      // gw_ready rises in the fourth cycle after the synchronizer releases the core, which is the fifth edge after
+      // the first edge that samples rst_n high
+      if (core_checking && rst_n && cycle - core_end < GW_READY_AFTER_RESET && gw_ready !== 1'b0) begin
+        fail($sformatf("gw_ready %b %0d cycles after a core reset", gw_ready, cycle - core_end));
+      end
+      if (core_checking && rst_n && cycle - core_end == GW_READY_AFTER_RESET && gw_ready !== 1'b1) begin
+        fail($sformatf("gw_ready %b %0d cycles after a core reset, not yet high", gw_ready, cycle - core_end));
+      end
+
+      // nothing is sent before the port has been ready for a descriptor
+      if (core_checking && rst_n && !ready_since_reset && (tx0_tvalid !== 1'b0 || tx1_tvalid !== 1'b0)) begin
+        fail($sformatf("tvalid %b %b after a core reset, before desc_ready was high", tx0_tvalid, tx1_tvalid));
+      end
+      if (rst_n && desc_ready === 1'b1) ready_since_reset = 1;
       if (core_checking && desc_taken && desc_ready !== 1'b0) fail("desc_ready high in the cycle after a descriptor was taken");
       if (rst_n && sym_strobe) strobe_since_reset = 1;
       if (rst_n) core_low_edges = 0;
@@ -724,7 +800,9 @@ module fhtx_tb;
       tx0_tready <= tready_mode[0] == 1 || (tready_mode[0] == 2 && draw[0]) || (tready_mode[0] == 3 && draw[3:1] != 3'd0);
       tx1_tready <= tready_mode[1] == 1 || (tready_mode[1] == 2 && draw[4]) || (tready_mode[1] == 3 && draw[7:5] != 3'd0);
 
-      if (descriptors.size() != 0 && descriptors[0].cycle <= cycle + 1) begin
+      // none is offered while the minimum-width reset waits for its place, so none is taken just before it
+      if (descriptors.size() != 0 && descriptors[0].cycle <= cycle + 1
+          && ((desc_valid && !desc_taken) || !minimum_pending)) begin
         desc_valid <= 1'b1;
         desc_data <= descriptors[0].data;
       end else begin
@@ -749,7 +827,7 @@ module fhtx_tb;
       if (ending && counters_queued && !u_ahb.busy() && !closing) begin
         closing = 1;
         closing_start = cycle;
-        core_hold = 4;
+        core_hold = CORE_RESET_MIN;
         ->core_reset_start;
       end
 
