@@ -40,7 +40,8 @@ foreach level [concat $top $banks] {
   }
 }
 
-# the timer's own view, which also counts clock-gating checks; -clocks is broken in this OpenSTA
+# The timer's own skew, clock-gating checks included, is read from the whole report, because
+# report_clock_skew -clocks is broken in this OpenSTA.
 proc clock_skews { check } {
   with_output_to_variable text [list report_clock_skew -$check -digits 1]
   set skews [dict create]

@@ -1,5 +1,5 @@
 #!/bin/bash
-# four-state reset simulation: no control output of fhtx is unknown after reset
+# four-state reset simulation
 set -euo pipefail
 cd "$(dirname "$0")/.."
 out=${RESET_X_OUT:-build/reset_x}

@@ -1,6 +1,5 @@
 #!/bin/bash
-# scan shift through every chain of the partition's netlist, or of the top's with the partition's
-# netlist in each of its eight instances, in Icarus with the kit's cell models
+# scan shift through every chain
 set -euo pipefail
 cd "$(dirname "$0")/.."
 netlist=${1:-build/grid_bank/results/asap7/grid_bank/base/6_final.v}
@@ -11,10 +10,9 @@ partition_report=${SCAN_SHIFT_PARTITION_REPORT:-build/grid_bank/reports/asap7/gr
 out=${SCAN_SHIFT_OUT:-build/scan_shift}
 mkdir -p "$out"
 
-# The kit models only its RVT cells, so the netlist's LVT and SLVT cells are run-time copies of them.
-# Each UDP is kept once, and the ifnone paths go, which Icarus can't read. Every register output gets
-# 50 ps, because with zero delays a flop behind a deeper branch of the clock tree would take its
-# neighbour's new value.
+# The LVT and SLVT models are renamed copies of the kit's RVT ones, each UDP kept once and without
+# the ifnone paths that Icarus can't read. Register outputs get 50 ps, because with zero delay a
+# flop on a deeper branch of the clock tree would take its neighbour's new value.
 models=$FLOW_HOME/platforms/asap7/verilog/stdcell
 for vt in L SL; do
   sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" "$models"/asap7sc7p5t_*.v "$models/empty.v"
@@ -25,7 +23,7 @@ done | awk '
   /^endprimitive/ { skipping = 0 }
 ' | sed -E 's/^(\s*)buf \((QN?), (int_fwire_IQN?)\);/\1buf #0.05 (\2, \3);/' > "$out/cells.v"
 
-# chain lengths from the stitch reports, whose lengths must add up to the netlist's scan flops
+# chain lengths from the stitch reports
 length_of() {
   local length
   length=$(awk -v chain="$2" '$1 == chain { print $3 }' "$1")

@@ -1,5 +1,3 @@
-# SCAN_CHAINS pairs each clock port with its number of chains ("clk 4"), which take scan_in and
-# scan_out bits in that order, from bit SCAN_PORT_OFFSET on (0 if unset)
 set block [ord::get_db_block]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
@@ -175,6 +173,8 @@ foreach inst [$block getInsts] {
 set paired [dict values $followers]
 
 # strips of equal count from west to east, one a chain
+# SCAN_CHAINS pairs each clock port with its number of chains ("clk 4"), and the chains take the
+# scan_in and scan_out bits in that order from bit SCAN_PORT_OFFSET on.
 set chain 0
 if {[info exists ::env(SCAN_PORT_OFFSET)] && $::env(SCAN_PORT_OFFSET) ne ""} {
   set chain $::env(SCAN_PORT_OFFSET)

@@ -1,20 +1,3 @@
-# Balances the top's clock tree after clock_tree_synthesis, ahead of timing repair.
-#
-# The tree builder puts the partitions' clk pins and the clock gates on one macro tree and
-# balances the register tree against it, but it does not count what lies below a clock gate, and
-# a partition's registers sit the insertion delay of its view behind its pin. In run 8 the gated
-# registers arrived 680 to 790 ps after the clock port at SS, the free ones 748 to 828 and the
-# partitions' registers 672 to 713 (pin plus the view's max_clock_tree_path).
-#
-# Here every leaf group, that is the registers on one clock net, or one partition's clk pin with
-# its view's insertion added, is delayed towards a common target arrival at SS, one buffer a
-# round, by insert_buffer ahead of the cell that drives the group, and the arrivals are read
-# again after each round. The target is the given percentile of the groups' mean arrivals, so
-# that a few late groups do not pull the whole tree up; those are left as they are.
-#
-# Variables: FHTX_BANK_SLOW_LIB (the partition's slow view), CLOCK_BALANCE_PERCENTILE,
-# CLOCK_BALANCE_TOLERANCE (ps), CLOCK_BALANCE_ROUNDS, CLOCK_BALANCE_BUFFER.
-
 proc ::balance_view_insertion { lib } {
   # the partition's registers follow its clk pin by the view's max_clock_tree_path, rising edge
   set text [read [set f [open $lib]]]
@@ -46,18 +29,16 @@ proc ::balance_groups { bank_offset } {
       dict set groups $net_name [lreplace $entry 2 2 [concat [lindex $entry 2] [list [get_full_name $pin]]]]
       continue
     }
-    # the driver of the leaf net: a buffer's input, or a clock gate's clock input
     set driver [::balance_driver_input [get_full_name $pin]]
     if { $driver eq "" } {
-      # driven straight from a port or by another cell: left as it is
       continue
     }
     dict set groups $net_name [list $driver 0.0 [list [get_full_name $pin]]]
   }
-  # A group whose driver also drives other loads, such as a buffer inside the tree that drives a
-  # few registers beside the next level's buffers, is delayed by a buffer between the driver and
-  # the group's own registers: ahead of the driver, the buffers delayed its whole subtree, and
-  # those groups came out up to 86 ps past the target (run 11).
+
+  # A group whose driver also drives other loads gets its buffers between that driver and its own
+  # registers. Placed ahead of the driver, they delayed its whole subtree, and such groups ended
+  # up to 86 ps past the target (run 11).
   dict for {name entry} $groups {
     if { [string match u_bank* $name] } {
       continue
@@ -95,7 +76,7 @@ proc ::balance_report { groups label } {
   return $means
 }
 
-# the cell input that drives a pin's net through the tree: a buffer's input or a clock gate's clock
+# driving buffer or clock gate input
 proc ::balance_driver_input { pin } {
   set net [get_nets -of_objects [get_pins $pin]]
   foreach driver_pin [get_pins -of_objects $net -filter "direction==output"] {
@@ -110,7 +91,7 @@ proc ::balance_driver_input { pin } {
   return ""
 }
 
-# the clock gate above a leaf group, found through the buffers between them, or ""
+# clock gate above a leaf group
 proc ::balance_gate_of { pin } {
   while { $pin ne "" } {
     if { [string match */CLK $pin] } {
@@ -121,9 +102,7 @@ proc ::balance_gate_of { pin } {
   return ""
 }
 
-# one round: each group below the target by more than the tolerance gets one buffer ahead of it.
-# On global-route parasitics the groups are judged first and the buffers then inserted on placement
-# estimates, since every insert_buffer would otherwise route the design again (as in hold_fix.tcl).
+# one buffer for each early group
 proc ::balance_round { groups_var target tolerance buffer {parasitics -placement} } {
   upvar $groups_var groups
   set inserted 0
@@ -133,6 +112,9 @@ proc ::balance_round { groups_var target tolerance buffer {parasitics -placement
       lappend early $name
     }
   }
+
+  # On global-route parasitics the buffers go in on placement estimates, because every
+  # insert_buffer would otherwise route the design again.
   if { $parasitics ne "-placement" } {
     estimate_parasitics -placement
   }
@@ -140,7 +122,6 @@ proc ::balance_round { groups_var target tolerance buffer {parasitics -placement
     set entry [dict get $groups $name]
     set pin [lindex $entry 0]
     if { $pin eq "shared" } {
-      # the first buffer goes between the shared driver and the group's registers
       set pin [lindex $entry 2 0]
       set loads [lindex $entry 2]
     } else {
@@ -150,13 +131,15 @@ proc ::balance_round { groups_var target tolerance buffer {parasitics -placement
       -buffer_name "${::balance_prefix}_${::balance_added}" -net_name "${::balance_prefix}_net_${::balance_added}"
     incr ::balance_added
     incr inserted
-    # the group is now driven through the new buffer, whose input is delayed next round
+    # the next round's buffer goes ahead of this one
     dict set groups $name [lreplace $entry 0 0 [::balance_driver_input $pin]]
   }
   estimate_parasitics $parasitics
   return $inserted
 }
 
+# The tree builder counts neither what lies below a clock gate nor the insertion delay behind a
+# partition's clk pin, so every leaf group is delayed here towards a common arrival at SS.
 proc ::balance_clock_tree { {parasitics -placement} } {
   set percentile $::env(CLOCK_BALANCE_PERCENTILE)
   set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
@@ -167,14 +150,17 @@ proc ::balance_clock_tree { {parasitics -placement} } {
 
   set groups [::balance_groups $bank_offset]
   set means [::balance_report $groups before]
+
+  # The target is a percentile of the group means rather than their maximum, so that a few late
+  # groups do not pull the whole tree up. Those groups are left as they are.
   set target [lindex $means [expr { int(($percentile / 100.0) * ([llength $means] - 1)) }]]
   puts [format "clock_balance: target %.1f ps, the %s th percentile of the groups' means" $target $percentile]
 
-  # first whole gated subtrees, ahead of their clock gate, with the mean of all their registers.
-  # Judged by the gate's latest group instead, the gates got fewer buffers and their leaf groups
-  # more (1,241 buffers against 879), and setup repair still stood at -55 ps on a gate's enable
-  # after 170 passes, since the gate's clock then arrives earlier than the registers that drive
-  # its enable (a trial on run 11's placement, stopped there)
+  # gated subtrees first
+  # Each gate is judged by the mean of all the registers below it. Judged by its latest group
+  # instead, a trial on run 11's placement took 1,241 buffers against 879 and left setup at -55 ps
+  # on a gate's enable after 170 passes, because the gate's clock then arrives earlier than the
+  # registers that drive its enable.
   set gates [dict create]
   dict for {name entry} $groups {
     set start [lindex $entry 0]
@@ -190,6 +176,7 @@ proc ::balance_clock_tree { {parasitics -placement} } {
       dict set gates $gate [list $gate 0.0 $pins]
     }
   }
+
   set ::balance_added 0
   set ::balance_prefix [expr { $parasitics eq "-placement" ? "clkbal" : "clkbal_grt" }]
   for { set round 1 } { $round <= $rounds } { incr round } {
@@ -199,7 +186,8 @@ proc ::balance_clock_tree { {parasitics -placement} } {
       break
     }
   }
-  # then each leaf group and each partition
+
+  # then leaf groups and partitions
   for { set round 1 } { $round <= $rounds } { incr round } {
     set inserted [::balance_round groups $target $tolerance $buffer $parasitics]
     puts "clock_balance: leaf groups, round $round: $inserted buffers"
@@ -207,6 +195,7 @@ proc ::balance_clock_tree { {parasitics -placement} } {
       break
     }
   }
+
   puts "clock_balance: $::balance_added buffers added"
   ::balance_report $groups after
 }

@@ -1,11 +1,7 @@
-# The end of the top's global-route step, after the repairs that global_route_step.tcl makes and
-# saves as 5_1_grt_repaired.odb: legalization, a second full route, the reports and the stage's
-# files. global_route_resume.tcl starts here from the saved database.
-
 if { $::env(FHTX_GRT_REPAIR) } {
-  # Setup repair may size up a lane register, which lane_registers.tcl placed FIRM beside the
-  # elbow, into its neighbour, and the legalizer does not move FIRM cells (run 13: DPL-0033 on
-  # u_gather.lane_data[126] and [154]), so they are released to it first.
+  # FIRM cells are released to the legalizer, because setup repair may size a lane register that
+  # lane_registers.tcl placed FIRM into its neighbour (run 13: DPL-0033 on u_gather.lane_data[126]
+  # and [154]).
   set released 0
   foreach inst [[ord::get_db_block] getInsts] {
     if { [$inst getPlacementStatus] eq "FIRM" } {
@@ -14,6 +10,7 @@ if { $::env(FHTX_GRT_REPAIR) } {
     }
   }
   puts "global_route_final: $released FIRM cells released to the legalizer"
+
   detailed_placement
   check_placement -verbose
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_repaired.rpt {*}$::env(GLOBAL_ROUTE_ARGS)

@@ -1,17 +1,5 @@
-# Hold repair by rounds, after the tree is balanced and setup repaired.
-#
-# The flow's repair_timing -hold fixes one endpoint at a time and re-times after each; on the top
-# it fixed about 25 endpoints a minute (run 9a), against 16,180 violating endpoints. Here each
-# round takes every endpoint whose hold slack is under the margin, groups them by the net that
-# drives them, and puts one delay cell ahead of each group's violating pins, sized by the worst
-# deficit in the group; then the design is timed again once. An endpoint whose setup slack would
-# not stand the cell's delay at SS is left alone and reported.
-#
-# Variables: HOLD_SLACK_MARGIN (ps), HOLD_FIX_ROUNDS, HOLD_FIX_SETUP_GUARD (ps of setup slack
-# kept), HOLD_FIX_CELLS (delay cells with their delay at FF and at SS in ps, the slowest first).
-
 proc ::hold_fix_violators { margin } {
-  # every endpoint of every group under the margin, one path each
+  # endpoints under the margin, one path each
   set ends [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
               -slack_max $margin]
   set violators {}
@@ -22,7 +10,7 @@ proc ::hold_fix_violators { margin } {
 }
 
 proc ::hold_fix_cell { deficit } {
-  # the smallest cell that covers the deficit, or the slowest one
+  # smallest cell that covers the deficit, as HOLD_FIX_CELLS lists the slowest first
   set chosen ""
   foreach {cell delay_ff delay_ss} $::env(HOLD_FIX_CELLS) {
     if { $chosen eq "" || $delay_ff >= $deficit } {
@@ -32,6 +20,9 @@ proc ::hold_fix_cell { deficit } {
   return $chosen
 }
 
+# Delay cells go in by rounds, one for each driving net and one timing update a round, because
+# repair_timing -hold times the design again after every endpoint and fixed about 25 a minute on
+# the top (run 9a).
 proc ::hold_fix { {prefix holdfix} {parasitics -placement} } {
   set margin $::env(HOLD_SLACK_MARGIN)
   set rounds $::env(HOLD_FIX_ROUNDS)
@@ -50,6 +41,7 @@ proc ::hold_fix { {prefix holdfix} {parasitics -placement} } {
     if { [llength $violators] == 0 } {
       break
     }
+
     # group by driving net
     set groups [dict create]
     foreach violator $violators {
@@ -74,7 +66,8 @@ proc ::hold_fix { {prefix holdfix} {parasitics -placement} } {
       set net [get_full_name [get_nets -of_objects $pin]]
       dict lappend groups $net [list $pin $slack]
     }
-    # the cells and their loads are chosen on the parasitics being repaired against
+
+    # choose cells on the repair's own parasitics
     set planned {}
     dict for {net members} $groups {
       set worst [tcl::mathfunc::min {*}[lmap member $members { lindex $member 1 }]]

@@ -3,14 +3,14 @@ set ::clock_tree_built 1
 read_sdc $::env(FHTX_SDC_PATH)
 
 # scan_en is left free from here on, as in the partition, so that the chains' hold paths are
-# repaired with the functional ones; it changes only at the shift rate, which the shift mode times
+# repaired with the functional ones. It changes only at the shift rate, which the shift mode times.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
 estimate_parasitics -placement
 
-# the tree builder leaves the registers below clock gates, the free ones and the partitions'
-# registers up to 156 ps apart at SS (run 8); each group is delayed towards a common arrival
+# Each leaf group is delayed towards a common arrival, because the tree builder leaves the
+# registers below clock gates, the free ones and the partitions' up to 156 ps apart at SS (run 8).
 source flow/fhtx/clock_balance.tcl
 ::balance_clock_tree
 report_clock_skew
@@ -21,12 +21,10 @@ repair_timing_helper -setup
 # a restart point for the hold stage below
 write_db $::env(RESULTS_DIR)/4_1_cts_setup.odb
 
-# Hold: the flow's repair fixed about 25 endpoints a minute here and would have needed hours for
-# the 16,180 endpoints that the balanced tree left (run 9a), most of them scan links and inputs
-# held at 0 ps against a tree of 780 ps, so delay cells go in by rounds, see hold_fix.tcl
-# With FHTX_CTS_HOLD_FIX = 0 hold waits for the global-route step, where the tree is balanced again
-# on the routes' parasitics; delay cells put in here against placement estimates would answer
-# arrivals that the routes change (run 11: leaf groups 137 ps later on average once extracted)
+# Hold is repaired by rounds of delay cells, because the flow's repair fixed about 25 endpoints a
+# minute against the 16,180 that the balanced tree left (run 9a), most of them scan links and
+# inputs held at 0 ps against a 780 ps tree. FHTX_CTS_HOLD_FIX = 0 leaves hold to the global-route
+# step, since run 11's leaf groups arrived 137 ps later on average once extracted.
 if { $::env(FHTX_CTS_HOLD_FIX) } {
   source flow/fhtx/hold_fix.tcl
   ::hold_fix

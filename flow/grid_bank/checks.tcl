@@ -51,8 +51,7 @@ foreach net {VDD VSS} {
   }
 }
 
-# scan chains: each from scan_in[i] to scan_out[i] through buffers and SDFH flops, all flops in
-# exactly one chain, lengths within one flop of each other
+# scan chains from scan_in to scan_out, four and balanced
 proc scan_targets {net} {
   set found {}
   foreach bterm [$net getBTerms] {

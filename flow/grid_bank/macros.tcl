@@ -1,7 +1,3 @@
-# SRAM columns follow the data slices: u_sram<k> (rows 0 to 255) and u_sram<k+3> (rows 256 to 511)
-# hold bits 128k to 128k+127, so each slice is one column of two. The outer columns sit flush with
-# the core's west and east edges. Slices 0 and 1 face each other across channel A, slice 2 faces
-# west across channel B onto the back of slice 1.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
@@ -13,7 +9,9 @@ set sram_height 84.0
 set site 0.054
 set track 0.048
 
-# four SRAMs face channel A and two face channel B, so A takes two thirds of the free width
+# Slices 0 and 1 face each other across channel A, and slice 2 faces west across channel B onto
+# the back of slice 1. A takes two thirds of the free width, because four SRAMs face it and two
+# face B. The outer columns sit flush with the core's edges.
 set free [expr {$core_right - $core_left - 3 * $sram_width}]
 set channel_a [expr {2.0 * $free / 3.0}]
 set column_x [list \
@@ -38,6 +36,8 @@ foreach inst [$block getInsts] {
   if {![regexp {u_sram(\d)/} [$inst getName] -> index]} {
     error "macros.tcl: no SRAM index in [$inst getName]"
   }
+
+  # u_sram<k> holds rows 0 to 255 and u_sram<k+3> rows 256 to 511 of bits 128k to 128k+127
   set column [expr {$index % 3}]
   set east [lindex $pins_east $column]
   if {$index < 3} {

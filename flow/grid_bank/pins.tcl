@@ -1,4 +1,3 @@
-# every port sits on the north edge, which faces the spine, in groups by interface from west to east
 proc port_bits {pattern} {
   set names {}
   foreach port [get_ports $pattern] {
@@ -7,6 +6,7 @@ proc port_bits {pattern} {
   return [lsort -dictionary $names]
 }
 
+# every port on the north edge, facing the spine, grouped by interface from west to east
 set order [concat \
   [port_bits rt_data*] [port_bits rt_valid] [port_bits rt_lane] \
   [port_bits wr_credit] \

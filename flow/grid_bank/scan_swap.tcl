@@ -1,8 +1,8 @@
-# every flip-flop becomes its mux-D scan twin, SE on scan_en and SI tied low until the chains are stitched
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
+# SI tied low until the chains are stitched
 set tie_net [odb::dbNet_create $block scan_tie_low]
 set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] scan_tie]
 [$tie findITerm L] connect $tie_net
@@ -14,6 +14,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+# swap each flop for its mux-D scan twin
 foreach flop $flops {
   set name [$flop getName]
   set twin [$db findMaster [regsub {^DFFHQN} [[$flop getMaster] getName] SDFH]]

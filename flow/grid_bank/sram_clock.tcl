@@ -1,11 +1,3 @@
-# Each row of SRAM clock pins that pre_cts.tcl set aside gets a branch of its own, tapped from the
-# register tree ahead of the clock gates. Its buffers stand at most SRAM_CLOCK_SPAN um apart toward
-# the row, and one stands beside each SRAM, whose clock pin alone loads a buffer with 25 fF.
-#
-# The SRAM wants 50 ps of hold at every corner, which registers clocked on the same edge can't give
-# without five or so buffers on each of its 138 inputs. The branch is therefore tapped early enough
-# for those inputs to keep SRAM_HOLD_MARGIN ps, and no earlier, because an earlier tap only moves the
-# SRAM clock further from the registers'.
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
 set span [ord::microns_to_dbu $::env(SRAM_CLOCK_SPAN)]
@@ -62,6 +54,8 @@ foreach entry [lsort -integer -index 1 [lmap entry $::sram_clocks {
 set root [[$block findBTerm clk] getBBox]
 set root_x [expr {([$root xMin] + [$root xMax]) / 2}]
 set root_y [expr {([$root yMin] + [$root yMax]) / 2}]
+
+# one branch for each row
 set index 0
 foreach row $rows {
   set pins [lmap entry $row {lindex $entry 0}]
@@ -70,7 +64,7 @@ foreach row $rows {
   set distance [expr {abs($centre_x - $root_x) + abs($centre_y - $root_y)}]
   set count [expr {max(1, int(ceil(double($distance) / $span)))}]
 
-  # the string of buffers from the root toward the row, then one at each pin
+  # buffers toward the row, then one at each SRAM, whose clock pin alone loads a buffer with 25 fF
   set buffers {}
   set net ""
   set places {}
@@ -101,7 +95,10 @@ foreach row $rows {
   }
   set input [signal_pin [lindex $buffers 0] 0]
 
-  # taps from the earliest on, while the SRAMs keep the margin
+  # The branch takes the latest tap that still leaves SRAM_HOLD_MARGIN ps of hold on the SRAM's
+  # 138 inputs, because the SRAM wants 50 ps at every corner, which registers clocked on the same
+  # edge can't give without five or so buffers on each input. An earlier tap only moves the SRAM
+  # clock further from the registers'.
   set names [lmap pin $pins {[$pin getInst] getName}]
   set srams [get_cells $names]
   set data [get_pins [concat {*}[lmap name $names {list $name/addr_in* $name/wd_in* $name/we_in $name/ce_in}]]]
