@@ -1,0 +1,428 @@
+Integration
+===========
+
+``fhtx`` is the fronthaul downlink transmit engine, delivered as one hard
+block in ASAP7. It takes the precoder's resource grid on its west edge and
+section descriptors, symbol time and register accesses on its south edge. It
+sends O-RAN split 7.2x U-plane and C-plane messages on two 256-bit
+AXI4-Stream links to the fronthaul MAC, which is placed in the northeast
+notch of the block. The core clock ``clk`` runs at 1,105.92 MHz and the fabric
+clock ``hclk`` at 400 MHz. The eight ``grid_bank`` partitions are placed
+inside the block and need no placement at chip level. Ports, registers and
+their behaviour are specified in the interface specification.
+
+The block is not signed off. The outline was revised after the last routed
+run (run 11), which was built on the earlier outline of 590.65 x 459.54 um
+and left 17,326 routing violations. The new outline has not yet been routed.
+Figures that name run 11 describe that database and will change.
+
+Outline
+-------
+
+The block is an L. Its database is the bounding box, with the notch blocked
+inside it. Coordinates are in microns from the southwest corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - bounding box
+     - 686.45 x 490.32 um (336,579 um2, a ratio of 1.400)
+   * - notch
+     - 274.59 x 220.59 um, from (411.86, 269.73) to the northeast corner
+       (686.45, 490.32)
+   * - core
+     - four rows (1.08 um) inside the die on all sides
+
+The notch carries a hard placement blockage and a routing obstruction on
+each routing layer. The rows end at the west edge of the notch, and so does
+the row just below it. No instance, row or supply shape lies in the notch,
+which the floorplan check of the block holds.
+
+``make views`` writes the hand-off views: GDS, abstract LEF, Liberty at SS, TT
+and FF, netlist, SPEF and SDC. The abstract is written with its obstructions
+bloated, so it obstructs each occupied layer over the whole bounding box, the
+notch included. A chip floorplan that places the MAC in the notch must allow
+the MAC to overlap the abstract there. The views of run 11 describe the
+earlier outline, and none has yet been written for the new one.
+
+.. list-table:: Layers
+   :header-rows: 1
+
+   * - Layer
+     - Top level
+     - Partitions
+   * - M1, M2
+     - supply rails, cell pins, signals on M2
+     - signals, supply grid
+   * - M3 to M6
+     - signals, clock tree on M6
+     - signals, supply grid, supply pins on M6
+   * - M7
+     - signals, clock tree, supply landings (0.544 um at a 10.8 um pitch)
+     - not used
+   * - M8, M9
+     - supply mesh, supply pins and bumps on M9
+     - not used
+
+A top-level net crosses a partition only vertically on M7. No layer is left
+free for chip-level routing over the block.
+
+Supply
+------
+
+The block has one supply domain with the nets VDD and VSS. Its supply pins
+are the M9 straps of its mesh. The M8 and M9 straps are 1.6 um wide and stand
+in VDD and VSS pairs 0.8 um apart, one pair every 10.8 um.
+
+The block is fed from 16 um square bumps in a checkerboard turned by 45
+degrees. The bumps and their pads lie above M9, and each connects through its
+own vias only to its own net's M9 straps beneath it. The bump columns stand on every second M9 strap pair, 21.6 um
+apart, and alternate between VDD and VSS. Along a column the bumps are
+43.2 um apart, and neighbouring columns are offset by half that, so each net
+has a 43.2 um square grid and the nearest bumps of opposite nets are 30.5 um
+apart. Pads that would reach past the die or into the notch are left out.
+``make fhtx-bumps`` generates the array from the routed database. It has not
+yet been generated for the new outline (run 11 had 113 VDD and 110 VSS bumps
+on the earlier outline).
+
+The static drop limit of 3% is shared between the levels because their drops
+add. Sign-off puts the block at 432.3 mW with its eight partitions (run 11),
+each partition at 50.64 mW (partition sign-off run). These are estimates,
+since their activity comes from a simulation without cell delays and each
+SRAM is taken at 5 mW. The drop figures rest on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share of the drop
+     - Last figure
+     - Source
+   * - partition
+     - 1%
+     - within the limit (the figure is not recorded)
+     - partition sign-off run, SIGNOFF PASS
+   * - top, mesh at a 21.6 um pitch
+     - 2%
+     - 2.49% on VDD (17.5 mV, at ``u_bank3``) and 2.75% on VSS (19.2 mV,
+       at ``u_bank6``)
+     - run 11, sign-off on the routed database of the earlier outline
+   * - top, mesh at a 10.8 um pitch
+     - 2%
+     - not yet measured on the routed database
+     - 
+
+Pins and port timing
+--------------------
+
+Inputs are sampled on the rising edge of their clock and outputs are driven
+from registers. The budgets below are the external delays that the
+constraints assume, in ps, counted from the mean clock arrival at the
+registers of the block (see Clocks). All minimum delays are 0. Inputs are
+timed as driven by a ``BUFx4_ASAP7_75t_L`` and outputs as loaded by 5 fF. In
+the shift mode both clocks run at 100 MHz, and the functional and scan ports
+have 4,000 ps of the 10,000 ps period, in and out, against their clock.
+
+The grid write port is on the west edge (x 0), on M4, between y 190.69 and
+299.63 um, at the height of the spine. The links are on the west edge of the
+notch (x 411.86 um), on M4 and M6, between y 271.73 and 488.32 um, with
+``tx0`` nearer the spine. The south edge of the notch carries no pins.
+
+.. list-table:: West edge and notch edge
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Functional budget (ps)
+   * - ``gw_valid``, ``gw_slot[11:0]``, ``gw_data[383:0]`` in, ``gw_ready``
+       out
+     - ``clk``
+     - 360
+   * - ``tx0_tdata[255:0]``, ``tx0_tkeep[31:0]``, ``tx0_tlast``,
+       ``tx0_tvalid`` out, ``tx0_tready`` in, and the same of ``tx1``
+     - ``clk``
+     - 320
+
+The south group is in the 10.8 um channel between ``u_bank2`` and
+``u_bank3``, from x 348.87 to 359.67 um, on M3, M5 and M7. The AHB-Lite slave
+decodes ``haddr[11:2]`` and ``htrans[1]`` only. The resets are timed as paths
+from the pin to their synchronizer, without a hold check, and take at most
+10,000 ps in the shift mode.
+
+.. list-table:: South edge, central channel
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Functional budget (ps)
+   * - ``desc_valid``, ``desc_data[63:0]`` in, ``desc_ready`` out
+     - ``clk``
+     - 490
+   * - ``sym_strobe``, ``sym_time[31:0]`` in
+     - ``clk``
+     - 450
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``,
+       ``hsize[2:0]``, ``hwdata[31:0]``, ``hready`` in, ``hreadyout``,
+       ``hresp``, ``hrdata[31:0]`` out
+     - ``hclk``
+     - 1,125
+   * - ``scan_en``, ``scan_in[38:32]``, ``scan_in[15:12]`` in,
+       ``scan_out[38:32]``, ``scan_out[15:12]`` out
+     - ``clk``
+     - 361.7 (40% of the period)
+   * - ``scan_in[39]`` in, ``scan_out[39]`` out
+     - ``hclk``
+     - 1,000 (40% of the period)
+   * - ``rst_n`` in
+     - asynchronous
+     - at most 904.2
+   * - ``hresetn`` in
+     - asynchronous
+     - at most 2,500
+   * - ``clk``, ``hclk`` in
+     - 
+     - see Clocks
+
+The other partitions' scan ports leave on the south edge, on M3 and M5,
+through the margin or channel west of their column. They take the budgets of
+the ``clk`` scan ports above.
+
+.. list-table:: South edge, partition scan ports
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - Gap
+   * - 0 to 3 (``u_bank0``), 20 to 23 (``u_bank5``)
+     - west margin, x 0 to 6 um
+   * - 4 to 7 (``u_bank1``), 24 to 27 (``u_bank6``)
+     - x 113.09 to 123.89 um
+   * - 8 to 11 (``u_bank2``), 28 to 31 (``u_bank7``)
+     - x 230.98 to 241.78 um
+   * - 12 to 15 (``u_bank3``)
+     - central channel, with the south group
+   * - 16 to 19 (``u_bank4``)
+     - x 466.76 to 477.56 um
+
+On run 11 the functional mode missed timing after extraction. The worst
+setup paths at TT and FF started at ``desc_valid`` (-79.1 ps and -31.7 ps).
+
+Clocks
+------
+
+Both clocks enter in the south group, which puts the root of ``clk`` at the
+middle of the spine. Each partition has a tree from its ``clk`` pin. The top
+level balances its registers against each partition pin plus the insertion
+delay that the partition view reports. ``hclk`` reaches only the
+AHB-Lite slave and the fabric reset synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``clk``
+     - ``hclk``
+   * - functional period
+     - 904.2 ps (1,105.92 MHz)
+     - 2,500 ps (400 MHz)
+   * - uncertainty, functional
+     - 27 ps setup, 8 ps hold
+     - 75 ps
+   * - shift period and uncertainty
+     - 10,000 ps, 27 ps setup, 8 ps hold
+     - 10,000 ps, 27 ps setup, 8 ps hold
+
+Both modes derate cells and nets by 5%, early and late. The clocks are
+asynchronous. They meet only in the AHB-Lite slave, through
+two-stage synchronizers on the handshake flags and through registers that the
+handshake holds still. Each crossing is bounded by one ``clk`` period
+(904.2 ps) in both directions and has no hold check.
+
+Figures of run 11 are measured on its routed database, on the earlier
+outline, with extracted parasitics.
+
+.. list-table:: Clock arrival
+   :header-rows: 1
+
+   * - Sinks
+     - SS
+     - TT and FF
+   * - ``clk`` pin to the top's registers
+     - 747.9 to 1,010.3 ps (run 11)
+     - not yet measured
+   * - ``clk`` pin to the partitions' registers
+     - 796.4 to 909.7 ps (run 11)
+     - not yet measured
+   * - ``clk`` pin to the port registers, mean
+     - 821.4 ps (run 11, sign-off)
+     - not yet measured
+   * - partition ``clk`` pin to its registers
+     - mean 240.7 ps (partition sign-off run), latest 278.5 ps (partition
+       measurement run), 233.6 ps in its view (as read in run 9)
+     - TT not yet measured, 149.7 ps at FF in its view (as read in run 9)
+   * - ``hclk`` pin to its registers
+     - at most 172.7 ps, skew 10.4 ps (run 11)
+     - not yet measured
+   * - ``clk`` skew across both levels, target 45 ps
+     - 262.4 ps (run 11)
+     - not yet measured
+   * - ``clk`` skew at the port registers, target 45.2 ps
+     - 102.3 ps (run 11, sign-off)
+     - 90.5 ps at TT, 83.1 ps at FF (run 11, sign-off)
+
+The port budgets count from the mean clock arrival at the registers of the
+block, not from the ``clk`` pin. A chip-level tree must therefore clock the
+registers on the far side of each port at that mean, 821.4 ps after the
+``clk`` pin at SS on run 11. The Liberty views are written from the routed
+database with its extracted parasitics, so they carry the insertion delay of
+the block at each corner. The tree of run 11 was balanced on placement
+estimates, and its spread on the extracted wires is far above the target.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain. Each
+is active low, asserted asynchronously and released through a two-stage
+``reset_sync`` in its domain. Only those two synchronizers are reset
+asynchronously. All other flip-flops are reset synchronously, so each clock
+must run while its reset is asserted. The reset of the partitions is the
+synchronized core reset of the top, registered once more inside each partition, so the
+partitions leave reset one cycle after the top. In the shift mode ``scan_en``
+holds both synchronizers released.
+
+The two resets are independent. The interface specification gives the effect
+of each alone and states no order between them. A core reset alone returns
+every register to its default and empties the grid's occupancy record, the
+section store, the lane buffers and the framers. The grid's contents are kept
+but count as not written. A fabric reset alone changes nothing in the core
+domain.
+
+.. list-table:: Ports during and after each reset
+   :header-rows: 1
+
+   * - Port
+     - During a core reset
+     - First cycle after it
+     - During a fabric reset
+     - First cycle after it
+   * - ``gw_ready``
+     - 0
+     - 0, rises in the fourth cycle, once the partitions are out of reset
+     - unchanged
+     - unchanged
+   * - ``desc_ready``
+     - 0
+     - 0 until the first strobe is converted (about 40 cycles after it), and
+       in any case for the first 80 cycles
+     - unchanged
+     - unchanged
+   * - ``tx0_tvalid``, ``tx1_tvalid``
+     - 0, and a packet in progress is cut off
+     - 0
+     - unchanged
+     - unchanged
+   * - ``hreadyout``, ``hresp``
+     - not affected, but accesses to core registers end with ERROR
+     - unchanged, with OKAY from core registers within 4 ``hclk`` cycles
+     - 0 and 0
+     - 0 and 0, ``hreadyout`` rising at the third ``hclk`` edge after
+       ``hresetn`` rises
+   * - ``hrdata``
+     - unchanged
+     - unchanged
+     - 0
+     - 0
+
+Holding ``hreadyout`` low in a fabric reset departs from the AHB-Lite
+recommendation. A master that starts a transfer in the first cycle after the
+reset waits two cycles for it.
+
+Minimum assertion width
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` must be held low for at least 6 ``clk`` cycles and ``hresetn`` for
+at least 2 ``hclk`` cycles, as the interface specification, Resets, states. A
+shorter pulse is outside the specification. The bench applies both at exactly
+that width in mid-traffic (its ``core_reset`` run).
+
+Test
+----
+
+Scan is mux-D. After synthesis all flip-flops except those of the two reset
+synchronizers are swapped to its ASAP7 scan twin (SDFH, whose output is
+inverted), and the chains are stitched by location, each in one clock domain.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Ports
+     - Length (flops)
+   * - 0 to 31, chain ``4n + j`` being chain ``j`` of ``u_bank<n>``
+     - ``clk``
+     - ``scan_in[31:0]``, ``scan_out[31:0]``
+     - 650, 650, 650 and 649 in each partition (partition sign-off run)
+   * - 32 to 38
+     - ``clk``
+     - ``scan_in[38:32]``, ``scan_out[38:32]``
+     - 2,730 to 2,732 (run 8), not recorded for run 11
+   * - 39
+     - ``hclk``
+     - ``scan_in[39]``, ``scan_out[39]``
+     - 79 (runs 8 and 11)
+
+In the shift mode both clocks run at 100 MHz and ``scan_en`` is 1, which
+opens the clock gates through their test enable and holds both reset
+synchronizers released. In the functional mode ``scan_en`` is 0 and is
+constant in timing. The shift mode leaves it free, so shift, capture and the
+test enable are timed at 100 MHz, and ``scan_en`` may change while both
+clocks run at that rate.
+
+``make fhtx-scan`` runs the shift simulation through all 40 chains of the
+final netlists in Icarus, with the cell models of the kit and the partition
+netlist in each of the eight instances. The pattern fills the longest chain
+and runs 256 bits more, each bit held for 8 cycles, and each chain must
+compare without a wrong or unknown bit. ``make fhtx-scan-broken`` shows that
+the simulation fails on exactly one chain of a copy with one chain cut, and
+``make grid_bank-scan`` runs the partition alone. On run 11's final netlist
+all 40 chains passed.
+
+Partition crossings
+-------------------
+
+The per-bank table, "Partition crossings at SS, flat, with extracted
+parasitics", gives for each partition the distance from its request and
+return pins to the lane registers and the worst setup slack of each path at
+SS. The present table comes from run 11, timed flat with both levels'
+extracted parasitics on the earlier outline. Its return paths miss by 7.6 ps
+(``u_bank6``) to 157.0 ps (``u_bank4``), and its requests have 318.2 to
+509.2 ps to spare. The table will be regenerated by ``make measure-flat``
+from the release run.
+
+Known limitations
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limitation
+     - Bound
+     - Described in
+   * - The release unit counts each symbol as ``SYM_CYCLES`` long, while
+       real symbols are 39,456 or 40,032 cycles long, the longer carrying
+       the long cyclic prefix.
+     - With the nominal ``SYM_CYCLES`` a release can come up to 576 cycles
+       early.
+     - the specification, Release
+   * - The section store keeps a section's symbol modulo 16.
+     - A section that waits until 9 or more symbols after its own symbol can
+       be released with a wrong distance. The symbol window (0 to 7 symbols
+       ahead) and the late drop keep sections from waiting that long.
+     - the specification, Symbol time
+   * - A symbol that the precoder skips leaves its slots looking written.
+     - The engine cannot detect it. The precoder must write each symbol
+       completely and in ring order.
+     - the specification, Grid occupancy, and the interface specification,
+       Grid write port
