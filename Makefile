@@ -5,14 +5,16 @@ FLOW_HOME ?= /opt/orfs/flow
 .PHONY: all ci signoff views clean
 all: grid_bank grid_bank-views fhtx
 
+# the top reads the routed partition's views; CI synthesizes it on the placed partition's views.
+# Set ahead of the includes, because their rules name it among their prerequisites
+FHTX_VIEW_TARGET ?= grid_bank-views
+
 include flow/grid_bank/grid_bank.mk
 include flow/fhtx/fhtx.mk
 include flow/fhtx/bumps.mk
 include flow/common/measure.mk
 include flow/common/scan.mk
 
-# the top reads the routed partition's views; CI synthesizes it on the placed partition's views
-FHTX_VIEW_TARGET ?= grid_bank-views
 fhtx-synth fhtx-floorplan fhtx-place fhtx-cts fhtx-route fhtx fhtx-views: $(FHTX_VIEW_TARGET)
 
 # both levels share build folders, so their steps run one at a time

@@ -235,9 +235,14 @@ and names the run.
        spurious write credit, and the interface gives no minimum width.
      - moderate
      - Minimum assertion of each reset in its clock's cycles, stated in the
-       interface specification, Resets.
-     - bench run at exactly the minimum width in mid-traffic
-     - open
+       interface specification, Resets: ``rst_n`` 6 ``clk`` cycles, because
+       the fabric side sees a core reset two ``hclk`` periods late, and
+       ``hresetn`` 2 ``hclk`` cycles.
+     - bench run ``core_reset``, marks ``minimum_core_reset`` and
+       ``minimum_fabric_reset``: each reset at exactly its minimum width in
+       mid-traffic, with the ports checked during it and after it; four
+       mutants of the resets' handling that pass the earlier bench fail it
+     - passed, bench at d4a57c9 (16 of 16)
    * - R21
      - Run 11 was routed with an iteration bound given on make's command
        line and from an older flow, so the README's figures do not follow

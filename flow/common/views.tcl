@@ -51,4 +51,31 @@ if {[info exists ::env(VIEW_INPUT_MAX_TRANSITION)]} {
 }
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $folder/$design.lef
+
+  # The bloated obstructions cover the whole bounding box, the top's notch too, which is left to the
+  # MAC. Each layer's obstruction is cut to the L: the part west of the notch, and the arm beneath it.
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if { ![$blockage isSoft] && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax] } {
+      set notch_x [ord::dbu_to_microns [$box xMin]]
+      set notch_y [ord::dbu_to_microns [$box yMin]]
+      set die_w [ord::dbu_to_microns [$die xMax]]
+      set die_h [ord::dbu_to_microns [$die yMax]]
+      set source [open $folder/$design.lef]
+      set text [read $source]
+      close $source
+      set whole [format {RECT  0 0 %s %s ;} [string trimright [format %.6f $die_w] 0] [string trimright [format %.6f $die_h] 0]]
+      set count [regsub -all [string map {. \\.} $whole] $text \
+        "RECT  0 0 $notch_x $die_h ;\n     RECT  $notch_x 0 $die_w $notch_y ;" text]
+      if { $count == 0 } {
+        error "views: no obstruction of the whole die ($whole) to cut to the L in $folder/$design.lef"
+      }
+      set copy [open $folder/$design.lef w]
+      puts -nonewline $copy $text
+      close $copy
+      puts "views: $count obstructions cut to the L, notch from x $notch_x um and y $notch_y um"
+    }
+  }
 }
