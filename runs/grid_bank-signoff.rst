@@ -58,3 +58,49 @@ bench, coverage and mutants run the whole design's RTL and the top's
 ``levels`` check wants a partition run on the same RTL: SIGNOFF PASS again,
 setup +8.2 ps at SS, power 50.6 mW (``signoff run signoff/grid_bank.toml -j 3``,
 37 minutes).
+
+Run 14: the partition with its port budgets
+-------------------------------------------
+
+The partition was implemented again from synthesis with the budgets of the
+specification's Partition budgets: a 60 ps maximum transition at every input,
+carried into the views' Liberty as ``max_transition`` on each input pin, and a
+30 ps minimum input delay in both modes (``make grid_bank-views`` at commit
+78bacee, 78 minutes at four threads; the constraints and configuration are those
+of commit 3729036, the later commits change only comments of its scripts). Its
+whole sign-off run with ``--record`` (``signoff run signoff/grid_bank.toml -j 4
+--record`` at a1f0e8f, 18 minutes) gave::
+
+   SIGNOFF PASS grid_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 8
+     - Run 14
+   * - setup slack, SS, extracted
+     - +8.2 ps
+     - +28.5 ps
+   * - hold slack, FF, extracted
+     - +11.0 ps
+     - +10.5 ps
+   * - hold delay cells
+     - 2,104
+     - 1,864
+   * - cells in the final netlist
+     - 16,157
+     - 15,883
+   * - detailed-route violations
+     - 0
+     - 0
+   * - power
+     - 50.6 mW
+     - 50.6 mW
+
+The minimum input delay took 240 hold delay cells out, not all of those on
+the inputs: a request input still reaches the request gate's enable through
+an HB4 delay cell, because the gate's clock arrives later than the registers'
+mean, against which the budget counts. This run also repeats the partition's
+whole sign-off on the RTL of the current commit, which the top's ``levels``
+check wants.

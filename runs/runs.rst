@@ -309,6 +309,16 @@ Commits name the RTL and scripts that the run used.
      - 
      - 600 and 1,270 balancing buffers, 20,687 hold delay cells; groups within 91 ps
      - as run 13 with MIN_CLK_ROUTING_LAYER=M6 FHTX_CLOCK_WIRE_LAYER=M6; not carried further
+   * - 14
+     - ``grid_bank``
+     - routed, sign-off extracted
+     - +28.5 (SS)
+     - 0
+     - +10.5 (FF)
+     - 0
+     - 0
+     - 15,883 cells, 1,864 hold delay cells (run 8: 2,104)
+     - 3729036's budgets; SIGNOFF PASS at a1f0e8f
 
 Records of the runs that decided something: ``grid_bank-placement.rst``
 (runs 1 to 3), ``fhtx-placement.rst`` (runs 4 to 8), ``fhtx-route.rst``

@@ -52,6 +52,8 @@ grid_bank,bench_held_header,17772.2
 grid_bank,bench_jump_000117fe,17183.7
 grid_bank,bench_jump_f5001335,26223.7
 grid_bank,bench_late_release,6426.99
+grid_bank,bench_minimum_core_reset,22066.2
+grid_bank,bench_minimum_fabric_reset,27399.8
 grid_bank,bench_read_latency_max,7
 grid_bank,bench_read_latency_min,7
 grid_bank,bench_short_core_reset,13930.2
@@ -61,15 +63,15 @@ grid_bank,bench_stall_begin,5785.15
 grid_bank,bench_stall_end,10042.1
 grid_bank,bench_symbol_cycles,1335
 grid_bank,bench_symbol_release,7873.39
-grid_bank,cell_area_um2,2268.4
+grid_bank,cell_area_um2,2241.43
 grid_bank,core_area_um2,19037
 grid_bank,die_area_um2,19671.3
 grid_bank,excepted_endpoints,0
 grid_bank,exceptions,1
-grid_bank,hold_slack_ns,0.010973
+grid_bank,hold_slack_ns,0.010473
 grid_bank,period_ns,0.9042
-grid_bank,power_mw,50.6406
-grid_bank,setup_slack_ns,0.008188
+grid_bank,power_mw,50.5702
+grid_bank,setup_slack_ns,0.028532
 grid_bank,synth_cells,12839
 grid_bank,timed_endpoints,15273
-grid_bank,wire_length_um,181165
+grid_bank,wire_length_um,180405
