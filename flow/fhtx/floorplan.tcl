@@ -52,8 +52,8 @@ set spine_hi [edge u_bank5 yMin]
 set south_lo [edge u_bank2 xMax]
 set south_hi [edge u_bank3 xMin]
 
-# The margins and channels beside the partitions stay empty but for a strip along the south edge
-# for port buffers, so the pins' wires run straight up the channels. Logic that the placer pulled
+# The margins and channels beside the partitions stay empty but for the central channel's mouth on
+# the south edge, for the south pins' buffers, so the pins' wires run straight up the channel. Logic that the placer pulled
 # into two different gaps was joined by wires straight across a partition, where the top has no
 # horizontal track. The elbow north of the spine and the arm's east tip stay open for the top's
 # logic. The blockages stay off the partitions, because the macro placer's area count takes them
@@ -67,9 +67,15 @@ set bottom_gaps [list [list 0 [edge u_bank0 xMin]]]
 foreach {west east} {u_bank0 u_bank1 u_bank1 u_bank2 u_bank2 u_bank3 u_bank3 u_bank4} {
   lappend bottom_gaps [list [edge $west xMax] [edge $east xMin]]
 }
+# The gaps start at the die's edge, but for the central channel's mouth, where the south pins lie,
+# and the strip beneath the bottom row is closed too. Run 14 placed the bus interface's logic in
+# that strip beneath bank 3, and its wires crossed the partition on M2 and M4.
 foreach gap $bottom_gaps {
-  block_um [lindex $gap 0] $pin_strip [lindex $gap 1] $spine_lo
+  set y0 [expr { [lindex $gap 0] == $south_lo ? $pin_strip : 0 }]
+  block_um [lindex $gap 0] $y0 [lindex $gap 1] $spine_lo
 }
+block_um 0 0 $south_lo [edge u_bank0 yMin]
+block_um $south_hi 0 [edge u_bank4 xMax] [edge u_bank0 yMin]
 set top_gaps [list [list 0 [edge u_bank5 xMin]]]
 foreach {west east} {u_bank5 u_bank6 u_bank6 u_bank7} {
   lappend top_gaps [list [edge $west xMax] [edge $east xMin]]
