@@ -319,8 +319,18 @@ Commits name the RTL and scripts that the run used.
      - 0
      - 15,883 cells, 1,864 hold delay cells (run 8: 2,104)
      - 3729036's budgets; SIGNOFF PASS at a1f0e8f
+   * - 14
+     - ``fhtx``
+     - tree and first global route, new outline
+     - -414.2
+     - 
+     - -70.7
+     - 12,806
+     - 
+     - 2,315 balancing buffers, 20,171 hold delay cells; after the tree setup -205.4 ps, hold -22.6 ps
+     - a1f0e8f; global-route step not finished, database lost; ``fhtx-route-14.rst``
 
 Records of the runs that decided something: ``grid_bank-placement.rst``
 (runs 1 to 3), ``fhtx-placement.rst`` (runs 4 to 8), ``fhtx-route.rst``
-(runs 9 and 10), ``fhtx-route-11.rst`` (run 11), ``fhtx-route-12.rst`` (run 12), ``fhtx-route-13.rst`` (runs 13 and 13b),
+(runs 9 and 10), ``fhtx-route-11.rst`` (run 11), ``fhtx-route-12.rst`` (run 12), ``fhtx-route-13.rst`` (runs 13 and 13b), ``fhtx-route-14.rst`` (run 14 and placement trial 15a),
 ``bench-latency-constant.rst`` and ``bench-mutants.rst``.
