@@ -421,6 +421,22 @@ Known limitations
        be released with a wrong distance. The symbol window (0 to 7 symbols
        ahead) and the late drop keep sections from waiting that long.
      - the specification, Symbol time
+   * - An AHB access that is in its handshake when the core reset starts
+       should end with ERROR.
+     - In a probe of 1,100 such accesses, 196 ended with
+       OKAY. A write may or may not have taken effect either way, and the
+       core reset returns every register to its default. Not yet fixed.
+     - the interface specification, Requests that meet
+   * - A handshake on ``gw_ready``, ``desc_ready`` or ``tx*_tvalid`` at the
+       first ``clk`` edge after ``rst_n`` falls.
+     - One edge: the registers clear synchronously at that edge, so its data
+       is lost in the reset.
+     - the interface specification, Resets
+   * - The core reset's minimum of six ``clk`` cycles assumes ``hclk`` at
+       400 MHz.
+     - With a slower ``hclk`` the core reset must still outlast two ``hclk``
+       periods.
+     - the interface specification, Resets
    * - A symbol that the precoder skips leaves its slots looking written.
      - The engine cannot detect it. The precoder must write each symbol
        completely and in ring order.

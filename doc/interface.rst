@@ -430,7 +430,9 @@ Resets
      - After a core reset
      - After a fabric reset
    * - ``gw_ready``
-     - 0; rises in the fourth cycle, once the partitions are out of reset
+     - 0; rises at the fifth ``clk`` edge after the first edge that
+       samples ``rst_n`` high (the fourth cycle after the reset synchronizer
+       releases the core), once the partitions are out of reset
      - unchanged
    * - ``desc_ready``
      - 0 until the first strobe is converted
@@ -446,6 +448,11 @@ Resets
    * - ``hrdata``
      - unchanged
      - 0
+
+The core's registers clear at the first ``clk`` edge at which the core
+reset is seen low. Up to that edge ``gw_ready``, ``desc_ready`` and
+``tx*_tvalid`` keep their values, so a handshake can still complete at that
+edge; its data is lost in the reset.
 
 A core reset alone empties the grid's occupancy record, the section store,
 the lane buffers and the framers, and returns every register to its default.
@@ -465,12 +472,14 @@ in cycles of its own clock. A shorter pulse is outside the specification.
      - Minimum
    * - ``rst_n``
      - ``clk``
-     - 6 cycles (5.4 ns)
+     - 6 cycles (5.4 ns), and at least two ``hclk`` periods
    * - ``hresetn``
      - ``hclk``
      - 2 cycles (5.0 ns)
 
-The core reset must outlast two ``hclk`` periods. The fabric side learns of it
+The core reset must outlast two ``hclk`` periods; the figure of six cycles
+holds for ``hclk`` at 400 MHz, and a slower ``hclk`` needs a longer core
+reset. The fabric side learns of it
 through a two-stage synchronizer and can still take an access to a core
 register and raise its request until then. A core reset of six cycles is
 still in progress when that request reaches the core, so the access ends with

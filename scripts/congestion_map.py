@@ -1,22 +1,3 @@
-"""Draws the global-route congestion of the top as a PNG for runs/.
-
-usage: openroad -python -exit scripts/congestion_map.py OUT.png DATABASE.odb [REPORT.txt]
-
-The capacity and usage of every gcell on M2 to M7 are the global router's own,
-as it stored them in the database's gcell grid. The left panel shows the worst
-ratio of usage to capacity over the horizontal layers and the right one over
-the vertical layers, from white at 0 through yellow at 0.7 to orange from 0.9,
-and red above 1.0. A gcell with usage but no capacity is drawn red and counted
-apart. A light grey gcell has neither.
-
-The router counts blocked tracks as used, so a gcell under a partition or the
-notch is exactly full. Exactly full gcells are drawn dark grey to keep them
-apart from overflow.
-
-A database without a gcell grid or without usage, such as one saved before
-global routing, stops the script with exit status 1 before any picture is
-written.
-"""
 import os
 import struct
 import sys
@@ -176,6 +157,8 @@ def main():
     if not usage.any():
         fail(f"no gcell usage on {' '.join(LAYERS)} in {database}")
 
+    # the router counts blocked tracks as used, so a gcell under a partition or the notch is exactly
+    # full, and is drawn dark grey apart from overflow
     open_gcells = capacity > 0
     ratios = np.full(usage.shape, np.nan)
     ratios[open_gcells] = usage[open_gcells] / capacity[open_gcells]

@@ -1,11 +1,3 @@
-"""Draws a placed or routed database as a PNG for the README and runs/.
-
-usage: openroad -python -exit scripts/layout_picture.py OUT.png DATABASE.odb
-
-Partitions are grey with their names, the notch is hatched, and every standard
-cell is a dot in the colour of the unit that it belongs to (buffers, clock-tree
-and repair cells that belong to no unit are dark grey).
-"""
 import struct
 import sys
 import zlib
@@ -43,6 +35,8 @@ def png(path, pixels, width, height):
 
 
 def main():
+    if len(sys.argv) != 3:
+        sys.exit("usage: openroad -python -exit scripts/layout_picture.py OUT.png DATABASE.odb")
     out, database = sys.argv[1], sys.argv[2]
     db = odb.dbDatabase.create()
     odb.read_db(db, database)

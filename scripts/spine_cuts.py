@@ -1,10 +1,3 @@
-"""Nets that cross each vertical cut of the top, with the units at their two ends.
-
-openroad -python -exit scripts/spine_cuts.py ODB X [X ...]
-
-A net crosses a cut when its pins lie on both sides of it. Cells that synthesis
-left without a unit name are counted as "logic".
-"""
 import collections
 import re
 import sys

@@ -74,7 +74,7 @@ reason = "the handshake holds the address, write data and read-back value still 
 [[crossing]]
 scheme = "static"
 from = ["scan_en"]
-reason = "the test enable is 0 in functional operation and changes only while the clocks are stopped"
+reason = "the test enable is 0 in functional operation; it changes only while both clocks run at the test rate, where the shift mode times it"
 
 [[allow]]
 what = "unread_input"
