@@ -41,7 +41,7 @@ export MAX_ROUTING_LAYER = M7
 # placement: the lane registers are fixed beside the elbow first, see lane_registers.tcl.
 # routability mode never reached its target here, because the spine's capacity sets the
 # congestion, and it doubled the run time, so congestion is judged by global route instead
-export PRE_GLOBAL_PLACE_TCL = flow/fhtx/lane_registers.tcl
+export PRE_GLOBAL_PLACE_TCL = flow/fhtx/pre_global_place.tcl
 # then the gap blockages turn soft and the scan chains are stitched: seven on clk and one on hclk,
 # on scan_in and scan_out bits 32 to 39 after the partitions' 32
 export POST_GLOBAL_PLACE_TCL = flow/fhtx/post_global_place.tcl

@@ -1,8 +1,40 @@
+set block [ord::get_db_block]
+set die [$block getDieArea]
+foreach entry $::fhtx_lifted_pins {
+  lassign $entry name layer x y w h
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $w $h]
+}
+puts "post_global_place: [llength $::fhtx_lifted_pins] south pins back on the die's edge"
+
+# cells that global placement left over a partition, which legalization must carry out
+set partitions {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend partitions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set over 0
+foreach cell [$block getInsts] {
+  if { [$cell getPlacementStatus] != "PLACED" || [[$cell getMaster] isBlock] } {
+    continue
+  }
+  set c [$cell getBBox]
+  set cx [expr { ([$c xMin] + [$c xMax]) / 2 }]
+  set cy [expr { ([$c yMin] + [$c yMax]) / 2 }]
+  foreach box $partitions {
+    lassign $box x0 y0 x1 y1
+    if { $cx > $x0 && $cx < $x1 && $cy > $y0 && $cy < $y1 } {
+      incr over
+      break
+    }
+  }
+}
+puts "post_global_place: $over cells over the partitions"
+
 # The gap blockages turn soft, so that the repeaters that repair_design puts on the wires through a
 # gap can be legalized beside them; hard, one such buffer found no site within reach. The notch
 # stays hard.
-set block [ord::get_db_block]
-set die [$block getDieArea]
 set softened 0
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
