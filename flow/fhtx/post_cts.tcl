@@ -15,6 +15,9 @@ source flow/fhtx/clock_balance.tcl
 ::balance_clock_tree
 report_clock_skew
 
+source flow/fhtx/scan_restitch.tcl
+estimate_parasitics -placement
+
 unset_dont_use [get_lib_cells */HB*]
 repair_timing_helper -setup
 
