@@ -12,13 +12,15 @@ foreach library [concat $::env($libraries) $macro_libraries] {
 }
 read_db $::env(VIEW_ODB)
 
-# write_timing_model counts the clock port's driver into every arc, so the view's SDC has no drivers
+# write_timing_model counts the clock port's driver into every arc, so the view's SDC has no drivers;
+# the shift mode's constraints go with the views as they are
 set source [open $::env(SDC_FILE)]
 set constraints [read $source]
 close $source
 set copy [open $folder/${design}_views.sdc w]
 puts $copy [regsub -all -line {^set_driving_cell .*$} $constraints {}]
 close $copy
+file copy -force $::env(VIEW_SHIFT_SDC) $folder/${design}_shift.sdc
 
 # A routed partition has its tree, whose insertion delay the view must carry for the top to balance
 # against. Its SPEF is read again after the constraints, since a load set later is timed wrongly

@@ -70,7 +70,7 @@ fhtx-views: fhtx
 	for corner in slow typical fast; do \
 	  $(FHTX_ORFS) run RUN_SCRIPT=flow/common/views.tcl RUN_LOG_NAME_STEM=6_views_$$corner \
 	    VIEW_CORNER=$$corner VIEW_ODB=$(FHTX_RESULTS)/6_final.odb VIEW_SPEF=$(FHTX_RESULTS)/6_final.spef \
-	    VIEW_LIBS=$(FHTX_VIEWS)/grid_bank_$$corner.lib VIEW_DIR=$(FHTX_HANDOFF) || exit 1; \
+	    VIEW_LIBS=$(FHTX_VIEWS)/grid_bank_$$corner.lib VIEW_DIR=$(FHTX_HANDOFF) VIEW_SHIFT_SDC=constraints/fhtx_shift.sdc || exit 1; \
 	done
 	cp $(FHTX_RESULTS)/6_final.gds $(FHTX_HANDOFF)/fhtx.gds
 	cp $(FHTX_RESULTS)/6_final.v $(FHTX_HANDOFF)/fhtx.v

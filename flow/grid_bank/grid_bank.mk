@@ -39,7 +39,7 @@ grid_bank-views: grid_bank
 	for corner in slow typical fast; do \
 	  $(GRID_BANK_ORFS) run RUN_SCRIPT=flow/common/views.tcl RUN_LOG_NAME_STEM=6_views_$$corner \
 	    VIEW_CORNER=$$corner VIEW_ODB=$(GRID_BANK_RESULTS)/6_final.odb VIEW_SPEF=$(GRID_BANK_RESULTS)/6_final.spef \
-	    VIEW_DIR=$(GRID_BANK_VIEWS) || exit 1; \
+	    VIEW_DIR=$(GRID_BANK_VIEWS) VIEW_SHIFT_SDC=constraints/grid_bank_shift.sdc || exit 1; \
 	done
 	cp $(GRID_BANK_RESULTS)/6_final.gds $(GRID_BANK_VIEWS)/grid_bank.gds
 	cp $(GRID_BANK_RESULTS)/6_final.v $(GRID_BANK_VIEWS)/grid_bank.v
@@ -49,7 +49,7 @@ grid_bank-views: grid_bank
 grid_bank-views-early: grid_bank-place
 	for corner in slow typical fast; do \
 	  $(GRID_BANK_ORFS) run RUN_SCRIPT=flow/common/views.tcl RUN_LOG_NAME_STEM=3_views_$$corner \
-	    VIEW_CORNER=$$corner VIEW_ODB=$(GRID_BANK_RESULTS)/3_place.odb VIEW_DIR=$(GRID_BANK_VIEWS) || exit 1; \
+	    VIEW_CORNER=$$corner VIEW_ODB=$(GRID_BANK_RESULTS)/3_place.odb VIEW_DIR=$(GRID_BANK_VIEWS) VIEW_SHIFT_SDC=constraints/grid_bank_shift.sdc || exit 1; \
 	done
 
 # a pattern through every scan chain of the final netlist
