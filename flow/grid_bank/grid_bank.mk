@@ -3,6 +3,8 @@ GRID_BANK_WORK = build/grid_bank
 GRID_BANK_RESULTS = $(GRID_BANK_WORK)/results/asap7/grid_bank/base
 GRID_BANK_VIEWS = $(GRID_BANK_WORK)/views
 GRID_BANK_EARLY = build/signoff/grid_bank.early
+GRID_BANK_VIEWS_UPDATE = mkdir -p $(GRID_BANK_VIEWS) && for file in $(GRID_BANK_VIEWS).new/*; do \
+	  cmp -s $$file $(GRID_BANK_VIEWS)/$${file\#\#*/} || cp $$file $(GRID_BANK_VIEWS)/; done
 
 # the platform sets DONT_USE_CELLS itself, so the whole list goes on the command line;
 # DFFHQx4 is barred because it has no scan twin
@@ -34,23 +36,30 @@ grid_bank-cts:
 grid_bank-route:
 	$(GRID_BANK_ORFS) route
 
-# views for the top from the routed partition, one session a corner
+# views for the top from the routed partition, one session a corner. They are written to a staging
+# folder and only files whose content changed replace the views, because the top's stages rebuild
+# on the views' dates
 grid_bank-views: grid_bank
+	rm -rf $(GRID_BANK_VIEWS).new
 	for corner in slow typical fast; do \
 	  $(GRID_BANK_ORFS) run RUN_SCRIPT=flow/common/views.tcl RUN_LOG_NAME_STEM=6_views_$$corner \
 	    VIEW_CORNER=$$corner VIEW_ODB=$(GRID_BANK_RESULTS)/6_final.odb VIEW_SPEF=$(GRID_BANK_RESULTS)/6_final.spef \
-	    VIEW_DIR=$(GRID_BANK_VIEWS) VIEW_SHIFT_SDC=constraints/grid_bank_shift.sdc || exit 1; \
+	    VIEW_DIR=$(GRID_BANK_VIEWS).new VIEW_SHIFT_SDC=constraints/grid_bank_shift.sdc || exit 1; \
 	done
-	cp $(GRID_BANK_RESULTS)/6_final.gds $(GRID_BANK_VIEWS)/grid_bank.gds
-	cp $(GRID_BANK_RESULTS)/6_final.v $(GRID_BANK_VIEWS)/grid_bank.v
-	cp $(GRID_BANK_RESULTS)/6_final.spef $(GRID_BANK_VIEWS)/grid_bank.spef
+	cp $(GRID_BANK_RESULTS)/6_final.gds $(GRID_BANK_VIEWS).new/grid_bank.gds
+	cp $(GRID_BANK_RESULTS)/6_final.v $(GRID_BANK_VIEWS).new/grid_bank.v
+	cp $(GRID_BANK_RESULTS)/6_final.spef $(GRID_BANK_VIEWS).new/grid_bank.spef
+	$(GRID_BANK_VIEWS_UPDATE)
 
 # the same views from the placed partition, with estimated wires, so that the top can start early
 grid_bank-views-early: grid_bank-place
+	rm -rf $(GRID_BANK_VIEWS).new
 	for corner in slow typical fast; do \
 	  $(GRID_BANK_ORFS) run RUN_SCRIPT=flow/common/views.tcl RUN_LOG_NAME_STEM=3_views_$$corner \
-	    VIEW_CORNER=$$corner VIEW_ODB=$(GRID_BANK_RESULTS)/3_place.odb VIEW_DIR=$(GRID_BANK_VIEWS) VIEW_SHIFT_SDC=constraints/grid_bank_shift.sdc || exit 1; \
+	    VIEW_CORNER=$$corner VIEW_ODB=$(GRID_BANK_RESULTS)/3_place.odb VIEW_DIR=$(GRID_BANK_VIEWS).new \
+	    VIEW_SHIFT_SDC=constraints/grid_bank_shift.sdc || exit 1; \
 	done
+	$(GRID_BANK_VIEWS_UPDATE)
 
 # a pattern through every scan chain of the final netlist
 grid_bank-scan: grid_bank
