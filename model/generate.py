@@ -566,7 +566,18 @@ def conflicts():
         run.descriptor(run.strobe(symbol + 2) + 1000, ru, chain[0], layer, 0, 8, 12)
         for target, offset in zip(chain[1:], offsets[ru]):
             run.descriptor(run.strobe(target - 1) + 1 - advance + offset, ru, target, layer, 0, 8, 12)
-    run.finish(run.strobe(chain[-1]) + 200)
+
+    # Both lanes read the top half of bank 0 in turn while the next symbol's first slot is written twice, first with
+    # another symbol's data. The reads hold both writes in the bank's write buffer, and only the second may land.
+    buffered = chain[-1] + 1
+    run.write(run.strobe(buffered) - 4000, buffered)
+    run.sections(run.strobe(chain[-1]) + 200, 0, buffered, 8, split=(0, 273), layers=(6, 7))
+    rewrite = run.strobe(buffered) + 1 - units[0][2] + 57
+    run.slot(rewrite, grid.first_slot(buffered + 1), buffered - 2, 0)
+    run.slot(rewrite, grid.first_slot(buffered + 1), buffered + 1, 0)
+    run.descriptor(run.strobe(buffered) + 200, 0, buffered + 1, 0, 0, 1, 12)
+    run.mark(rewrite, "rewrite")
+    run.finish(run.strobe(buffered + 1) + 200)
     return run
 
 

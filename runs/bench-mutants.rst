@@ -96,3 +96,69 @@ The other two survivors have no effect at the ports:
    * - bench items
      - 16 of 16
      - 16 of 16
+
+Partition survivors 26 and 98
+-----------------------------
+
+The partition's draw (``signoff run signoff/grid_bank.toml``, mutants) left
+two survivors. Both were reproduced on copies of the RTL outside the
+repository and run with Verilator as the configuration builds the bench. The
+mutants check itself was not run again.
+
+Survivor 98 has ``head == s[0]`` stuck at 1 in the clear of
+``u_port.slot_valid[0]``, so every drain of the write buffer also clears slot
+0. A write is lost only when both slots hold writes and slot 1 is the head.
+A write waits in the buffer only while a read takes the same SRAM half, and
+no case ever held two writes in one bank. The ``conflicts`` run now writes the
+first slot of the next symbol twice, two cycles apart, the first time with the
+data of another symbol. Lanes 0 and 1 meanwhile read layers 6 and 7 of the
+symbol before at 8 bits, which puts two reads into the top half of bank 0 in
+consecutive cycles every eight cycles. Bank 0 has taken an odd number of
+writes by then, so slot 1 is the head. A one-PRB section reads the slot back.
+Only one write time in eight holds both writes, so the time was found by
+simulation (57 cycles after the U-plane release). A change in the walker's or
+the partition's pipeline moves it.
+
+Survivor 26 loads ``rt_data[139]`` as 1 instead of 0 in the return
+register's idle branch (bit 135 of Yosys's 292-bit mux, which leaves out the
+constant bits 7:4). The register takes that branch only at an edge after
+which ``rt_valid`` is 0, and it holds its value only while ``rt_valid``
+stays 0, so ``rt_data`` differs only while ``rt_valid`` is low. In the top,
+``gather`` ANDs each bank's ``rt_data`` with that bank's ``rt_valid`` before
+the merge, and nothing else reads ``rt_data``. No port of ``fhtx`` can show
+the mutant, so it is equivalent there. At the partition's own pins it shows
+in every idle cycle after a PRB, but ``fhtx_tb`` sees only the top's ports.
+``tb/grid_bank_tb.sv`` is therefore added as an extra bench of the partition.
+It writes two PRBs, reads them back at 12 bits (one from the write buffer),
+checks their data and lanes, and checks that ``rt_data`` and ``rt_lane`` are
+0 in every cycle in which ``rt_valid`` is low. An extra bench does not count
+at a release, so survivor 26 stands there unless the partition gets a main
+bench of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Unmutated RTL
+     - Survivor 98
+     - Survivor 26
+   * - ``fhtx_tb``, ``+test=conflicts``
+     - BENCH PASS
+     - BENCH FAIL, U-plane packet 12 (symbol 0007fffa) differs from byte 33
+     - BENCH PASS
+   * - ``fhtx_tb``, the other eleven runs
+     - BENCH PASS
+     - not run
+     - ``workload`` and ``latency`` run, BENCH PASS
+   * - ``grid_bank_tb``, ``+test=idle_return``
+     - BENCH PASS
+     - BENCH PASS
+     - BENCH FAIL, ``rt_data`` not 0 while ``rt_valid`` is low
+   * - ``signoff run signoff/grid_bank.toml --only design,bench``
+     - PASS, 15 of 15 bench items
+     -
+     -
+   * - ``signoff run signoff/grid_bank.toml --only coverage``
+     - PASS, lines 98.4%, branches 95.7% (the extra bench built and passed)
+     -
+     -

@@ -49,3 +49,11 @@ reason = "the flops are swapped to their scan twins after synthesis, and the cha
 what = "constant_output"
 names = ["rt_data[4]", "rt_data[5]", "rt_data[6]", "rt_data[7]"]
 reason = "byte 0 of a compressed PRB is udCompParam, whose upper four bits are reserved and always zero (the plan, Block floating-point compression)"
+
+# the top's gather masks rt_data and rt_lane with rt_valid, so only a bench at the partition's
+# own ports sees the return register while it is idle
+[[extra_bench]]
+top = "grid_bank_tb"
+files = ["tb/grid_bank_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=idle_return"]
