@@ -329,8 +329,38 @@ Commits name the RTL and scripts that the run used.
      - 
      - 2,315 balancing buffers, 20,171 hold delay cells; after the tree setup -205.4 ps, hold -22.6 ps
      - a1f0e8f; global-route step not finished, database lost; ``fhtx-route-14.rst``
+   * - 15
+     - ``fhtx``
+     - placed, legalized (south pins lifted for global placement)
+     - -0.8
+     - -0.9
+     - 
+     - 
+     - 
+     - 2 cells over a partition after global placement (trial 15a: -825.1 ps)
+     - 25a42d6
+   * - 15
+     - ``fhtx``
+     - tree, chains stitched again by leaf net
+     - -139.7
+     - -4,397
+     - -77.2
+     - 
+     - 
+     - 3,704 balancing buffers, 5,873 hold delay cells (run 14: 20,171); links between leaf nets 16,234 to 2,922
+     - 1ad887e
+   * - 15
+     - ``fhtx``
+     - global route, repaired and routed again
+     - -375.1
+     - -46,748
+     - -55.6
+     - 3,402
+     - 
+     - 7,655 hold delay cells; first route 3,295, M6 and M7 over the release unit; repaired -156.3 ps before the second route
+     - 1ad887e; ``fhtx-route-15.rst``
 
 Records of the runs that decided something: ``grid_bank-placement.rst``
 (runs 1 to 3), ``fhtx-placement.rst`` (runs 4 to 8), ``fhtx-route.rst``
-(runs 9 and 10), ``fhtx-route-11.rst`` (run 11), ``fhtx-route-12.rst`` (run 12), ``fhtx-route-13.rst`` (runs 13 and 13b), ``fhtx-route-14.rst`` (run 14 and placement trial 15a),
+(runs 9 and 10), ``fhtx-route-11.rst`` (run 11), ``fhtx-route-12.rst`` (run 12), ``fhtx-route-13.rst`` (runs 13 and 13b), ``fhtx-route-14.rst`` (run 14 and placement trial 15a), ``fhtx-route-15.rst`` (runs 15 and 15b),
 ``bench-latency-constant.rst`` and ``bench-mutants.rst``.
