@@ -160,7 +160,9 @@ and names the run.
        check's aspect and notch-height items are restored.
      - floorplan check; sign-off goal ``die_area_um2``
      - open: the restored items fail on run 11's placed database (1.285 and
-       41.3%) and pass on run 14a's floorplan and placement
+       41.3%) and pass on run 15's placement and global route (73 items,
+       336,579 um2); the sign-off goal has not yet been judged by a whole
+       top run on the new outline
    * - R13
      - Run 11's extracted ``clk`` arrivals spread over 262.4 ps, port skew
        102.3 ps against 45.2, clock slew 162.9 ps against 60; the balance was
@@ -171,7 +173,10 @@ and names the run.
        Clocking). Routing the tree first and balancing it on the detailed
        route's extraction are not yet built.
      - ``make measure-clocks`` on the routed database; sign-off ``clocks``
-     - open
+     - open: run 15's balance put 2,414 groups within 38.3 ps at SS on
+       placement estimates; its worst setup paths after the tree are clock
+       gates' enables, whose gates sit up to 257 ps of subtree above their
+       registers (runs/fhtx-route-15.rst)
    * - R14
      - 26,592 of the top's 94,672 cells are hold delay cells (run 11), and
        every partition input carries delay cells because its minimum input
@@ -182,7 +187,10 @@ and names the run.
        restitched by clock group after the tree.
      - hold at FF in sign-off and flat timing; hold cell count in the runs
        table
-     - open
+     - open: with the chains stitched again by leaf net after the tree
+       (1ad887e) run 15 took 5,873 hold delay cells at the tree (6.8% of
+       86,207 standard cells) and 7,655 after its global route, against
+       20,171 in run 14; sign-off's hold is not yet run
    * - R15
      - The partition is timed with a BUFx4 at each pin, but the top drove
        bank 4's write inputs through 112.5 fF into a delay cell, 872 ps
@@ -204,7 +212,9 @@ and names the run.
      - floorplan check item ``crossings`` on the global and detailed routes
        (it finds 6 nets on run 11's routed database); overflow and DRC count
        in the runs table; sign-off routing, drc and lvs
-     - open
+     - open: ``crossings`` passes on run 15's global route (0 nets); its
+       overflow is 3,402, on M6 and M7 over the release unit's gated clock
+       nets (runs/fhtx-route-15.rst)
    * - R17
      - The top's static drop is 2.49% on VDD and 2.75% on VSS against 2%
        (run 11).

@@ -561,9 +561,14 @@ repeaters along the straight line to the spine, which legalization put in
 different channels with a partition between them: 3,360 of run 11's 3,824
 global-route overflow lay on 19 such nets over the partitions.
 
-The margins and channels beside the partitions are blocked for global
-placement, except an 8 um strip along the south edge inside the channels and
-margins, where the pins' first buffers may stand. The top has no
+The margins and channels beside the partitions and the strip beneath the
+bottom row are blocked for global placement from the die's edge, except an
+8 um strip at the central channel's mouth, where the south pins lie. Global
+placement sees every south pin at its gap's mouth on the spine instead of
+on the die's edge, and the pins go back once it is done: at the edge they
+pulled the bus interface and symbol time logic 190 um down over banks 2 to
+4, and legalization scattered it into the strip and the channels (trial
+15a: setup -825 ps; run 15 with the pins lifted: -0.8 ps). The top has no
 horizontal track over a partition, so cells in two different channels could
 only be joined across one. A top net crosses a partition only vertically on
 M7, which the floorplan check holds on the global and the detailed routes.
@@ -609,7 +614,10 @@ The top's tree is built in four steps:
    At 40 um, 162 gates took 1,388 copies (run 14a, a placement trial).
 #. The tree builder builds the trunk and the leaf trees from the ``clk`` pin,
    with BUFx12 and BUFx8 cells and its non-default rule (double spacing) on
-   the root nets.
+   the root nets. Before global routing the rule stays on the trunk's nets
+   (43) and comes off every net below a clock gate (1,448): the release
+   unit's 432 gates crowd M6 and M7 beneath the notch, where run 15's
+   global route overflowed.
 #. The tree is routed on M6 and M7 only, and estimated on M6's values until
    it is routed, so that its wires keep off the signal nets' crowded lower
    layers and the estimate holds: the groups ended global routing within
@@ -622,6 +630,8 @@ The top's tree is built in four steps:
    target is the latest group, because a group later than the target is
    never corrected and sets the skew; the partitions, with their own trees
    below the pin, are usually the latest.
+#. The scan chains are then stitched again by leaf net (Test), before hold
+   is repaired.
 
 The balance is made on placement estimates, which missed run 11's extracted
 arrivals by 137 ps on average with a 48 ps scatter, so the target of 45 ps of
@@ -671,6 +681,17 @@ Each partition has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``, the
 top seven ``clk`` chains and one ``hclk`` chain. In ``shift`` both clocks run
 at 100 MHz and ``scan_en`` is 1, which also opens every clock gate through its
 test enable. Until the chains are stitched, the scan outputs are tied low.
+
+At the top, the chains are stitched a second time once the tree is built:
+each chain keeps its members and ports, but the registers of one leaf net
+follow each other, the leaf nets in the order of their registers' mean
+position along the placed chain, and inside a leaf net from nearest to
+nearest. A link between two leaf nets takes the derated clock path below
+their common node as hold skew, about a tenth of it at FF, and the top's tree
+is 900 ps deep, so nearly every link of the placed chains needed a delay
+cell. Run 15 cut the links between leaf nets from 16,234 to 2,922 and the
+hold delay cells after the tree from 20,171 (run 14) to 5,873, for 107,640 um
+more scan wire.
 
 Power
 -----
