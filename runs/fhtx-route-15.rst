@@ -107,3 +107,32 @@ repeats the global-route step from the same tree with it.
 
 Detailed routing was not started: the route overflows and setup is
 -375 ps, against zero overflow and about -20 ps that the flow waits for.
+
+Run 15b: the rule on the trunk only
+-----------------------------------
+
+Run 15b repeated the global-route step from run 15's tree (the same
+``4_cts.odb``) with c6ff209, ``make
+build/fhtx/results/asap7/fhtx/base/5_1_grt.odb`` with nothing on the command
+line; run 15's own database is not kept in the build folder::
+
+   pre_global_route: non-default rule taken off 1448 nets, kept on 43
+   first route:  overflow 1,964 (M6 759, M7 1,137, M2 to M5 68)
+                 setup -182.7 ps, hold -41.6 ps
+   repair:       slew on 413 nets (572 buffers), setup by 300 moves to
+                 -205.1 ps (355 endpoints), 1,006 hold delay cells
+   second route: overflow 1,912 (M6 765, M7 1,090, M2 to M5 57)
+                 setup -253.8 ps (TNS -12,139 ps), hold -38.3 ps
+
+Against run 15 the overflow fell from 3,402 to 1,912 and setup on the second
+route from -375.1 to -253.8 ps; the top holds 6,879 hold delay cells. The
+congestion map (``runs/fhtx_congestion.png`` and ``.txt``, now of run 15b)
+still puts 1,850 of its 1,907 gcell overflow on M6 and M7 over the release
+unit (worst 2.00 times capacity on M7 at x 540, y 221 um), and 57 at the
+central channel's mouth on M2 to M5. The clock nets below the release unit's
+432 gates, routed on M6 and M7 only, still need about twice the tracks that
+those layers have over the unit's cluster. What is left to try, in the order
+of what the figures support: routing the gated nets below M6 while the trunk
+stays on M6 and M7, spreading the release unit's cluster into the empty tip
+east of bank 4, and merging its gates' clones where they serve few
+registers. None was run; detailed routing was not started.

@@ -104,3 +104,11 @@ an HB4 delay cell, because the gate's clock arrives later than the registers'
 mean, against which the budget counts. This run also repeats the partition's
 whole sign-off on the RTL of the current commit, which the top's ``levels``
 check wants.
+
+The partition was rebuilt on a new machine with the same flow and RTL
+(``make grid_bank-views``). Its whole run with ``--record`` at 7021e36 gave
+SIGNOFF PASS with the same figures (setup +28.5 ps at SS, hold +10.5 ps at
+FF). At 606a1fe, with the ``conflicts`` case and the extra partition bench of
+``runs/bench-mutants.rst``, it gave SIGNOFF PASS again, mutants 30 of 30 and
+20 of 20. ``make grid_bank-scan`` on the rebuilt netlist passed all four
+chains.

@@ -359,6 +359,16 @@ Commits name the RTL and scripts that the run used.
      - 
      - 7,655 hold delay cells; first route 3,295, M6 and M7 over the release unit; repaired -156.3 ps before the second route
      - 1ad887e; ``fhtx-route-15.rst``
+   * - 15b
+     - ``fhtx``
+     - global route, non-default rule on the trunk only
+     - -253.8
+     - -12,139
+     - -38.3
+     - 1,912
+     - 
+     - 6,879 hold delay cells; first route 1,964; M6 and M7 over the release unit
+     - c6ff209 on run 15's tree; ``fhtx-route-15.rst``
 
 Records of the runs that decided something: ``grid_bank-placement.rst``
 (runs 1 to 3), ``fhtx-placement.rst`` (runs 4 to 8), ``fhtx-route.rst``

@@ -56,6 +56,7 @@ grid_bank,bench_minimum_core_reset,22066.2
 grid_bank,bench_minimum_fabric_reset,27399.8
 grid_bank,bench_read_latency_max,7
 grid_bank,bench_read_latency_min,7
+grid_bank,bench_rewrite,24827.9
 grid_bank,bench_short_core_reset,13930.2
 grid_bank,bench_stall_1_begin,19354.2
 grid_bank,bench_stall_1_end,23511.7

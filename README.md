@@ -30,11 +30,11 @@ listed below and in `signoff/pending`.
 | Partition cells | about 13,000 planned, 26,000 allowed | 12,839 synthesized, 15,883 routed | partition run 14, rebuilt at 7021e36 |
 | Top cells of its own | about 54,000 planned, 108,000 allowed | 60,348 synthesized | run 15, 25a42d6 |
 | Die area (goal) | at most 337,000 um2, 1.4:1 with a 40% x 45% notch | 336,579 um2, 686.45 x 490.32 um, 1.400, 40.0% x 45.0% | `make fhtx-check-outline`, run 15 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +28.5 ps at SS, hold +10.5 ps at FF | `signoff run signoff/grid_bank.toml --record`, 7021e36 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +28.5 ps at SS, hold +10.5 ps at FF, mutants 30 of 30 and 20 of 20 | `signoff run signoff/grid_bank.toml --record`, 606a1fe |
 | Top placed, legalized, SS | WNS at least -45 ps | -0.8 ps | run 15, 25a42d6 |
 | Top after the tree, SS | met at sign-off | setup -139.7 ps (clock-gate enables), hold -77.2 ps on 65 endpoints, **open** | run 15, 1ad887e |
 | Top hold delay cells | a few percent of the cells | 5,873, 6.8% of 86,207 (run 14: 20,171) | run 15, 1ad887e |
-| Top global route overflow | none | 3,402 after repair and a second route, M6 and M7 over the release unit's clock nets, **open** | run 15, 1ad887e |
+| Top global route overflow | none | 1,912 after repair and a second route, on M6 and M7 over the release unit's gated clock nets, **open** (run 15: 3,402) | run 15b, c6ff209 |
 | Top detailed route | no violations | not run on the required outline, **open** | |
 | Top sign-off | SIGNOFF PASS | not run on the required outline, **open** | |
 | Flat timing, per-bank table | met at SS and FF | not measured on the required outline, **open** | |
@@ -47,7 +47,7 @@ listed below and in `signoff/pending`.
 ## Signed off and open
 
 - Signed off: the partition `grid_bank` (SIGNOFF PASS on its own, whole
-  run with `--record` at 7021e36, `runs/grid_bank-signoff.rst`).
+  run with `--record` at 606a1fe, `runs/grid_bank-signoff.rst`).
 - Closed on the top: the RTL at full size and frozen, the bench, coverage and
   mutants, the four-state reset simulation, the constraints of both levels
   and modes, the outline of the requirements (`make fhtx-check-outline`
@@ -57,8 +57,8 @@ listed below and in `signoff/pending`.
 - Open on the top (each in `signoff/pending` with its best figure): setup
   after the tree (-139.7 ps, clock-gate enables whose gates sit a subtree
   above their registers, so a designed tree with local gated subtrees is
-  still to be built), global-route overflow (3,402, on M6 and M7, where the
-  release unit's gated clock nets crowd), detailed routing, extraction
+  still to be built), global-route overflow (1,912 in run 15b, on M6 and
+  M7, where the release unit's gated clock nets crowd), detailed routing, extraction
   and sign-off, flat timing and the per-bank table, skew across both levels,
   the static drop on the revised grid, DRC and LVS, the hand-off views of
   the top (`make views` needs the routed top), and release 1.0.
@@ -71,8 +71,9 @@ listed below and in `signoff/pending`.
   reset that holds for `hclk` at 400 MHz. The bench's `core_reset` run also
   applies a one-cycle core reset, shorter than the minimum that the
   interface sets, so that part of it checks behaviour outside the
-  specification. Two partition mutants and one top control mutant survive
-  (`runs/bench-mutants.rst`).
+  specification. One top control mutant survives (`runs/bench-mutants.rst`); the
+  partition's survivor 26 is caught only by its extra bench, which does not
+  count at a release.
 
 ## Required tools
 
