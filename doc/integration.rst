@@ -352,6 +352,9 @@ Test
 Scan is mux-D. After synthesis all flip-flops except those of the two reset
 synchronizers are swapped to its ASAP7 scan twin (SDFH, whose output is
 inverted), and the chains are stitched by location, each in one clock domain.
+The top's chains are stitched again once its tree is built, so that the
+registers of one leaf clock net follow each other; a chain's order is
+therefore known only from the final netlist.
 
 .. list-table:: Scan chains
    :header-rows: 1
