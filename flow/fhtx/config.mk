@@ -60,10 +60,13 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export SKIP_REPORT_METRICS = 1
 export LAYER_PARASITICS_FILE = flow/fhtx/parasitics.tcl
-# The clock is routed on M6 and M7 and estimated on M6's values before routing. With M4 and M5 the
-# groups' arrivals spread over 185 ps at the end of the global-route step (run 11), with M6 over 91
-# (run 13b), since the clock's wires then kept off the crowded lower layers and the estimate held.
-export MIN_CLK_ROUTING_LAYER = M6
+# The clock is estimated on M6's values before routing. On the old outline, routed on M4 and up, the
+# groups' arrivals spread over 185 ps at the end of the global-route step (run 11), on M6 and M7 over
+# 91 (run 13b). On the required outline M6 and M7 alone could not carry the release unit's gated
+# clock nets (run 15b: overflow 1,964 on the first route, 1,896 of it on M6 and M7); on M4 to M7 a
+# trial route of the same tree overflowed by 486, so the clock is routed from M4 again and its
+# spread is to be read on the route.
+export MIN_CLK_ROUTING_LAYER = M4
 export FHTX_CLOCK_WIRE_LAYER = M6
 export FHTX_CLOCK_NDR = 1
 export PRE_RESIZE_TCL = flow/common/pre_resize.tcl
