@@ -54,7 +54,7 @@ $(FHTX_RESULTS)/4_cts.odb: fhtx-force $(FHTX_VIEW_TARGET)
 
 # global routing by the project's own step, see global_route_step.tcl
 $(FHTX_RESULTS)/5_1_grt.odb: $(FHTX_RESULTS)/4_cts.odb flow/fhtx/global_route_step.tcl flow/fhtx/pre_global_route.tcl \
-  flow/fhtx/hold_fix.tcl
+  flow/fhtx/hold_fix.tcl flow/fhtx/config.mk
 	$(FHTX_ORFS) run RUN_SCRIPT=flow/fhtx/global_route_step.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 fhtx-route: $(FHTX_RESULTS)/5_1_grt.odb
