@@ -136,3 +136,41 @@ of what the figures support: routing the gated nets below M6 while the trunk
 stays on M6 and M7, spreading the release unit's cluster into the empty tip
 east of bank 4, and merging its gates' clones where they serve few
 registers. None was run; detailed routing was not started.
+
+Run 15c: the clock routed on M4 to M7
+-------------------------------------
+
+A trial route of run 15's tree (``grt_trial.tcl`` in a scratch session, the
+first route only, with ``MIN_CLK_ROUTING_LAYER=M4`` on the command line)
+overflowed by 486 against 15b's 1,964. c1d577e sets it in the
+configuration, and 9ad9362 makes the global-route step depend on the
+configuration (without it make found the step up to date). Run 15c repeated
+the step from the same tree with nothing on the command line::
+
+   first route:  overflow 486 (M2 55, M3 177, M4 207, M5 30, M6 15, M7 2)
+                 setup -181.5 ps, hold -59.5 ps
+   repair:       slew on 386 nets (537 buffers), setup by 300 moves to
+                 -218.6 ps (594 endpoints), 2,849 hold delay cells
+   second route: overflow 443 (M2 42, M3 169, M4 194, M5 25, M6 10, M7 3)
+                 setup -168.5 ps (TNS -19,885 ps), hold -39.1 ps
+
+The M6 and M7 overflow over the release unit is gone; what is left lies on
+M3 and M4 around the elbow and the central channel's mouth (x 370 to 470 um,
+y 198 to 240 um; ``runs/fhtx_congestion.png`` and ``.txt``, now of run
+15c). The clock's lower layers cost hold: the top now holds 8,722 delay
+cells (5,873 from the tree, 2,849 from this step; 9.8% of 89,305 standard
+cells), against 6,879 in 15b, and
+the balance, estimated on M6, has not been read on this route. Setup misses
+remain clock-gate enables and ``u_release.hold``. Detailed routing was not
+started. The floorplan check with ``--routes`` on this step's database passes
+all 73 items (``crossings``: 0 nets).
+
+Release run of the top
+----------------------
+
+``signoff run signoff/fhtx.toml -j 4 --release`` at 9ad9362, during run
+15c's global-route step, gave SIGNOFF FAIL: lock, design, bench, coverage,
+mutants and size passed; every check that reads the layout failed with
+``there is no file build/fhtx/results/asap7/fhtx/base/6_final.odb``, goals
+failed for want of ``die_area_um2``, and record failed on figures that the
+run did not measure.

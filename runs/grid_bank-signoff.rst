@@ -112,3 +112,7 @@ FF). At 606a1fe, with the ``conflicts`` case and the extra partition bench of
 ``runs/bench-mutants.rst``, it gave SIGNOFF PASS again, mutants 30 of 30 and
 20 of 20. ``make grid_bank-scan`` on the rebuilt netlist passed all four
 chains.
+
+``signoff run signoff/grid_bank.toml -j 4 --release`` at 7c32d48 gave
+SIGNOFF PASS (28 passed); the report's release flag is set and no check was
+left unrun.

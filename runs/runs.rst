@@ -369,8 +369,18 @@ Commits name the RTL and scripts that the run used.
      - 
      - 6,879 hold delay cells; first route 1,964; M6 and M7 over the release unit
      - c6ff209 on run 15's tree; ``fhtx-route-15.rst``
+   * - 15c
+     - ``fhtx``
+     - global route, clock on M4 to M7
+     - -168.5
+     - -19,885
+     - -39.1
+     - 443
+     - 
+     - 8,722 hold delay cells; first route 486; M3 and M4 at the elbow
+     - c1d577e and 9ad9362 on run 15's tree; ``fhtx-route-15.rst``
 
 Records of the runs that decided something: ``grid_bank-placement.rst``
 (runs 1 to 3), ``fhtx-placement.rst`` (runs 4 to 8), ``fhtx-route.rst``
-(runs 9 and 10), ``fhtx-route-11.rst`` (run 11), ``fhtx-route-12.rst`` (run 12), ``fhtx-route-13.rst`` (runs 13 and 13b), ``fhtx-route-14.rst`` (run 14 and placement trial 15a), ``fhtx-route-15.rst`` (runs 15 and 15b),
+(runs 9 and 10), ``fhtx-route-11.rst`` (run 11), ``fhtx-route-12.rst`` (run 12), ``fhtx-route-13.rst`` (runs 13 and 13b), ``fhtx-route-14.rst`` (run 14 and placement trial 15a), ``fhtx-route-15.rst`` (runs 15, 15b and 15c),
 ``bench-latency-constant.rst`` and ``bench-mutants.rst``.

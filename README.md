@@ -32,9 +32,9 @@ listed below and in `signoff/pending`.
 | Die area (goal) | at most 337,000 um2, 1.4:1 with a 40% x 45% notch | 336,579 um2, 686.45 x 490.32 um, 1.400, 40.0% x 45.0% | `make fhtx-check-outline`, run 15 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +28.5 ps at SS, hold +10.5 ps at FF, mutants 30 of 30 and 20 of 20 | `signoff run signoff/grid_bank.toml --record`, 606a1fe |
 | Top placed, legalized, SS | WNS at least -45 ps | -0.8 ps | run 15, 25a42d6 |
-| Top after the tree, SS | met at sign-off | setup -139.7 ps (clock-gate enables), hold -77.2 ps on 65 endpoints, **open** | run 15, 1ad887e |
-| Top hold delay cells | a few percent of the cells | 5,873, 6.8% of 86,207 (run 14: 20,171) | run 15, 1ad887e |
-| Top global route overflow | none | 1,912 after repair and a second route, on M6 and M7 over the release unit's gated clock nets, **open** (run 15: 3,402) | run 15b, c6ff209 |
+| Top timing on the global route, SS | met at sign-off | setup -168.5 ps (clock-gate enables), hold -39.1 ps, **open** | run 15c, 9ad9362 |
+| Top hold delay cells | a few percent of the cells | 8,722 after the global route, 9.8% of 89,305 standard cells (after the tree 5,873, 6.8%; run 14: 20,171) | run 15c, 9ad9362 |
+| Top global route overflow | none | 443 after repair and a second route, on M3 and M4 at the elbow, **open** (run 15: 3,402) | run 15c, 9ad9362 |
 | Top detailed route | no violations | not run on the required outline, **open** | |
 | Top sign-off | SIGNOFF PASS | not run on the required outline, **open** | |
 | Flat timing, per-bank table | met at SS and FF | not measured on the required outline, **open** | |
@@ -55,10 +55,10 @@ listed below and in `signoff/pending`.
   hold delay cells cut from 20,171 to 5,873 by stitching the chains again by
   leaf clock net after the tree.
 - Open on the top (each in `signoff/pending` with its best figure): setup
-  after the tree (-139.7 ps, clock-gate enables whose gates sit a subtree
+  on the global route (-168.5 ps in run 15c, clock-gate enables whose gates sit a subtree
   above their registers, so a designed tree with local gated subtrees is
-  still to be built), global-route overflow (1,912 in run 15b, on M6 and
-  M7, where the release unit's gated clock nets crowd), detailed routing, extraction
+  still to be built), global-route overflow (443 in run 15c, on M3 and M4
+  at the elbow), detailed routing, extraction
   and sign-off, flat timing and the per-bank table, skew across both levels,
   the static drop on the revised grid, DRC and LVS, the hand-off views of
   the top (`make views` needs the routed top), and release 1.0.
@@ -74,6 +74,15 @@ listed below and in `signoff/pending`.
   specification. One top control mutant survives (`runs/bench-mutants.rst`); the
   partition's survivor 26 is caught only by its extra bench, which does not
   count at a release.
+
+## Release 1.0
+
+Not made: the top is not routed on the required outline, so `make signoff`
+from a clean checkout, `make views` for the top and the release notes are
+still to come. `signoff run --release` gave SIGNOFF PASS on `grid_bank` at
+7c32d48, and SIGNOFF FAIL on `fhtx` at 9ad9362, where lock, design, bench,
+coverage, mutants and size passed and every layout check failed for want of
+a routed database (`runs/grid_bank-signoff.rst`, `runs/fhtx-route-15.rst`).
 
 ## Required tools
 
