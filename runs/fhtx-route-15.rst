@@ -163,7 +163,11 @@ cells), against 6,879 in 15b, and
 the balance, estimated on M6, has not been read on this route. Setup misses
 remain clock-gate enables and ``u_release.hold``. Detailed routing was not
 started. The floorplan check with ``--routes`` on this step's database passes
-all 73 items (``crossings``: 0 nets).
+all 73 items (``crossings``: 0 nets). The map of 15c also shows one row of
+gcells over capacity on the horizontal layers straight across bank 7, about
+346 um up. No net's guide lies inside bank 7's outline (read from the
+database), so the row holds no route; why the router counts it over capacity
+has not been looked into.
 
 Release run of the top
 ----------------------
