@@ -26,7 +26,7 @@ listed below and in `signoff/pending`.
 |---|---|---|---|
 | Symbol of 2,184 PRBs at 12 bits | at most 1,400 cycles | 1,335 cycles | partition sign-off run (bench), 7021e36 |
 | Read latency, every bank | at most 10, identical | 7 for all eight banks | same run |
-| Bench, coverage, mutants (top) | all runs; 90% lines and branches; 85% and 70% | 12 of 12 runs; 98.1% and 96.6%; 100% (30 of 30) and 95% (19 of 20) | `signoff --only lock,design,bench,coverage,mutants` in CI, 5a3bb85 |
+| Bench, coverage, mutants (top) | all runs; 90% lines and branches; 85% and 70% | 12 of 12 runs; 98.1% and 96.6%; 100% (30 of 30) and 95% (19 of 20) | `signoff --only lock,design,bench,coverage,mutants` in a clean-clone CI trial, c172eca |
 | Partition cells | about 13,000 planned, 26,000 allowed | 12,839 synthesized, 15,883 routed | partition run 14, rebuilt at 7021e36 |
 | Top cells of its own | about 54,000 planned, 108,000 allowed | 60,348 synthesized | run 15, 25a42d6 |
 | Die area (goal) | at most 337,000 um2, 1.4:1 with a 40% x 45% notch | 336,579 um2, 686.45 x 490.32 um, 1.400, 40.0% x 45.0% | `make fhtx-check-outline`, run 15 |
@@ -39,7 +39,7 @@ listed below and in `signoff/pending`.
 | Top sign-off | SIGNOFF PASS | not run on the required outline, **open** | |
 | Flat timing, per-bank table | met at SS and FF | not measured on the required outline, **open** | |
 | Skew across both levels | at most 45 ps at SS | not measured on the required outline, **open** | |
-| Static drop | top 2%, partition 1% | partition passes in its sign-off; top not measured on its new grid, **open** | 7021e36 |
+| Static drop | top 2%, partition 1% | partition 0.61% (VDD) and 0.48% (VSS); top not measured on its new grid, **open** | partition sign-off, 7021e36 |
 | SLVT share | at most 32% at each level | partition 19.1%; top not measured on the required outline | `make measure`, 056be45 |
 | Utilization | at most 70% | partition 56.6%; top not routed | partition sign-off, 7021e36 |
 | Scan shift, 40 chains | every chain | partition's 4 chains pass on its routed netlist; top not routed | `make grid_bank-scan`, 7021e36 |
