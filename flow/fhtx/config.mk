@@ -76,6 +76,16 @@ export POST_DETAIL_PLACE_TCL = flow/common/post_place.tcl
 
 # clock tree; ORFS drops SDC_FILE after synthesis, so the committed constraints go under a name of their own
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
+# CTS_ARGS replaces the flow's arguments, so they are repeated. The builder's own balancing of its
+# register tree against the clock gates and partitions is off (-delay_buffer_derate 0): in run 15 it
+# put 17 buffers (410 ps at SS) at the register tree's root and up to 11 more on gated branches, and
+# clock_balance.tcl then delayed the rest to match, so that the latest group arrived at 998 ps.
+# Clock gates count as macro sinks, which the builder grouped by four over up to 372 um (run 15), so
+# their clusters are bounded as the registers' are.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
+  -delay_buffer_derate 0 -macro_clustering_size 10 -macro_clustering_max_diameter 60
+# partition clk pins are moved up the tree within this reach (um), see partition_taps.tcl
+export FHTX_TAP_REACH = 150
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/fhtx/post_cts.tcl
 export FHTX_SDC_PATH = $(FHTX_SDC)
@@ -113,16 +123,21 @@ export ADDITIONAL_GDS = $(FHTX_BANK_GDS)
 
 # global route by the project's own step, which repairs slew, setup and hold after the main
 # route (FHTX_GRT_REPAIR), so the flow's own incremental repair stays off.
-# In run 9 the overflow stayed near 95,000 over 29 extra iterations of 2 minutes each, fell to
-# about 31,000 once the router had dropped the clock nets' non-default rules, and stayed there,
-# so three iterations are enough before and after that
+# Run 9 overflowed by about 95,000 and extra iterations did not help, so they were cut to three.
+# On the required outline the overflow is local (run 15c: 486 on M3 and M4 at the central channel's
+# mouth, with M6 and M7 at 11% and 2% use), and a trial route of run 15c's tree with the broadcast
+# trunks reached zero after five extra iterations, in 1 minute 42 s, so the router's default of 50
+# is given back
 export SKIP_INCREMENTAL_REPAIR = 1
+# nets to three or more partitions become repeated trunks along the spine, see broadcast.tcl
+export FHTX_BROADCAST_STEP = 80
+export FHTX_BROADCAST_BUFFER = BUFx6f_ASAP7_75t_L
 # slew is repaired 20% under the limit: on run 11's extracted wires 788 pins broke the 320 ps
 # limit at SS after the repair on the global route's parasitics
 export SLEW_MARGIN = 20
 export FHTX_GRT_REPAIR = 1
 export FHTX_GRT_REPAIR_MOVES = 300
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -congestion_report_iter_step 3 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose -allow_congestion
 # detailed routing is bounded to 25 iterations, so that a few nets that cannot close leave a
 # routed database for the ECO stage instead of holding the run for the stock 64
 export DETAILED_ROUTE_END_ITERATION = 25

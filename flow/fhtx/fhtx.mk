@@ -44,17 +44,23 @@ fhtx-floorplan:
 fhtx-place:
 	$(FHTX_ORFS) place
 
-fhtx-cts:
-	$(FHTX_ORFS) cts
+fhtx-cts: $(FHTX_RESULTS)/4_cts.odb
 
-# the flow's own make decides whether the tree is out of date
+# the flow's own make decides whether the tree is out of date by dates; the tree is also built
+# again when the content of its own scripts or settings changes
+FHTX_CTS_INPUTS = flow/fhtx/config.mk flow/fhtx/post_cts.tcl flow/fhtx/clock_balance.tcl \
+  flow/fhtx/partition_taps.tcl flow/fhtx/scan_restitch.tcl flow/fhtx/hold_fix.tcl $(FHTX_SDC)
 .PHONY: fhtx-force
 $(FHTX_RESULTS)/4_cts.odb: fhtx-force $(FHTX_VIEW_TARGET)
+	mkdir -p $(FHTX_WORK)
+	cat $(FHTX_CTS_INPUTS) | md5sum > $(FHTX_WORK)/cts.inputs.new
+	cmp -s $(FHTX_WORK)/cts.inputs.new $(FHTX_WORK)/cts.inputs || rm -f $(FHTX_RESULTS)/4_1_cts.odb $(FHTX_RESULTS)/4_cts.odb
+	mv $(FHTX_WORK)/cts.inputs.new $(FHTX_WORK)/cts.inputs
 	$(FHTX_ORFS) cts
 
 # global routing by the project's own step, see global_route_step.tcl
 $(FHTX_RESULTS)/5_1_grt.odb: $(FHTX_RESULTS)/4_cts.odb flow/fhtx/global_route_step.tcl flow/fhtx/pre_global_route.tcl \
-  flow/fhtx/hold_fix.tcl flow/fhtx/config.mk
+  flow/fhtx/hold_fix.tcl flow/fhtx/broadcast.tcl flow/fhtx/global_route_final.tcl flow/fhtx/config.mk
 	$(FHTX_ORFS) run RUN_SCRIPT=flow/fhtx/global_route_step.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 fhtx-route: $(FHTX_RESULTS)/5_1_grt.odb

@@ -1,5 +1,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
+source flow/fhtx/broadcast.tcl
+::broadcast_build
+detailed_placement
+check_placement -verbose
 source flow/fhtx/pre_global_route.tcl
 
 # This step replaces the flow's own, whose incremental routes around power recovery and antenna

@@ -12,6 +12,8 @@ estimate_parasitics -placement
 # Each leaf group is delayed towards a common arrival, because the tree builder leaves the
 # registers below clock gates, the free ones and the partitions' up to 156 ps apart at SS (run 8).
 source flow/fhtx/clock_balance.tcl
+source flow/fhtx/partition_taps.tcl
+::partition_taps
 ::balance_clock_tree
 report_clock_skew
 
