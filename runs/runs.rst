@@ -379,8 +379,28 @@ Commits name the RTL and scripts that the run used.
      - 
      - 8,722 hold delay cells; first route 486; M3 and M4 at the elbow
      - c1d577e and 9ad9362 on run 15's tree; ``fhtx-route-15.rst``
+   * - 16
+     - ``fhtx``
+     - tree, the builder's own latency balancing off
+     - -153.3
+     - -5,140
+     - -42.9
+     - 
+     - 
+     - groups 913 to 952 ps after 3,626 balancing buffers (run 15: 960 to 998); 5,332 hold delay cells
+     - 0e96038
+   * - 16
+     - ``fhtx``
+     - global route, broadcast trunks, 50 router iterations
+     - -89.0
+     - -1,522
+     - -28.2
+     - 0
+     - 
+     - 7,843 hold delay cells, 9.1% of 86,162 standard cells; the 18 worst are clock gate enables fed by ``desc_valid`` and ``gw_valid``
+     - 0e96038; ``fhtx-route-16.rst``
 
 Records of the runs that decided something: ``grid_bank-placement.rst``
 (runs 1 to 3), ``fhtx-placement.rst`` (runs 4 to 8), ``fhtx-route.rst``
-(runs 9 and 10), ``fhtx-route-11.rst`` (run 11), ``fhtx-route-12.rst`` (run 12), ``fhtx-route-13.rst`` (runs 13 and 13b), ``fhtx-route-14.rst`` (run 14 and placement trial 15a), ``fhtx-route-15.rst`` (runs 15, 15b and 15c),
+(runs 9 and 10), ``fhtx-route-11.rst`` (run 11), ``fhtx-route-12.rst`` (run 12), ``fhtx-route-13.rst`` (runs 13 and 13b), ``fhtx-route-14.rst`` (run 14 and placement trial 15a), ``fhtx-route-15.rst`` (runs 15, 15b and 15c), ``fhtx-route-16.rst`` (run 16),
 ``bench-latency-constant.rst`` and ``bench-mutants.rst``.

@@ -1,0 +1,106 @@
+Run 16: broadcast trunks, the router's iterations, the tree builder's own balancing off
+=====================================================================================
+
+Run 16 starts from run 15's placement (``3_place.odb`` of 25a42d6, which no
+change below touches). It ran ``make fhtx-cts`` and ``make
+build/fhtx/results/asap7/fhtx/base/5_1_grt.odb`` at 0e96038 with nothing
+set on make's command line. The figures are the tool's lines from the logs
+under ``build/fhtx/logs/asap7/fhtx/base`` and reports read from the
+databases with the flow's own parasitics.
+
+What run 15c's paths showed
+---------------------------
+
+Run 15c's global route (``fhtx-route-15.rst``) ended at -168.5 ps. Its 300
+worst endpoints, read from its database on the route's parasitics:
+
+- 141 were write data pins of bank 4 and 16 of bank 3. The worst, bit 348,
+  left ``u_grid_write.wr_data[348]`` at x 103 um and reached bank 4's pin
+  at x 577 um through a chain of eight BUFx2 and BUFx3 cells up to 120 um
+  apart that the placement's repair had left, one of them driving 40.6 fF
+  with a 417 ps slew: 750 ps of wire and buffers in a 904 ps period.
+- 99 were lane data returns into ``u_gather``.
+- The rest were clock gate enables fed by inputs: ``desc_valid`` into
+  ``u_release.u_hold_gate`` and ``gw_valid`` into ``u_grid_write``'s entry
+  gates.
+
+The clock paths of the same report were up to 30 cells deep. The tree builder
+had put 17 buffers (410 ps at SS) at the root of its register tree and up to
+11 more on gated branches, balancing its register tree against the clock
+gates and partitions. ``clock_balance.tcl`` then added its own 3,704, so the
+latest group arrived at 998 ps, more than a period after the ``clk`` pin.
+The tree builder also counted clock gates as macro sinks and grouped them by
+four over up to 372 um.
+
+The global route's overflow (486 on the first route, 443 on the second) lay
+on M3 and M4 at the central channel's mouth, with M6 and M7 at 11% and 2%
+use. The router ran only three extra iterations, a bound set in run 9, when
+the overflow was about 95,000.
+
+Fixes (0e96038)
+---------------
+
+- ``broadcast.tcl``, at the start of the global-route step: every net that
+  reaches three or more partitions loses its placement buffers and becomes a
+  trunk along the spine, at a height of its own, with a BUFx6f every 80 um
+  east and west of its driver, each load hung on the segment above it.
+- ``GLOBAL_ROUTE_ARGS``: 50 congestion iterations, the router's default.
+- ``CTS_ARGS``: ``-delay_buffer_derate 0``, and macro clusters of at most
+  10 sinks within 60 um.
+- ``partition_taps.tcl``: a partition's ``clk`` pin moves up the tree while
+  the partition is the latest group.
+
+A scratch trial on run 15c's tree (its ``4_cts.odb``) with the trunks, before
+the commit, gave on the first global route setup -151.9 ps against 15c's
+-181.5 ps, with no write data pin among the 60 worst endpoints, and with 50
+iterations zero overflow after five extra iterations, in 1 min 42 s.
+
+The tree
+--------
+
+::
+
+   clock_balance: before: 2414 groups, mean arrival at SS from 726.6 to 923.1 ps, median 829.3
+   clock_balance: 3626 buffers added
+   clock_balance: after: 2414 groups, mean arrival at SS from 913.1 to 951.5 ps, median 928.5
+   hold_fix: 5332 delay cells added, 24 endpoints left for setup or as outputs
+   worst slack max -153.32, worst slack min -42.86, tns max -5140.48
+
+The groups arrive about 45 ps earlier than in run 15 (960 to 998 ps). No
+partition pin moved: the partitions' registers (730 to 783 ps) were earlier
+than the top's latest group. Still 208 buffers named ``delaybuf`` stand in
+the macro tree: the builder delays the clock gates' branches by the
+partitions' insertion delay of 236 ps, which it reads from their views,
+without counting what lies below each gate.
+
+Global route
+------------
+
+::
+
+   broadcast: 393 nets rebuilt as trunks, 7542 buffers removed, 2064 repeaters added
+   first route:  overflow 0 (after five extra iterations), setup -173.0 ps, hold -54.4 ps
+   repair_design: 3,571 buffers in 2,006 nets, 80 resized, 2,341 s
+   repair_timing: 300 moves, 297 s
+   hold_fix: 2511 delay cells added, 29 endpoints left for setup or as outputs
+   second route: overflow 0
+   setup -88.97 ps (TNS -1,521.6 ps), hold -28.19 ps
+   clock_balance: final global route: 2414 groups, mean arrival at SS from 879.3 to 1017.5 ps, median 977.1
+
+Against run 15c the overflow went from 443 to 0, setup from -168.5 to
+-89.0 ps and total negative slack from -19,885 to -1,522 ps. The 18 worst
+endpoints are all clock gate enables fed by inputs (``u_release.u_hold_gate``
+from ``desc_valid``, -89.0 ps; ``u_grid_write``'s entry gates from
+``gw_valid``, -83.3 ps); the next, ``u_release.cr_section``, miss by
+27.8 ps. The top holds 7,843 hold delay cells, 9.1% of its 86,162 standard
+cells (taps excluded), against 8,722 (9.8%) in run 15c.
+
+The slew repair took 39 minutes and most of its 3,571 buffers went beside
+partition pins: the partition's view limits each input's transition to
+60 ps, and a scratch report of the trunks on a global route counted 3,023
+partition pins over it (48 ps with the 20% margin). The trunks now end in a
+buffer beside each partition pin (next run). The groups spread over 138 ps
+on the route's parasitics, against 38 ps on placement estimates; the balance
+is still made on estimates.
+
+Detailed routing was not started: setup is 89 ps short.
