@@ -173,10 +173,12 @@ and names the run.
        Clocking). Routing the tree first and balancing it on the detailed
        route's extraction are not yet built.
      - ``make measure-clocks`` on the routed database; sign-off ``clocks``
-     - open: run 15's balance put 2,414 groups within 38.3 ps at SS on
-       placement estimates; its worst setup paths after the tree are clock
-       gates' enables, whose gates sit up to 257 ps of subtree above their
-       registers (runs/fhtx-route-15.rst)
+     - open: run 16's balance put 2,414 groups within 38.4 ps at SS on
+       placement estimates, and they spread over 138 ps on its global route;
+       trial 16c found the route's setup repair swapping balancing buffers to
+       SLVT, and the tree's buffers are now kept out of the repairs (trial
+       16d: 86 ps on the route). The worst setup paths are clock gate enables
+       fed by inputs (runs/fhtx-route-16.rst)
    * - R14
      - 26,592 of the top's 94,672 cells are hold delay cells (run 11), and
        every partition input carries delay cells because its minimum input
@@ -187,10 +189,10 @@ and names the run.
        restitched by clock group after the tree.
      - hold at FF in sign-off and flat timing; hold cell count in the runs
        table
-     - open: with the chains stitched again by leaf net after the tree
-       (1ad887e) run 15 took 5,873 hold delay cells at the tree (6.8% of
-       86,207 standard cells) and 7,655 after its global route, against
-       20,171 in run 14; sign-off's hold is not yet run
+     - open: run 16 holds 7,843 hold delay cells after its global route,
+       9.1% of 86,162 standard cells (run 14: 20,171); trial 16c, with the
+       clock gates as the last stage above their registers, 4,130 (5.1%)
+       with hold met within 1.4 ps; sign-off's hold is not yet run
    * - R15
      - The partition is timed with a BUFx4 at each pin, but the top drove
        bank 4's write inputs through 112.5 fF into a delay cell, 872 ps
@@ -200,7 +202,10 @@ and names the run.
        partition's constraints and its views' Liberty, so the top's repair
        and sign-off hold it (specification, Partition budgets).
      - per-bank table at SS with flat extracted parasitics; hold at FF
-     - open
+     - open: the write broadcast is built as repeated trunks with a buffer
+       beside each partition pin (``broadcast.tcl``); run 16's write data
+       left the worst endpoints on the global route, whose worst is -89.0 ps
+       on clock gate enables (runs/fhtx-route-16.rst); not yet extracted
    * - R16
      - Run 11's global route overflowed by 3,824, 3,360 of it on 19 scan and
        clock nets taken across partitions; two detailed-route iterations left
@@ -212,9 +217,9 @@ and names the run.
      - floorplan check item ``crossings`` on the global and detailed routes
        (it finds 6 nets on run 11's routed database); overflow and DRC count
        in the runs table; sign-off routing, drc and lvs
-     - open: ``crossings`` passes on run 15's global route (0 nets); its
-       overflow is 3,402, on M6 and M7 over the release unit's gated clock
-       nets (runs/fhtx-route-15.rst)
+     - open: run 16's global route has no overflow (run 15c: 443), with
+       the router's 50 congestion iterations; its detailed route is the
+       first on the required outline (runs/fhtx-route-16.rst)
    * - R17
      - The top's static drop is 2.49% on VDD and 2.75% on VSS against 2%
        (run 11).

@@ -549,7 +549,16 @@ the channels allow. The farthest pins, those of banks 0 and 5 at the west end,
 are about 400 um from the lane registers either way.
 
 The grid write enters on the west edge at the spine's height, on M4, and its
-broadcast runs the length of the spine. The descriptor, symbol-time, fabric,
+broadcast runs the length of the spine. Before global routing, every net
+that reaches three or more partitions, the 384 write data bits among them
+(393 nets in run 16), is built again as a trunk: it runs east and west from
+its driver at a height of its own in the spine, with a BUFx6f every 80 um,
+and each partition pin hangs on the segment above it. A write data bit
+crosses the 470 um from the write register to bank 4 in six stages; the
+placement's repair had left chains of BUFx2 and BUFx3 up to 120 um apart,
+750 ps in all (run 15c). Each partition pin also needs a buffer of its own
+beside it, since the partition's view limits an input's transition to 60 ps
+(Partition budgets). The descriptor, symbol-time, fabric,
 clock, reset and the top's own scan pins, and bank 3's scan pins, 242 pins,
 sit on the south edge in the channel between banks 2 and 3, on every second
 track of M3, M5 and M7 (346 slots). Each other partition's four
@@ -603,7 +612,7 @@ balances its own registers against each partition's ``clk`` pin plus the
 insertion delay that the partition's view reports, so registers on both
 sides of a crossing see the same edge.
 
-The top's tree is built in four steps:
+The top's tree is built in these steps:
 
 #. Clock gates are cloned by location before the tree is built. Each gate
    whose registers spread over more than 80 um (half perimeter), about what
@@ -611,34 +620,53 @@ The top's tree is built in four steps:
    the longer side until each part fits, and each part gets its own copy of
    the gate at its centre. A section store entry's gate reached over about
    210 x 30 um and three buffer levels, about 240 ps below the gate (run 11).
-   At 40 um, 162 gates took 1,388 copies (run 14a, a placement trial).
 #. The tree builder builds the trunk and the leaf trees from the ``clk`` pin,
-   with BUFx12 and BUFx8 cells and its non-default rule (double spacing) on
-   the root nets. Before global routing the rule stays on the trunk's nets
-   (43) and comes off every net below a clock gate (1,448): the release
-   unit's 432 gates crowd M6 and M7 beneath the notch, where run 15's
-   global route overflowed.
-#. The tree is routed on M6 and M7 only, and estimated on M6's values until
-   it is routed, so that its wires keep off the signal nets' crowded lower
-   layers and the estimate holds: the groups ended global routing within
-   91 ps with M6 and M7, against 185 ps with M4 and up (runs 13b and 11).
-#. After the tree is built, a script of the flow groups the sinks, the
-   registers on each leaf net and each partition's pin with its view's
-   insertion delay added, and delays every group that arrives more than 10 ps
-   before the latest group's mean arrival at SS, first ahead of whole clock
-   gates and then ahead of single leaf buffers, one buffer a round. The
-   target is the latest group, because a group later than the target is
-   never corrected and sets the skew; the partitions, with their own trees
-   below the pin, are usually the latest.
+   with BUFx12 and BUFx8 cells, clock gates counted as macro sinks in clusters
+   of at most 10 within 60 um, and its own balancing of the register tree
+   against the gates and partitions off (``-delay_buffer_derate 0``): in
+   run 15 that balancing put 17 buffers, 410 ps at SS, at the register tree's
+   root, and the latest group came at 998 ps. Before global routing the
+   builder's non-default rule (double spacing) stays on the trunk's nets and
+   comes off every net below a clock gate, whose number crowded M6 and M7
+   beneath the notch (run 15).
+#. The tree is routed on M4 to M7. On M6 and M7 alone the release unit's
+   gated nets overflowed by 1,896 (run 15b). It is estimated on M6's values
+   until it is routed.
+#. Each partition's ``clk`` pin moves up the tree, within 150 um of the new
+   driver, while the partition is the latest group (``partition_taps.tcl``).
+#. A script of the flow groups the sinks, the registers on each leaf net and
+   each partition's pin with its view's insertion delay added, and delays
+   every group towards the latest group's mean arrival at SS: first each tree
+   cell gets one BUFx4 for each 30 ps that the earliest sink below it still
+   lacks, less what its ancestors got, so that delay shared by a subtree goes
+   in once; then rounds of one buffer ahead of whole clock gates and of
+   single leaf buffers bring every group within 10 ps. The target is the
+   latest group, because a group later than the target is never corrected and
+   sets the skew.
 #. The scan chains are then stitched again by leaf net (Test), before hold
-   is repaired.
+   is repaired. The tree's buffers are kept out of every later repair: in
+   trial 16c the global route's setup repair swapped chains of balancing
+   buffers to SLVT, and 171 groups came out more than 40 ps early.
 
-The balance is made on placement estimates, which missed run 11's extracted
-arrivals by 137 ps on average with a 48 ps scatter, so the target of 45 ps of
-skew across both levels on the routed database is not yet met by
-construction. Routing the tree first, fixing its routes, and correcting the
-balance on the detailed route's extraction as a scripted stage are the next
-steps.
+The balance is made on placement estimates. On trial 16c's global route the
+estimate with M6's values read the groups 62.7 ps early on average with a
+scatter of 8.5 ps, so the balance holds to about that scatter where the
+repairs leave the tree alone; the 45 ps of skew across both levels on the
+routed and extracted database is not yet shown. Routing the tree first,
+fixing its routes, and correcting the balance on the detailed route's
+extraction as a scripted stage are the next steps.
+
+The enables of the clock gates that inputs feed (``desc_valid`` into the
+descriptor holding register's gate, ``gw_valid`` into the grid write entries'
+gates) are the top's worst setup paths (run 16: -89.0 ps on the global
+route). An input's delay counts from the mean clock arrival at the top's
+registers, read at one register, so the 5% derates fall on the whole clock
+path of that register and of the gate, about 800 ps each, with no common
+path to credit back; and a gate's clock comes ahead of its registers' by its
+own delay and any buffers below it. Gates made the last stage above their
+registers (trial 16c) removed the buffers below them, but the copies spread
+the enable over more loads and setup did not improve. These paths stay
+open.
 
 Inside a partition, SRAM clock pins hang on the register tree. Clock gates
 (``clock_gate``) sit in front of the lane buffer entries, the write buffer,

@@ -104,3 +104,89 @@ on the route's parasitics, against 38 ps on placement estimates; the balance
 is still made on estimates.
 
 Detailed routing was not started: setup is 89 ps short.
+
+Trial 16c: clock gates as the last stage, no insertion delay, balance by subtree
+-----------------------------------------------------------------------------------
+
+A trial in a second checkout of 0e96038 with these changes, from run 16's
+placement, ``make fhtx-cts`` and the global-route step with the checkout's
+own build folder (``FHTX_VIEW_TARGET`` empty, so that it read the main build's
+partition views, and 6 and 8 threads):
+
+- ``gate_leaves.tcl``, in the tree step before the balance: the tree
+  builder's buffers below every clock gate are removed, the gate's registers
+  split by location into parts of at most 24, and each part gets a copy of
+  the gate at its centre, sized to its load (ICGx2, ICGx3, ICGx5);
+- ``-no_insertion_delay`` for the tree builder, so that it no longer delays
+  the gates' branches by the partitions' insertion;
+- ``balance_hierarchy`` in ``clock_balance.tcl``: each tree cell first gets
+  one BUFx4 for each 30 ps that the earliest sink below it lacks, less what
+  its ancestors got, before the group rounds;
+- ``broadcast.tcl`` ends every trunk in a BUFx2 beside each partition pin.
+
+::
+
+   gate_leaves: 723 clock gates, 3324 buffers below them removed, 445 copies added,
+     1168 gates now drive their registers directly
+   partition_taps: latest top group 743.8 ps, partition pins wanted by 507.6 ps
+     (seven of the eight pins moved one to three levels up)
+   clock_balance: before: 1383 groups, mean arrival at SS from 536.6 to 815.9 ps, median 635.5
+   clock_balance: subtrees: 761 buffers
+   clock_balance: 4473 buffers added
+   clock_balance: after: 1383 groups, mean arrival at SS from 805.9 to 838.4 ps, median 818.5
+   hold_fix: 3095 delay cells added, 0 endpoints left
+   after the tree: setup -120.4 ps, hold +5.4 ps, TNS -4,478 ps
+   broadcast: 393 nets rebuilt as trunks, 7558 buffers removed,
+     2064 repeaters and 3144 pin buffers added
+   first route: overflow 0, setup -169.9 ps, hold -30.2 ps
+   repair_design: 205 buffers in 150 nets, 145 s (run 16: 3,571 buffers, 2,341 s)
+   repair_timing: 357 cells resized, 334 of them to another threshold voltage
+   hold_fix: 1035 delay cells added, 0 endpoints left
+   second route: overflow 0, setup -164.75 ps (TNS -9,015 ps), hold -1.34 ps
+   clock_balance: final global route: 1383 groups from 760.6 to 914.9 ps, median 870.0
+
+The top holds 4,130 hold delay cells, 5.1% of its 80,295 standard cells
+(run 16: 7,843, 9.1%), and hold is met within 1.4 ps. The groups arrive
+about 110 ps earlier than in run 16. Setup is worse: the 20 worst endpoints
+are the input-fed gates again, now split into copies (``u_grid_write``'s
+entry gates: 16 copies on one enable, -161.2 ps; ``u_release.u_hold_gate``,
+-164.8 ps), and the input delay's reference register and those gates lie in
+different branches of the tree, so the 5% derates count on about 800 ps of
+clock path on each side.
+
+The groups spread over 154 ps on the route, against 32 ps after the balance.
+Read on the same placement estimate, the groups of the tree step's database
+and of the global-route step's differed by -18.8 ps on average (standard
+deviation 19.0 ps), 171 groups by more than 40 ps and up to 108 ps: the
+setup repair of the global-route step had swapped chains of balancing
+buffers and clock gates from LVT to SLVT (``clkbal_*`` BUFx4 and
+``ICGx3_ASAP7_75t_L`` read back as ``_SL``). The placement estimate's own
+error against the route's parasitics is small beside that: 62.7 ps on
+average (standard deviation 8.5 ps) with M6's values, 23.8 ps (5.3 ps) with
+M5's.
+
+Trial 16d: the tree's cells kept out of the repairs
+---------------------------------------------------
+
+The global-route step again from trial 16c's tree, with ``set_dont_touch``
+on the clock tree's cells around the slew, setup and hold repairs. With the
+clock gates among them the slew repair stopped (``RSZ-3006``, no buffer
+could go ahead of a gate's enable), so the gates were left out and only the
+tree's 4,916 buffers kept::
+
+   repair_timing: 339 cells resized, 316 to another threshold voltage
+   hold_fix: 1063 delay cells added, 2 endpoints left
+   second route: overflow 0, setup -148.95 ps (TNS -4,923 ps), hold -13.93 ps
+   clock_balance: final global route: 1383 groups from 831.6 to 917.6 ps, median 883.6
+
+The groups' spread on the route fell from 154 to 86 ps and total negative
+slack from -9,015 to -4,923 ps; the worst endpoints are still the gates fed
+by ``desc_valid`` (-149.0 ps) and ``gw_valid`` (-88.8 ps).
+
+What the flow keeps
+-------------------
+
+The clock gates as the last stage and ``-no_insertion_delay`` did not improve
+setup, and are not in the flow. The pin buffers of the trunks, the balance by
+subtree and the tree's buffers kept out of the repairs (in the tree step as
+well as the global-route step) are, from 16e's commit on.

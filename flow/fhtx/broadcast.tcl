@@ -2,7 +2,9 @@
 # repair left them as chains of BUFx2 and BUFx3 up to 120 um apart, and a write data bit to bank 4
 # took 750 ps over 470 um on the global route's parasitics (run 15c, the worst path at -168.5 ps).
 # Each trunk runs east and west from its driver at a height of its own in the spine, with a
-# repeater every FHTX_BROADCAST_STEP um, and every load hangs on the trunk segment above it.
+# repeater every FHTX_BROADCAST_STEP um, and every load hangs on the trunk segment above it. A
+# partition's pin gets a buffer of its own beside it, because the view limits its transition to
+# 60 ps: without them the slew repair on the global route took 39 minutes and 3,571 buffers (run 16).
 proc ::broadcast_is_buffer { inst } {
   set master [[$inst getMaster] getName]
   return [expr { [string match BUF* $master] && ![string match clk* [$inst getName]] }]
@@ -21,6 +23,8 @@ proc ::broadcast_build { } {
   set block [ord::get_db_block]
   set step [ord::microns_to_dbu $::env(FHTX_BROADCAST_STEP)]
   set master [[ord::get_db] findMaster $::env(FHTX_BROADCAST_BUFFER)]
+  set tap_master [[ord::get_db] findMaster $::env(FHTX_BROADCAST_TAP)]
+  set taps 0
 
   # the spine lies on the bottom row of partitions, beneath the notch
   set low 0
@@ -146,10 +150,24 @@ proc ::broadcast_build { } {
           $buffer setPlacementStatus PLACED
           incr added
         }
-        $iterm connect $net
+        if { [[[$iterm getInst] getMaster] getType] eq "BLOCK" } {
+          set tap [odb::dbInst_create $block $tap_master "broadcast_tap_${rebuilt}_$taps"]
+          [$tap findITerm A] connect $net
+          set tap_net [odb::dbNet_create $block "broadcast_tap_net_${rebuilt}_$taps"]
+          [$tap findITerm Y] connect $tap_net
+          $iterm connect $tap_net
+          lassign [$iterm getAvgXY] found px py
+          # beside the pin, on the spine's side of the partition's edge
+          $tap setLocation $px [expr { $py > $y ? $py - 2000 : $py + 500 }]
+          $tap setPlacementStatus PLACED
+          incr taps
+        } else {
+          $iterm connect $net
+        }
       }
     }
     incr rebuilt
   }
-  puts "broadcast: $rebuilt nets rebuilt as trunks, $removed buffers removed, $added repeaters added"
+  puts "broadcast: $rebuilt nets rebuilt as trunks, $removed buffers removed, $added repeaters and $taps\
+    pin buffers added"
 }

@@ -138,6 +138,74 @@ proc ::balance_round { groups_var target tolerance buffer {parasitics -placement
   return $inserted
 }
 
+# Delay that a whole subtree lacks goes in once, ahead of the subtree's top cell: each clock tree
+# cell gets as many buffers as the earliest sink below it still lacks, less what its ancestors got.
+# Group by group alone, run 16b took over 1,100 buffers in each of its first five rounds. The step
+# is set above one buffer's delay, so that no sink is pushed past the target.
+proc ::balance_hierarchy { target buffer step bank_offset } {
+  set block [ord::get_db_block]
+  set parent [dict create]
+  set need [dict create]
+  set order {}
+  set queue [list [list [$block findNet clk] ""]]
+  while { [llength $queue] } {
+    lassign [lindex $queue 0] net above
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [string match BUF* $master] || [string match ICG* $master] } {
+        set output [$inst findITerm [expr { [string match ICG* $master] ? "GCLK" : "Y" }]]
+        if { [$output getNet] eq "NULL" } {
+          continue
+        }
+        dict set parent $inst $above
+        lappend order $inst
+        lappend queue [list [$output getNet] $inst]
+        continue
+      }
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if { $pin eq "" || $above eq "" } {
+        continue
+      }
+      set lack [expr { $target - [get_property $pin arrival_max_rise] }]
+      if { [string match grid_bank* $master] } {
+        set lack [expr { $lack - $bank_offset }]
+      }
+      # the least lack is carried up until an ancestor already has less
+      set up $above
+      while { $up ne "" && (![dict exists $need $up] || [dict get $need $up] > $lack) } {
+        dict set need $up $lack
+        set up [dict get $parent $up]
+      }
+    }
+  }
+
+  set applied [dict create]
+  set inserted 0
+  foreach inst $order {
+    set above [dict get $parent $inst]
+    set given [expr { $above eq "" ? 0.0 : [dict get $applied $above] }]
+    if { ![dict exists $need $inst] } {
+      dict set applied $inst $given
+      continue
+    }
+    set count [expr { int(floor(([dict get $need $inst] - $given) / $step)) }]
+    set input "[$inst getName]/[expr { [string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A" }]"
+    for { set i 0 } { $i < $count } { incr i } {
+      insert_buffer -buffer_cell $buffer -load_pins [get_pins $input] \
+        -buffer_name "${::balance_prefix}_${::balance_added}" -net_name "${::balance_prefix}_net_${::balance_added}"
+      incr ::balance_added
+      incr inserted
+    }
+    dict set applied $inst [expr { $given + max($count, 0) * $step }]
+  }
+  return $inserted
+}
+
 # The tree builder counts neither what lies below a clock gate nor the insertion delay behind a
 # partition's clk pin, so every leaf group is delayed here towards a common arrival at SS.
 proc ::balance_clock_tree { {parasitics -placement} } {
@@ -179,6 +247,12 @@ proc ::balance_clock_tree { {parasitics -placement} } {
 
   set ::balance_added 0
   set ::balance_prefix [expr { $parasitics eq "-placement" ? "clkbal" : "clkbal_grt" }]
+  if { $parasitics eq "-placement" } {
+    set inserted [::balance_hierarchy $target $buffer $::env(CLOCK_BALANCE_STEP) $bank_offset]
+    estimate_parasitics -placement
+    puts "clock_balance: subtrees: $inserted buffers"
+    ::balance_report $groups "subtrees balanced"
+  }
   for { set round 1 } { $round <= $rounds } { incr round } {
     set inserted [::balance_round gates $target $tolerance $buffer $parasitics]
     puts "clock_balance: clock gates, round $round: $inserted buffers"
@@ -198,4 +272,33 @@ proc ::balance_clock_tree { {parasitics -placement} } {
 
   puts "clock_balance: $::balance_added buffers added"
   ::balance_report $groups after
+}
+
+# the clock tree's buffers, from the clk net down to the registers and partitions; the clock gates are
+# left out, since a cell kept untouched also keeps the resizer from buffering its inputs (RSZ-3006 on
+# a gate's enable in run 16d)
+proc ::clock_tree_cells { } {
+  set cells {}
+  set queue [list [[ord::get_db_block] findNet clk]]
+  while { [llength $queue] } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [string match BUF* $master] || [string match ICG* $master] } {
+        if { [string match BUF* $master] } {
+          lappend cells [get_cells [$inst getName]]
+        }
+        set output [$inst findITerm [expr { [string match ICG* $master] ? "GCLK" : "Y" }]]
+        if { [$output getNet] ne "NULL" } {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $cells
 }

@@ -97,6 +97,9 @@ export CLOCK_BALANCE_PERCENTILE = 100
 export CLOCK_BALANCE_TOLERANCE = 10
 export CLOCK_BALANCE_ROUNDS = 8
 export CLOCK_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
+# whole subtrees are delayed first, one buffer for each 30 ps that their earliest sink lacks, which is
+# above a BUFx4's 23 to 29 ps at SS so that no sink overshoots
+export CLOCK_BALANCE_STEP = 30
 # FHTX_GRT_BALANCE = 1 balances the groups again in the global-route step, on the routes'
 # parasitics, and FHTX_CTS_HOLD_FIX = 0 leaves hold to that step. Run 13 tried both: the balance
 # held only until the delay cells and the second full route moved the clock's routes (groups
@@ -132,6 +135,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # nets to three or more partitions become repeated trunks along the spine, see broadcast.tcl
 export FHTX_BROADCAST_STEP = 80
 export FHTX_BROADCAST_BUFFER = BUFx6f_ASAP7_75t_L
+export FHTX_BROADCAST_TAP = BUFx2_ASAP7_75t_L
 # slew is repaired 20% under the limit: on run 11's extracted wires 788 pins broke the 320 ps
 # limit at SS after the repair on the global route's parasitics
 export SLEW_MARGIN = 20

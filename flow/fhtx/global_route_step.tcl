@@ -49,6 +49,11 @@ if { $::env(FHTX_GRT_REPAIR) } {
   estimate_parasitics -global_routing
   unset_dont_use [get_lib_cells */HB*]
 
+  # The clock's buffers are kept out of the repairs: run 16c's setup repair swapped clock buffers and
+  # gates to SLVT, and 171 leaf groups came out over 40 ps earlier, up to 108 ps.
+  set clock_cells [::clock_tree_cells]
+  set_dont_touch $clock_cells
+  puts "global_route_step: [llength $clock_cells] clock tree buffers kept out of the repairs"
   repair_design_helper
   global_route -start_incremental
   detailed_placement
@@ -60,6 +65,7 @@ if { $::env(FHTX_GRT_REPAIR) } {
   repair_timing_helper -setup -max_iterations $::env(FHTX_GRT_REPAIR_MOVES)
   source flow/fhtx/hold_fix.tcl
   ::hold_fix holdfix_grt -global_routing
+  unset_dont_touch $clock_cells
 
   # The design is saved here and legalized and routed again in full, because the router knows
   # nothing of the delay cells' nets and detailed placement inside an incremental route stopped

@@ -21,6 +21,9 @@ source flow/fhtx/scan_restitch.tcl
 estimate_parasitics -placement
 
 unset_dont_use [get_lib_cells */HB*]
+# the balanced tree's buffers stay as they are, see global_route_step.tcl
+set clock_cells [::clock_tree_cells]
+set_dont_touch $clock_cells
 repair_timing_helper -setup
 
 # a restart point for the hold stage below
@@ -34,6 +37,7 @@ if { $::env(FHTX_CTS_HOLD_FIX) } {
   source flow/fhtx/hold_fix.tcl
   ::hold_fix
 }
+unset_dont_touch $clock_cells
 
 detailed_placement
 check_placement -verbose
