@@ -142,6 +142,8 @@ export SLEW_MARGIN = 20
 export FHTX_GRT_REPAIR = 1
 export FHTX_GRT_REPAIR_MOVES = 300
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose -allow_congestion
-# detailed routing is bounded to 25 iterations, so that a few nets that cannot close leave a
-# routed database for the ECO stage instead of holding the run for the stock 64
-export DETAILED_ROUTE_END_ITERATION = 25
+# Detailed routing is bounded, so that a few nets that cannot close leave a routed database for the
+# ECO stage. Run 16's route reached 31 violations in its first twelve iterations (86 minutes on
+# 12 threads, 25 GB); the thirteenth, the router's first on stubborn tiles, grew past 43 GB and the
+# machine's 47 GB stopped it, so the route ends after twelve.
+export DETAILED_ROUTE_END_ITERATION = 12
