@@ -183,10 +183,51 @@ The groups' spread on the route fell from 154 to 86 ps and total negative
 slack from -9,015 to -4,923 ps; the worst endpoints are still the gates fed
 by ``desc_valid`` (-149.0 ps) and ``gw_valid`` (-88.8 ps).
 
+Trial 16e: the committed flow of 3893613
+----------------------------------------
+
+The same second checkout, its flow files equal to 3893613's (run 16's flow
+with the pin buffers, the balance by subtree and the tree's buffers kept
+out of the repairs in both steps), from run 16's placement::
+
+   clock_balance: 1828 buffers added (run 16: 3,626)
+   clock_balance: after: 2414 groups, mean arrival at SS from 913.1 to 959.1 ps, median 927.9
+   hold_fix: 4949 delay cells added, 8 endpoints left
+   after the tree: setup -96.8 ps (run 16: -153.3), hold -5.7 ps (-42.9), TNS -1,404 ps (-5,140)
+   broadcast: 393 nets rebuilt as trunks, 7566 buffers removed, 2064 repeaters and 3144 pin buffers added
+   first route: overflow 0, setup -98.0 ps, hold -24.4 ps
+   repair_design: 246 buffers in 179 nets, 179 s; 5,703 tree buffers kept out
+   hold_fix: 2909 delay cells added, 11 endpoints left
+   second route: overflow 0, setup -107.1 ps (TNS -4,232 ps), hold -19.1 ps
+   clock_balance: final global route: 2414 groups from 955.9 to 1033.3 ps, median 990.0
+
+Against run 16 the tree step is better by 57 ps of setup and 37 ps of hold,
+and the groups spread over 77 ps on the route against 138. The global route
+ends 18 ps worse in setup (-107.1 against -89.0 ps) and with 7,858 hold
+delay cells (9.3% of 84,209 standard cells). The worst endpoints are
+``u_release.u_hold_gate`` from ``desc_valid`` (-107.1 ps), and the write
+data of bank 4 is back among them (-84.7 ps): the BUFx2 beside each pin adds
+its own delay to the trunk's last segment. The gates fed by ``gw_valid``
+miss by up to 58.7 ps.
+
 What the flow keeps
 -------------------
 
 The clock gates as the last stage and ``-no_insertion_delay`` did not improve
 setup, and are not in the flow. The pin buffers of the trunks, the balance by
 subtree and the tree's buffers kept out of the repairs (in the tree step as
-well as the global-route step) are, from 16e's commit on.
+well as the global-route step) are, from 3893613 on. The pin buffer's size
+and the input-fed gates' enables are what trial 16e leaves to the next run.
+
+Detailed route of run 16
+------------------------
+
+Run 16's global-route database was routed in detail with the flow's route
+stage (``make fhtx`` at d6f6740, 12 threads). The router brought the
+violations from 46,769 after its first iteration to 9,212, 7,285, 746, 212,
+107, 71, 52, 44, 44 and 31 in the next eleven (86 minutes, up to 25 GB). In
+its thirteenth iteration, the first on stubborn tiles, the process grew past
+43 GB and the kernel stopped it for want of memory, with no database
+written. The route is now bounded to twelve iterations (284557d) and was
+started again from the same global route with the flow's route stage alone,
+since the tree step's inputs had changed since run 16.

@@ -399,8 +399,38 @@ Commits name the RTL and scripts that the run used.
      - 
      - 7,843 hold delay cells, 9.1% of 86,162 standard cells; the 18 worst are clock gate enables fed by ``desc_valid`` and ``gw_valid``
      - 0e96038; ``fhtx-route-16.rst``
+   * - 16c
+     - ``fhtx``
+     - global route, clock gates as the last stage (trial)
+     - -164.8
+     - -9,015
+     - -1.3
+     - 0
+     - 
+     - 4,130 hold delay cells, 5.1% of 80,295 standard cells; balancing buffers swapped to SLVT by the repair
+     - trial checkout of 0e96038; ``fhtx-route-16.rst``
+   * - 16d
+     - ``fhtx``
+     - global route of 16c's tree, tree buffers kept out of the repairs (trial)
+     - -149.0
+     - -4,923
+     - -13.9
+     - 0
+     - 
+     - 4,158 hold delay cells; groups within 86 ps on the route (16c: 154)
+     - trial; ``fhtx-route-16.rst``
+   * - 16e
+     - ``fhtx``
+     - tree and global route of the committed flow
+     - -107.1
+     - -4,232
+     - -19.1
+     - 0
+     - 
+     - 7,858 hold delay cells, 9.3% of 84,209 standard cells; after the tree -96.8 ps, 1,828 balancing buffers
+     - 3893613 in a second checkout; ``fhtx-route-16.rst``
 
 Records of the runs that decided something: ``grid_bank-placement.rst``
 (runs 1 to 3), ``fhtx-placement.rst`` (runs 4 to 8), ``fhtx-route.rst``
-(runs 9 and 10), ``fhtx-route-11.rst`` (run 11), ``fhtx-route-12.rst`` (run 12), ``fhtx-route-13.rst`` (runs 13 and 13b), ``fhtx-route-14.rst`` (run 14 and placement trial 15a), ``fhtx-route-15.rst`` (runs 15, 15b and 15c), ``fhtx-route-16.rst`` (run 16),
+(runs 9 and 10), ``fhtx-route-11.rst`` (run 11), ``fhtx-route-12.rst`` (run 12), ``fhtx-route-13.rst`` (runs 13 and 13b), ``fhtx-route-14.rst`` (run 14 and placement trial 15a), ``fhtx-route-15.rst`` (runs 15, 15b and 15c), ``fhtx-route-16.rst`` (run 16, trials 16c to 16e),
 ``bench-latency-constant.rst`` and ``bench-mutants.rst``.

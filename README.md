@@ -32,10 +32,10 @@ listed below and in `signoff/pending`.
 | Die area (goal) | at most 337,000 um2, 1.4:1 with a 40% x 45% notch | 336,579 um2, 686.45 x 490.32 um, 1.400, 40.0% x 45.0% | `make fhtx-check-outline`, run 15 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +28.5 ps at SS, hold +10.5 ps at FF, mutants 30 of 30 and 20 of 20 | `signoff run signoff/grid_bank.toml --record`, 606a1fe |
 | Top placed, legalized, SS | WNS at least -45 ps | -0.8 ps | run 15, 25a42d6 |
-| Top timing on the global route, SS | met at sign-off | setup -168.5 ps (clock-gate enables), hold -39.1 ps, **open** | run 15c, 9ad9362 |
-| Top hold delay cells | a few percent of the cells | 8,722 after the global route, 9.8% of 89,305 standard cells (after the tree 5,873, 6.8%; run 14: 20,171) | run 15c, 9ad9362 |
-| Top global route overflow | none | 443 after repair and a second route, on M3 and M4 at the elbow, **open** (run 15: 3,402) | run 15c, 9ad9362 |
-| Top detailed route | no violations | not run on the required outline, **open** | |
+| Top timing on the global route, SS | met at sign-off | setup -89.0 ps (clock gate enables fed by `desc_valid` and `gw_valid`), hold -28.2 ps, **open** | run 16, 0e96038 |
+| Top hold delay cells | a few percent of the cells | 7,843 after the global route, 9.1% of 86,162 standard cells, **open** (trial 16c: 5.1%; run 14: 20,171) | run 16, 0e96038 |
+| Top global route overflow | none | 0 (run 15c: 443) | run 16, 0e96038 |
+| Top detailed route | no violations | 31 after twelve iterations, then stopped for memory in the thirteenth, **open** | run 16, d6f6740 |
 | Top sign-off | SIGNOFF PASS | not run on the required outline, **open** | |
 | Flat timing, per-bank table | met at SS and FF | not measured on the required outline, **open** | |
 | Skew across both levels | at most 45 ps at SS | not measured on the required outline, **open** | |
@@ -51,15 +51,13 @@ listed below and in `signoff/pending`.
 - Closed on the top: the RTL at full size and frozen, the bench, coverage and
   mutants, the four-state reset simulation, the constraints of both levels
   and modes, the outline of the requirements (`make fhtx-check-outline`
-  passes 70 items), placement within 1 ps of the period (run 15), and the
-  hold delay cells cut from 20,171 to 5,873 by stitching the chains again by
-  leaf clock net after the tree.
+  passes 70 items), placement within 1 ps of the period (run 15), and a
+  global route without overflow (run 16).
 - Open on the top (each in `signoff/pending` with its best figure): setup
-  on the global route (-168.5 ps in run 15c, clock-gate enables whose gates sit a subtree
-  above their registers, so a designed tree with local gated subtrees is
-  still to be built), global-route overflow (443 in run 15c, on M3 and M4
-  at the elbow), detailed routing, extraction
-  and sign-off, flat timing and the per-bank table, skew across both levels,
+  on the global route (-89.0 ps in run 16, on the enables of clock gates
+  that `desc_valid` and `gw_valid` feed), hold delay cells (9.1%), the
+  detailed route (run 16's first stopped for memory at 31 violations),
+  extraction and sign-off, flat timing and the per-bank table, skew across both levels,
   the static drop on the revised grid, DRC and LVS, the hand-off views of
   the top (`make views` needs the routed top), and release 1.0.
 - Known weaknesses, with their bounds in `doc/integration.rst` (Known
