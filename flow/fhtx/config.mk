@@ -145,5 +145,5 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 # Detailed routing is bounded, so that a few nets that cannot close leave a routed database for the
 # ECO stage. Run 16's route reached 31 violations in its first twelve iterations (86 minutes on
 # 12 threads, 25 GB); the thirteenth, the router's first on stubborn tiles, grew past 43 GB and the
-# machine's 47 GB stopped it, so the route ends after twelve.
-export DETAILED_ROUTE_END_ITERATION = 12
+# machine's 47 GB stopped it, twice. The bound is the last iteration's index, so 11 ends after twelve.
+export DETAILED_ROUTE_END_ITERATION = 11
