@@ -228,6 +228,11 @@ violations from 46,769 after its first iteration to 9,212, 7,285, 746, 212,
 107, 71, 52, 44, 44 and 31 in the next eleven (86 minutes, up to 25 GB). In
 its thirteenth iteration, the first on stubborn tiles, the process grew past
 43 GB and the kernel stopped it for want of memory, with no database
-written. The route is now bounded to twelve iterations (284557d) and was
-started again from the same global route with the flow's route stage alone,
-since the tree step's inputs had changed since run 16.
+written. The route was bounded (284557d) and started again from the same
+global route with the flow's route stage alone, since the tree step's inputs
+had changed since run 16. It repeated the first run's counts exactly, to 31
+violations after twelve iterations, and then ran the thirteenth as well: the
+bound is the last iteration's index, not their number. The kernel stopped
+it again, at 49 GB. The bound is now 11 (5d76b2e), and a third attempt was
+started from the same database at 04:04 UTC; its result is not recorded
+here.

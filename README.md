@@ -35,7 +35,7 @@ listed below and in `signoff/pending`.
 | Top timing on the global route, SS | met at sign-off | setup -89.0 ps (clock gate enables fed by `desc_valid` and `gw_valid`), hold -28.2 ps, **open** | run 16, 0e96038 |
 | Top hold delay cells | a few percent of the cells | 7,843 after the global route, 9.1% of 86,162 standard cells, **open** (trial 16c: 5.1%; run 14: 20,171) | run 16, 0e96038 |
 | Top global route overflow | none | 0 (run 15c: 443) | run 16, 0e96038 |
-| Top detailed route | no violations | 31 after twelve iterations, then stopped for memory in the thirteenth, **open** | run 16, d6f6740 |
+| Top detailed route | no violations | 31 after twelve iterations, then stopped for memory in the thirteenth, twice, **open** | run 16, d6f6740 |
 | Top sign-off | SIGNOFF PASS | not run on the required outline, **open** | |
 | Flat timing, per-bank table | met at SS and FF | not measured on the required outline, **open** | |
 | Skew across both levels | at most 45 ps at SS | not measured on the required outline, **open** | |
