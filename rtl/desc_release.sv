@@ -169,9 +169,11 @@ module desc_release
 
   assign take = desc_valid && desc_ready;
 
+  // the register loads whenever the port is ready, and holds a descriptor only when hold_valid
+  // follows: an input that reached the gate's enable would lose the gate's early clock from its budget
   clock_gate u_hold_gate (
     .clk         (clk),
-    .enable      (take),
+    .enable      (desc_ready),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );

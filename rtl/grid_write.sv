@@ -104,9 +104,12 @@ module grid_write
     assign entry_load[i] = accept & (write_ptr == 1'(i));
     assign entry_valid_next[i] = (entry_valid[i] & ~(move & (read_ptr == 1'(i)))) | entry_load[i];
 
+    // the entry under the write pointer is free whenever gw_ready is high, so it loads on ready
+    // alone and becomes valid only on accept: gw_valid at the gate's enable would lose the gate's
+    // early clock from the port's budget
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (entry_load[i]),
+      .enable      (gw_ready & (write_ptr == 1'(i))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[i])
     );
