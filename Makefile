@@ -1,12 +1,11 @@
 export TMPDIR ?= /tmp
 FLOW_HOME ?= /opt/orfs/flow
 
-# the partition is built first, because the top reads its views
+# partition before top
 .PHONY: all ci signoff views clean
 all: grid_bank grid_bank-views fhtx
 
-# the top reads the routed partition's views; CI synthesizes it on the placed partition's views.
-# Set ahead of the includes, because their rules name it among their prerequisites
+# set ahead of the includes, whose rules name it as a prerequisite
 FHTX_VIEW_TARGET ?= grid_bank-views
 
 include flow/grid_bank/grid_bank.mk
@@ -17,11 +16,10 @@ include flow/common/scan.mk
 
 fhtx-synth fhtx-floorplan fhtx-place fhtx-cts fhtx-route fhtx fhtx-views: $(FHTX_VIEW_TARGET)
 
-# both levels share build folders, so their steps run one at a time
+# shared build folders
 .NOTPARALLEL:
 
-# every landing: the partition placed and checked, the top synthesized and floorplanned with its
-# outline checked, both levels' constraints judged early, and the design and its bench
+# landing checks
 ci: grid_bank-ci
 	python3 -m pytest -q model
 	$(MAKE) --no-print-directory fhtx-synth FHTX_VIEW_TARGET=grid_bank-views-early
@@ -30,7 +28,7 @@ ci: grid_bank-ci
 	signoff run signoff/fhtx.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/fhtx.function
 	scripts/reset_x.sh
 
-# both levels from a clean checkout, then sign-off of the partition and the top
+# full build and sign-off
 signoff: all
 	$(MAKE) --no-print-directory fhtx-bumps
 	signoff run signoff/grid_bank.toml -j 4
@@ -39,7 +37,7 @@ signoff: all
 	$(MAKE) --no-print-directory grid_bank-scan grid_bank-scan-broken fhtx-scan fhtx-scan-broken
 	scripts/reset_x.sh
 
-# hand-off views of both levels: GDS, abstract, Liberty at each corner, netlist, SPEF and SDC
+# hand-off views
 views: grid_bank-views fhtx-views
 
 clean: grid_bank-clean fhtx-clean

@@ -15,7 +15,7 @@ BANK_UTILIZATION_BAND = (50.0, 58.0)
 TOP_LAYERS = ("M1", "M7")
 BANK_LAYERS = ("M1", "M6")
 SUPPLY_LAYERS = ("M8", "M9")
-# rails on M1 and M2, and at the top M7 landings that take M8 down to the rails and to the partitions' M6 pins
+# supply layers allowed
 TOP_SUPPLY_ALLOWED = ("M1", "M2", "M7", "M8", "M9")
 BANK_SUPPLY_ALLOWED = ("M1", "M2", "M3", "M4", "M5", "M6")
 BANK_SUPPLY_PIN_LAYER = "M6"
@@ -30,7 +30,7 @@ WEST_PORTS = re.compile(r"^gw_")
 PARTITION_SCAN = re.compile(r"^scan_(?:in|out)\[([0-9]|[12][0-9]|3[01])\]$")
 NOTCH_PORTS = re.compile(r"^tx[01]_")
 LANE_REGISTERS = re.compile(r"^u_gather[./]lane_(?:data|valid)\\\[\d+\\\]")
-# layer on which top nets may cross a partition, and how far a wire may reach into one to its pins
+# partition crossings
 CROSSING_LAYER = "M7"
 PIN_REACH = 2.0
 GUIDE_REACH = 5.0
@@ -135,7 +135,7 @@ def check_top(c, block, settings):
     c.check("outline aspect", abs(width / height - ASPECT) <= ASPECT * SHARE_TOLERANCE,
             f"{width:.2f} x {height:.2f} um, ratio {width / height:.3f}, target {ASPECT}")
 
-    # notch: one hard placement blockage in the northeast corner
+    # notch in the northeast corner
     notch = None
     for blockage in block.getBlockages():
         box = rect_um(block, blockage.getBBox())
@@ -163,7 +163,7 @@ def check_top(c, block, settings):
     rows = [r.getName() for r in block.getRows() if overlaps(rect_um(block, r.getBBox()), notch)]
     c.check("notch rows", not rows, f"{len(rows)} rows reach into the notch")
 
-    # partitions
+    # partition instances
     banks = {i.getName(): i for i in block.getInsts() if i.getMaster().getName() == "grid_bank"}
     c.check("partitions", sorted(banks) == sorted(TOP_ROW + BOTTOM_ROW), f"grid_bank instances {sorted(banks)}")
     if sorted(banks) != sorted(TOP_ROW + BOTTOM_ROW):
@@ -208,7 +208,7 @@ def check_top(c, block, settings):
                  and any(overlaps(rect_um(block, i.getBBox()), k) for k in keepouts)]
     c.check("keep-out", not intruders, f"{len(intruders)} cells inside a partition or its halo {intruders[:3]}")
 
-    # supply of each partition: its M6 pins reach the M7 landings through V6
+    # partition supply through V6
     landings = {name: 0 for name in banks}
     for net in block.getNets():
         if net.getSigType() not in ("POWER", "GROUND"):
@@ -224,7 +224,7 @@ def check_top(c, block, settings):
     for name in sorted(banks):
         c.check("partition supply", landings[name] > 0, f"{name}: {landings[name]} vias from its M6 pins to M7")
 
-    # utilization of the top's own area, for the record
+    # top utilization
     free = width * height - (notch[2] - notch[0]) * (notch[3] - notch[1]) \
         - sum((k[2] - k[0]) * (k[3] - k[1]) for k in keepouts)
     area = cell_area(block, cells)
@@ -233,7 +233,7 @@ def check_top(c, block, settings):
 
     # pin sides by interface
     south = (boxes["u_bank2"][2], boxes["u_bank3"][0])
-    # each partition's scan ports in the gap west of its column, the third bottom partition's with the south group
+    # partition scan port gaps
     columns = [die[0]] + [boxes[n][2] for n in BOTTOM_ROW]
     gaps = {}
     for bank in range(8):
@@ -274,7 +274,7 @@ def check_top(c, block, settings):
             f"{len(wrong['scan'])} off {wrong['scan'][:3]}")
     c.check("pins known", not wrong["none"], f"{len(wrong['none'])} pins unplaced or of no interface {wrong['none'][:3]}")
 
-    # lane registers in the spine at the elbow, between the top row's east edge and the notch
+    # lane registers at the elbow
     elbow = (max(boxes[n][2] for n in TOP_ROW), spine[1], notch[0], spine[3])
     lanes = [i for i in cells if LANE_REGISTERS.match(i.getName()) and i.getMaster().findMTerm("CLK") is not None]
     if lanes and not any(i.isPlaced() for i in lanes):
@@ -312,8 +312,7 @@ def wire_boxes(net):
     return boxes
 
 
-# every top signal net crosses a partition only on M7: its routed wires, or its global-route guides
-# where it has no wires yet, reach no further into a partition than to the pins at its edge
+# partition crossings on M7
 def check_crossings(c, block, boxes):
     scale = block.getDbUnitsPerMicron()
     routed = guided = 0
@@ -361,7 +360,7 @@ def check_bank(c, block, settings):
     c.check("utilization", BANK_UTILIZATION_BAND[0] <= measured <= BANK_UTILIZATION_BAND[1],
             f"{measured:.1f}% of the core, band {BANK_UTILIZATION_BAND[0]} to {BANK_UTILIZATION_BAND[1]}%")
 
-    # SRAMs: placed, with a halo, and their pin edge turned to the logic
+    # SRAM placement and halos
     centroid_x = sum((i.getBBox().xMin() + i.getBBox().xMax()) / 2 for i in cells) / max(len(cells), 1)
     centroid_y = sum((i.getBBox().yMin() + i.getBBox().yMax()) / 2 for i in cells) / max(len(cells), 1)
     for inst in sorted(macros, key=lambda i: i.getName()):
@@ -377,7 +376,7 @@ def check_bank(c, block, settings):
         c.check("SRAM fixed", inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"),
                 f"{inst.getName()} placement status {inst.getPlacementStatus()}")
 
-    # every port on the north edge, the side that faces the spine
+    # ports on the north edge
     off = [t.getName() for t in signal_bterms(block)
            if not pin_rects(block, t) or abs(pin_rects(block, t)[0][1][3] - die[3]) > 0.001]
     c.check("pins north", not off, f"{len(off)} ports off the north edge {off[:3]}")

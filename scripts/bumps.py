@@ -41,7 +41,7 @@ block = database.getChip().getBlock()
 scale = block.getDbUnitsPerMicron()
 die = box_um(block.getDieArea(), scale)
 
-# work across and along the straps, so that x is across
+# x runs across the straps
 vertical = database.getTech().findLayer(LAYER).getDirection() == "VERTICAL"
 
 
@@ -53,7 +53,7 @@ die = oriented(die)
 notch = [oriented(box_um(obstruction.getBBox(), scale)) for obstruction in block.getObstructions()
          if obstruction.getBBox().getTechLayer().getName() == LAYER]
 
-# supply straps on the top layer
+# top layer straps
 straps = {}
 for name in NETS:
     net = block.findNet(name)
@@ -67,7 +67,7 @@ for name in NETS:
         fail(f"{name} has no straps on {LAYER}")
     straps[name] = shapes
 
-# bump columns sit midway between a VDD strap and the VSS strap beside it
+# bump columns between strap pairs
 centres = {name: sorted({round((shape[0] + shape[2]) / 2, 3) for shape in shapes})
            for name, shapes in straps.items()}
 steps = collections.Counter(round(b - a, 3) for a, b in zip(centres["VDD"], centres["VDD"][1:]))
@@ -83,8 +83,7 @@ anchor = centres["VDD"][0] + offsets.most_common(1)[0][0] / 2
 first = math.ceil((die[0] + PAD / 2 - anchor) / pitch)
 last = math.floor((die[2] - PAD / 2 - anchor) / pitch)
 
-# checkerboard turned by 45 degrees, with VDD on even columns and VSS on odd ones, and each
-# column's bumps half a step along from its neighbours', so each net has a square grid of twice the pitch
+# checkerboard turned 45 degrees
 middle = (die[1] + die[3]) / 2
 rows = math.floor((middle - die[1] - PAD / 2) / pitch)
 bumps = []
@@ -101,7 +100,7 @@ for column in range(first, last + 1):
 if not bumps:
     fail("no bump fits on the die")
 
-# feed points where a pad covers its own net's straps, spread along each strap under the pad
+# feed points under each pad
 sources = {name: [] for name in NETS}
 missed = []
 for name, across, along, pad in bumps:

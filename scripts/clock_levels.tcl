@@ -4,7 +4,7 @@ set skew_max $::env(SKEW_MAX_PS)
 set sram_pattern $::env(MEASURE_SRAM)
 set failed 0
 
-# the level of a pin is the partition copy that holds it, or the top
+# partition copy or top
 set top $::env(MEASURE_TOP)
 proc level_of { name banks } {
   foreach bank $banks {
@@ -25,7 +25,7 @@ proc range_row { label arrivals } {
   puts [format "  %-22s %7d %9.1f %9.1f %9.1f" $label [llength $arrivals] $low $high [expr { $high - $low }]]
 }
 
-# sinks of every level, so that a level whose clock got lost is seen
+# sinks of every level
 set registers [dict create]
 set srams [dict create]
 foreach pin [all_registers -clock_pins] {
@@ -40,8 +40,7 @@ foreach level [concat $top $banks] {
   }
 }
 
-# The timer's own skew, clock-gating checks included, is read from the whole report, because
-# report_clock_skew -clocks is broken in this OpenSTA.
+# skew is read from the whole report, since report_clock_skew -clocks is broken in this OpenSTA
 proc clock_skews { check } {
   with_output_to_variable text [list report_clock_skew -$check -digits 1]
   set skews [dict create]
@@ -132,7 +131,7 @@ foreach clock [all_clocks] {
     $verdict $clock_name $skew [llength $flat_registers] $skew_max $high $setup_skew $hold_skew]
 }
 
-# registers and SRAMs that no clock reaches
+# unclocked registers and SRAMs
 foreach kind {registers srams} {
   dict for {level names} [set $kind] {
     set lost {}

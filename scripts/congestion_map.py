@@ -86,7 +86,7 @@ def draw(path, block, edges_x, edges_y, worst, titles):
     height = round(PANEL * die.dy() / die.dx())
     image = np.full((MARGIN + TITLE + height + 60, WIDTH, 3), 255, dtype=np.uint8)
 
-    # each pixel shows the worst gcell under it
+    # worst gcell per pixel
     left = die.xMin() + np.arange(PANEL) * die.dx() / PANEL
     bottom = die.yMin() + np.arange(height) * die.dy() / height
     columns = np.clip(np.searchsorted(edges_x, left, "right") - 1, 0, len(edges_x) - 2)
@@ -107,7 +107,7 @@ def draw(path, block, edges_x, edges_y, worst, titles):
             image[top_edge:bottom_edge + 1, [left_edge, right_edge]] = 0
             image[[top_edge, bottom_edge], left_edge:right_edge + 1] = 0
 
-    # legend from 0 to 1.2, then exactly full and without capacity
+    # colour legend
     bar = 360
     y = top + height + 14
     image[y:y + 14, MARGIN:MARGIN + bar] = colours(np.arange(bar) * 1.2 / bar)[None, :, :]
@@ -134,7 +134,7 @@ def main():
     block = db.getChip().getBlock()
     micron = block.getDbUnitsPerMicron()
 
-    # the last gcell of each row and column takes the remainder of the die
+    # gcell edges to the die
     grid = block.getGCellGrid()
     if grid is None or not grid.getGridX() or not grid.getGridY():
         fail(f"no gcell grid in {database}")
@@ -157,8 +157,8 @@ def main():
     if not usage.any():
         fail(f"no gcell usage on {' '.join(LAYERS)} in {database}")
 
-    # the router counts blocked tracks as used, so a gcell under a partition or the notch is exactly
-    # full, and is drawn dark grey apart from overflow
+    # blocked tracks count as used, so full gcells under the partitions and the notch are drawn
+    # dark grey
     open_gcells = capacity > 0
     ratios = np.full(usage.shape, np.nan)
     ratios[open_gcells] = usage[open_gcells] / capacity[open_gcells]
@@ -189,7 +189,7 @@ def main():
                  f"  {int(np.sum(open_gcells & (usage > capacity))):11d}"
                  f"  {int(stranded.sum()):11d}  {int(overflow.sum()):8d}")
 
-    # ten worst gcells over all layers
+    # ten worst gcells
     flat = finite.ravel()
     candidates = np.argpartition(flat, -10)[-10:]
     candidates = candidates[np.lexsort((-usage.ravel()[candidates], -flat[candidates]))]

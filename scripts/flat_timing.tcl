@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] read_flat.tcl]
 set corner $::env(MEASURE_CORNER)
 set failed 0
 
-# worst slack and TNS of the whole design
+# worst slack and TNS
 set summary {}
 foreach {check side} {setup max hold min} {
   with_output_to_variable worst [list report_worst_slack -$side -digits 1]
@@ -43,7 +43,7 @@ if { [llength $banks] == 0 } {
   exit 1
 }
 
-# lane registers, by the names that the gather gives them
+# lane register pins
 set lane_pins {}
 foreach pin [all_registers -data_pins] {
   if { [regexp $::env(MEASURE_LANE_REGISTERS) [string map {\\ ""} [get_full_name $pin]]] } {
@@ -56,7 +56,7 @@ if { [llength $lane_pins] == 0 } {
   exit 1
 }
 
-# distances from the placement step: bank, request pins, return pins (um)
+# distances from the placement step
 if { ![file readable $::env(MEASURE_DISTANCE)] } {
   puts "FAIL flat timing: missing input $::env(MEASURE_DISTANCE)"
   exit 1
@@ -81,7 +81,7 @@ proc worst_slack { args } {
   return $worst
 }
 
-# request paths end at the partition's first flops, return paths at the lane registers
+# request and return paths
 set rows {}
 foreach bank $banks {
   set request_slack [worst_slack -through [get_pins $bank/rd_*]]

@@ -57,7 +57,7 @@ def main():
                 index = 3 * (row * WIDTH + x)
                 pixels[index:index + 3] = bytes(colour)
 
-    # the notch is the hard blockage in the die's northeast corner
+    # notch blockage
     for blockage in block.getBlockages():
         box = blockage.getBBox()
         if not blockage.isSoft() and box.xMax() == die.xMax() and box.yMax() == die.yMax():

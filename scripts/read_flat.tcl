@@ -1,4 +1,4 @@
-# every input must be there before the first read
+# all inputs present
 set banks $::env(MEASURE_BANKS)
 set inputs [concat $::env(MEASURE_LIBERTY) $::env(MEASURE_NETLISTS) $::env(MEASURE_SDC) $::env(MEASURE_TOP_SPEF)]
 if { [llength $banks] } {
@@ -21,7 +21,7 @@ foreach netlist $::env(MEASURE_NETLISTS) {
 }
 link_design $::env(MEASURE_TOP)
 
-# each partition copy is its own netlist below the top, with its own SPEF
+# partition netlists and SPEF
 foreach bank $banks {
   if { [get_cells -quiet $bank] eq "" || [get_cells -quiet $bank/*] eq "" } {
     puts "FAIL $measure: $bank is not a linked partition in $::env(MEASURE_TOP)"
@@ -51,8 +51,7 @@ if { [llength $banks] } {
   close $file
 }
 
-# a driver whose net reaches no load needs no parasitics (unused inputs, the clock tree's dummy loads).
-# A net that leaves through a hierarchical pin or an output port counts as loaded.
+# loaded drivers
 proc loaded { name } {
   set pin [get_pins -quiet $name]
   if { $pin eq "" } {
@@ -76,7 +75,7 @@ proc loaded { name } {
   return 0
 }
 
-# drivers are listed one space in, and under a partly annotated driver its loads two spaces in
+# parse the annotation report
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set section ""
 set expected(unannotated) -1

@@ -1,5 +1,4 @@
 #!/bin/bash
-# four-state reset simulation
 set -euo pipefail
 cd "$(dirname "$0")/.."
 out=${RESET_X_OUT:-build/reset_x}

@@ -1,5 +1,4 @@
 #!/bin/bash
-# scan shift through every chain
 set -euo pipefail
 cd "$(dirname "$0")/.."
 netlist=${1:-build/grid_bank/results/asap7/grid_bank/base/6_final.v}
@@ -10,9 +9,9 @@ partition_report=${SCAN_SHIFT_PARTITION_REPORT:-build/grid_bank/reports/asap7/gr
 out=${SCAN_SHIFT_OUT:-build/scan_shift}
 mkdir -p "$out"
 
-# The LVT and SLVT models are renamed copies of the kit's RVT ones, each UDP kept once and without
-# the ifnone paths that Icarus can't read. Register outputs get 50 ps, because with zero delay a
-# flop on a deeper branch of the clock tree would take its neighbour's new value.
+# LVT and SLVT models are renamed RVT copies without the ifnone paths that Icarus can't read,
+# and register outputs get 50 ps so that a flop on a deeper clock branch keeps its neighbour's
+# old value
 models=$FLOW_HOME/platforms/asap7/verilog/stdcell
 for vt in L SL; do
   sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" "$models"/asap7sc7p5t_*.v "$models/empty.v"
@@ -23,7 +22,7 @@ done | awk '
   /^endprimitive/ { skipping = 0 }
 ' | sed -E 's/^(\s*)buf \((QN?), (int_fwire_IQN?)\);/\1buf #0.05 (\2, \3);/' > "$out/cells.v"
 
-# chain lengths from the stitch reports
+# chain lengths from reports
 length_of() {
   local length
   length=$(awk -v chain="$2" '$1 == chain { print $3 }' "$1")
@@ -43,7 +42,7 @@ check_total() {
   fi
 }
 
-# at the top, bits 4N to 4N + 3 are the chains of u_bankN and bits 32 to 39 the top's own
+# top and partition chain lengths
 lengths=""
 if [[ $design == fhtx ]]; then
   chains=40
@@ -68,8 +67,7 @@ else
   done
 fi
 
-# SCAN_SHIFT_EXTRA shortens the pattern to the longest chain and that many bits more, and
-# SCAN_SHIFT_HOLD holds each random bit for that many cycles
+# pattern length and hold
 pattern="${SCAN_SHIFT_EXTRA:+ +extra=$SCAN_SHIFT_EXTRA}${SCAN_SHIFT_HOLD:+ +hold=$SCAN_SHIFT_HOLD}"
 
 iverilog -g2012 $define -o "$out/sim" -s scan_shift_tb "${sources[@]}" tb/fakeram_256x128.sv "$out/cells.v" \

@@ -29,7 +29,7 @@ def read_verilog(path):
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
     text = re.sub(r"//[^\n]*", " ", text)
 
-    # instances by module: {module: [cell, ...]}
+    # instances by module
     modules = {}
     for match in re.finditer(r"\bmodule\s+(\\\S+|\w+)(.*?)\bendmodule\b", text, flags=re.S):
         name, body = match.group(1).lstrip("\\"), match.group(2)
@@ -82,7 +82,7 @@ def count(top, modules, macros):
     physical = collections.Counter()
     unknown = collections.Counter()
 
-    # walk the hierarchy, so that a module used twice counts twice
+    # walk the hierarchy
     pending = [(top, 1)]
     while pending:
         module, copies = pending.pop()

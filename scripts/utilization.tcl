@@ -11,7 +11,7 @@ proc box_area { box } {
   expr { double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin]) }
 }
 
-# area covered by a set of rectangles {xmin ymin xmax ymax}, overlaps counted once
+# union area of rectangles
 proc union_area { rectangles } {
   set edges {}
   foreach rectangle $rectangles {
@@ -86,7 +86,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# hard placement blockages; soft and partial ones still take cells
+# hard blockages only
 set blocked 0
 set other_blockages 0
 foreach blockage [$block getBlockages] {
@@ -99,7 +99,7 @@ foreach blockage [$block getBlockages] {
   incr blocked
 }
 
-# keep-outs clipped to the core
+# keep-outs clipped to core
 set clipped {}
 foreach keepout $keepouts {
   lassign $keepout x0 y0 x1 y1

@@ -1,9 +1,8 @@
-# targets that sign-off does not measure, for each level, with logs under build/measure
 MEASURE_OUT = build/measure
 MEASURE_LEVELS ?= fhtx grid_bank
 MEASURE_FAULT_LEVEL ?= grid_bank
 
-# final results of each level. The slow and fast corners share one extraction, since ASAP7 has one RC set
+# one SPEF for both corners, since ASAP7 has one RC set
 MEASURE_TOP_RESULTS ?= build/fhtx/results/asap7/fhtx/base
 MEASURE_TOP_NETLIST ?= $(MEASURE_TOP_RESULTS)/6_final.v
 MEASURE_TOP_ODB ?= $(MEASURE_TOP_RESULTS)/6_final.odb
@@ -15,7 +14,7 @@ MEASURE_BANK_ODB ?= $(MEASURE_BANK_RESULTS)/6_final.odb
 MEASURE_BANK_SPEF_SS ?= $(MEASURE_BANK_RESULTS)/6_final.spef
 MEASURE_BANK_SPEF_FF ?= $(MEASURE_BANK_SPEF_SS)
 
-# the top with its eight partition copies, each read with the partition's netlist and SPEF
+# top with partition copies
 MEASURE_fhtx_NETLISTS = $(MEASURE_TOP_NETLIST) $(MEASURE_BANK_NETLIST)
 MEASURE_fhtx_ODB = $(MEASURE_TOP_ODB)
 MEASURE_fhtx_SDC = constraints/fhtx.sdc
@@ -23,7 +22,7 @@ MEASURE_fhtx_SPEF_SS = $(MEASURE_TOP_SPEF_SS)
 MEASURE_fhtx_SPEF_FF = $(MEASURE_TOP_SPEF_FF)
 MEASURE_fhtx_BANKS = u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_bank5 u_bank6 u_bank7
 
-# the partition alone, as its own top
+# the partition alone
 MEASURE_grid_bank_NETLISTS = $(MEASURE_BANK_NETLIST)
 MEASURE_grid_bank_ODB = $(MEASURE_BANK_ODB)
 MEASURE_grid_bank_SDC = constraints/grid_bank.sdc
@@ -31,7 +30,7 @@ MEASURE_grid_bank_SPEF_SS = $(MEASURE_BANK_SPEF_SS)
 MEASURE_grid_bank_SPEF_FF = $(MEASURE_BANK_SPEF_FF)
 MEASURE_grid_bank_BANKS =
 
-# the kit's LVT and SLVT libraries, which are the only ones that the flow maps to, and the SRAM
+# libraries for each corner
 MEASURE_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 measure_libraries = $(foreach vt,LVT SLVT, \
   $(MEASURE_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -41,7 +40,7 @@ measure_libraries = $(foreach vt,LVT SLVT, \
   $(MEASURE_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
   $(MEASURE_LIB_DIR)/fakeram_256x128.lib
 
-# the flat session of a level at a corner: $(call measure_flat,LEVEL,CORNER)
+# flat session settings
 measure_flat = MEASURE_TOP=$(1) \
   MEASURE_NETLISTS='$(MEASURE_$(1)_NETLISTS)' \
   MEASURE_LIBERTY='$(call measure_libraries,$(2))' \
@@ -66,7 +65,7 @@ measure-util: $(addprefix measure-util-,$(MEASURE_LEVELS))
 measure-clocks: $(addprefix measure-clocks-,$(MEASURE_LEVELS))
 measure-flat: $(addprefix measure-flat-,$(MEASURE_LEVELS))
 
-# share of SLVT among each level's own standard cells, at most 32%
+# SLVT share
 SLVT_MAX_PCT = 32
 SLVT_MACROS = --macro grid_bank --macro 'fakeram_*'
 $(addprefix measure-slvt-,$(MEASURE_LEVELS)): measure-slvt-%:
@@ -74,14 +73,14 @@ $(addprefix measure-slvt-,$(MEASURE_LEVELS)): measure-slvt-%:
 	python3 scripts/slvt_share.py --max $(SLVT_MAX_PCT) $(SLVT_MACROS) $(firstword $(MEASURE_$*_NETLISTS)) \
 	  > $(MEASURE_OUT)/$*/slvt.log 2>&1; status=$$?; cat $(MEASURE_OUT)/$*/slvt.log; exit $$status
 
-# utilization of the core, and at the top of the core that the partitions and the notch leave
+# core utilization
 UTIL_MAX ?= 0.70
 $(addprefix measure-util-,$(MEASURE_LEVELS)): measure-util-%:
 	mkdir -p $(MEASURE_OUT)/$*
 	UTIL_ODB=$(MEASURE_$*_ODB) UTIL_MAX=$(UTIL_MAX) $(MEASURE_OPENROAD) scripts/utilization.tcl \
 	  > $(MEASURE_OUT)/$*/util.log 2>&1; status=$$?; cat $(MEASURE_OUT)/$*/util.log; exit $$status
 
-# clock arrival at every register of both levels at SS, with the spread held to 5% of the period
+# skew limit, 5% of period
 SKEW_MAX_PS ?= 45
 MEASURE_SRAM = fakeram_*
 $(addprefix measure-clocks-,$(MEASURE_LEVELS)): measure-clocks-%:
@@ -90,10 +89,10 @@ $(addprefix measure-clocks-,$(MEASURE_LEVELS)): measure-clocks-%:
 	  $(MEASURE_STA) scripts/clock_levels.tcl > $(MEASURE_OUT)/$*/clocks.log 2>&1; \
 	  status=$$?; grep -v '^Warning' $(MEASURE_OUT)/$*/clocks.log; exit $$status
 
-# the gather's lane registers, whose hierarchy synthesis may join with a dot
+# lane register pattern
 MEASURE_LANE_REGISTERS = ^u_gather[./]lane_(data|valid)\[
 
-# flat timing, one session a corner, and at the top the hand-off table of the crossings at SS
+# flat timing and hand-off
 $(addprefix measure-flat-,$(MEASURE_LEVELS)): measure-flat-%:
 	mkdir -p $(MEASURE_OUT)/$*
 	if [ -n "$(MEASURE_$*_BANKS)" ]; then \
@@ -110,12 +109,11 @@ $(addprefix measure-flat-,$(MEASURE_LEVELS)): measure-flat-%:
 	grep -h '^PASS\|^FAIL\|^parasitics\|^lane\|^hand-off' $(MEASURE_OUT)/$*/flat_SS.log $(MEASURE_OUT)/$*/flat_FF.log; \
 	[ $$slow -eq 0 ] && [ $$fast -eq 0 ]
 
-# each script must fail, and say why, on a bad input. The faults are made from one level's
-# results, the partition's by default, because it is routed first
+# fault checks
 MEASURE_FAULT = $(MEASURE_OUT)/fault
 FAULT_NETLIST = $(firstword $(MEASURE_$(MEASURE_FAULT_LEVEL)_NETLISTS))
 
-# every LVT cell renamed to its SLVT twin, and a netlist without a cell
+# all SLVT, and no cells
 measure-slvt-fault:
 	mkdir -p $(MEASURE_FAULT)
 	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(FAULT_NETLIST) > $(MEASURE_FAULT)/all_slvt.v
@@ -127,7 +125,7 @@ measure-slvt-fault:
 	  > $(MEASURE_FAULT)/slvt_empty.log
 	grep '^FAIL slvt $(MEASURE_FAULT_LEVEL): no standard cell found' $(MEASURE_FAULT)/slvt_empty.log
 
-# a ceiling below the figure, and the synthesized database, which has no rows yet
+# low ceiling and no rows
 measure-util-fault:
 	mkdir -p $(MEASURE_FAULT)
 	! UTIL_ODB=$(MEASURE_$(MEASURE_FAULT_LEVEL)_ODB) UTIL_MAX=0.10 $(MEASURE_OPENROAD) scripts/utilization.tcl \
@@ -137,15 +135,14 @@ measure-util-fault:
 	  $(MEASURE_OPENROAD) scripts/utilization.tcl > $(MEASURE_FAULT)/util_synth.log 2>&1
 	grep '^FAIL utilization $(MEASURE_FAULT_LEVEL): 0 rows' $(MEASURE_FAULT)/util_synth.log
 
-# a skew limit that no tree meets
+# impossible skew limit
 measure-clocks-fault:
 	mkdir -p $(MEASURE_FAULT)
 	! $(call measure_flat,$(MEASURE_FAULT_LEVEL),SS) MEASURE_SRAM='$(MEASURE_SRAM)' SKEW_MAX_PS=1 \
 	  $(MEASURE_STA) scripts/clock_levels.tcl > $(MEASURE_FAULT)/clocks_skew.log 2>&1
 	grep '^FAIL clocks clk: skew' $(MEASURE_FAULT)/clocks_skew.log
 
-# a SPEF path that does not exist, a SPEF that lost half its nets, and lane registers that
-# match nothing
+# missing and partial inputs
 measure-flat-fault:
 	mkdir -p $(MEASURE_FAULT)
 	! $(call measure_flat,$(MEASURE_FAULT_LEVEL),SS) MEASURE_TOP_SPEF=$(MEASURE_FAULT)/missing.spef \

@@ -1,5 +1,5 @@
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Clock wires are estimated with M5's values, not the platform's 51 ohm/um. The tree's insertion delay
-# at SS then came within 5% of the routed and extracted one (253 against 241 ps).
+# clock wires on M5's values instead of the platform's 51 ohm/um, which brings the insertion
+# delay within 5% of the extracted one
 set_wire_rc -clock -layer M5

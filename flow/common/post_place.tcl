@@ -1,2 +1,2 @@
-# cells that placement added join the supply nets by the grid's own rules
+# connect new cells' supplies
 global_connect

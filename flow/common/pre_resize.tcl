@@ -1,3 +1,2 @@
-# scan_en changes only in shift, but the resizer leaves a net under case analysis alone, so its
-# 2,600 loads are buffered with the enable free
+# scan_en is freed so that the resizer buffers its loads, which it skips under case analysis
 unset_case_analysis [get_ports scan_en]

@@ -1,9 +1,7 @@
-# scan shift through the top's own chains and those of its eight partitions, on the final netlists
 FHTX_SCAN_REPORT = $(FHTX_WORK)/reports/asap7/fhtx/base/scan_chains.rpt
 
-# The pattern fills the longest chain and runs 256 bits more, each bit held for 8 cycles. A new
-# random bit every cycle makes the functional logic toggle about four times as much, and with only
-# 64 bits more it took Icarus 42 minutes against 15 for this pattern.
+# each bit is held 8 cycles and the pattern ends 256 bits past the longest chain, since a new
+# bit every cycle made Icarus run about three times as long
 FHTX_SCAN = FLOW_HOME=$(FLOW_HOME) \
   SCAN_SHIFT_PARTITION=$(GRID_BANK_RESULTS)/6_final.v \
   SCAN_SHIFT_PARTITION_REPORT=$(GRID_BANK_WORK)/reports/asap7/grid_bank/base/scan_chains.rpt \
@@ -16,8 +14,7 @@ FHTX_SCAN = FLOW_HOME=$(FLOW_HOME) \
 fhtx-scan: fhtx grid_bank
 	SCAN_SHIFT_OUT=build/scan_shift_fhtx $(FHTX_SCAN) $(FHTX_RESULTS)/6_final.v $(FHTX_SCAN_REPORT)
 
-# the same simulation must fail on exactly one chain of a copy of the top's netlist with the first
-# SI it names tied low
+# cut chain must fail
 fhtx-scan-broken: fhtx grid_bank
 	sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(FHTX_RESULTS)/6_final.v > $(FHTX_WORK)/scan_cut.v
 	if SCAN_SHIFT_OUT=build/scan_shift_fhtx_broken $(FHTX_SCAN) $(FHTX_WORK)/scan_cut.v $(FHTX_SCAN_REPORT); then \

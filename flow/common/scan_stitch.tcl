@@ -24,7 +24,7 @@ proc first_input {inst} {
   return ""
 }
 
-# the clock port behind a flop, through buffers and clock gates
+# clock port of a flop
 proc clock_port {flop} {
   set net [[$flop findITerm CLK] getNet]
   while {[llength [$net getBTerms]] == 0} {
@@ -43,7 +43,7 @@ proc clock_port {flop} {
   return [[lindex [$net getBTerms] 0] getName]
 }
 
-# the flop that a synchronizer's first stage feeds, through the gates between them
+# synchronizer second stage
 proc second_stage {flop} {
   set stages {}
   set gates 0
@@ -75,7 +75,7 @@ proc second_stage {flop} {
   return [lindex $stages 0]
 }
 
-# bands of rows, north to south when southward is set, taken west to east and back in turn
+# serpentine over bands of rows
 proc serpentine {flops band southward} {
   set banded {}
   foreach flop $flops {
@@ -101,7 +101,7 @@ proc serpentine {flops band southward} {
   return $order
 }
 
-# removes a net that drives nothing, with the tie cells and buffers that served only it
+# drop unloaded nets
 proc drop_unloaded {net} {
   while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
     set driver [[driver_of $net] getInst]
@@ -115,7 +115,7 @@ proc drop_unloaded {net} {
   }
 }
 
-# a buffer between the nets given, beside the port's pin and inside the core
+# port buffer beside the pin
 proc port_buffer {port name input output} {
   set block [$port getBlock]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)] $name]
@@ -162,8 +162,8 @@ dict for {domain chains} $::env(SCAN_CHAINS) {
   }
 }
 
-# The second stage of each synchronizer is taken out of the strips and follows its first stage,
-# so that the first stage drives nothing else and never ends a chain.
+# each synchronizer's second stage follows its first, so that the first drives nothing else
+# and never ends a chain
 set followers {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && [regexp {_sync[./]meta[^./]*$} [$inst getName]]} {
@@ -172,9 +172,7 @@ foreach inst [$block getInsts] {
 }
 set paired [dict values $followers]
 
-# strips of equal count from west to east, one a chain
-# SCAN_CHAINS pairs each clock port with its number of chains ("clk 4"), and the chains take the
-# scan_in and scan_out bits in that order from bit SCAN_PORT_OFFSET on.
+# one strip per chain
 set chain 0
 if {[info exists ::env(SCAN_PORT_OFFSET)] && $::env(SCAN_PORT_OFFSET) ne ""} {
   set chain $::env(SCAN_PORT_OFFSET)
@@ -197,8 +195,7 @@ dict for {domain chains} $::env(SCAN_CHAINS) {
     set members [lrange $flops $start [expr {$start + $length - 1}]]
     incr start $length
 
-    # A chain runs away from its ports through the west half of its strip and back through the east
-    # half, so that it starts and ends on the side that faces them.
+    # chain out and back
     set port [$block findBTerm "scan_in\[$chain\]"]
     if {$port eq "NULL"} {
       error "scan_stitch: chain $chain has no scan_in\[$chain\] port"
@@ -224,7 +221,7 @@ dict for {domain chains} $::env(SCAN_CHAINS) {
       }
     }
 
-    # scan_in feeds the first SI through a port buffer, and each QN the next SI
+    # stitch the chain
     if {[$port getNet] eq "NULL"} {
       $port connect [odb::dbNet_create $block "scan_in\[$chain\]"]
     }
@@ -246,7 +243,7 @@ dict for {domain chains} $::env(SCAN_CHAINS) {
       }
     }
 
-    # the last QN drives scan_out through a port buffer, in place of the constant
+    # last QN to scan_out
     set port [$block findBTerm "scan_out\[$chain\]"]
     if {$port eq "NULL"} {
       error "scan_stitch: chain $chain has no scan_out\[$chain\] port"
@@ -263,7 +260,7 @@ dict for {domain chains} $::env(SCAN_CHAINS) {
   }
 }
 
-# buffer_ports passes over scan_en, which the functional constraints hold at 0
+# scan_en gets its own buffer, since buffer_ports skips it under case analysis
 set port [$block findBTerm scan_en]
 set loads [lmap iterm [[$port getNet] getITerms] {[$iterm getInst] getMaster}]
 if {[llength $loads] != 1 || ![string match BUF* [[lindex $loads 0] getName]]} {

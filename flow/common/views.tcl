@@ -5,15 +5,14 @@ set design $::env(DESIGN_NAME)
 file mkdir $folder
 
 set libraries [dict get {slow WC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner]
-# a hardened block's own view of the same corner comes in VIEW_LIBS, the kit's SRAM view in ADDITIONAL_LIBS
+# macro views
 set macro_libraries [expr { [info exists ::env(VIEW_LIBS)] ? $::env(VIEW_LIBS) : $::env(ADDITIONAL_LIBS) }]
 foreach library [concat $::env($libraries) $macro_libraries] {
   read_liberty $library
 }
 read_db $::env(VIEW_ODB)
 
-# write_timing_model counts the clock port's driver into every arc, so the view's SDC has no drivers;
-# the shift mode's constraints go with the views as they are
+# the view's SDC has no driving cells, which write_timing_model would count into every arc
 set source [open $::env(SDC_FILE)]
 set constraints [read $source]
 close $source
@@ -22,9 +21,8 @@ puts $copy [regsub -all -line {^set_driving_cell .*$} $constraints {}]
 close $copy
 file copy -force $::env(VIEW_SHIFT_SDC) $folder/${design}_shift.sdc
 
-# A routed partition has its tree, whose insertion delay the view must carry for the top to balance
-# against. Its SPEF is read again after the constraints, since a load set later is timed wrongly
-# until then.
+# a routed partition's SPEF is read again after the constraints, since a load they set is
+# timed wrongly until then
 if {[info exists ::env(VIEW_SPEF)]} {
   set ::clock_tree_built 1
   read_spef $::env(VIEW_SPEF)
@@ -38,8 +36,7 @@ if {[info exists ::env(VIEW_SPEF)]} {
 
 write_timing_model -library_name ${design}_$corner $folder/${design}_$corner.lib
 
-# write_timing_model leaves out the inputs' transition limit, which the top's repair and sign-off
-# read from the view, so it is added to every input pin but the clocks
+# input transition limits added by hand, since write_timing_model leaves them out
 if {[info exists ::env(VIEW_INPUT_MAX_TRANSITION)]} {
   set view $folder/${design}_$corner.lib
   set source [open $view]
@@ -54,8 +51,8 @@ if {[info exists ::env(VIEW_INPUT_MAX_TRANSITION)]} {
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $folder/$design.lef
 
-  # The bloated obstructions cover the whole bounding box, the top's notch too, which is left to the
-  # MAC. Each layer's obstruction is cut to the L: the part west of the notch, and the arm beneath it.
+  # each layer's obstruction is cut to the L, since the bloated one covers the notch left to
+  # the MAC
   set block [ord::get_db_block]
   set die [$block getDieArea]
   foreach blockage [$block getBlockages] {

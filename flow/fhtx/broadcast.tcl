@@ -1,10 +1,3 @@
-# Nets that reach several partitions are rebuilt as repeated trunks along the spine. The placement's
-# repair left them as chains of BUFx2 and BUFx3 up to 120 um apart, and a write data bit to bank 4
-# took 750 ps over 470 um on the global route's parasitics (run 15c, the worst path at -168.5 ps).
-# Each trunk runs east and west from its driver at a height of its own in the spine, with a
-# repeater every FHTX_BROADCAST_STEP um, and every load hangs on the trunk segment above it. A
-# partition's pin gets a buffer of its own beside it, because the view limits its transition to
-# 60 ps: without them the slew repair on the global route took 39 minutes and 3,571 buffers (run 16).
 proc ::broadcast_is_buffer { inst } {
   set master [[$inst getMaster] getName]
   return [expr { [string match BUF* $master] && ![string match clk* [$inst getName]] }]
@@ -19,6 +12,8 @@ proc ::broadcast_driver { net } {
   return ""
 }
 
+# nets to several partitions are rebuilt as repeated trunks along the spine, because
+# placement's repair left them as slow chains of small buffers far apart
 proc ::broadcast_build { } {
   set block [ord::get_db_block]
   set step [ord::microns_to_dbu $::env(FHTX_BROADCAST_STEP)]
@@ -26,7 +21,7 @@ proc ::broadcast_build { } {
   set tap_master [[ord::get_db] findMaster $::env(FHTX_BROADCAST_TAP)]
   set taps 0
 
-  # the spine lies on the bottom row of partitions, beneath the notch
+  # spine above the bottom row
   set low 0
   set partitions {}
   foreach inst [$block getInsts] {
@@ -41,7 +36,7 @@ proc ::broadcast_build { } {
   set high [expr { int($low + [ord::microns_to_dbu $::env(FHTX_SPINE_HEIGHT)] - $margin) }]
   set low [expr { int($low + $margin) }]
 
-  # the roots: the first driver above each partition input that is not a buffer
+  # non-buffer roots of partition inputs
   set roots [dict create]
   foreach inst $partitions {
     foreach iterm [$inst getITerms] {
@@ -70,7 +65,7 @@ proc ::broadcast_build { } {
   set added 0
   set index 0
   dict for {name root} $roots {
-    # the tree below the root: its buffers and its loads
+    # tree below the root
     set buffers {}
     set loads {}
     set nets [list $root]
@@ -106,7 +101,7 @@ proc ::broadcast_build { } {
       continue
     }
 
-    # take the old tree apart
+    # remove the old tree
     foreach iterm $loads {
       $iterm disconnect
     }
@@ -120,7 +115,7 @@ proc ::broadcast_build { } {
 
     set driver [::broadcast_driver $root]
     lassign [[$driver getInst] getLocation] x0 y0
-    # trunk heights spread over the spine, so that the repeaters do not pile up in one row
+    # spread trunk heights
     set y [expr { $low + (($index * 7919) % 997) * ($high - $low) / 997 }]
     incr index
 
@@ -150,6 +145,7 @@ proc ::broadcast_build { } {
           $buffer setPlacementStatus PLACED
           incr added
         }
+        # each partition pin gets its own buffer, since the view limits its transition to 60 ps
         if { [[[$iterm getInst] getMaster] getType] eq "BLOCK" } {
           set tap [odb::dbInst_create $block $tap_master "broadcast_tap_${rebuilt}_$taps"]
           [$tap findITerm A] connect $net
@@ -157,7 +153,7 @@ proc ::broadcast_build { } {
           [$tap findITerm Y] connect $tap_net
           $iterm connect $tap_net
           lassign [$iterm getAvgXY] found px py
-          # beside the pin, on the spine's side of the partition's edge
+          # buffer on the spine side
           $tap setLocation $px [expr { $py > $y ? $py - 2000 : $py + 500 }]
           $tap setPlacementStatus PLACED
           incr taps

@@ -1,4 +1,3 @@
-# supply bumps on M9, the feed points of the top's static IR-drop check
 FHTX_BUMPS_ODB ?= build/fhtx/results/asap7/fhtx/base/6_final.odb
 FHTX_BUMPS_OUT ?= signoff/fhtx_power.toml
 FHTX_BUMPS_WORK ?= build/bumps-fault
@@ -9,7 +8,7 @@ FHTX_BUMPS = openroad -python -exit scripts/bumps.py
 fhtx-bumps:
 	$(FHTX_BUMPS) --odb $(FHTX_BUMPS_ODB) --out $(FHTX_BUMPS_OUT)
 
-# removes the VSS straps on M9 from a copy of the database, east of a share of the die's width
+# VSS strap removal
 define FHTX_BUMPS_STRIP_TCL
 read_db $$::env(FHTX_BUMPS_FAULT_IN)
 set block [ord::get_db_block]
@@ -25,8 +24,7 @@ write_db $$::env(FHTX_BUMPS_FAULT_OUT)
 endef
 export FHTX_BUMPS_STRIP_TCL
 
-# the generator must refuse a copy whose VSS bumps over the east half land on no strap, and
-# then one whose VSS net has no straps on M9 at all
+# fault cases for the generator
 fhtx-bumps-fault:
 	mkdir -p $(FHTX_BUMPS_WORK)
 	rm -f $(FHTX_BUMPS_WORK)/east.toml $(FHTX_BUMPS_WORK)/none.toml

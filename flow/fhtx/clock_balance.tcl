@@ -1,5 +1,5 @@
 proc ::balance_view_insertion { lib } {
-  # the partition's registers follow its clk pin by the view's max_clock_tree_path, rising edge
+  # partition insertion delay
   set text [read [set f [open $lib]]]
   close $f
   if { ![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} \
@@ -9,7 +9,7 @@ proc ::balance_view_insertion { lib } {
   return $value
 }
 
-# the leaf groups: name -> {driver-side pin to delay, or "shared", offset (ps), sink pins}
+# leaf groups by clock net
 proc ::balance_groups { bank_offset } {
   set groups [dict create]
   set block [ord::get_db_block]
@@ -17,7 +17,7 @@ proc ::balance_groups { bank_offset } {
     set inst [get_cells -of_objects $pin]
     set ref [get_property $inst ref_name]
     if { [string match grid_bank* $ref] } {
-      # a partition: its own pin is delayed
+      # partitions at their own pin
       set name [get_full_name $pin]
       dict set groups $name [list $name $bank_offset [list $name]]
       continue
@@ -36,9 +36,8 @@ proc ::balance_groups { bank_offset } {
     dict set groups $net_name [list $driver 0.0 [list [get_full_name $pin]]]
   }
 
-  # A group whose driver also drives other loads gets its buffers between that driver and its own
-  # registers. Placed ahead of the driver, they delayed its whole subtree, and such groups ended
-  # up to 86 ps past the target (run 11).
+  # a group with a shared driver is buffered below it, since buffers ahead of the driver delay its
+  # whole subtree
   dict for {name entry} $groups {
     if { [string match u_bank* $name] } {
       continue
@@ -76,7 +75,7 @@ proc ::balance_report { groups label } {
   return $means
 }
 
-# driving buffer or clock gate input
+# driving buffer or gate input
 proc ::balance_driver_input { pin } {
   set net [get_nets -of_objects [get_pins $pin]]
   foreach driver_pin [get_pins -of_objects $net -filter "direction==output"] {
@@ -91,7 +90,7 @@ proc ::balance_driver_input { pin } {
   return ""
 }
 
-# clock gate above a leaf group
+# clock gate above a group
 proc ::balance_gate_of { pin } {
   while { $pin ne "" } {
     if { [string match */CLK $pin] } {
@@ -102,7 +101,7 @@ proc ::balance_gate_of { pin } {
   return ""
 }
 
-# one buffer for each early group
+# one buffer per early group
 proc ::balance_round { groups_var target tolerance buffer {parasitics -placement} } {
   upvar $groups_var groups
   set inserted 0
@@ -113,8 +112,8 @@ proc ::balance_round { groups_var target tolerance buffer {parasitics -placement
     }
   }
 
-  # On global-route parasitics the buffers go in on placement estimates, because every
-  # insert_buffer would otherwise route the design again.
+  # buffers go in on placement estimates, since on global-route parasitics every insert_buffer
+  # routes the design again
   if { $parasitics ne "-placement" } {
     estimate_parasitics -placement
   }
@@ -131,17 +130,15 @@ proc ::balance_round { groups_var target tolerance buffer {parasitics -placement
       -buffer_name "${::balance_prefix}_${::balance_added}" -net_name "${::balance_prefix}_net_${::balance_added}"
     incr ::balance_added
     incr inserted
-    # the next round's buffer goes ahead of this one
+    # next buffer goes ahead
     dict set groups $name [lreplace $entry 0 0 [::balance_driver_input $pin]]
   }
   estimate_parasitics $parasitics
   return $inserted
 }
 
-# Delay that a whole subtree lacks goes in once, ahead of the subtree's top cell: each clock tree
-# cell gets as many buffers as the earliest sink below it still lacks, less what its ancestors got.
-# Group by group alone, run 16b took over 1,100 buffers in each of its first five rounds. The step
-# is set above one buffer's delay, so that no sink is pushed past the target.
+# each tree cell gets the buffers that its earliest sink still lacks, less its ancestors'
+# share, because balancing group by group alone took over a thousand buffers a round
 proc ::balance_hierarchy { target buffer step bank_offset } {
   set block [ord::get_db_block]
   set parent [dict create]
@@ -175,7 +172,7 @@ proc ::balance_hierarchy { target buffer step bank_offset } {
       if { [string match grid_bank* $master] } {
         set lack [expr { $lack - $bank_offset }]
       }
-      # the least lack is carried up until an ancestor already has less
+      # least lack carried upwards
       set up $above
       while { $up ne "" && (![dict exists $need $up] || [dict get $need $up] > $lack) } {
         dict set need $up $lack
@@ -206,8 +203,8 @@ proc ::balance_hierarchy { target buffer step bank_offset } {
   return $inserted
 }
 
-# The tree builder counts neither what lies below a clock gate nor the insertion delay behind a
-# partition's clk pin, so every leaf group is delayed here towards a common arrival at SS.
+# every leaf group is delayed towards one arrival at SS, because the tree builder counts
+# neither the delay below a clock gate nor the insertion delay behind a partition's clk pin
 proc ::balance_clock_tree { {parasitics -placement} } {
   set percentile $::env(CLOCK_BALANCE_PERCENTILE)
   set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
@@ -219,16 +216,12 @@ proc ::balance_clock_tree { {parasitics -placement} } {
   set groups [::balance_groups $bank_offset]
   set means [::balance_report $groups before]
 
-  # The target is a percentile of the group means rather than their maximum, so that a few late
-  # groups do not pull the whole tree up. Those groups are left as they are.
+  # target from the percentile
   set target [lindex $means [expr { int(($percentile / 100.0) * ([llength $means] - 1)) }]]
   puts [format "clock_balance: target %.1f ps, the %s th percentile of the groups' means" $target $percentile]
 
-  # gated subtrees first
-  # Each gate is judged by the mean of all the registers below it. Judged by its latest group
-  # instead, a trial on run 11's placement took 1,241 buffers against 879 and left setup at -55 ps
-  # on a gate's enable after 170 passes, because the gate's clock then arrives earlier than the
-  # registers that drive its enable.
+  # gated subtrees first, each gate judged by the mean of all its registers, since judged by
+  # its latest group its clock came earlier than the registers that drive its enable
   set gates [dict create]
   dict for {name entry} $groups {
     set start [lindex $entry 0]
@@ -261,7 +254,7 @@ proc ::balance_clock_tree { {parasitics -placement} } {
     }
   }
 
-  # then leaf groups and partitions
+  # leaf groups and partitions
   for { set round 1 } { $round <= $rounds } { incr round } {
     set inserted [::balance_round groups $target $tolerance $buffer $parasitics]
     puts "clock_balance: leaf groups, round $round: $inserted buffers"
@@ -274,9 +267,8 @@ proc ::balance_clock_tree { {parasitics -placement} } {
   ::balance_report $groups after
 }
 
-# the clock tree's buffers, from the clk net down to the registers and partitions; the clock gates are
-# left out, since a cell kept untouched also keeps the resizer from buffering its inputs (RSZ-3006 on
-# a gate's enable in run 16d)
+# the clock tree's buffers without the gates, since a dont_touch gate also stops the resizer
+# buffering its enable (RSZ-3006)
 proc ::clock_tree_cells { } {
   set cells {}
   set queue [list [[ord::get_db_block] findNet clk]]

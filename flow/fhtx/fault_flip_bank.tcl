@@ -1,4 +1,3 @@
-# deliberate bad input for the floorplan check: u_bank5 turned from MX back to R0, in place
 if { [info exists ::env(FAULT_ODB)] } {
   set database $::env(FAULT_ODB)
 } else {
@@ -6,6 +5,7 @@ if { [info exists ::env(FAULT_ODB)] } {
 }
 read_db $database
 set bank [[ord::get_db_block] findInst u_bank5]
+# u_bank5 flipped as a fault
 $bank setPlacementStatus PLACED
 $bank setOrient R0
 $bank setPlacementStatus LOCKED

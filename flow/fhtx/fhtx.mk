@@ -1,4 +1,3 @@
-# the top through ORFS, with results under build/fhtx
 FHTX_WORK ?= build/fhtx
 FHTX_RESULTS = $(FHTX_WORK)/results/asap7/fhtx/base
 FHTX_VIEWS ?= build/grid_bank/views
@@ -7,17 +6,17 @@ FHTX_BANK_SLOW_LIB ?= $(FHTX_VIEWS)/grid_bank_slow.lib
 FHTX_BANK_FAST_LIB ?= $(FHTX_VIEWS)/grid_bank_fast.lib
 FHTX_BANK_GDS ?= $(FHTX_VIEWS)/grid_bank.gds
 FHTX_SDC ?= constraints/fhtx.sdc
-# runs repeat exactly only at one thread count; detailed routing runs alone and takes twelve
+# fixed thread counts, since runs repeat exactly only at one count
 FHTX_CORES ?= 8
 FHTX_ROUTE_CORES ?= 12
 
-# the top's RTL is design.json without the partition's own files, which its views replace
+# top RTL without the partition
 FHTX_PARTITION_RTL = rtl/grid_bank.sv rtl/bank_port.sv rtl/bank_array.sv rtl/bfp_compress.sv rtl/sram_256x128.sv
 FHTX_RTL ?= $(filter-out $(FHTX_PARTITION_RTL), \
   $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 
-# the platform sets DONT_USE_CELLS itself, so the whole list goes on the command line,
-# with DFFHQx4 barred because it has no scan twin
+# the whole dont-use list goes on the command line, since the platform sets DONT_USE_CELLS
+# itself, and DFFHQx4 is barred for want of a scan twin
 FHTX_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/fhtx/config.mk \
   WORK_HOME=$(FHTX_WORK) \
@@ -46,8 +45,8 @@ fhtx-place:
 
 fhtx-cts: $(FHTX_RESULTS)/4_cts.odb
 
-# the flow's own make decides whether the tree is out of date by dates; the tree is also built
-# again when the content of its own scripts or settings changes
+# the tree is also rebuilt when its scripts or settings change, since the flow's make goes by
+# dates only
 FHTX_CTS_INPUTS = flow/fhtx/config.mk flow/fhtx/post_cts.tcl flow/fhtx/clock_balance.tcl \
   flow/fhtx/partition_taps.tcl flow/fhtx/scan_restitch.tcl flow/fhtx/hold_fix.tcl $(FHTX_SDC)
 .PHONY: fhtx-force
@@ -58,7 +57,7 @@ $(FHTX_RESULTS)/4_cts.odb: fhtx-force $(FHTX_VIEW_TARGET)
 	mv $(FHTX_WORK)/cts.inputs.new $(FHTX_WORK)/cts.inputs
 	$(FHTX_ORFS) cts
 
-# global routing by the project's own step, see global_route_step.tcl
+# project global route step
 $(FHTX_RESULTS)/5_1_grt.odb: $(FHTX_RESULTS)/4_cts.odb flow/fhtx/global_route_step.tcl flow/fhtx/pre_global_route.tcl \
   flow/fhtx/hold_fix.tcl flow/fhtx/broadcast.tcl flow/fhtx/global_route_final.tcl flow/fhtx/config.mk
 	$(FHTX_ORFS) run RUN_SCRIPT=flow/fhtx/global_route_step.tcl RUN_LOG_NAME_STEM=5_1_grt
@@ -70,7 +69,7 @@ fhtx: $(FHTX_RESULTS)/5_1_grt.odb
 	$(FHTX_ORFS) route NUM_CORES=$(FHTX_ROUTE_CORES)
 	$(FHTX_ORFS) finish
 
-# hand-off views of the routed top, one session a corner, each with the partition's view of that corner
+# hand-off views
 FHTX_HANDOFF = $(FHTX_WORK)/views
 fhtx-views: fhtx
 	for corner in slow typical fast; do \
@@ -82,31 +81,30 @@ fhtx-views: fhtx
 	cp $(FHTX_RESULTS)/6_final.v $(FHTX_HANDOFF)/fhtx.v
 	cp $(FHTX_RESULTS)/6_final.spef $(FHTX_HANDOFF)/fhtx.spef
 
-# the reports and checks below read the placed top as it stands, so that a change
-# of the partition's views does not start the whole flow again under them
+# the targets below have no prerequisites, so that new partition views do not rerun the flow
 
-# slack after global placement and after legalization
+# placement slack
 fhtx-timing:
 	$(FHTX_ORFS) run RUN_SCRIPT=flow/fhtx/report_timing.tcl RUN_LOG_NAME_STEM=3_3_timing TIMING_ODB=3_3_place_gp.odb
 	$(FHTX_ORFS) run RUN_SCRIPT=flow/fhtx/report_timing.tcl RUN_LOG_NAME_STEM=3_timing TIMING_ODB=3_place.odb
 
-# one global route of the placed top, for its overflow and congestion report
+# trial global route
 fhtx-grt:
 	$(FHTX_ORFS) run RUN_SCRIPT=flow/fhtx/global_route.tcl RUN_LOG_NAME_STEM=3_global_route
 
 fhtx-check-floorplan:
 	$(FHTX_CHECK) --odb $(FHTX_RESULTS)/3_place.odb
 
-# the outline, partitions, pins and grid of the floorplan alone, as CI builds it
+# floorplan check for CI
 fhtx-check-outline:
 	$(FHTX_CHECK) --odb $(FHTX_RESULTS)/2_floorplan.odb
 
-# partition crossings on the global route and on the detailed route
+# partition crossings
 fhtx-check-crossings:
 	$(FHTX_CHECK) --routes --odb $(FHTX_RESULTS)/5_1_grt.odb
 	$(FHTX_CHECK) --routes --odb $(FHTX_RESULTS)/6_final.odb
 
-# the same check must fail, and say why, on a copy of the database with u_bank5 turned back to R0
+# flipped bank must fail
 fhtx-check-floorplan-fault:
 	cp $(FHTX_RESULTS)/3_place.odb $(FHTX_WORK)/fault_flip.odb
 	FAULT_ODB=$(FHTX_WORK)/fault_flip.odb openroad -no_init -exit flow/fhtx/fault_flip_bank.tcl

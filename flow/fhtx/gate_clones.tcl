@@ -1,7 +1,3 @@
-# A clock gate whose registers spread over more than FHTX_GATE_SPAN (half perimeter, um) is cloned,
-# its registers split by location until each part lies within that span, so that every gated
-# subtree is local. Each section store entry's gate reached over about 210 x 30 um, three buffer
-# levels and about 240 ps below the gate (run 11).
 set block [ord::get_db_block]
 set span [ord::microns_to_dbu $::env(FHTX_GATE_SPAN)]
 
@@ -11,7 +7,7 @@ proc sink_box { sinks } {
   return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
 }
 
-# halves along the longer side until each part fits
+# split along the longer side
 proc split_sinks { sinks span } {
   lassign [sink_box $sinks] x0 y0 x1 y1
   if { ($x1 - $x0) + ($y1 - $y0) <= $span || [llength $sinks] < 8 } {
@@ -24,6 +20,8 @@ proc split_sinks { sinks span } {
     [split_sinks [lrange $sorted $half end] $span]]
 }
 
+# a clock gate whose registers spread over more than FHTX_GATE_SPAN is cloned by location,
+# because a wide gated subtree took three buffer levels below its gate
 set gates {}
 foreach inst [$block getInsts] {
   if { [string match ICG* [[$inst getMaster] getName]] } {

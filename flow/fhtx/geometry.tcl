@@ -1,4 +1,4 @@
-# partition size from its abstract, in microns
+# partition size in microns
 set bank_master [[ord::get_db] findMaster grid_bank]
 if { $bank_master == "NULL" } {
   error "grid_bank has no LEF view loaded"
@@ -9,9 +9,7 @@ set bank_h [ord::dbu_to_microns [$bank_master getHeight]]
 set site_w 0.054
 set row_h 0.27
 
-# The arm beneath the notch holds the bottom row of partitions and the spine, and is 55% of the
-# die's height, so the notch's lower edge fixes the die. The die is then 1.4 times as wide as
-# it is tall, and the notch takes 40% of the width.
+# die from the notch edge
 set edge_margin 6.0
 set channel 10.8
 set spine_h $::env(FHTX_SPINE_HEIGHT)
@@ -20,8 +18,7 @@ set die_h [expr { floor($notch_y / 0.55 / $row_h) * $row_h }]
 set die_w [expr { round(1.4 * $die_h / $site_w) * $site_w }]
 set notch_x [expr { round(0.6 * $die_w / $site_w) * $site_w }]
 
-# both rows start at the west margin with their columns aligned, so the width left over lies at the
-# arm's east tip and the far partitions stay as close to the elbow as the channels allow
+# columns from the west margin
 set column_x {}
 for { set i 0 } { $i < 5 } { incr i } {
   lappend column_x [expr { $edge_margin + $i * ($bank_w + $channel) }]
@@ -29,7 +26,7 @@ for { set i 0 } { $i < 5 } { incr i } {
 set bottom_y $edge_margin
 set top_y [expr { $die_h - $edge_margin - $bank_h }]
 
-# banks 0 to 4 in the bottom row from the west, banks 5 to 7 above the first three
+# bank positions
 set bank_place {}
 for { set n 0 } { $n < 8 } { incr n } {
   if { $n < 5 } {

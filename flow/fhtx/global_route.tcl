@@ -2,7 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 2_floorplan.sdc
 source $::env(FASTROUTE_TCL)
 
-# each extra iteration takes minutes at this size, and the overflow after a few is enough to judge
+# three extra iterations, since each takes minutes and a few show the overflow
 global_route -allow_congestion -verbose -congestion_iterations 3 \
   -congestion_report_file $::env(REPORTS_DIR)/3_congestion.rpt
 estimate_parasitics -global_routing

@@ -1,7 +1,6 @@
 if { $::env(FHTX_GRT_REPAIR) } {
-  # FIRM cells are released to the legalizer, because setup repair may size a lane register that
-  # lane_registers.tcl placed FIRM into its neighbour (run 13: DPL-0033 on u_gather.lane_data[126]
-  # and [154]).
+  # FIRM cells are released to the legalizer, since setup repair may grow a fixed lane register
+  # into its neighbour (DPL-0033)
   set released 0
   foreach inst [[ord::get_db_block] getInsts] {
     if { [$inst getPlacementStatus] eq "FIRM" } {

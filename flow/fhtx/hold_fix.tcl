@@ -1,5 +1,5 @@
 proc ::hold_fix_violators { margin } {
-  # endpoints under the margin, one path each
+  # endpoints under the margin
   set ends [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
               -slack_max $margin]
   set violators {}
@@ -10,7 +10,7 @@ proc ::hold_fix_violators { margin } {
 }
 
 proc ::hold_fix_cell { deficit } {
-  # smallest cell that covers the deficit, as HOLD_FIX_CELLS lists the slowest first
+  # smallest cell covering the deficit
   set chosen ""
   foreach {cell delay_ff delay_ss} $::env(HOLD_FIX_CELLS) {
     if { $chosen eq "" || $delay_ff >= $deficit } {
@@ -20,9 +20,8 @@ proc ::hold_fix_cell { deficit } {
   return $chosen
 }
 
-# Delay cells go in by rounds, one for each driving net and one timing update a round, because
-# repair_timing -hold times the design again after every endpoint and fixed about 25 a minute on
-# the top (run 9a).
+# delay cells go in by rounds with one timing update each, since repair_timing -hold times the
+# design again after every endpoint
 proc ::hold_fix { {prefix holdfix} {parasitics -placement} } {
   set margin $::env(HOLD_SLACK_MARGIN)
   set rounds $::env(HOLD_FIX_ROUNDS)
@@ -48,7 +47,7 @@ proc ::hold_fix { {prefix holdfix} {parasitics -placement} } {
       lassign $violator pin slack
       set name [get_full_name $pin]
       if { [get_property $pin direction] ne "input" } {
-        # an output port: the delay goes ahead of the buffer that drives it
+        # output ports via their buffer
         set input ""
         catch {
           foreach iterm [[[[ord::get_db_block] findBTerm $name] getNet] getITerms] {
@@ -67,7 +66,7 @@ proc ::hold_fix { {prefix holdfix} {parasitics -placement} } {
       dict lappend groups $net [list $pin $slack]
     }
 
-    # choose cells on the repair's own parasitics
+    # cells chosen on current parasitics
     set planned {}
     dict for {net members} $groups {
       set worst [tcl::mathfunc::min {*}[lmap member $members { lindex $member 1 }]]
@@ -88,9 +87,8 @@ proc ::hold_fix { {prefix holdfix} {parasitics -placement} } {
       }
     }
 
-    # On global-route parasitics every insert_buffer would route the design again (run 11: one
-    # round of 8,000 cells had not ended after 20 minutes), so the cells go in on placement
-    # estimates and the next estimate routes the new nets once.
+    # cells go in on placement estimates, since on global-route parasitics every insert_buffer
+    # routes the design again
     if { $parasitics ne "-placement" } {
       estimate_parasitics -placement
     }

@@ -1,12 +1,6 @@
-# The lane registers are placed here, fixed, in the spine at the elbow's west edge, halfway up the
-# spine, where both halves of each lane's merge end, and the lane buffers and framers follow them
-# into the elbow. The farthest return pins, banks 0 and 5, are then about 400 um away. Left to global
-# placement the registers sat at the middle of the eight banks, and the lane buffers behind them
-# followed. Placement regions did not serve, because global placement treats them as fences and
-# then diverged (GPL-0307)
 set block [ord::get_db_block]
 
-# lane_data is flattened to 592 bits, 296 for each lane, and lane_valid has one bit a lane
+# 296 data bits a lane
 proc lane_registers { lane } {
   set registers {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -34,7 +28,7 @@ proc row_at { x y } {
   error "no row at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] um"
 }
 
-# the first free site at or after x in a row, past the tap cells already there (taken: y xmin xmax)
+# first free site from x
 proc free_x { row x width taken } {
   set site [[$row getSite] getWidth]
   set origin [lindex [$row getOrigin] 0]
@@ -49,7 +43,8 @@ proc free_x { row x width taken } {
   return $x
 }
 
-# one block of rows for each lane, lane 0 below lane 1 as the links' pins run
+# one block of rows a lane, fixed halfway up the spine at the elbow, because global placement
+# left the registers amid the banks and placement regions made it diverge (GPL-0307)
 set bank7 [$block findInst u_bank7]
 set halo [$bank7 getHalo]
 set x0 [expr { [[$bank7 getBBox] xMax] + [$halo xMax] + [ord::microns_to_dbu 0.5] }]

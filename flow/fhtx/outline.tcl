@@ -1,7 +1,6 @@
 source flow/fhtx/geometry.tcl
 
-# The die is the L's bounding box, and floorplan.tcl blocks the notch. The core stays four rows
-# inside the die, so that the outer rails keep their vias.
+# the core stays four rows inside the die so that the outer rails keep their vias
 set core_inset [expr { 4 * $row_h }]
 set ::env(DIE_AREA) [list 0 0 $die_w $die_h]
 set ::env(CORE_AREA) [list $core_inset $core_inset [expr { $die_w - $core_inset }] [expr { $die_h - $core_inset }]]

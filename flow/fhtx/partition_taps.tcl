@@ -1,9 +1,5 @@
-# Each partition's clk pin is moved up the tree, towards the root, until it arrives the partition's
-# own insertion ahead of the top's latest register group. Left where the tree builder put it, every
-# pin arrived with the top's leaves, so the partitions' registers came 236 ps behind them and the
-# whole top was delayed to match (run 15: 3,704 balancing buffers, groups at 960 to 998 ps at SS).
-# A pin moves only to a net whose driver lies within FHTX_TAP_REACH um of it, since the wire from
-# there is not buffered.
+# each partition's clk pin moves up the tree until it leads the top's latest group by the
+# partition's own insertion delay, because at the leaves the whole top was delayed to match it
 proc ::partition_taps { } {
   set bank_offset [::balance_view_insertion $::env(FHTX_BANK_SLOW_LIB)]
   set reach [ord::microns_to_dbu $::env(FHTX_TAP_REACH)]
@@ -48,6 +44,7 @@ proc ::partition_taps { } {
         break
       }
       lassign [$source getLocation] sx sy
+      # the wire from a tap is not buffered, so it stays within FHTX_TAP_REACH
       if { abs($sx - $x) + abs($sy - $y) > $reach } {
         break
       }
@@ -63,7 +60,7 @@ proc ::partition_taps { } {
       }
       incr moves
     }
-    # buffers left without a load on the old branch are removed
+    # unloaded old branch buffers
     set removed 0
     if { $moves > 0 } {
       set net $first

@@ -4,14 +4,13 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# top grid: rails on M1 and M2, landings on M7, mesh on M8 and M9 fed from the bumps
+# top grid
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
-# The mesh stands at half its first pitch, which doubles its metal and its vias to the landings,
-# since at 21.6 um the drop was 2.49% on VDD and 2.75% on VSS against the top's 2% (run 11). The
-# landings keep their pitch, because each one's via stacks to the rails take tracks in the spine.
+# the mesh is at half its first pitch, since at 21.6 um the drop passed 2%, and the landings
+# keep theirs because each one's via stack takes tracks in the spine
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
@@ -20,7 +19,7 @@ add_pdn_connect -grid top -layers {M7 M8}
 # the default V8 array breaks cut spacing on the wide straps
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# partitions: their M6 supply pins land on the M7 straps that cross them
+# partition grid
 set halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
 define_pdn_grid -name bank -macro -cells grid_bank -voltage_domains CORE -halo $halo
 # V6 at the default pitch breaks cut spacing

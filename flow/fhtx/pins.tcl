@@ -1,5 +1,5 @@
-# the notch edge lies inside OpenROAD's rectangular die, out of reach of ppl's
-# edge regions, so every pin is placed here on the track grid instead
+# every pin is placed here on the track grid, since ppl's edge regions do not reach the notch
+# edge inside the rectangular die
 
 proc port_names { pattern } {
   set names {}
@@ -9,9 +9,7 @@ proc port_names { pattern } {
   return [lsort -dictionary $names]
 }
 
-# slots are every second track of each layer between lo and hi (microns), merged
-# in order along the edge, and the pins take evenly spaced slots from them.
-# each pin reaches from the edge at edge_at into the L
+# pins on every second track
 proc place_edge { names layers lo hi edge edge_at } {
   set block [ord::get_db_block]
   set slots {}
@@ -59,11 +57,11 @@ proc place_edge { names layers lo hi edge edge_at } {
   }
 }
 
-# grid writes on the west edge at the spine's height
+# grid writes on the west
 set west [concat gw_valid gw_ready [port_names gw_slot*] [port_names gw_data*]]
 place_edge $west {M4} [expr { $spine_lo + 1.0 }] [expr { $spine_hi - 1.0 }] west 0.0
 
-# links to the MAC on the notch's west edge, beside the lane group in the elbow, tx0 nearer the spine
+# MAC links on the notch
 set links {}
 foreach link {tx0 tx1} {
   lappend links {*}[port_names ${link}_tdata*] {*}[port_names ${link}_tkeep*] \
@@ -71,9 +69,8 @@ foreach link {tx0 tx1} {
 }
 place_edge $links {M4 M6} [expr { $notch_y + 2.0 }] [expr { $die_h - 2.0 }] notch $notch_x
 
-# Each partition's scan ports leave on the south edge through the gap west of its column, because
-# chains of the western partitions ran 500 um to the central channel and missed the scan ports'
-# 40% budget in the functional mode.
+# each partition's scan ports leave through the gap west of its column, because chains of the
+# western partitions missed their budget on the way to the central channel
 proc partition_scan { banks } {
   set names {}
   foreach bank $banks {
@@ -88,8 +85,7 @@ place_edge [partition_scan {1 6}] {M3 M5} [expr { [edge u_bank0 xMax] + 0.5 }] [
 place_edge [partition_scan {2 7}] {M3 M5} [expr { [edge u_bank1 xMax] + 0.5 }] [expr { [edge u_bank2 xMin] - 0.5 }] south 0.0
 place_edge [partition_scan {4}] {M3 M5} [expr { [edge u_bank3 xMax] + 0.5 }] [expr { [edge u_bank4 xMin] - 0.5 }] south 0.0
 
-# descriptors, symbol time, clocks, resets, AHB, the top's own scan ports and the third bottom
-# partition's from the south, in the channel between the third and fourth bottom partitions
+# south edge pins
 set top_scan {}
 for { set chain 32 } { $chain < 40 } { incr chain } {
   lappend top_scan "scan_in\[$chain\]" "scan_out\[$chain\]"

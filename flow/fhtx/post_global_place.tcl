@@ -6,7 +6,7 @@ foreach entry $::fhtx_lifted_pins {
 }
 puts "post_global_place: [llength $::fhtx_lifted_pins] south pins back on the die's edge"
 
-# cells that global placement left over a partition, which legalization must carry out
+# cells over the partitions
 set partitions {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
@@ -32,9 +32,8 @@ foreach cell [$block getInsts] {
 }
 puts "post_global_place: $over cells over the partitions"
 
-# The gap blockages turn soft, so that the repeaters that repair_design puts on the wires through a
-# gap can be legalized beside them; hard, one such buffer found no site within reach. The notch
-# stays hard.
+# the gap blockages turn soft, because a repeater on a wire through a hard gap found no site
+# within reach
 set softened 0
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
@@ -48,10 +47,8 @@ puts "post_global_place: $softened gap blockages made soft"
 source flow/common/scan_stitch.tcl
 source flow/fhtx/gate_clones.tcl
 
-# Each south pin's buffer moves to the mouth of its channel or margin at the spine, so that the wire
-# to the pin runs straight up the gap and the rest lies in the spine. Left beside the pins, repair
-# later strung repeaters along the straight line to the spine, which the legalizer put into
-# different gaps with a partition between them.
+# each south pin's buffer moves to its gap's mouth at the spine, because beside the pin repair
+# strung repeaters that the legalizer split across a partition
 set mouth_y 0
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] == "grid_bank" && [[$inst getBBox] yMin] < [$die yMax] / 2 } {

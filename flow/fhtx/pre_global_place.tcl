@@ -1,9 +1,7 @@
 source flow/fhtx/lane_registers.tcl
 
-# Global placement sees each south pin at its gap's mouth on the spine, and post_global_place.tcl
-# puts it back on the die's edge. At the edge the pins pulled the bus interface and the symbol time's
-# registers down over banks 2 and 3, 190 um from the spine, and legalization put them in the strip
-# and channels (trial 15a: setup -825 ps, u_release.strobe_time across banks 3 and 4).
+# the south pins wait at their gap's mouth until post_global_place.tcl, because at the die's
+# edge they pulled logic down over the bottom partitions
 set die [$block getDieArea]
 set lift_y 0
 foreach inst [$block getInsts] {

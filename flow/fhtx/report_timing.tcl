@@ -2,7 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(TIMING_ODB) 2_floorplan.sdc
 estimate_parasitics -placement
 
-# setup at SS, hold at SS and FF
+# corners for setup and hold
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min

@@ -1,12 +1,7 @@
-# Each chain is stitched again once the tree is built, so that the registers of one leaf net follow
-# each other. A link between two leaf nets counts the derated clock path below their common node
-# as hold skew (about 10% of it at FF), and with the top's tree of 900 ps nearly every link of
-# placement's chains took a delay cell (run 14: 20,171). The leaf nets follow the chain in the order
-# of their registers' mean position along it.
 set block [ord::get_db_block]
 
 proc restitch_next { net } {
-  # the SI or port buffer that a net reaches through repair buffers, with the buffers passed
+  # next scan input
   set passed {}
   set nets [list $net]
   set found {}
@@ -46,6 +41,9 @@ set links_after 0
 set length_before 0
 set length_after 0
 set buffers {}
+
+# each chain is stitched again so that a leaf net's registers follow each other, because a
+# link between leaf nets counts clock path as hold skew and nearly every link took a delay cell
 for { set chain $first_chain } { $chain < $first_chain + $chains } { incr chain } {
   set input_buffer [$block findInst scan_input_buffer$chain]
   set output_buffer [$block findInst scan_output_buffer$chain]
@@ -54,7 +52,7 @@ for { set chain $first_chain } { $chain < $first_chain + $chains } { incr chain 
   }
   set start [[$input_buffer findITerm Y] getNet]
 
-  # the chain as placement stitched it, in units of a synchronizer's two stages or one register
+  # chain as placed
   set net $start
   set flops {}
   while { 1 } {
@@ -77,7 +75,7 @@ for { set chain $first_chain } { $chain < $first_chain + $chains } { incr chain 
     }
   }
 
-  # leaf nets in the order of their registers' mean position along the chain
+  # leaf nets by mean position
   set groups [dict create]
   foreach unit $units {
     dict lappend groups [[[[lindex $unit 1] findITerm CLK] getNet] getName] $unit
@@ -90,7 +88,7 @@ for { set chain $first_chain } { $chain < $first_chain + $chains } { incr chain 
     }
     lappend keyed [list [expr { double($sum) / [llength $members] }] $members]
   }
-  # inside a leaf net, from the register nearest the last one taken to the nearest one left each time
+  # nearest neighbour within a leaf
   set order {}
   set here [$input_buffer getLocation]
   foreach entry [lsort -real -index 0 $keyed] {
@@ -115,7 +113,7 @@ for { set chain $first_chain } { $chain < $first_chain + $chains } { incr chain 
     }
   }
 
-  # links between leaf nets and their length, before and after
+  # leaf net links
   foreach { sequence counter length } [list $flops links_before length_before $order links_after length_after] {
     for { set i 1 } { $i < [llength $sequence] } { incr i } {
       set a [lindex $sequence [expr { $i - 1 }]]
@@ -129,7 +127,7 @@ for { set chain $first_chain } { $chain < $first_chain + $chains } { incr chain 
     }
   }
 
-  # stitched again: the port buffer feeds the first SI, each QN the next, the last the port buffer
+  # stitch in the new order
   foreach flop $order {
     [$flop findITerm SI] disconnect
   }
@@ -143,7 +141,7 @@ for { set chain $first_chain } { $chain < $first_chain + $chains } { incr chain 
   $output_input connect $source
 }
 
-# repair buffers that served only the old links, the last of a string first
+# unloaded repair buffers
 set removed 0
 set left [lsort -unique $buffers]
 set changed 1

@@ -3,7 +3,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CHECK_ODB)
 set failures {}
 
-# constraints as committed, with every object they name
+# constraints and their objects
 sta::redirect_string_begin
 read_sdc $::env(SDC_FILE)
 set unmatched [sta::redirect_string_end]
@@ -15,7 +15,7 @@ if {[regexp {WARNING STA} $unmatched]} {
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
-# unconstrained endpoints, missing port delays, unclocked registers, loops
+# timing setup checks
 sta::redirect_string_begin
 check_setup -verbose
 set setup [sta::redirect_string_end]
@@ -29,7 +29,7 @@ if {[catch {check_placement -verbose} message]} {
   lappend failures "check_placement: $message"
 }
 
-# every supply pin on a supply net of its kind, and each supply net in one piece
+# supply connections
 set floating {}
 foreach inst [[ord::get_db_block] getInsts] {
   foreach iterm [$inst getITerms] {
@@ -51,7 +51,7 @@ foreach net {VDD VSS} {
   }
 }
 
-# scan chains from scan_in to scan_out, four and balanced
+# four balanced scan chains
 proc scan_targets {net} {
   set found {}
   foreach bterm [$net getBTerms] {

@@ -1,4 +1,3 @@
-# grid_bank through ORFS, with results under build/grid_bank
 GRID_BANK_WORK = build/grid_bank
 GRID_BANK_RESULTS = $(GRID_BANK_WORK)/results/asap7/grid_bank/base
 GRID_BANK_VIEWS = $(GRID_BANK_WORK)/views
@@ -6,8 +5,8 @@ GRID_BANK_EARLY = build/signoff/grid_bank.early
 GRID_BANK_VIEWS_UPDATE = mkdir -p $(GRID_BANK_VIEWS) && for file in $(GRID_BANK_VIEWS).new/*; do \
 	  cmp -s $$file $(GRID_BANK_VIEWS)/$${file\#\#*/} || cp $$file $(GRID_BANK_VIEWS)/; done
 
-# the platform sets DONT_USE_CELLS itself, so the whole list goes on the command line;
-# DFFHQx4 is barred because it has no scan twin
+# the whole dont-use list goes on the command line, since the platform sets DONT_USE_CELLS
+# itself, and DFFHQx4 is barred for want of a scan twin
 GRID_BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/grid_bank/config.mk \
   WORK_HOME=$(GRID_BANK_WORK) \
@@ -36,9 +35,7 @@ grid_bank-cts:
 grid_bank-route:
 	$(GRID_BANK_ORFS) route
 
-# views for the top from the routed partition, one session a corner. They are written to a staging
-# folder and only files whose content changed replace the views, because the top's stages rebuild
-# on the views' dates
+# views are staged and copied only where changed, since the top's stages rebuild on their dates
 grid_bank-views: grid_bank
 	rm -rf $(GRID_BANK_VIEWS).new
 	for corner in slow typical fast; do \
@@ -51,7 +48,7 @@ grid_bank-views: grid_bank
 	cp $(GRID_BANK_RESULTS)/6_final.spef $(GRID_BANK_VIEWS).new/grid_bank.spef
 	$(GRID_BANK_VIEWS_UPDATE)
 
-# the same views from the placed partition, with estimated wires, so that the top can start early
+# early views
 grid_bank-views-early: grid_bank-place
 	rm -rf $(GRID_BANK_VIEWS).new
 	for corner in slow typical fast; do \
@@ -61,18 +58,18 @@ grid_bank-views-early: grid_bank-place
 	done
 	$(GRID_BANK_VIEWS_UPDATE)
 
-# a pattern through every scan chain of the final netlist
+# scan shift
 grid_bank-scan: grid_bank
 	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh $(GRID_BANK_RESULTS)/6_final.v
 
-# the same simulation must fail on a copy of that netlist with the first SI it names tied low
+# cut chain must fail
 grid_bank-scan-broken: grid_bank
 	sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(GRID_BANK_RESULTS)/6_final.v > $(GRID_BANK_WORK)/scan_cut.v
 	if FLOW_HOME=$(FLOW_HOME) SCAN_SHIFT_OUT=build/scan_shift_broken scripts/scan_shift.sh $(GRID_BANK_WORK)/scan_cut.v; then \
 	  echo "scan_shift.sh passed a netlist with a cut chain"; exit 1; \
 	fi
 
-# constraints, placement, supply grid and chains of the placed partition
+# checks of the placed partition
 grid_bank-checks: grid_bank-place
 	$(GRID_BANK_ORFS) run RUN_SCRIPT=flow/grid_bank/checks.tcl RUN_LOG_NAME_STEM=3_checks \
 	  CHECK_ODB=$(GRID_BANK_RESULTS)/3_place.odb
@@ -80,7 +77,7 @@ grid_bank-checks: grid_bank-place
 grid_bank-early: grid_bank-place
 	signoff run signoff/grid_bank.toml -j 4 --early $(GRID_BANK_RESULTS)/3_place.odb --out $(GRID_BANK_EARLY)
 
-# floorplan and scan targets of the placed partition
+# floorplan check
 grid_bank-floorplan-check: grid_bank-place
 	openroad -python -exit flow/check_floorplan.py --level grid_bank \
 	  --odb $(GRID_BANK_RESULTS)/3_place.odb --config flow/grid_bank/config.mk

@@ -9,9 +9,7 @@ set sram_height 84.0
 set site 0.054
 set track 0.048
 
-# Slices 0 and 1 face each other across channel A, and slice 2 faces west across channel B onto
-# the back of slice 1. A takes two thirds of the free width, because four SRAMs face it and two
-# face B. The outer columns sit flush with the core's edges.
+# channel A takes two thirds of the free width, since four SRAMs face it and two face channel B
 set free [expr {$core_right - $core_left - 3 * $sram_width}]
 set channel_a [expr {2.0 * $free / 3.0}]
 set column_x [list \
@@ -20,13 +18,12 @@ set column_x [list \
   [expr {$site * floor(($core_right - $sram_width) / $site)}]]
 set pins_east {1 0 0}
 
-# The lower SRAM is flipped about x and the upper one is not, so the read data pins of both halves
-# meet in the middle of the column, where the half select and the read register sit.
-# Each keeps its M4 pins on M4 tracks, which puts the flipped one half a track off the grid.
+# the lower SRAM is flipped so that both halves' read data pins meet mid column, and sits
+# half a track off the grid to keep its M4 pins on M4 tracks
 set lower_y [expr {$track * ceil(($core_bottom - $track / 2) / $track) + $track / 2}]
 set upper_y [expr {$track * ceil(($lower_y + $sram_height) / $track)}]
 
-# a halo of four rows keeps the pin edge clear for the escape vias
+# four-row halo for escape vias
 set halo [ord::microns_to_dbu 1.08]
 set placed 0
 foreach inst [$block getInsts] {
@@ -37,7 +34,7 @@ foreach inst [$block getInsts] {
     error "macros.tcl: no SRAM index in [$inst getName]"
   }
 
-  # u_sram<k> holds rows 0 to 255 and u_sram<k+3> rows 256 to 511 of bits 128k to 128k+127
+  # column and half by index
   set column [expr {$index % 3}]
   set east [lindex $pins_east $column]
   if {$index < 3} {

@@ -6,7 +6,7 @@ proc port_bits {pattern} {
   return [lsort -dictionary $names]
 }
 
-# every port on the north edge, facing the spine, grouped by interface from west to east
+# north edge ports by interface
 set order [concat \
   [port_bits rt_data*] [port_bits rt_valid] [port_bits rt_lane] \
   [port_bits wr_credit] \

@@ -1,5 +1,5 @@
-# The SRAMs leave the tree builder's view, because it gives them a macro tree of their own that is
-# clocked apart from the registers. post_cts.tcl hangs them on the register tree.
+# SRAM clock pins are set aside until post_cts.tcl, since the tree builder would give them a
+# macro tree of their own
 set ::sram_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -2,7 +2,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# SI tied low until the chains are stitched
+# SI tied low for now
 set tie_net [odb::dbNet_create $block scan_tie_low]
 set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] scan_tie]
 [$tie findITerm L] connect $tie_net
@@ -14,7 +14,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# swap each flop for its mux-D scan twin
+# mux-D scan twins
 foreach flop $flops {
   set name [$flop getName]
   set twin [$db findMaster [regsub {^DFFHQN} [[$flop getMaster] getName] SDFH]]
@@ -31,7 +31,7 @@ foreach flop $flops {
   [$scan findITerm SI] connect $tie_net
 }
 
-# no flop may stay outside the chains
+# no unscanned flops
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^(DFF|DHL|DLL)} $master] && ![regexp {^DFFASRHQN} $master]} {
@@ -40,6 +40,6 @@ foreach inst [$block getInsts] {
 }
 puts "scan_swap: [llength $flops] flip-flops swapped to SDFH"
 
-# one tie cell for each SI, placed with its flop
+# one tie per SI
 set tie_cell [lindex [get_lib_cells */TIELOx1_ASAP7_75t_L] 0]
 repair_tie_fanout -separation 0 [get_name [get_property $tie_cell library]]/TIELOx1_ASAP7_75t_L/L

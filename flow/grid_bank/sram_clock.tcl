@@ -19,8 +19,7 @@ proc worst_slack {kind args} {
   return [get_property [lindex $ends 0] slack]
 }
 
-# taps: the clock port's net and every buffered net below it ahead of the clock gates, each with
-# the arrival at its driver
+# candidate taps
 set taps {}
 set front [list [list [[$block findBTerm clk] getNet] 0.0]]
 while {[llength $front]} {
@@ -64,7 +63,7 @@ foreach row $rows {
   set distance [expr {abs($centre_x - $root_x) + abs($centre_y - $root_y)}]
   set count [expr {max(1, int(ceil(double($distance) / $span)))}]
 
-  # buffers toward the row, then one at each SRAM, whose clock pin alone loads a buffer with 25 fF
+  # a buffer at each SRAM, since its clock pin alone is 25 fF
   set buffers {}
   set net ""
   set places {}
@@ -95,10 +94,8 @@ foreach row $rows {
   }
   set input [signal_pin [lindex $buffers 0] 0]
 
-  # The branch takes the latest tap that still leaves SRAM_HOLD_MARGIN ps of hold on the SRAM's
-  # 138 inputs, because the SRAM wants 50 ps at every corner, which registers clocked on the same
-  # edge can't give without five or so buffers on each input. An earlier tap only moves the SRAM
-  # clock further from the registers'.
+  # the branch takes the latest tap that leaves SRAM_HOLD_MARGIN on the SRAM's inputs, since
+  # registers on the same edge cannot give its 50 ps hold without several buffers an input
   set names [lmap pin $pins {[$pin getInst] getName}]
   set srams [get_cells $names]
   set data [get_pins [concat {*}[lmap name $names {list $name/addr_in* $name/wd_in* $name/we_in $name/ce_in}]]]
