@@ -116,7 +116,9 @@ export FHTX_BROADCAST_TAP = BUFx2_ASAP7_75t_L
 export SLEW_MARGIN = 20
 export FHTX_GRT_REPAIR = 1
 export FHTX_GRT_REPAIR_MOVES = 300
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose -allow_congestion
+# resistance-aware layer assignment, because the spine's trunks otherwise took M2 for whole 80 um segments
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose -allow_congestion \
+  -resistance_aware
 # detailed routing ends after twelve iterations, index 11, because the thirteenth outgrew the
 # machine's 47 GB, and the few nets left open go to the ECO stage
 export DETAILED_ROUTE_END_ITERATION = 11
