@@ -102,6 +102,13 @@ export HOLD_FIX_CELLS = HB4xp67_ASAP7_75t_L 36 72 HB3xp67_ASAP7_75t_L 28 56 HB2x
 export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
+# eco on the routed design ahead of the fillers, on extracted parasitics
+export PRE_FILLCELL_TCL = flow/fhtx/eco.tcl
+export FHTX_ECO_MOVES = 300
+export FHTX_ECO_HOLD_MARGIN = 2
+export FHTX_ECO_ROUTE = 1
+export FHTX_ECO_ROUTE_ITERATIONS = 6
 export ADDITIONAL_GDS = $(FHTX_BANK_GDS)
 
 # the project's global route step repairs after the route, so the flow's incremental repair

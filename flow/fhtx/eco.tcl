@@ -1,0 +1,101 @@
+set ::clock_tree_built 1
+read_sdc $::env(FHTX_SDC_PATH)
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+# the extraction annotates one corner only, so it is read back for each
+proc ::eco_parasitics { spef } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+define_process_corner -ext_model_index 0 X
+::eco_parasitics $::env(RESULTS_DIR)/5_3_eco_before.spef
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+proc ::eco_snapshot { } {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $cells
+}
+
+proc ::eco_changed { before } {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $before $name] ||
+         [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName] ||
+         [lindex [dict get $before $name] 1] ne [$inst getLocation] } {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+set before [::eco_snapshot]
+
+# repairs, with the clock tree left alone
+source flow/fhtx/clock_balance.tcl
+set clock_cells [::clock_tree_cells]
+set_dont_touch $clock_cells
+unset_dont_use [get_lib_cells */HB*]
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN)
+repair_timing -setup -setup_margin 0 -max_iterations $::env(FHTX_ECO_MOVES)
+repair_timing -hold -hold_margin $::env(FHTX_ECO_HOLD_MARGIN) -max_iterations $::env(FHTX_ECO_MOVES)
+unset_dont_touch $clock_cells
+
+# only new and resized cells are legalized
+set resized [dict create]
+foreach inst [::eco_changed $before] {
+  dict set resized [$inst getName] 1
+}
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $resized [$inst getName]] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# the wires of every net on a changed cell are routed again
+set changed [::eco_changed $before]
+set nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $changed] cells new or changed, [dict size $nets] nets to route again"
+global_route -end_incremental -allow_congestion
+
+if { $::env(FHTX_ECO_ROUTE) } {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
+    -droute_end_iter $::env(FHTX_ECO_ROUTE_ITERATIONS) -verbose 1
+  ::eco_parasitics $::env(RESULTS_DIR)/5_3_eco_after.spef
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
