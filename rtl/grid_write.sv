@@ -25,6 +25,7 @@ module grid_write
 
   logic [1:0]                 wake;
   logic                       accept;
+  logic [11:0]                accept_slot;
   logic [11:0]                accept_next;
   logic [1:0]                 entry_valid;
   logic [1:0]                 entry_valid_next;
@@ -67,6 +68,9 @@ module grid_write
     end
   end
 
+  // the increment is taken after the register, to keep it off the input's path
+  assign accept_next = accept_slot + 12'd1;
+
   // skid buffer
   assign accept = gw_valid & gw_ready;
   assign head_valid = entry_valid[read_ptr];
@@ -82,14 +86,14 @@ module grid_write
       write_ptr <= 1'b0;
       read_ptr <= 1'b0;
       gw_ready <= 1'b0;
-      accept_next <= '0;
+      accept_slot <= '1;
     end else begin
       entry_valid <= entry_valid_next;
       write_ptr <= write_ptr ^ accept;
       read_ptr <= read_ptr ^ move;
       gw_ready <= wake[1] & ~(&entry_valid_next);
       if (accept) begin
-        accept_next <= gw_slot + 12'd1;
+        accept_slot <= gw_slot;
       end
     end
   end
@@ -153,9 +157,11 @@ module grid_write
     end
   end
 
+  // the broadcast registers follow the head entry whenever it is valid, which leaves them as
+  // a move would, because the partitions take them only under wr_valid
   clock_gate u_broadcast_gate (
     .clk         (clk),
-    .enable      (move),
+    .enable      (head_valid),
     .test_enable (scan_en),
     .gated_clk   (broadcast_clk)
   );
