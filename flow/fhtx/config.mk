@@ -69,7 +69,7 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
 # the builder's own balancing is off, since clock_balance.tcl then had to delay the rest of the tree
 # clock gates count as macro sinks, whose clusters are bounded because they spread over up to 372 um
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
-  -delay_buffer_derate 0 -macro_clustering_size 10 -macro_clustering_max_diameter 60
+  -delay_buffer_derate 0 -macro_clustering_size 10 -macro_clustering_max_diameter 60 -no_insertion_delay
 export FHTX_TAP_REACH = 150
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/fhtx/post_cts.tcl
