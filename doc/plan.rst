@@ -656,17 +656,22 @@ routed and extracted database is not yet shown. Routing the tree first,
 fixing its routes, and correcting the balance on the detailed route's
 extraction as a scripted stage are the next steps.
 
-The enables of the clock gates that inputs feed (``desc_valid`` into the
-descriptor holding register's gate, ``gw_valid`` into the grid write entries'
-gates) are the top's worst setup paths (run 16: -89.0 ps on the global
-route). An input's delay counts from the mean clock arrival at the top's
-registers, read at one register, so the 5% derates fall on the whole clock
-path of that register and of the gate, about 800 ps each, with no common
-path to credit back; and a gate's clock comes ahead of its registers' by its
-own delay and any buffers below it. Gates made the last stage above their
-registers (trial 16c) removed the buffers below them, but the copies spread
-the enable over more loads and setup did not improve. These paths stay
-open.
+Of the inputs, only the links' ``tready`` still reaches clock gate enables
+(each framer's output and skid registers). A gate's clock arrives about 200 ps
+ahead of its registers', because the buffers of its subtree come after it,
+and an input's budget counts from the mean arrival at the registers, so an
+input at an enable lost that time and the 5% derates of two unrelated clock
+paths of about 800 ps each (run 16: -89.0 ps on ``desc_valid`` into the
+descriptor holding register's gate, ``gw_valid`` into the grid write
+entries' gates). The holding register and the grid write entries therefore
+load whenever ``desc_ready`` or ``gw_ready`` is high, and their valid flags
+follow the accepted transfer alone. Both ready flags are registered, and
+the register under them is free while they are high, so the ports behave
+exactly as before. The clock gates that internal logic feeds keep the same
+early clock, and the grid write broadcast gate (``move``) is the worst of
+them (run 18b: -71.6 ps on the global route); the framers' gates fed by
+``tready`` missed by 7.3 ps or less on trial 16e's global route with
+resistance-aware layers.
 
 Inside a partition, SRAM clock pins hang on the register tree. Clock gates
 (``clock_gate``) sit in front of the lane buffer entries, the write buffer,

@@ -59,8 +59,10 @@ if { $::env(FHTX_GRT_REPAIR) } {
   unset_dont_touch $clock_cells
 
   # saved, then legalized and routed again in full, since detailed placement inside an
-  # incremental route crashed in addDirtyNet
+  # incremental route crashed in addDirtyNet. The second route runs in a session of its own
+  # (global_route_resume.tcl), because in this one its layers cost about 75 ps more setup.
   write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
+  exit
 }
 
 # second route
