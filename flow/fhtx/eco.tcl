@@ -91,9 +91,58 @@ dict for {name net} $nets {
 puts "eco: [llength $changed] cells new or changed, [dict size $nets] nets to route again"
 global_route -end_incremental -allow_congestion
 
+# a pin that a neighbour's old wire leaves without access stops the router (DRT-1231): the
+# wires of every net on cells within 2 um of it are destroyed and the route is run again
+proc ::eco_free_pin { message } {
+  set block [ord::get_db_block]
+  set freed 0
+  foreach token [split $message " \n"] {
+    set token [string trim $token "(){}.,:'\""]
+    if { [string first / $token] < 0 } {
+      continue
+    }
+    set inst [$block findInst [string range $token 0 [expr { [string last / $token] - 1 }]]]
+    if { $inst eq "NULL" } {
+      continue
+    }
+    set box [$inst getBBox]
+    set margin [expr { 2 * [$block getDbUnitsPerMicron] }]
+    set x0 [expr { [$box xMin] - $margin }]
+    set y0 [expr { [$box yMin] - $margin }]
+    set x1 [expr { [$box xMax] + $margin }]
+    set y1 [expr { [$box yMax] + $margin }]
+    foreach other [$block getInsts] {
+      set near [$other getBBox]
+      if { [$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1 } {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" } {
+          odb::dbWire_destroy [$net getWire]
+          incr freed
+        }
+      }
+    }
+  }
+  return $freed
+}
+
 if { $::env(FHTX_ECO_ROUTE) } {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
-    -droute_end_iter $::env(FHTX_ECO_ROUTE_ITERATIONS) -verbose 1
+  for {set attempt 1} {1} {incr attempt} {
+    if { ![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
+                    -droute_end_iter $::env(FHTX_ECO_ROUTE_ITERATIONS) -verbose 1} message] } {
+      break
+    }
+    if { $attempt >= 3 || ![regexp {1231|access point} $message] } {
+      error $message
+    }
+    set freed [::eco_free_pin $message]
+    puts "eco: route attempt $attempt stopped ($message); $freed wires destroyed around it"
+    if { $freed == 0 } {
+      error $message
+    }
+  }
   ::eco_parasitics $::env(RESULTS_DIR)/5_3_eco_after.spef
   report_worst_slack -max
   report_worst_slack -min
