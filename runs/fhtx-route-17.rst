@@ -43,6 +43,31 @@ extraction alone annotates one corner: read once, the same database showed
 +81.4 ps of setup and -141.6 ps of hold, so the ECO stage reads the SPEF back
 for each corner.
 
+Run 17's sign-off and ECO test
+------------------------------
+
+``signoff run signoff/fhtx.toml`` on run 17's final files, in two parts, each
+with its own output folder. The first passed ``size``, ``structure``,
+``placement``, ``power`` and ``crossings``, with ``antenna`` not applicable;
+its ``drc`` was stopped after 49 of its 690 windows, about a minute each.
+Those 49 windows held 118,599 markers, most in rules that stock blocks break
+too (the via arrays' ``V2.M3.AUX.2`` to ``V7.M8.AUX.2``, ``LIG.S.4-5``,
+``M4.S.5``, ``M5.W.2``, ``M5.S.5``); the largest class beyond them was
+``V6.S.1-2-3`` with 13,159 markers, the V6 cuts of the top grid's M2 to M7
+stacks at their default pitch. a2db9d1 sets that connection's cut pitch to
+78 nm, as the partition grid's M6 to M7 connection has. The second part
+passed ``grid``, ``macros``, ``parasitics`` and ``corners``; ``ir`` failed two
+of its three items, with 1.15% of drop read on ``VDD``; the rest of its
+report, and the ``slack``, ``clocks``, ``electrical``, ``sdc``,
+``constrained``, ``exceptions`` and ``levels`` items still running, were
+lost when the machine was shut down.
+
+The ECO stage (b4b8081) was run on run 17's routed database up to its
+incremental global route: 73 buffers for slew, 110 cells resized and 1,070
+hold delay cells, 1,358 cells new or changed and 2,731 nets to route again.
+Its worst setup endpoint, a clock gate enable, was unchanged. Its detailed
+route was not run on that database.
+
 Scratch global routes of trial 16e's database
 ----------------------------------------------
 

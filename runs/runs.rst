@@ -429,8 +429,58 @@ Commits name the RTL and scripts that the run used.
      - 
      - 7,858 hold delay cells, 9.3% of 84,209 standard cells; after the tree -96.8 ps, 1,828 balancing buffers
      - 3893613 in a second checkout; ``fhtx-route-16.rst``
+   * - 17
+     - ``fhtx``
+     - detailed route of 16e's global route, twelve iterations; OpenRCX extraction
+     - -77.8
+     - -5,645
+     - -24.7
+     - 0
+     - 37 router violations, all on M3
+     - 7,858 hold delay cells (16e); sign-off's size, structure, placement, power, crossings, grid, macros, parasitics and corners passed, ir failed two of three items; drc stopped after 49 windows
+     - 064d51f; ``fhtx-route-17.rst``
+   * - 18
+     - ``fhtx``
+     - global route, holding register and grid write entries loaded on ready
+     - -83.2
+     - -1,312
+     - -31.9
+     - 0
+     - 
+     - 5,958 hold delay cells, 7.3% of 82,047 standard cells
+     - cd3b806, b0f5a68; ``fhtx-route-17.rst``
+   * - 18b
+     - ``fhtx``
+     - global route with resistance-aware layer assignment
+     - -74.0
+     - -3,676
+     - -22.9
+     - 0
+     - detailed route stopped for memory
+     - 4,509 hold delay cells, 5.6% of 80,578 standard cells
+     - 198be7e; ``fhtx-route-17.rst``
+   * - 19
+     - ``fhtx``
+     - global route, tree without the builder's insertion delay (trial)
+     - -110.3
+     - -6,388
+     - +2.8
+     - 0
+     - 
+     - 3,958 hold delay cells, 4.8% of 81,818 standard cells; after the tree -30.8 ps
+     - a0044a6 in a second checkout; ``fhtx-route-17.rst``
+   * - 20
+     - ``fhtx``
+     - global route, grid write increment after its register
+     - -87.0
+     - -4,947
+     - +3.0
+     - 0
+     - 
+     - 4,866 hold delay cells, 5.8% of 84,015 standard cells; the second route in a session of its own: -12.4 ps (TNS -184), hold -34.5 ps
+     - 9b1044f, a0044a6; ``fhtx-route-17.rst``
 
 Records of the runs that decided something: ``grid_bank-placement.rst``
 (runs 1 to 3), ``fhtx-placement.rst`` (runs 4 to 8), ``fhtx-route.rst``
-(runs 9 and 10), ``fhtx-route-11.rst`` (run 11), ``fhtx-route-12.rst`` (run 12), ``fhtx-route-13.rst`` (runs 13 and 13b), ``fhtx-route-14.rst`` (run 14 and placement trial 15a), ``fhtx-route-15.rst`` (runs 15, 15b and 15c), ``fhtx-route-16.rst`` (run 16, trials 16c to 16e),
+(runs 9 and 10), ``fhtx-route-11.rst`` (run 11), ``fhtx-route-12.rst`` (run 12), ``fhtx-route-13.rst`` (runs 13 and 13b), ``fhtx-route-14.rst`` (run 14 and placement trial 15a), ``fhtx-route-15.rst`` (runs 15, 15b and 15c), ``fhtx-route-16.rst`` (run 16, trials 16c to 16e), ``fhtx-route-17.rst`` (runs 17 to 20),
 ``bench-latency-constant.rst`` and ``bench-mutants.rst``.
