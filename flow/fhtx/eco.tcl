@@ -89,6 +89,25 @@ dict for {name net} $nets {
   }
 }
 puts "eco: [llength $changed] cells new or changed, [dict size $nets] nets to route again"
+
+# nets that the detailed route left with violations are routed again from their guides
+set marked 0
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if { [file exists $drc_report] } {
+  set f [open $drc_report]
+  foreach {- name} [regexp -all -inline {net:(\S+)} [read $f]] {
+    set net [[ord::get_db_block] findNet $name]
+    if { $net eq "NULL" } {
+      set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
+    }
+    if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr marked
+    }
+  }
+  close $f
+}
+puts "eco: $marked nets with the detailed route's violations to route again"
 global_route -end_incremental -allow_congestion
 
 # a pin that a neighbour's old wire leaves without access stops the router (DRT-1231): the
