@@ -116,3 +116,9 @@ chains.
 ``signoff run signoff/grid_bank.toml -j 4 --release`` at 7c32d48 gave
 SIGNOFF PASS (28 passed); the report's release flag is set and no check was
 left unrun.
+
+Rebuilt again on a new machine at dfa79fb (``make grid_bank-views``, the
+partition's flow files changed since 606a1fe in comments only), ``signoff run
+signoff/grid_bank.toml -j 4`` gave SIGNOFF PASS, 28 passed, with the same
+figures: setup +28.5 ps at SS, hold +10.5 ps at FF, 1,335 symbol cycles and a
+read latency of 7.
