@@ -126,6 +126,7 @@ export FHTX_GRT_REPAIR_MOVES = 300
 # resistance-aware layer assignment, because the spine's trunks otherwise took M2 for whole 80 um segments
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose -allow_congestion \
   -resistance_aware
-# detailed routing ends after twelve iterations, index 11, because the thirteenth outgrew the
-# machine's 47 GB, and the few nets left open go to the ECO stage
-export DETAILED_ROUTE_END_ITERATION = 11
+# detailed routing ends after ten iterations, index 9, because the first on stubborn tiles
+# outgrew the machine's 47 GB (index 11 in run 21, 12 in run 16) and index 10 added
+# violations; the few nets left open go to the ECO stage
+export DETAILED_ROUTE_END_ITERATION = 9
