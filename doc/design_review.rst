@@ -189,10 +189,11 @@ and names the run.
        restitched by clock group after the tree.
      - hold at FF in sign-off and flat timing; hold cell count in the runs
        table
-     - open: run 16 holds 7,843 hold delay cells after its global route,
-       9.1% of 86,162 standard cells (run 14: 20,171); trial 16c, with the
-       clock gates as the last stage above their registers, 4,130 (5.1%)
-       with hold met within 1.4 ps; sign-off's hold is not yet run
+     - open: run 21 holds 4,878 hold delay cells after its global route,
+       5.8% of 84,015 standard cells (run 16: 9.1%), with hold met there
+       (+4.2 ps); on the routed extraction hold is -39.1 ps before the ECO
+       stage, which did not complete (runs/fhtx-route-21.rst); sign-off's
+       hold is not yet run
    * - R15
      - The partition is timed with a BUFx4 at each pin, but the top drove
        bank 4's write inputs through 112.5 fF into a delay cell, 872 ps
@@ -217,9 +218,10 @@ and names the run.
      - floorplan check item ``crossings`` on the global and detailed routes
        (it finds 6 nets on run 11's routed database); overflow and DRC count
        in the runs table; sign-off routing, drc and lvs
-     - open: run 16's global route has no overflow (run 15c: 443), with
-       the router's 50 congestion iterations; its detailed route is the
-       first on the required outline (runs/fhtx-route-16.rst)
+     - open: run 21's global route has no overflow; its detailed route
+       left 70 violations after ten iterations (run 17: 37 after twelve),
+       and the ECO stage's route broke 7,785 nets and crashed, so no final
+       database exists (runs/fhtx-route-21.rst)
    * - R17
      - The top's static drop is 2.49% on VDD and 2.75% on VSS against 2%
        (run 11).

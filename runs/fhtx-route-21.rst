@@ -55,3 +55,34 @@ Indices 8 to 10 ran on guide tiles. Run 16's route was stopped the same way
 in index 12, its first on stubborn tiles. 726c600 ends the route at index 9,
 where this run had 70 violations, since index 10 added 13; the route was
 started again from the same global route.
+
+The second detailed route, at 726c600, gave the same violations iteration
+for iteration and ended at index 9 with 70 (51 shorts, 19 metal spacing),
+1 h 14 min at 12 threads, and wrote ``5_2_route.odb``.
+
+ECO stage
+---------
+
+The ECO stage (``eco.tcl``, ahead of the fillers) extracted the routed
+database with OpenRCX and read it back for each corner::
+
+   worst slack max -50.80
+   worst slack min -39.05
+   tns max -2968.30
+
+against -15.8 ps, +4.2 ps and -174 ps on the global route. Its repairs then
+inserted 38 buffers for slew in 36 nets, resized 42 cells (30 of them to
+another threshold voltage) and inserted 215 hold buffers: 283 cells new or
+changed, 573 nets to route again, and 62 more nets that carried the detailed
+route's violations. Its detailed route reported ``checkConnectivity break``
+on 7,785 nets after its first iteration, among them nets that the stage had
+not touched and the output port ``tx0_tdata[8]``, and then stopped with a
+segmentation fault, 21 minutes in; no database was written. The cause is not
+yet known. The stage's approach follows the flow's ECO notes (wires of the
+changed nets destroyed, incremental global route, detailed route on the
+routed database); the next attempt reads the first broken nets' wires and
+guides in a scratch session of the routed database before anything changes.
+
+Not run on this database: fill and the final stage, the picture, sign-off,
+``make measure``, the scan shift and the views. The extracted figures above
+are the top's first on the ECO stage's committed settings, before its edits.

@@ -479,8 +479,28 @@ Commits name the RTL and scripts that the run used.
      - 
      - 4,866 hold delay cells, 5.8% of 84,015 standard cells; the second route in a session of its own: -12.4 ps (TNS -184), hold -34.5 ps
      - 9b1044f, a0044a6; ``fhtx-route-17.rst``
+   * - 21
+     - ``fhtx``
+     - global route, second route in a session of its own
+     - -15.8
+     - -174
+     - +4.2
+     - 0
+     - 
+     - 4,878 hold delay cells, 5.8% of 84,015 standard cells; rebuilt from synthesis on a new machine
+     - dfa79fb; ``fhtx-route-21.rst``
+   * - 21
+     - ``fhtx``
+     - detailed route to index 9; OpenRCX extraction
+     - -50.8
+     - -2,968
+     - -39.1
+     - 0
+     - 70 router violations (51 shorts, 19 spacing)
+     - ECO stage's route broke 7,785 nets and crashed; no final database
+     - 726c600; ``fhtx-route-21.rst``
 
 Records of the runs that decided something: ``grid_bank-placement.rst``
 (runs 1 to 3), ``fhtx-placement.rst`` (runs 4 to 8), ``fhtx-route.rst``
-(runs 9 and 10), ``fhtx-route-11.rst`` (run 11), ``fhtx-route-12.rst`` (run 12), ``fhtx-route-13.rst`` (runs 13 and 13b), ``fhtx-route-14.rst`` (run 14 and placement trial 15a), ``fhtx-route-15.rst`` (runs 15, 15b and 15c), ``fhtx-route-16.rst`` (run 16, trials 16c to 16e), ``fhtx-route-17.rst`` (runs 17 to 20),
+(runs 9 and 10), ``fhtx-route-11.rst`` (run 11), ``fhtx-route-12.rst`` (run 12), ``fhtx-route-13.rst`` (runs 13 and 13b), ``fhtx-route-14.rst`` (run 14 and placement trial 15a), ``fhtx-route-15.rst`` (runs 15, 15b and 15c), ``fhtx-route-16.rst`` (run 16, trials 16c to 16e), ``fhtx-route-17.rst`` (runs 17 to 20), ``fhtx-route-21.rst`` (run 21),
 ``bench-latency-constant.rst`` and ``bench-mutants.rst``.

@@ -13,12 +13,14 @@ notes are in `doc/`; the runs and their records are in `runs/`.
 
 The picture is run 15's placed top (commit 25a42d6), drawn by
 `scripts/layout_picture.py`: the partitions grey, the notch for the MAC
-hatched, the cells coloured by unit. No routed top exists on the required
-outline yet.
+hatched, the cells coloured by unit. The routed tops of runs 17 and 21 left
+no picture: run 17's build folder was lost with its machine, and run 21 has
+no final database.
 
 **The design is not signed off.** The partition gives SIGNOFF PASS on its
-own. The top has not been routed on the required outline; its open items are
-listed below and in `signoff/pending`.
+own. The top is routed on the required outline with violations left and has
+no final database at the current commit; its open items are listed below and
+in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -26,17 +28,18 @@ listed below and in `signoff/pending`.
 |---|---|---|---|
 | Symbol of 2,184 PRBs at 12 bits | at most 1,400 cycles | 1,335 cycles | partition sign-off run (bench), 7021e36 |
 | Read latency, every bank | at most 10, identical | 7 for all eight banks | same run |
-| Bench, coverage, mutants (top) | all runs; 90% lines and branches; 85% and 70% | 12 of 12 runs; 98.1% and 96.6%; 100% (30 of 30) and 95% (19 of 20) | `signoff --only lock,design,bench,coverage,mutants` in a clean-clone CI trial, c172eca |
+| Bench, coverage, mutants (top) | all runs; 90% lines and branches; 85% and 70% | 16 of 16 runs; 98.1% and 96.6%; 100% and 95% | `signoff --only lock,design,bench,coverage,mutants` in a clean-clone CI trial, dfa79fb |
 | Partition cells | about 13,000 planned, 26,000 allowed | 12,839 synthesized, 15,883 routed | partition run 14, rebuilt at 7021e36 |
 | Top cells of its own | about 54,000 planned, 108,000 allowed | 60,348 synthesized | run 15, 25a42d6 |
 | Die area (goal) | at most 337,000 um2, 1.4:1 with a 40% x 45% notch | 336,579 um2, 686.45 x 490.32 um, 1.400, 40.0% x 45.0% | `make fhtx-check-outline`, run 15 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +28.5 ps at SS, hold +10.5 ps at FF, mutants 30 of 30 and 20 of 20 | `signoff run signoff/grid_bank.toml --record`, 606a1fe |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +28.5 ps at SS, hold +10.5 ps at FF | `signoff run signoff/grid_bank.toml`, run 21's partition, dfa79fb |
 | Top placed, legalized, SS | WNS at least -45 ps | -0.8 ps | run 15, 25a42d6 |
-| Top timing on the global route, SS | met at sign-off | setup -89.0 ps (clock gate enables fed by `desc_valid` and `gw_valid`), hold -28.2 ps, **open** | run 16, 0e96038 |
-| Top hold delay cells | a few percent of the cells | 7,843 after the global route, 9.1% of 86,162 standard cells, **open** (trial 16c: 5.1%; run 14: 20,171) | run 16, 0e96038 |
-| Top global route overflow | none | 0 (run 15c: 443) | run 16, 0e96038 |
-| Top detailed route | no violations | 31 after twelve iterations, then stopped for memory in the thirteenth, twice, **open** | run 16, d6f6740 |
-| Top sign-off | SIGNOFF PASS | not run on the required outline, **open** | |
+| Top timing on the global route, SS | met at sign-off | setup -15.8 ps, hold +4.2 ps, **open** | run 21, dfa79fb |
+| Top timing, routed and extracted, SS | met at sign-off | setup -50.8 ps, hold -39.1 ps, before the ECO stage, which did not complete, **open** | run 21, 726c600 |
+| Top hold delay cells | a few percent of the cells | 4,878 after the global route, 5.8% of 84,015 standard cells | run 21, dfa79fb |
+| Top global route overflow | none | 0 | run 21, dfa79fb |
+| Top detailed route | no violations | 70 after ten iterations; the ECO stage's route crashed, no final database, **open** | run 21, 726c600 |
+| Top sign-off | SIGNOFF PASS | not run at the current commit, **open**; run 17 (064d51f) passed size, structure, placement, power, crossings, grid, macros, parasitics and corners, failed ir | runs 17 and 21 |
 | Flat timing, per-bank table | met at SS and FF | not measured on the required outline, **open** | |
 | Skew across both levels | at most 45 ps at SS | not measured on the required outline, **open** | |
 | Static drop | top 2%, partition 1% | partition 0.61% (VDD) and 0.48% (VSS); top not measured on its new grid, **open** | partition sign-off, 7021e36 |
@@ -46,36 +49,26 @@ listed below and in `signoff/pending`.
 
 ## Signed off and open
 
-- Signed off: the partition `grid_bank` (SIGNOFF PASS on its own, whole
-  run with `--record` at 606a1fe, `runs/grid_bank-signoff.rst`).
-- Closed on the top: the RTL at full size and frozen, the bench, coverage and
-  mutants, the four-state reset simulation, the constraints of both levels
-  and modes, the outline of the requirements (`make fhtx-check-outline`
-  passes 70 items), placement within 1 ps of the period (run 15), and a
-  global route without overflow (run 16).
-- Open on the top (each in `signoff/pending` with its best figure): setup
-  on the global route (-89.0 ps in run 16, on the enables of clock gates
-  that `desc_valid` and `gw_valid` feed), hold delay cells (9.1%), the
-  detailed route (run 16's first stopped for memory at 31 violations),
-  extraction and sign-off, flat timing and the per-bank table, skew across both levels,
-  the static drop on the revised grid, DRC and LVS, the hand-off views of
-  the top (`make views` needs the routed top), and release 1.0.
-- Known weaknesses, with their bounds in `doc/integration.rst` (Known
-  limitations): the long-cyclic-prefix release error (up to 576 cycles
-  early), the symbol kept modulo 16, a skipped symbol read as written, an
-  AHB access in its handshake at a core reset that ended OKAY in 196 of
-  1,100 probes against the interface's ERROR, a handshake at the first
-  edge of a core reset lost in the reset, and the six-cycle minimum core
-  reset that holds for `hclk` at 400 MHz. The bench's `core_reset` run also
-  applies a one-cycle core reset, shorter than the minimum that the
-  interface sets, so that part of it checks behaviour outside the
-  specification. One top control mutant survives (`runs/bench-mutants.rst`); the
-  partition's survivor 26 is caught only by its extra bench, which does not
-  count at a release.
+- Signed off: the partition `grid_bank` (SIGNOFF PASS at dfa79fb on run 21's
+  rebuild, `runs/grid_bank-signoff.rst`).
+- Closed on the top: the RTL at full size, the bench, coverage and mutants,
+  the four-state reset simulation, the constraints of both levels and modes,
+  the outline of the requirements (`make fhtx-check-outline`), and a global
+  route without overflow with hold met (run 21).
+- Open on the top (each in `signoff/pending` with its best figure): the
+  detailed route (70 violations) and the ECO stage, whose route broke 7,785
+  nets and crashed in run 21 (`runs/fhtx-route-21.rst`); timing on the
+  extraction; sign-off, DRC and LVS; the static drop; flat timing, the
+  per-bank table and skew across both levels; the scan shift of the top; the
+  top's hand-off views; release 1.0.
+- Known limitations of the function, with their bounds, are in
+  `doc/integration.rst` (Known limitations). One top control mutant survives
+  (`runs/bench-mutants.rst`); the bench's `core_reset` run also applies a
+  one-cycle core reset, shorter than the interface's minimum.
 
 ## Release 1.0
 
-Not made: the top is not routed on the required outline, so `make signoff`
+Not made: the top has no final database without violations, so `make signoff`
 from a clean checkout, `make views` for the top and the release notes are
 still to come. `signoff run --release` gave SIGNOFF PASS on `grid_bank` at
 7c32d48, and SIGNOFF FAIL on `fhtx` at 9ad9362, where lock, design, bench,
