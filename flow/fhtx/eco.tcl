@@ -110,6 +110,20 @@ if { [file exists $drc_report] } {
 puts "eco: $marked nets with the detailed route's violations to route again"
 global_route -end_incremental -allow_congestion
 
+# the router takes every net that has a guide as unrouted and lays new wires over the kept
+# ones (run 21: 7,785 nets broken, then a crash), so only nets without wires keep guides
+proc ::eco_keep_routed { } {
+  set kept 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getWire] ne "NULL" } {
+      $net clearGuides
+      incr kept
+    }
+  }
+  puts "eco: $kept routed nets kept"
+}
+::eco_keep_routed
+
 # a pin that a neighbour's old wire leaves without access stops the router (DRT-1231): the
 # wires of every net on cells within 2 um of it are destroyed and the route is run again
 proc ::eco_free_pin { message } {
@@ -156,7 +170,10 @@ if { $::env(FHTX_ECO_ROUTE) } {
     if { $attempt >= 3 || ![regexp {1231|access point} $message] } {
       error $message
     }
+    global_route -start_incremental
     set freed [::eco_free_pin $message]
+    global_route -end_incremental -allow_congestion
+    ::eco_keep_routed
     puts "eco: route attempt $attempt stopped ($message); $freed wires destroyed around it"
     if { $freed == 0 } {
       error $message
