@@ -4,17 +4,18 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
-# the extraction annotates one corner only, so it is read back for each
-proc ::eco_parasitics { spef } {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+# OpenRCX re-encodes the wires that it reads, and the detailed route then took every kept net
+# as broken (run 21), so each extraction runs in a session of its own; the SPEF annotates one
+# corner only, so it is read back for each
+proc ::eco_parasitics { odb spef } {
+  exec env ECO_EXTRACT_ODB=$odb ECO_EXTRACT_SPEF=$spef $::env(OPENROAD_EXE) -no_init \
+    -threads $::env(NUM_CORES) -exit flow/fhtx/eco_extract.tcl >@ stdout 2>@ stderr
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
 }
 
-define_process_corner -ext_model_index 0 X
-::eco_parasitics $::env(RESULTS_DIR)/5_3_eco_before.spef
+::eco_parasitics $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_3_eco_before.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -110,8 +111,8 @@ if { [file exists $drc_report] } {
 puts "eco: $marked nets with the detailed route's violations to route again"
 global_route -end_incremental -allow_congestion
 
-# the router takes every net that has a guide as unrouted and lays new wires over the kept
-# ones (run 21: 7,785 nets broken, then a crash), so only nets without wires keep guides
+# the router takes every net that has a guide as unrouted, so only nets without wires keep
+# their guides
 proc ::eco_keep_routed { } {
   set kept 0
   foreach net [[ord::get_db_block] getNets] {
@@ -179,7 +180,8 @@ if { $::env(FHTX_ECO_ROUTE) } {
       error $message
     }
   }
-  ::eco_parasitics $::env(RESULTS_DIR)/5_3_eco_after.spef
+  write_db $::env(RESULTS_DIR)/5_3_eco_routed.odb
+  ::eco_parasitics $::env(RESULTS_DIR)/5_3_eco_routed.odb $::env(RESULTS_DIR)/5_3_eco_after.spef
   report_worst_slack -max
   report_worst_slack -min
   report_tns
