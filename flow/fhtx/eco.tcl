@@ -91,46 +91,17 @@ dict for {name net} $nets {
 }
 puts "eco: [llength $changed] cells new or changed, [dict size $nets] nets to route again"
 
-# nets that the detailed route left with violations are routed again from their guides
-set marked 0
-set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
-if { [file exists $drc_report] } {
-  set f [open $drc_report]
-  foreach {- name} [regexp -all -inline {net:(\S+)} [read $f]] {
-    set net [[ord::get_db_block] findNet $name]
-    if { $net eq "NULL" } {
-      set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
-    }
-    if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      incr marked
-    }
-  }
-  close $f
-}
-puts "eco: $marked nets with the detailed route's violations to route again"
-global_route -end_incremental -allow_congestion
-
-# the router takes every net that has a guide as unrouted, so only nets without wires keep
-# their guides
-proc ::eco_keep_routed { } {
-  set kept 0
-  foreach net [[ord::get_db_block] getNets] {
-    if { [$net getWire] ne "NULL" } {
-      $net clearGuides
-      incr kept
-    }
-  }
-  puts "eco: $kept routed nets kept"
-}
-::eco_keep_routed
-
-# a pin that a neighbour's old wire leaves without access stops the router (DRT-1231): the
-# wires of every net on cells within 2 um of it are destroyed and the route is run again
-proc ::eco_free_pin { message } {
+# a pin that a neighbour's old wire leaves without access stops the router (DRT-1231) and
+# leaves the session's database without wires, so fhtx.mk lists the pin and runs the stage
+# again, and the wires of every net on cells within 2 um of a listed pin are destroyed
+set blocked $::env(RESULTS_DIR)/5_3_eco_blocked.txt
+if { [file exists $blocked] } {
   set block [ord::get_db_block]
   set freed 0
-  foreach token [split $message " \n"] {
+  set f [open $blocked]
+  set pins [read $f]
+  close $f
+  foreach token [split $pins " \n"] {
     set token [string trim $token "(){}.,:'\""]
     if { [string first / $token] < 0 } {
       continue
@@ -159,27 +130,43 @@ proc ::eco_free_pin { message } {
       }
     }
   }
-  return $freed
+  puts "eco: $freed wires destroyed around pins that stopped the route before"
 }
 
-if { $::env(FHTX_ECO_ROUTE) } {
-  for {set attempt 1} {1} {incr attempt} {
-    if { ![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
-                    -droute_end_iter $::env(FHTX_ECO_ROUTE_ITERATIONS) -verbose 1} message] } {
-      break
+# nets that the detailed route left with violations are routed again from their guides
+set marked 0
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if { [file exists $drc_report] } {
+  set f [open $drc_report]
+  foreach {- name} [regexp -all -inline {net:(\S+)} [read $f]] {
+    set net [[ord::get_db_block] findNet $name]
+    if { $net eq "NULL" } {
+      set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
     }
-    if { $attempt >= 3 || ![regexp {1231|access point} $message] } {
-      error $message
-    }
-    global_route -start_incremental
-    set freed [::eco_free_pin $message]
-    global_route -end_incremental -allow_congestion
-    ::eco_keep_routed
-    puts "eco: route attempt $attempt stopped ($message); $freed wires destroyed around it"
-    if { $freed == 0 } {
-      error $message
+    if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr marked
     }
   }
+  close $f
+}
+puts "eco: $marked nets with the detailed route's violations to route again"
+global_route -end_incremental -allow_congestion
+
+# the router takes every net that has a guide as unrouted, so only nets without wires keep
+# their guides
+set kept 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getWire] ne "NULL" } {
+    $net clearGuides
+    incr kept
+  }
+}
+puts "eco: $kept routed nets kept"
+
+if { $::env(FHTX_ECO_ROUTE) } {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
+    -droute_end_iter $::env(FHTX_ECO_ROUTE_ITERATIONS) -verbose 1
   write_db $::env(RESULTS_DIR)/5_3_eco_routed.odb
   ::eco_parasitics $::env(RESULTS_DIR)/5_3_eco_routed.odb $::env(RESULTS_DIR)/5_3_eco_after.spef
   report_worst_slack -max

@@ -65,11 +65,24 @@ $(FHTX_RESULTS)/5_1_grt.odb: $(FHTX_RESULTS)/4_cts.odb flow/fhtx/global_route_st
 	test $(FHTX_RESULTS)/5_1_grt.odb -nt $(FHTX_RESULTS)/5_1_grt_repaired.odb || \
 	  $(FHTX_ORFS) run RUN_SCRIPT=flow/fhtx/global_route_resume.tcl RUN_LOG_NAME_STEM=5_1_grt_final
 
+# the ECO stage's route stops at a pin that a kept wire leaves without access (DRT-1231); the
+# pin is listed and the stage runs again, up to four times
+FHTX_LOGS = $(FHTX_WORK)/logs/asap7/fhtx/base
+FHTX_BLOCKED = $(FHTX_RESULTS)/5_3_eco_blocked.txt
+define fhtx_route
+	test ! -f $(FHTX_BLOCKED) -o $(FHTX_BLOCKED) -nt $(FHTX_RESULTS)/5_2_route.odb || rm -f $(FHTX_BLOCKED)
+	for attempt in 1 2 3 4; do \
+	  $(FHTX_ORFS) route NUM_CORES=$(FHTX_ROUTE_CORES) && break; \
+	  test $$attempt -lt 4 || exit 1; \
+	  grep -h "ERROR DRT-1231" $(FHTX_LOGS)/5_3_fillcell.log >> $(FHTX_BLOCKED) || exit 1; \
+	done
+endef
+
 fhtx-route: $(FHTX_RESULTS)/5_1_grt.odb
-	$(FHTX_ORFS) route NUM_CORES=$(FHTX_ROUTE_CORES)
+	$(fhtx_route)
 
 fhtx: $(FHTX_RESULTS)/5_1_grt.odb
-	$(FHTX_ORFS) route NUM_CORES=$(FHTX_ROUTE_CORES)
+	$(fhtx_route)
 	$(FHTX_ORFS) finish
 
 # hand-off views
