@@ -77,12 +77,72 @@ changed, 573 nets to route again, and 62 more nets that carried the detailed
 route's violations. Its detailed route reported ``checkConnectivity break``
 on 7,785 nets after its first iteration, among them nets that the stage had
 not touched and the output port ``tx0_tdata[8]``, and then stopped with a
-segmentation fault, 21 minutes in; no database was written. The cause is not
-yet known. The stage's approach follows the flow's ECO notes (wires of the
-changed nets destroyed, incremental global route, detailed route on the
-routed database); the next attempt reads the first broken nets' wires and
-guides in a scratch session of the routed database before anything changes.
+segmentation fault, 21 minutes in; no database was written. The cause was
+found in the next session (below).
 
-Not run on this database: fill and the final stage, the picture, sign-off,
-``make measure``, the scan shift and the views. The extracted figures above
-are the top's first on the ECO stage's committed settings, before its edits.
+ECO stage: the cause of the crash and the fix
+---------------------------------------------
+
+Scratch sessions on run 21's ``5_2_route.odb`` (not committed), each with the
+62 violation nets and every 150th signal net, 569 wires, destroyed and routed
+again with the committed iteration bound::
+
+   wires destroyed, guides cleared on kept nets:   115 violations 10% into
+                                                   iteration 0, 3,079 after
+                                                   it, no broken net
+   the same after extract_parasitics in the session:
+                                                   386,857 violations 10%
+                                                   into iteration 0
+
+OpenRCX in the stage's own session re-encodes the wires that the detailed
+route then reads, and the router takes the kept nets as broken: this, not the
+edits, gave the 7,785 ``checkConnectivity break`` messages and the crash.
+Both extractions of the stage now run in sessions of their own
+(``eco_extract.tcl``), the second on a database written after the route.
+With every kept net's guide in place the router also assigns tracks to all
+nets (1,000,982 guides, 438,549 vertical wires, as in the full route), so
+only the nets without wires keep their guides (commits e9708f2, b857d81).
+
+The next attempt (b857d81) gave the same extraction and repairs, kept 85,147
+routed nets, routed 10,476 guides and came to 4,196 violations after
+iteration 0 and 440 after iteration 1. In iteration 2 the router stopped with
+``DRT-1231`` at ``u_walker.head_valid[0]``'s scan enable pin. A stopped router
+leaves the session's database without any wire (the stage then counted 0
+kept nets), so the stage cannot retry in its own session: fhtx.mk now lists
+the pin from the stage's log and runs the stage again, which first destroys
+the wires of every net on cells within 2 um of each listed pin (139 nets for
+this pin).
+
+The stage's second run (6ed7471) went as the first to index 5 (5,166, 484,
+382, 238, 209 and 203 violations) and stopped at index 6, the last, with
+``DRT-1231`` at ``u_lane_buffer1.g_store[7].data[271]``'s scan enable pin.
+Both stopping pins are scan enable inputs on nets that the stage routed
+again. The third run, with both pins listed (238 wires destroyed around
+them, 84,910 routed nets kept), completed in 47 min at 12 threads, peak
+28.7 GB::
+
+   violations after each iteration, index 0 to 6:
+   5,631  506  412  246  216  205  205
+   left: 139 metal spacing, 56 shorts, 6 recheck, 4 pin (Lef)
+         on M1 79, M2 53, M3 69, M4 4
+   OpenRCX on the routed stage, read back for each corner:
+   worst slack max -217.86
+   worst slack min  -16.34
+   tns max         -651.14
+
+The route leaves 205 violations against the detailed route's 70, so the
+stage adds more than it takes away: each of its iterations works over the
+whole die, and the kept wires hem in the nets routed again. Hold improved from
+-39.1 ps to -16.3 ps. Setup got worse: the worst path (read in a scratch STA
+session of ``5_3_eco_routed.odb`` with the stage's SPEF) runs from
+``desc_data[47]`` through ``wire70148``, an ``HB1xp67`` that the stage's
+``repair_design`` had placed as a repeater on a 33 fF wire, whose output
+slew reaches 557 ps (-202.0 ps at ``u_release.hold[47]``, then -152.2 and
+-112.3 ps on two other ``hold`` bits, -39.7 ps at ``u_gather.lane_data[520]``
+and -37.0 ps at bank 4's write data). The stage had lifted the delay cells'
+don't-use before its slew and setup repairs; they are now lifted only for its
+hold repair. That change is committed after this run and has not been run.
+
+The final stage then ran on this database (3 min, and the GDS merge), so run
+21 has a final database at 6ed7471: 84,268 standard cells without taps,
+fill and partitions, 5,123 of them delay cells (6.1%), and 21,559 taps.

@@ -47,10 +47,11 @@ set before [::eco_snapshot]
 source flow/fhtx/clock_balance.tcl
 set clock_cells [::clock_tree_cells]
 set_dont_touch $clock_cells
-unset_dont_use [get_lib_cells */HB*]
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin 0 -max_iterations $::env(FHTX_ECO_MOVES)
+# delay cells for hold only: repair_design took HB1xp67 as a repeater on a 33 fF wire (run 21)
+unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $::env(FHTX_ECO_HOLD_MARGIN) -max_iterations $::env(FHTX_ECO_MOVES)
 unset_dont_touch $clock_cells
 
