@@ -191,9 +191,10 @@ and names the run.
        table
      - open: run 21 holds 4,878 hold delay cells after its global route,
        5.8% of 84,015 standard cells (run 16: 9.1%), with hold met there
-       (+4.2 ps); on the routed extraction hold is -39.1 ps before the ECO
-       stage, which did not complete (runs/fhtx-route-21.rst); sign-off's
-       hold is not yet run
+       (+4.2 ps); its final database (ECO stage at 6ed7471) holds 5,123,
+       6.1% of 84,268, and sign-off reads hold -3.7 ps at SS and -2.4 ps
+       at FF, flat timing -18.1 ps at SS and -6.4 ps at FF
+       (runs/fhtx-route-21.rst)
    * - R15
      - The partition is timed with a BUFx4 at each pin, but the top drove
        bank 4's write inputs through 112.5 fF into a delay cell, 872 ps
@@ -220,8 +221,9 @@ and names the run.
        in the runs table; sign-off routing, drc and lvs
      - open: run 21's global route has no overflow; its detailed route
        left 70 violations after ten iterations (run 17: 37 after twelve),
-       and the ECO stage's route broke 7,785 nets and crashed, so no final
-       database exists (runs/fhtx-route-21.rst)
+       and its ECO stage's route 205; on the final database sign-off's lvs
+       finds 11 shorts and its drc one rule beyond the stock blocks'
+       (M4.S.2, 2 markers) (runs/fhtx-route-21.rst)
    * - R17
      - The top's static drop is 2.49% on VDD and 2.75% on VSS against 2%
        (run 11).

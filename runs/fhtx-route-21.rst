@@ -146,3 +146,61 @@ hold repair. That change is committed after this run and has not been run.
 The final stage then ran on this database (3 min, and the GDS merge), so run
 21 has a final database at 6ed7471: 84,268 standard cells without taps,
 fill and partitions, 5,123 of them delay cells (6.1%), and 21,559 taps.
+
+Sign-off on the final database
+------------------------------
+
+``signoff run signoff/fhtx.toml -j 8 --only size,structure,crossings,
+placement,macros,grid,routing,antenna,power,ir,corners,parasitics,slack,
+clocks,electrical,sdc,constrained,exceptions,levels,goals,lvs --out
+build/signoff/fhtx-21`` and, beside it, ``--only drc -j 6 --out
+build/signoff/fhtx-21-drc``, both on 6ed7471's final database (sign-off's
+own extraction)::
+
+   PASS  size, structure, placement, grid, crossings, macros, parasitics,
+         corners, power
+   N/A   antenna      the kit has no antenna rules
+   OPEN  lvs          6 of 7: 11 shorts, VDD and VSS to signal nets among
+                      them, at the router's shorts
+   OPEN  slack        33 of 39: setup -210.7 ps at SS (8 of 42,390
+                      endpoints, TNS -622.5 ps), -51.3 ps at TT, from
+                      desc_data[47] to u_release.hold[47]; hold -3.7 ps at
+                      SS (1 endpoint), -2.4 ps at FF (4 endpoints)
+   PASS  sdc, constrained, exceptions
+   OPEN  clocks       15 of 16: port register skew 63.7 ps at SS against
+                      45.2 (267 of 1,518 port registers over); clock slew
+                      passes
+   OPEN  drc          3 of 4: M4.S.2, 2 markers at (403.2, 232.8); 636,343
+                      markers in 22 rules that stock blocks break too; 690
+                      of 3,450 windows, 1 h 31 min
+
+No V6 cut spacing marker is left: the 78 nm cut pitch of a2db9d1 holds. The
+checks routing, ir, electrical, levels and goals had not reported when the session had to land, and are not
+counted here.
+
+make measure on the final database
+----------------------------------
+
+``make measure`` (the project's own scripts, flat, on the final netlists and
+``6_final.spef``)::
+
+   PASS slvt fhtx: 7.38% SLVT of 84,268 standard cells
+   PASS slvt grid_bank: 19.47% of 15,883
+   PASS utilization fhtx: core 0.5165, free core 0.1360
+   PASS utilization grid_bank: core 0.5650, free core 0.2372
+   FAIL clocks clk: skew 133.6 ps among 39,910 registers of every level
+        (at most 45 ps), insertion 929.0 ps
+   FAIL clocks hclk: skew 86.8 ps among 81 registers, insertion 227.6 ps
+   PASS clocks grid_bank clk: 30.6 ps among 2,599 registers
+   FAIL flat timing setup SS: WNS -199.8 ps, TNS -660.7 ps
+   FAIL flat timing hold SS: WNS -18.1 ps, TNS -29.9 ps
+   PASS flat timing setup FF: WNS 25.2 ps
+   FAIL flat timing hold FF: WNS -6.4 ps, TNS -13.1 ps
+
+The per-bank table (``fhtx_handoff.rst``, regenerated) has every request
+path positive (374.1 to 491.6 ps) and two returns negative: bank 0 -50.1 ps
+and bank 5 -9.4 ps, the two banks farthest from the lane registers (390 um).
+``make measure-fault`` was not run on this database.
+
+Scan shift on the final netlists (``fhtx-scan``): 40 chains passed, 0 failed;
+the cut-chain netlist gave 39 passed, 1 failed, as it must.

@@ -499,6 +499,16 @@ Commits name the RTL and scripts that the run used.
      - 70 router violations (51 shorts, 19 spacing)
      - ECO stage's route broke 7,785 nets and crashed; no final database
      - 726c600; ``fhtx-route-21.rst``
+   * - 21
+     - ``fhtx``
+     - ECO stage and final database; sign-off's extraction
+     - -210.7
+     - -622.5
+     - -3.7 (SS), -2.4 (FF)
+     - 0
+     - 205 router violations; lvs 11 shorts; drc M4.S.2 2 markers
+     - 5,123 hold delay cells, 6.1% of 84,268 standard cells
+     - 6ed7471; ``fhtx-route-21.rst``
 
 Records of the runs that decided something: ``grid_bank-placement.rst``
 (runs 1 to 3), ``fhtx-placement.rst`` (runs 4 to 8), ``fhtx-route.rst``

@@ -9,18 +9,16 @@ and eight hardened `grid_bank` partitions of six 256x128 SRAMs each. The
 specification, the interface, the plan, the design review and the integration
 notes are in `doc/`; the runs and their records are in `runs/`.
 
-![placed top level](runs/fhtx_placed.png)
+<img src="runs/fhtx_routed.png" alt="routed top level" width="600">
 
-The picture is run 15's placed top (commit 25a42d6), drawn by
-`scripts/layout_picture.py`: the partitions grey, the notch for the MAC
-hatched, the cells coloured by unit. The routed tops of runs 17 and 21 left
-no picture: run 17's build folder was lost with its machine, and run 21 has
-no final database.
+Run 21's routed top (commit 6ed7471), drawn by the flow's final stage: the
+eight partitions in light blue, the spine between them, the notch for the MAC
+at the top right; white crosses mark the router's 205 violations.
 
 **The design is not signed off.** The partition gives SIGNOFF PASS on its
-own. The top is routed on the required outline with violations left and has
-no final database at the current commit; its open items are listed below and
-in `signoff/pending`.
+own. The top is routed to a final database on the required outline (run
+21), with router violations, timing, clock skew and LVS shorts still open;
+they are listed below and in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -35,17 +33,17 @@ in `signoff/pending`.
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +28.5 ps at SS, hold +10.5 ps at FF | `signoff run signoff/grid_bank.toml`, run 21's partition, dfa79fb |
 | Top placed, legalized, SS | WNS at least -45 ps | -0.8 ps | run 15, 25a42d6 |
 | Top timing on the global route, SS | met at sign-off | setup -15.8 ps, hold +4.2 ps, **open** | run 21, dfa79fb |
-| Top timing, routed and extracted, SS | met at sign-off | setup -50.8 ps, hold -39.1 ps, before the ECO stage, which did not complete, **open** | run 21, 726c600 |
-| Top hold delay cells | a few percent of the cells | 4,878 after the global route, 5.8% of 84,015 standard cells | run 21, dfa79fb |
+| Top timing at sign-off | met at SS, TT and FF | setup -210.7 ps at SS (8 endpoints), hold -3.7 ps at SS and -2.4 ps at FF, **open** | run 21's final database, 6ed7471 |
+| Top hold delay cells | a few percent of the cells | 5,123, 6.1% of 84,268 standard cells | run 21's final database, 6ed7471 |
 | Top global route overflow | none | 0 | run 21, dfa79fb |
-| Top detailed route | no violations | 70 after ten iterations; the ECO stage's route crashed, no final database, **open** | run 21, 726c600 |
-| Top sign-off | SIGNOFF PASS | not run at the current commit, **open**; run 17 (064d51f) passed size, structure, placement, power, crossings, grid, macros, parasitics and corners, failed ir | runs 17 and 21 |
-| Flat timing, per-bank table | met at SS and FF | not measured on the required outline, **open** | |
-| Skew across both levels | at most 45 ps at SS | not measured on the required outline, **open** | |
+| Top detailed route | no violations | 205 after the ECO stage, **open** | run 21, 6ed7471 |
+| Top sign-off | SIGNOFF PASS | **open**: size, structure, placement, grid, crossings, macros, parasitics, corners, power, sdc, constrained, exceptions pass; lvs (11 shorts), slack, clocks (port skew 63.7 ps against 45.2) and drc (M4.S.2, 2 markers) open; routing, ir, electrical, levels and goals not finished | `signoff run --only`, run 21's final database, 6ed7471 |
+| Flat timing, per-bank table | met at SS and FF | setup -199.8 ps at SS, +25.2 ps at FF; hold -18.1 ps at SS, -6.4 ps at FF; returns of banks 0 and 5 -50.1 and -9.4 ps, **open** | `make measure`, run 21, 6ed7471 |
+| Skew across both levels | at most 45 ps at SS | 133.6 ps on `clk`, 86.8 ps on `hclk`, **open** | `make measure`, run 21, 6ed7471 |
 | Static drop | top 2%, partition 1% | partition 0.61% (VDD) and 0.48% (VSS); top not measured on its new grid, **open** | partition sign-off, 7021e36 |
-| SLVT share | at most 32% at each level | partition 19.1%; top not measured on the required outline | `make measure`, 056be45 |
-| Utilization | at most 70% | partition 56.6%; top not routed | partition sign-off, 7021e36 |
-| Scan shift, 40 chains | every chain | partition's 4 chains pass on its routed netlist; top not routed | `make grid_bank-scan`, 7021e36 |
+| SLVT share | at most 32% at each level | top 7.38%, partition 19.47% | `make measure`, run 21, 6ed7471 |
+| Utilization | at most 70% | top 51.7% of the core, partition 56.5% | `make measure`, run 21, 6ed7471 |
+| Scan shift, 40 chains | every chain | 40 of 40 pass on the final netlists | `make fhtx-scan`, run 21, 6ed7471 |
 
 ## Signed off and open
 
@@ -53,14 +51,16 @@ in `signoff/pending`.
   rebuild, `runs/grid_bank-signoff.rst`).
 - Closed on the top: the RTL at full size, the bench, coverage and mutants,
   the four-state reset simulation, the constraints of both levels and modes,
-  the outline of the requirements (`make fhtx-check-outline`), and a global
-  route without overflow with hold met (run 21).
-- Open on the top (each in `signoff/pending` with its best figure): the
-  detailed route (70 violations) and the ECO stage, whose route broke 7,785
-  nets and crashed in run 21 (`runs/fhtx-route-21.rst`); timing on the
-  extraction; sign-off, DRC and LVS; the static drop; flat timing, the
-  per-bank table and skew across both levels; the scan shift of the top; the
-  top's hand-off views; release 1.0.
+  the outline of the requirements (`make fhtx-check-outline`), a global
+  route without overflow, a final database (run 21), the scan shift through
+  all 40 chains, SLVT share and utilization.
+- Open on the top (each in `signoff/pending` with its best figure): 205
+  router violations after the ECO stage and the LVS shorts and DRC marker
+  that follow from them; setup at SS (an ECO repeater, fixed in the flow and
+  not yet run) and a few picoseconds of hold; port register skew and skew
+  across both levels; the per-bank returns of banks 0 and 5; sign-off's
+  routing, ir, electrical, levels and goals on the final database; the
+  top's hand-off views; release 1.0 (`runs/fhtx-route-21.rst`).
 - Known limitations of the function, with their bounds, are in
   `doc/integration.rst` (Known limitations). One top control mutant survives
   (`runs/bench-mutants.rst`); the bench's `core_reset` run also applies a
@@ -68,9 +68,9 @@ in `signoff/pending`.
 
 ## Release 1.0
 
-Not made: the top has no final database without violations, so `make signoff`
-from a clean checkout, `make views` for the top and the release notes are
-still to come. `signoff run --release` gave SIGNOFF PASS on `grid_bank` at
+Not made: the top's final database still has violations and misses, so
+`make signoff` from a clean checkout, `make views` for the top and the
+release notes are still to come. `signoff run --release` gave SIGNOFF PASS on `grid_bank` at
 7c32d48, and SIGNOFF FAIL on `fhtx` at 9ad9362, where lock, design, bench,
 coverage, mutants and size passed and every layout check failed for want of
 a routed database (`runs/grid_bank-signoff.rst`, `runs/fhtx-route-15.rst`).
