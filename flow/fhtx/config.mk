@@ -106,8 +106,10 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 # eco on the routed design ahead of the fillers, on extracted parasitics
 export PRE_FILLCELL_TCL = flow/fhtx/eco.tcl
 export FHTX_ECO_MOVES = 300
-export FHTX_ECO_HOLD_MARGIN = 2
+# hold is repaired 6 ps over, since the whole design is routed again after the repairs
+export FHTX_ECO_HOLD_MARGIN = 6
 export FHTX_ECO_ROUTE = 1
+export FHTX_ECO_ROUTE_ALL = 1
 export FHTX_ECO_ROUTE_ITERATIONS = 6
 export ADDITIONAL_GDS = $(FHTX_BANK_GDS)
 

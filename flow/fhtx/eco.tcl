@@ -73,101 +73,118 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# the wires of every net on a changed cell are routed again
-set changed [::eco_changed $before]
-set nets [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
-      dict set nets [$net getName] $net
+if { $::env(FHTX_ECO_ROUTE_ALL) } {
+  # every wire is routed again from its guide, because routing only the changed nets among the
+  # kept wires left 205 violations where the whole route had left 70, and stopped twice on
+  # DRT-1231 (run 21)
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
     }
   }
-}
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
+  puts "eco: [llength [::eco_changed $before]] cells new or changed, $destroyed wires destroyed"
+  global_route -end_incremental -allow_congestion
+  set eco_iterations $::env(DETAILED_ROUTE_END_ITERATION)
+} else {
+  # the wires of every net on a changed cell are routed again
+  set changed [::eco_changed $before]
+  set nets [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
+        dict set nets [$net getName] $net
+      }
+    }
   }
-}
-puts "eco: [llength $changed] cells new or changed, [dict size $nets] nets to route again"
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [llength $changed] cells new or changed, [dict size $nets] nets to route again"
 
-# a pin that a neighbour's old wire leaves without access stops the router (DRT-1231) and
-# leaves the session's database without wires, so fhtx.mk lists the pin and runs the stage
-# again, and the wires of every net on cells within 2 um of a listed pin are destroyed
-set blocked $::env(RESULTS_DIR)/5_3_eco_blocked.txt
-if { [file exists $blocked] } {
-  set block [ord::get_db_block]
-  set freed 0
-  set f [open $blocked]
-  set pins [read $f]
-  close $f
-  foreach token [split $pins " \n"] {
-    set token [string trim $token "(){}.,:'\""]
-    if { [string first / $token] < 0 } {
-      continue
-    }
-    set inst [$block findInst [string range $token 0 [expr { [string last / $token] - 1 }]]]
-    if { $inst eq "NULL" } {
-      continue
-    }
-    set box [$inst getBBox]
-    set margin [expr { 2 * [$block getDbUnitsPerMicron] }]
-    set x0 [expr { [$box xMin] - $margin }]
-    set y0 [expr { [$box yMin] - $margin }]
-    set x1 [expr { [$box xMax] + $margin }]
-    set y1 [expr { [$box yMax] + $margin }]
-    foreach other [$block getInsts] {
-      set near [$other getBBox]
-      if { [$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1 } {
+  # a pin that a neighbour's old wire leaves without access stops the router (DRT-1231) and
+  # leaves the session's database without wires, so fhtx.mk lists the pin and runs the stage
+  # again, and the wires of every net on cells within 2 um of a listed pin are destroyed
+  set blocked $::env(RESULTS_DIR)/5_3_eco_blocked.txt
+  if { [file exists $blocked] } {
+    set block [ord::get_db_block]
+    set freed 0
+    set f [open $blocked]
+    set pins [read $f]
+    close $f
+    foreach token [split $pins " \n"] {
+      set token [string trim $token "(){}.,:'\""]
+      if { [string first / $token] < 0 } {
         continue
       }
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" } {
-          odb::dbWire_destroy [$net getWire]
-          incr freed
+      set inst [$block findInst [string range $token 0 [expr { [string last / $token] - 1 }]]]
+      if { $inst eq "NULL" } {
+        continue
+      }
+      set box [$inst getBBox]
+      set margin [expr { 2 * [$block getDbUnitsPerMicron] }]
+      set x0 [expr { [$box xMin] - $margin }]
+      set y0 [expr { [$box yMin] - $margin }]
+      set x1 [expr { [$box xMax] + $margin }]
+      set y1 [expr { [$box yMax] + $margin }]
+      foreach other [$block getInsts] {
+        set near [$other getBBox]
+        if { [$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1 } {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" } {
+            odb::dbWire_destroy [$net getWire]
+            incr freed
+          }
         }
       }
     }
+    puts "eco: $freed wires destroyed around pins that stopped the route before"
   }
-  puts "eco: $freed wires destroyed around pins that stopped the route before"
-}
 
-# nets that the detailed route left with violations are routed again from their guides
-set marked 0
-set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
-if { [file exists $drc_report] } {
-  set f [open $drc_report]
-  foreach {- name} [regexp -all -inline {net:(\S+)} [read $f]] {
-    set net [[ord::get_db_block] findNet $name]
-    if { $net eq "NULL" } {
-      set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
+  # nets that the detailed route left with violations are routed again from their guides
+  set marked 0
+  set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+  if { [file exists $drc_report] } {
+    set f [open $drc_report]
+    foreach {- name} [regexp -all -inline {net:(\S+)} [read $f]] {
+      set net [[ord::get_db_block] findNet $name]
+      if { $net eq "NULL" } {
+        set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
+      }
+      if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr marked
+      }
     }
-    if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      incr marked
-    }
+    close $f
   }
-  close $f
-}
-puts "eco: $marked nets with the detailed route's violations to route again"
-global_route -end_incremental -allow_congestion
+  puts "eco: $marked nets with the detailed route's violations to route again"
+  global_route -end_incremental -allow_congestion
 
-# the router takes every net that has a guide as unrouted, so only nets without wires keep
-# their guides
-set kept 0
-foreach net [[ord::get_db_block] getNets] {
-  if { [$net getWire] ne "NULL" } {
-    $net clearGuides
-    incr kept
+  # the router takes every net that has a guide as unrouted, so only nets without wires keep
+  # their guides
+  set kept 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getWire] ne "NULL" } {
+      $net clearGuides
+      incr kept
+    }
   }
+  puts "eco: $kept routed nets kept"
+  set eco_iterations $::env(FHTX_ECO_ROUTE_ITERATIONS)
 }
-puts "eco: $kept routed nets kept"
 
 if { $::env(FHTX_ECO_ROUTE) } {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
-    -droute_end_iter $::env(FHTX_ECO_ROUTE_ITERATIONS) -verbose 1
+    -droute_end_iter $eco_iterations -verbose 1
   write_db $::env(RESULTS_DIR)/5_3_eco_routed.odb
   ::eco_parasitics $::env(RESULTS_DIR)/5_3_eco_routed.odb $::env(RESULTS_DIR)/5_3_eco_after.spef
   report_worst_slack -max
