@@ -11,10 +11,85 @@ clock ``hclk`` at 400 MHz. The eight ``grid_bank`` partitions are placed
 inside the block and need no placement at chip level. Ports, registers and
 their behaviour are specified in the interface specification.
 
-The block is not signed off. The outline was revised after the last routed
-run (run 11), which was built on the earlier outline of 590.65 x 459.54 um
-and left 17,326 routing violations. The new outline has not yet been routed.
-Figures that name run 11 describe that database and will change.
+The block is not signed off. The latest routed database is the final
+database of run 21 (commit 6ed7471), on the required outline of 686.45 x
+490.32 um. Sign-off's layout and timing checks were run on it with ``signoff
+run --only``, and so were the project's own measurements (``make measure``)
+and the scan shift simulation. The checks routing, ir, electrical, levels and
+goals had not reported when the run was recorded, so their results are not
+known. Figures of run 21 describe that database and will change with the
+next routed database.
+
+.. list-table:: Results on run 21's final database
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - Run 21
+     - Made by
+   * - detailed route
+     - no violations
+     - 205 violations (139 metal spacing, 56 shorts, 6 recheck, 4 pin),
+       against 70 before the ECO stage, open
+     - the ECO stage's detailed route
+   * - LVS
+     - clean
+     - 11 shorts, VDD and VSS to signal nets among them, open
+     - sign-off, lvs
+   * - DRC
+     - no rule beyond a stock block's
+     - M4.S.2, 2 markers at (403.2, 232.8), open
+     - sign-off, drc
+   * - setup
+     - met
+     - -210.7 ps at SS (8 of 42,390 endpoints, TNS -622.5 ps), -51.3 ps at
+       TT, open
+     - sign-off, slack
+   * - hold
+     - met
+     - -3.7 ps at SS (1 endpoint), -2.4 ps at FF (4 endpoints), open
+     - sign-off, slack
+   * - skew at the port registers
+     - at most 45.2 ps
+     - 63.7 ps at SS (267 of 1,518 port registers over), open
+     - sign-off, clocks
+   * - ``clk`` skew across both levels
+     - at most 45 ps
+     - 133.6 ps among 39,910 registers, open
+     - ``make measure``
+   * - flat timing at SS
+     - met
+     - setup -199.8 ps (TNS -660.7 ps), hold -18.1 ps (TNS -29.9 ps), open
+     - ``make measure``
+   * - flat timing at FF
+     - met
+     - setup +25.2 ps, hold -6.4 ps (TNS -13.1 ps), open
+     - ``make measure``
+   * - per-bank return paths
+     - met at SS
+     - ``u_bank0`` -50.1 ps and ``u_bank5`` -9.4 ps, open
+     - ``make measure``
+   * - SLVT share
+     - at most 32% at each level
+     - 7.38% of 84,268 standard cells, 19.47% in the partition, passes
+     - ``make measure``
+   * - utilization
+     - at most 70%
+     - 51.7% of the core, 56.5% in the partition, passes
+     - ``make measure``
+   * - scan shift
+     - every chain
+     - 40 of 40 chains, passes
+     - ``make fhtx-scan``
+   * - routing, ir, electrical, levels, goals
+     - pass
+     - not reported
+     - sign-off
+
+Sign-off's size, structure, placement, grid, crossings, macros, parasitics,
+corners, power, sdc, constrained and exceptions checks pass on the same
+database. The antenna check does not apply, because the kit has no antenna
+rules.
 
 Outline
 -------
@@ -44,8 +119,9 @@ which the floorplan check of the block holds.
 and FF, netlist, SPEF and SDC. The abstract is written with its obstructions
 bloated, so it obstructs each occupied layer over the whole bounding box, the
 notch included. A chip floorplan that places the MAC in the notch must allow
-the MAC to overlap the abstract there. The views of run 11 describe the
-earlier outline, and none has yet been written for the new one.
+the MAC to overlap the abstract there. ``make views`` has not yet been run
+for the top on run 21's final database, so no view of the block on the
+required outline is delivered yet.
 
 .. list-table:: Layers
    :header-rows: 1
@@ -57,7 +133,7 @@ earlier outline, and none has yet been written for the new one.
      - supply rails, cell pins, signals on M2
      - signals, supply grid
    * - M3 to M6
-     - signals, clock tree on M6
+     - signals, clock tree on M4 to M6
      - signals, supply grid, supply pins on M6
    * - M7
      - signals, clock tree, supply landings (0.544 um at a 10.8 um pitch)
@@ -83,15 +159,18 @@ apart, and alternate between VDD and VSS. Along a column the bumps are
 43.2 um apart, and neighbouring columns are offset by half that, so each net
 has a 43.2 um square grid and the nearest bumps of opposite nets are 30.5 um
 apart. Pads that would reach past the die or into the notch are left out.
-``make fhtx-bumps`` generates the array from the routed database. It has not
-yet been generated for the new outline (run 11 had 113 VDD and 110 VSS bumps
-on the earlier outline).
+Each bump feeds its own net's strap at five points over the 16 um that its
+pad covers. ``make fhtx-bumps`` generates the array from a routed database.
+The committed array (``signoff/fhtx_power.toml``) holds 135 VDD and 125 VSS
+bumps. It was generated from run 17's final database on the required outline,
+and ``make fhtx-bumps`` on run 21's final database gave the same file.
 
 The static drop limit of 3% is shared between the levels because their drops
-add. Sign-off puts the block at 432.3 mW with its eight partitions (run 11),
-each partition at 50.64 mW (partition sign-off run). These are estimates,
-since their activity comes from a simulation without cell delays and each
-SRAM is taken at 5 mW. The drop figures rest on them.
+add. Sign-off's power check passes on run 21's final database, but the run's
+record gives no figure for the block's power. Each partition is at 50.64 mW
+(partition sign-off run). These are estimates, since their activity comes
+from a simulation without cell delays and each SRAM is taken at 5 mW. The
+drop figures rest on them.
 
 .. list-table::
    :header-rows: 1
@@ -102,17 +181,12 @@ SRAM is taken at 5 mW. The drop figures rest on them.
      - Source
    * - partition
      - 1%
-     - within the limit (the figure is not recorded)
-     - partition sign-off run, SIGNOFF PASS
-   * - top, mesh at a 21.6 um pitch
-     - 2%
-     - 2.49% on VDD (17.5 mV, at ``u_bank3``) and 2.75% on VSS (19.2 mV,
-       at ``u_bank6``)
-     - run 11, sign-off on the routed database of the earlier outline
+     - 0.61% on VDD and 0.48% on VSS
+     - partition sign-off run at 7021e36, SIGNOFF PASS
    * - top, mesh at a 10.8 um pitch
      - 2%
-     - not yet measured on the routed database
-     - 
+     - not yet measured on run 21
+     - sign-off's ir check on run 21's final database had not reported
 
 Pins and port timing
 --------------------
@@ -205,8 +279,12 @@ the ``clk`` scan ports above.
    * - 16 to 19 (``u_bank4``)
      - x 466.76 to 477.56 um
 
-On run 11 the functional mode missed timing after extraction. The worst
-setup paths at TT and FF started at ``desc_valid`` (-79.1 ps and -31.7 ps).
+On run 21's final database the worst setup path at SS starts at the port
+``desc_data[47]`` and ends at ``u_release.hold[47]`` (-210.7 ps, sign-off's
+slack check). It passes through an ``HB1xp67`` delay cell that the ECO
+stage placed as a repeater on a 33 fF wire, whose output slew reaches 557 ps.
+The ECO stage now uses delay cells for its hold repair only (commit ab29c88),
+and that change has not yet been run.
 
 Clocks
 ------
@@ -239,8 +317,8 @@ two-stage synchronizers on the handshake flags and through registers that the
 handshake holds still. Each crossing is bounded by one ``clk`` period
 (904.2 ps) in both directions and has no hold check.
 
-Figures of run 11 are measured on its routed database, on the earlier
-outline, with extracted parasitics.
+Figures of run 21 are measured on its final database (commit 6ed7471) with
+extracted parasitics. The latest arrival is given as the insertion delay.
 
 .. list-table:: Clock arrival
    :header-rows: 1
@@ -248,36 +326,39 @@ outline, with extracted parasitics.
    * - Sinks
      - SS
      - TT and FF
-   * - ``clk`` pin to the top's registers
-     - 747.9 to 1,010.3 ps (run 11)
-     - not yet measured
-   * - ``clk`` pin to the partitions' registers
-     - 796.4 to 909.7 ps (run 11)
-     - not yet measured
+   * - ``clk`` pin to the registers of both levels
+     - latest 929.0 ps among 39,910 registers (run 21, ``make measure``)
+     - not measured on run 21
    * - ``clk`` pin to the port registers, mean
-     - 821.4 ps (run 11, sign-off)
-     - not yet measured
+     - not measured on run 21
+     - not measured on run 21
    * - partition ``clk`` pin to its registers
      - mean 240.7 ps (partition sign-off run), latest 278.5 ps (partition
-       measurement run), 233.6 ps in its view (as read in run 9)
-     - TT not yet measured, 149.7 ps at FF in its view (as read in run 9)
+       measurement run), skew 30.6 ps among 2,599 registers (run 21,
+       ``make measure``)
+     - not measured on run 21
    * - ``hclk`` pin to its registers
-     - at most 172.7 ps, skew 10.4 ps (run 11)
-     - not yet measured
+     - latest 227.6 ps, skew 86.8 ps among 81 registers (run 21, ``make
+       measure``)
+     - not measured on run 21
    * - ``clk`` skew across both levels, target 45 ps
-     - 262.4 ps (run 11)
-     - not yet measured
+     - 133.6 ps (run 21, ``make measure``)
+     - not measured on run 21
    * - ``clk`` skew at the port registers, target 45.2 ps
-     - 102.3 ps (run 11, sign-off)
-     - 90.5 ps at TT, 83.1 ps at FF (run 11, sign-off)
+     - 63.7 ps, 267 of 1,518 port registers over (run 21, sign-off's clocks
+       check)
+     - not recorded for run 21
 
 The port budgets count from the mean clock arrival at the registers of the
 block, not from the ``clk`` pin. A chip-level tree must therefore clock the
-registers on the far side of each port at that mean, 821.4 ps after the
-``clk`` pin at SS on run 11. The Liberty views are written from the routed
-database with its extracted parasitics, so they carry the insertion delay of
-the block at each corner. The tree of run 11 was balanced on placement
-estimates, and its spread on the extracted wires is far above the target.
+registers on the far side of each port at that mean, which has not been
+measured on run 21's final database. The Liberty views are written from the
+routed database with its extracted parasitics, so they carry the insertion
+delay of the block at each corner. The tree is balanced before the detailed
+route, on estimated wires. On run 21's final global route the top's 2,388
+register groups had mean arrivals from 874.3 to 931.4 ps at SS, but on the
+extracted wires of the final database the spread across both levels is
+133.6 ps, far above the target.
 
 Resets
 ------
@@ -370,11 +451,11 @@ therefore known only from the final netlist.
    * - 32 to 38
      - ``clk``
      - ``scan_in[38:32]``, ``scan_out[38:32]``
-     - 2,730 to 2,732 (run 8), not recorded for run 11
+     - not recorded for run 21
    * - 39
      - ``hclk``
      - ``scan_in[39]``, ``scan_out[39]``
-     - 79 (runs 8 and 11)
+     - not recorded for run 21
 
 In the shift mode both clocks run at 100 MHz and ``scan_en`` is 1, which
 opens the clock gates through their test enable and holds both reset
@@ -389,20 +470,24 @@ netlist in each of the eight instances. The pattern fills the longest chain
 and runs 256 bits more, each bit held for 8 cycles, and each chain must
 compare without a wrong or unknown bit. ``make fhtx-scan-broken`` shows that
 the simulation fails on exactly one chain of a copy with one chain cut, and
-``make grid_bank-scan`` runs the partition alone. On run 11's final netlist
-all 40 chains passed.
+``make grid_bank-scan`` runs the partition alone. On run 21's final netlists
+(commit 6ed7471) all 40 chains passed, and the copy with one chain cut passed
+39 and failed 1.
 
 Partition crossings
 -------------------
 
 The per-bank table, "Partition crossings at SS, flat, with extracted
-parasitics", gives for each partition the distance from its request and
-return pins to the lane registers and the worst setup slack of each path at
-SS. The present table comes from run 11, timed flat with both levels'
-extracted parasitics on the earlier outline. Its return paths miss by 7.6 ps
-(``u_bank6``) to 157.0 ps (``u_bank4``), and its requests have 318.2 to
-509.2 ps to spare. The table will be regenerated by ``make measure-flat``
-from the release run.
+parasitics" (``runs/fhtx_handoff.rst``), gives for each partition the
+distance from its request and return pins to the lane registers and the worst
+setup slack of each path at SS. The present table was generated by ``make
+measure`` from run 21's final netlists of both levels and their extracted
+parasitics (commit 6ed7471). The request paths have 374.1 to 491.6 ps to
+spare. The return paths of ``u_bank0`` (-50.1 ps) and ``u_bank5`` (-9.4 ps)
+miss. These are the two banks farthest from the lane registers, 390.0 and
+390.3 um from their return pins. The other returns have 16.7 ps
+(``u_bank6``) to 179.2 ps (``u_bank3``) to spare. The table will be
+regenerated by ``make measure-flat`` from the release run.
 
 Known limitations
 -----------------

@@ -204,3 +204,6 @@ and bank 5 -9.4 ps, the two banks farthest from the lane registers (390 um).
 
 Scan shift on the final netlists (``fhtx-scan``): 40 chains passed, 0 failed;
 the cut-chain netlist gave 39 passed, 1 failed, as it must.
+
+``make fhtx-bumps`` on the final database wrote ``signoff/fhtx_power.toml``
+again without a change (135 VDD and 125 VSS bumps).
