@@ -122,3 +122,10 @@ partition's flow files changed since 606a1fe in comments only), ``signoff run
 signoff/grid_bank.toml -j 4`` gave SIGNOFF PASS, 28 passed, with the same
 figures: setup +28.5 ps at SS, hold +10.5 ps at FF, 1,335 symbol cycles and a
 read latency of 7.
+
+Rebuilt once more on a new machine at fb3f9a5 (``make all``, the partition's
+flow files unchanged since dfa79fb), ``signoff run signoff/grid_bank.toml -j 4
+--record`` gave SIGNOFF PASS, 27 passed (record not applicable, since it
+writes the figures), with the same figures: setup +28.5 ps at SS, hold +10.5
+ps at FF, 1,335 symbol cycles, a read latency of 7 and 50.57 mW. The row it
+wrote to ``signoff.csv`` equals the committed one.
