@@ -178,7 +178,13 @@ and names the run.
        trial 16c found the route's setup repair swapping balancing buffers to
        SLVT, and the tree's buffers are now kept out of the repairs (trial
        16d: 86 ps on the route). The worst setup paths are clock gate enables
-       fed by inputs (runs/fhtx-route-16.rst)
+       fed by inputs (runs/fhtx-route-16.rst). Run 21's final database
+       reads 133.6 ps across both levels and port register skew 63.7 ps
+       (runs/fhtx-route-21.rst). Run 22's extraction puts the groups at 796
+       to 919 ps, against 882 to 931 ps on the estimate (17.4 ps of scatter
+       a group), with 123.9 ps across both levels, and its worst setup path
+       loses 122 ps to that spread. The balance on the detailed route's
+       extraction is not yet built (runs/fhtx-route-22.rst)
    * - R14
      - 26,592 of the top's 94,672 cells are hold delay cells (run 11), and
        every partition input carries delay cells because its minimum input
@@ -223,7 +229,10 @@ and names the run.
        left 70 violations after ten iterations (run 17: 37 after twelve),
        and its ECO stage's route 205; on the final database sign-off's lvs
        finds 11 shorts and its drc one rule beyond the stock blocks'
-       (M4.S.2, 2 markers) (runs/fhtx-route-21.rst)
+       (M4.S.2, 2 markers) (runs/fhtx-route-21.rst). Run 22's detailed
+       route left 96, every one on M3 against the supply's seven-cut via
+       stacks under the M7 landings, and lvs finds 2 shorts there
+       (runs/fhtx-route-22.rst)
    * - R17
      - The top's static drop is 2.49% on VDD and 2.75% on VSS against 2%
        (run 11).
@@ -231,7 +240,8 @@ and names the run.
      - M8 and M9 mesh at half its pitch, 10.8 um, with the bump columns on
        every second strap pair (specification, Power).
      - sign-off ``ir``
-     - open: not yet measured on the new grid
+     - open: on run 22's detailed route, finished without the ECO stage,
+       VDD passes and VSS reads 2.08% against 2% (runs/fhtx-route-22.rst)
    * - R18
      - 788 pins over the 320 ps slew limit at SS after extraction; the store's
        write data runs from one BUFx10 to 64 entries over 47 fF.
@@ -240,7 +250,9 @@ and names the run.
        capacitance repaired on the routed database's extraction as a
        scripted stage.
      - sign-off ``electrical``
-     - open: not yet built
+     - open: the ECO stage repairs slew on the routed extraction. On run
+       22's detailed route without it, 1 pin is over at SS (326 ps against
+       320) and 11 of 13 items pass (runs/fhtx-route-22.rst)
    * - R19
      - The top's synthesis was chosen to stay under the old size limit.
      - moderate

@@ -125,3 +125,61 @@ Bank 0's return, timed in the same session with the partition's view, meets
 at +6.9 ps. 328 ps of it is ``rt_lane``'s buffer tree, three buffers with
 fan-outs of 38, 63 and 71 and slews up to 196 ps, which feeds the lane
 merge's and-or gates of every data bit.
+
+make measure on the final database without the ECO stage
+--------------------------------------------------------
+
+``make measure`` stopped at the first failing item (the clocks), and
+``make -k measure-flat`` then ran the flat timing::
+
+   PASS slvt fhtx: 7.36% SLVT of 84,015 standard cells
+   PASS slvt grid_bank: 19.47% of 15,883
+   PASS utilization fhtx: core 0.5165, free core 0.1358
+   PASS utilization grid_bank: core 0.5650, free core 0.2372
+   FAIL clocks clk: skew 123.9 ps among 39,910 registers of every level
+        (at most 45 ps), insertion 920.0 ps
+   FAIL clocks hclk: skew 86.8 ps among 81 registers, insertion 222.8 ps
+   FAIL flat timing setup SS: WNS -58.5 ps, TNS -2,682.0 ps
+   FAIL flat timing hold SS: WNS -16.5 ps, TNS -23.7 ps
+   PASS flat timing setup FF: WNS 104.2 ps
+   FAIL flat timing hold FF: WNS -8.5 ps, TNS -231.6 ps
+   grid_bank alone: setup +28.9 / +142.1 ps, hold +18.1 / +10.5 ps (SS / FF)
+
+The per-bank table of this database (``build/measure/fhtx/handoff.rst``, not
+committed, since the committed table stays run 21's from the committed flow)
+gives every request path positive (374.0 to 492.6 ps) and the returns::
+
+   bank     0     1      2      3     4     5     6      7
+   return  -2.4  57.9  204.4  184.6  63.6  5.4  42.7  139.5   ps at SS
+   run 21 -50.1  27.8  161.3  179.2  62.4 -9.4  16.7  105.9
+
+Sign-off on the final database without the ECO stage
+----------------------------------------------------
+
+``signoff run signoff/fhtx.toml -j 12 --only size,structure,crossings,
+placement,macros,grid,routing,antenna,power,ir,corners,parasitics,slack,
+clocks,electrical,sdc,constrained,exceptions,levels,goals,lvs --out
+build/signoff/fhtx-22``, started at 5c50e94's flow (drc left out for time)::
+
+   PASS  size, structure, placement, grid, crossings, power, macros,
+         parasitics, corners
+   N/A   antenna      the kit has no antenna rules
+   OPEN  lvs          6 of 7: 2 shorts, VDD to three signal nets and VSS to
+                      three, at the router's supply shorts on M3 (run 21: 11)
+   OPEN  ir           1 of 2: VDD passes; VSS 2.08% (14.5 mV at u_bank1,
+                      177.5, 96.7 um) against 2%
+   OPEN  electrical   11 of 13: one pin over the slew limit at SS in both
+                      modes, broadcast_260_1372/A 326 ps against 320
+   OPEN  slack        32 of 39: setup -58.5 ps at SS (128 of 42,390
+                      endpoints, 2.73 ns in all), the section store path
+                      above; hold -5.4 ps at SS (desc_data[0] to
+                      u_release.hold[0]), -4.5 ps at TT and -8.5 ps at FF
+                      (84 endpoints, a scan link into u_regs.sym_cycles[5])
+
+The top grid's first drop figure on the required outline passes on VDD and
+misses on VSS by 0.08 points, at the bottom row's bank 1. The slack,
+electrical and lvs figures are those of the database before the ECO stage's
+repairs, which did not run.
+
+The scan shift simulation on this database's netlist (the command of ``make
+fhtx-scan``): 40 chains passed, 0 failed.

@@ -509,8 +509,28 @@ Commits name the RTL and scripts that the run used.
      - 205 router violations; lvs 11 shorts; drc M4.S.2 2 markers
      - 5,123 hold delay cells, 6.1% of 84,268 standard cells
      - 6ed7471; ``fhtx-route-21.rst``
+   * - 22
+     - ``fhtx``
+     - global route, rebuilt from synthesis on a new machine
+     - -15.8
+     - -174
+     - +4.2
+     - 0
+     - 
+     - 4,878 hold delay cells, 5.8% of 84,015 standard cells; repeats run 21 to the figure
+     - fb3f9a5; ``fhtx-route-22.rst``
+   * - 22
+     - ``fhtx``
+     - detailed route to index 9; final stage without the ECO stage (override); sign-off's extraction
+     - -58.5
+     - -2,734
+     - -5.4 (SS), -8.5 (FF)
+     - 0
+     - 96 router violations, all on M3 against supply via stacks; lvs 2 shorts
+     - ECO stage's extraction -58.5 / -37.2 ps; ECO not run, so the figures are not the committed flow's
+     - fb3f9a5, aebc5a2's ECO untried; ``fhtx-route-22.rst``
 
 Records of the runs that decided something: ``grid_bank-placement.rst``
 (runs 1 to 3), ``fhtx-placement.rst`` (runs 4 to 8), ``fhtx-route.rst``
-(runs 9 and 10), ``fhtx-route-11.rst`` (run 11), ``fhtx-route-12.rst`` (run 12), ``fhtx-route-13.rst`` (runs 13 and 13b), ``fhtx-route-14.rst`` (run 14 and placement trial 15a), ``fhtx-route-15.rst`` (runs 15, 15b and 15c), ``fhtx-route-16.rst`` (run 16, trials 16c to 16e), ``fhtx-route-17.rst`` (runs 17 to 20), ``fhtx-route-21.rst`` (run 21),
+(runs 9 and 10), ``fhtx-route-11.rst`` (run 11), ``fhtx-route-12.rst`` (run 12), ``fhtx-route-13.rst`` (runs 13 and 13b), ``fhtx-route-14.rst`` (run 14 and placement trial 15a), ``fhtx-route-15.rst`` (runs 15, 15b and 15c), ``fhtx-route-16.rst`` (run 16, trials 16c to 16e), ``fhtx-route-17.rst`` (runs 17 to 20), ``fhtx-route-21.rst`` (run 21), ``fhtx-route-22.rst`` (run 22),
 ``bench-latency-constant.rst`` and ``bench-mutants.rst``.

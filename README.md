@@ -54,13 +54,18 @@ they are listed below and in `signoff/pending`.
   the outline of the requirements (`make fhtx-check-outline`), a global
   route without overflow, a final database (run 21), the scan shift through
   all 40 chains, SLVT share and utilization.
-- Open on the top (each in `signoff/pending` with its best figure): 205
-  router violations after the ECO stage and the LVS shorts and DRC marker
-  that follow from them; setup at SS (an ECO repeater, fixed in the flow and
-  not yet run) and a few picoseconds of hold; port register skew and skew
-  across both levels; the per-bank returns of banks 0 and 5; sign-off's
-  routing, ir, electrical, levels and goals on the final database; the
-  top's hand-off views; release 1.0 (`runs/fhtx-route-21.rst`).
+- Open on the top (each in `signoff/pending` with its best figure): router
+  violations (96 after run 22's detailed route, all on M3 against the
+  supply's via stacks) and the LVS shorts and DRC markers that follow from
+  them; setup at SS, where the extracted clock spread costs the worst path
+  122 ps, and a few picoseconds of hold; port register skew and skew across
+  both levels; the per-bank returns of banks 0 and 5; the top's static drop
+  on VSS (2.08% against 2%); the ECO stage's whole-design route, committed and
+  not yet run on the top; levels and goals on a final database; the top's
+  hand-off views; release 1.0 (`runs/fhtx-route-21.rst`,
+  `runs/fhtx-route-22.rst`). Run 22's final database was finished without
+  its ECO stage by a command-line override, so its figures stand in the runs
+  record and the pending rows but not in the table above.
 - Known limitations of the function, with their bounds, are in
   `doc/integration.rst` (Known limitations). One top control mutant survives
   (`runs/bench-mutants.rst`); the bench's `core_reset` run also applies a
