@@ -389,7 +389,8 @@ domain.
      - First cycle after it
    * - ``gw_ready``
      - 0
-     - 0, rises in the fourth cycle, once the partitions are out of reset
+     - 0; rises at the fourth ``clk`` edge after the first edge that
+       samples ``rst_n`` high, once the partitions are out of reset
      - unchanged
      - unchanged
    * - ``desc_ready``

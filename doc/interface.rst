@@ -156,7 +156,8 @@ the plan). A write to another slot is still written. If its slot is the first
 slot of a symbol (``gw_slot[2:0]`` = 0) the port takes it as the start of that
 symbol, otherwise the port stops trusting the grid until the next symbol start
 and no section reads from it in the meantime. Either case adds one to
-``WRITE_ORDER`` unless the write is the next symbol's first slot.
+``WRITE_ORDER`` unless the write is the next symbol's first slot. Writes taken
+while the grid order is not known (``STATUS[3]`` = 0) are not counted.
 
 Writes leave the port in the order they were taken. A write whose bank has no
 credit waits at the head of the skid buffer, and the writes behind it wait too.
@@ -235,7 +236,8 @@ Symbol timing port
 ``sym_time`` then gives the count of that symbol. The engine needs strobes at
 the spacing set in ``SYM_CYCLES``; a strobe that comes early or late restarts
 the phase count at that strobe. A strobe whose count is not the previous count
-plus one starts the time conversion again, during which ``desc_ready`` is low
+plus one, the wrap from 2^32 - 1 to 0 included, starts the time conversion
+again, during which ``desc_ready`` is low
 and nothing is released.
 
 Link ports
@@ -245,7 +247,9 @@ Each link carries whole Ethernet frames without the preamble and the frame
 check sequence, which the MAC adds. A packet begins at byte 0 of a beat, and
 ``tkeep`` is all ones in every beat but the last, in which it is a run of ones
 from bit 0. Packets follow one another without idle cycles while data is
-available. At 12-bit mantissas a PRB is 37 bytes and the lane delivers more
+available, except while the framer holds a U-plane header for a C-plane
+release of its link that is due but not yet handed over (see Framing in the
+specification). At 12-bit mantissas a PRB is 37 bytes and the lane delivers more
 than the link takes, so ``tvalid`` stays high through a packet as long as
 ``tready`` is high. At 8 and 9-bit mantissas (25 and 28 bytes per PRB) one PRB
 a cycle fills less than a beat, so ``tvalid`` can fall inside a packet. The MAC
@@ -430,9 +434,8 @@ Resets
      - After a core reset
      - After a fabric reset
    * - ``gw_ready``
-     - 0; rises at the fifth ``clk`` edge after the first edge that
-       samples ``rst_n`` high (the fourth cycle after the reset synchronizer
-       releases the core), once the partitions are out of reset
+     - 0; rises at the fourth ``clk`` edge after the first edge that
+       samples ``rst_n`` high, once the partitions are out of reset
      - unchanged
    * - ``desc_ready``
      - 0 until the first strobe is converted

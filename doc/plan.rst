@@ -180,9 +180,10 @@ Each radio unit ``u`` has a C-plane advance ``CP_ADV[u]`` and a U-plane advance
 SYM_CYCLES - c`` cycles ahead, so a section's lead is ``L = a x SYM_CYCLES -
 c``. Its C-plane message is released in the first cycle in which ``L <=
 CP_ADV[u]``, and its U-plane reads in the first cycle in which ``L <=
-UP_ADV[u]``, but never before its C-plane release. Symbols alternate between
-39,456 and 40,032 cycles in the real timing, so with the nominal
-``SYM_CYCLES`` a release may come up to 576 cycles early.
+UP_ADV[u]``, but never before its C-plane release. In the real timing the
+first symbol of every 14 (every 0.5 ms) is 40,032 cycles long and the others
+39,456, so with the nominal ``SYM_CYCLES`` a release may come up to 576 cycles
+early.
 
 Sections of one radio unit and link are released in the order they arrived,
 so the descriptors of one radio unit and link must come in symbol order.
@@ -192,7 +193,9 @@ order.
 When the walker takes a section from its U-plane release, the section is
 checked once more. If its first PRB is overwritten, it is dropped and counted
 in ``DROP_STALE``; a first PRB that is overwritten later, before its read, is
-sent as a zero PRB like any other. A section that is
+sent as a zero PRB like any other. A section whose first PRB is overwritten
+when the walker takes it counts in ``DROP_STALE``, even if its symbol has
+started. A section that is
 still waiting for its first read when its own symbol starts (``L < 0`` after
 the strobe of ``K_s``) is dropped and counted in ``DROP_LATE``. A section
 whose reads have begun and which meets a PRB that is not written when its
@@ -393,6 +396,35 @@ shift and round (5), the return register beside the pins (6) and the lane
 register in the spine (7). Read latency is therefore 7 cycles at
 ``RE_PER_CYCLE`` = 12 and 8 at 6, the same for every bank, against the limit
 of 10. No bank is matched by extra registers.
+
+The partition ``grid_bank`` has these ports besides its clock, reset and scan
+ports. ``L`` is the read latency above.
+
+.. list-table:: Partition ports
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Function
+   * - ``rd_valid``, ``rd_row[8:0]``, ``rd_width[1:0]``, ``rd_lane``
+     - in
+     - one cycle: a read of a row; at ``RE_PER_CYCLE`` = 6 at most every
+       other cycle
+   * - ``rt_valid``, ``rt_lane``, ``rt_data[295:0]``
+     - out
+     - the compressed PRB, ``L`` - 1 cycles after ``rd_valid``, ``rd_lane``
+       returned on ``rt_lane``; ``rt_data`` is 0 while ``rt_valid`` is low
+   * - ``wr_valid``, ``wr_row[8:0]``, ``wr_data[383:0]``
+     - in
+     - one cycle: a write into the two-entry write buffer, at most two
+       outstanding
+   * - ``wr_credit``
+     - out
+     - a one-cycle pulse when a buffered write reaches the SRAM, returning one
+       credit
+
+A read returns the data of the youngest write to its row that was offered in
+an earlier cycle.
 
 Partition budgets
 -----------------
