@@ -27,6 +27,7 @@ ci: grid_bank-ci
 	signoff run signoff/fhtx.toml -j 4 --early $(FHTX_RESULTS)/1_2_yosys.v --out build/signoff/fhtx.early
 	signoff run signoff/fhtx.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/fhtx.function
 	scripts/reset_x.sh
+	scripts/ahb_reset.sh
 
 # full build and sign-off
 signoff: all
@@ -36,6 +37,7 @@ signoff: all
 	$(MAKE) --no-print-directory measure measure-fault
 	$(MAKE) --no-print-directory grid_bank-scan grid_bank-scan-broken fhtx-scan fhtx-scan-broken
 	scripts/reset_x.sh
+	scripts/ahb_reset.sh
 
 # hand-off views
 views: grid_bank-views fhtx-views

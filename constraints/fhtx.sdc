@@ -79,6 +79,10 @@ set_false_path -hold -from [get_ports hresetn]
 # read-back registers stay still while the other side samples them, so one core period bounds every
 # crossing and no hold check applies. The crossings check proves the synchronizers and the held
 # registers, and the AHB runs of the top testbench cover the handshake.
+# After a core reset the core waits for core_shown to fall before it takes a request. A request
+# raised at least one hclk period before that fall is seen first as long as the request's path is
+# at most one hclk period less one clk period longer than core_shown's. The bound below leaves
+# 2,500 - 904.2 - 904.2 = 691.6 ps of that margin at 400 MHz, and more at a slower hclk.
 set_max_delay 904.2 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay 904.2 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

@@ -406,7 +406,8 @@ domain.
      - unchanged
    * - ``hreadyout``, ``hresp``
      - not affected, but accesses to core registers end with ERROR
-     - unchanged, with OKAY from core registers within 4 ``hclk`` cycles
+     - unchanged, with OKAY from core registers within 6 ``hclk`` cycles of
+       ``rst_n`` rising
      - 0 and 0
      - 0 and 0, ``hreadyout`` rising at the third ``hclk`` edge after
        ``hresetn`` rises
@@ -505,26 +506,17 @@ Known limitations
      - With the nominal ``SYM_CYCLES`` a release can come up to 576 cycles
        early.
      - the specification, Release
-   * - The section store keeps a section's symbol modulo 16.
-     - A section that waits until 9 or more symbols after its own symbol can
-       be released with a wrong distance. The symbol window (0 to 7 symbols
-       ahead) and the late drop keep sections from waiting that long.
-     - the specification, Symbol time
-   * - An AHB access that is in its handshake when the core reset starts
-       should end with ERROR.
-     - In a probe of 1,100 such accesses, 196 ended with
-       OKAY. A write may or may not have taken effect either way, and the
-       core reset returns every register to its default. Not yet fixed.
-     - the interface specification, Requests that meet
-   * - A handshake on ``gw_ready``, ``desc_ready`` or ``tx*_tvalid`` at the
-       first ``clk`` edge after ``rst_n`` falls.
-     - One edge: the registers clear synchronously at that edge, so its data
-       is lost in the reset.
-     - the interface specification, Resets
-   * - The core reset's minimum of six ``clk`` cycles assumes ``hclk`` at
-       400 MHz.
-     - With a slower ``hclk`` the core reset must still outlast two ``hclk``
-       periods.
+   * - A precoder that writes a symbol earlier than the bounds of the grid
+       order rule while the order is not known.
+     - A bank-0 write inside a symbol can be taken for another symbol's
+       start, and the order stays wrong until the next write out of order.
+     - the interface specification, Grid write port
+   * - A second core reset that starts shortly after the core is ready
+       again from a first one. The core can take the fabric side's view from
+       before the second reset for its answer.
+     - An access raised in that gap can be carried out after the second
+       reset while it ends with ERROR. The gap must be under about two
+       ``clk`` cycles plus the request's path delay.
      - the interface specification, Resets
    * - A symbol that the precoder skips leaves its slots looking written.
      - The engine cannot detect it. The precoder must write each symbol

@@ -5,7 +5,8 @@ The engine ``fhtx`` has one core clock ``clk`` (1,105.92 MHz) and one fabric
 clock ``hclk`` (400 MHz), asynchronous to each other. Every port belongs to
 one of them. Every input is sampled on the rising edge and every output is
 driven from a register of its clock domain, except where a table says
-otherwise. Valid/ready ports follow the AXI4 rule: a transfer happens on an
+otherwise. ``gw_ready``, ``desc_ready`` and ``hreadyout`` are in addition
+gated by their domain's synchronized reset (see Resets). Valid/ready ports follow the AXI4 rule: a transfer happens on an
 edge where valid and ready are both high, valid never waits for ready, and a
 valid transfer holds its payload until it is taken.
 
@@ -152,12 +153,28 @@ after the engine stops accepting.
 The precoder must write each symbol completely and in ring order, from layer
 0, PRB 0 to layer 7, PRB 272, and symbols in increasing order. The write port
 follows that order to learn which PRBs are in the grid (see Grid occupancy in
-the plan). A write to another slot is still written. If its slot is the first
-slot of a symbol (``gw_slot[2:0]`` = 0) the port takes it as the start of that
-symbol, otherwise the port stops trusting the grid until the next symbol start
-and no section reads from it in the meantime. Either case adds one to
-``WRITE_ORDER`` unless the write is the next symbol's first slot. Writes taken
-while the grid order is not known (``STATUS[3]`` = 0) are not counted.
+the plan). A write to another slot is still written. If it is the start of a
+symbol by the rule below, the port takes it as that start, otherwise the port
+stops trusting the grid until the next symbol start and no section reads from
+it in the meantime. Either case adds one to ``WRITE_ORDER`` unless the write is
+the next symbol's first slot. Writes taken while the grid order is not known
+(``STATUS[3]`` = 0) are not counted.
+
+While the grid order is not known, and for a write out of order, a write is
+taken as the start of symbol ``K`` only if its slot is the first slot of ``K``
+(``gw_slot[2:0]`` = 0 and ``K`` = 497 ``gw_slot[11:3]`` mod 512), the symbol
+time is valid, and ``K`` is one or two symbols after the count of the last
+strobe when the write leaves the port. After a core reset the port therefore
+learns the order at the first symbol start that leaves once a strobe has been
+converted. Every bank-0 slot is the first slot of some symbol modulo 512, so
+this is exact only for a precoder that, for every symbol ``K``, writes PRB 0
+after the strobe of ``K`` - 2, the PRB at offset 272 before the strobe of
+``K``, the PRB at offset 1,912 after the strobe of ``K`` - 1, and the whole
+symbol before the strobe of ``K`` + 2. A precoder that writes earlier can have
+a bank-0 write inside a symbol taken for a start (offset 1,912 of ``K`` is the
+first slot of ``K`` - 1), and the order learned is then wrong until the next
+write out of order. A precoder that writes in ring order through a core reset
+is served again from the next symbol whose start meets these bounds.
 
 Writes leave the port in the order they were taken. A write whose bank has no
 credit waits at the head of the skid buffer, and the writes behind it wait too.
@@ -237,8 +254,10 @@ Symbol timing port
 the spacing set in ``SYM_CYCLES``; a strobe that comes early or late restarts
 the phase count at that strobe. A strobe whose count is not the previous count
 plus one, the wrap from 2^32 - 1 to 0 included, starts the time conversion
-again, during which ``desc_ready`` is low
-and nothing is released.
+again, during which ``desc_ready`` is low, nothing is released, and releases
+already offered are withdrawn. At that strobe every section in the store whose
+symbol is not 0 to 7 symbols ahead of the new count is dropped and counted in
+``DROP_WINDOW``, and the others keep their own symbol.
 
 Link ports
 ----------
@@ -418,8 +437,9 @@ Requests that meet
    * - An AHB access to a core register during a core reset
      - ERROR response. The configuration is not changed.
    * - An AHB access that is in its handshake when the core reset starts
-     - It ends with ERROR. A write may or may not have taken effect; the core
-       reset then returns every register to its default anyway.
+     - It ends with ERROR, or with OKAY when the core carried it out before
+       its reset; the core reset then returns every register to its default
+       either way.
    * - A fabric reset during an AHB access
      - The access is abandoned. A write that the core had already taken stays;
        no write is sent twice and none is sent by the reset.
@@ -445,17 +465,21 @@ Resets
      - unchanged
    * - ``hreadyout``, ``hresp``
      - unchanged; core registers answer OKAY once the fabric side has seen
-       the reset end, within 4 ``hclk`` cycles
+       the core ready again, within 6 ``hclk`` cycles of ``rst_n`` rising at
+       400 MHz
      - 0 and 0; ``hreadyout`` rises at the third ``hclk`` edge after
        ``hresetn`` rises, so a transfer offered earlier waits
    * - ``hrdata``
      - unchanged
      - 0
 
-The core's registers clear at the first ``clk`` edge at which the core
-reset is seen low. Up to that edge ``gw_ready``, ``desc_ready`` and
-``tx*_tvalid`` keep their values, so a handshake can still complete at that
-edge; its data is lost in the reset.
+``gw_ready`` and ``desc_ready`` fall as soon as ``rst_n`` is asserted, and
+``hreadyout`` as soon as ``hresetn`` is asserted, because each is gated by the
+reset synchronizer of its domain, which asserts asynchronously. No transfer is
+therefore taken at the first edge of a reset. The core's registers clear at
+the first ``clk`` edge at which the core reset is seen low, and ``tx*_tvalid``
+falls at that edge, so a beat that the MAC takes at that edge belongs to the
+packet that the reset cuts off.
 
 A core reset alone empties the grid's occupancy record, the section store,
 the lane buffers and the framers, and returns every register to its default.
@@ -475,17 +499,21 @@ in cycles of its own clock. A shorter pulse is outside the specification.
      - Minimum
    * - ``rst_n``
      - ``clk``
-     - 6 cycles (5.4 ns), and at least two ``hclk`` periods
+     - 6 cycles (5.4 ns)
    * - ``hresetn``
      - ``hclk``
      - 2 cycles (5.0 ns)
 
-The core reset must outlast two ``hclk`` periods; the figure of six cycles
-holds for ``hclk`` at 400 MHz, and a slower ``hclk`` needs a longer core
-reset. The fabric side learns of it
-through a two-stage synchronizer and can still take an access to a core
-register and raise its request until then. A core reset of six cycles is
-still in progress when that request reaches the core, so the access ends with
-ERROR and its write is not carried out after the reset. Two cycles of the
-fabric reset cover the two stages of its own synchronizer, and no logic of the
-core domain depends on its length.
+The fabric side learns of a core reset through a two-stage synchronizer and
+can still take an access to a core register and raise its request until then.
+After the reset the core takes no request until the fabric side has shown,
+through a synchronizer of its own, that it saw the core stopped. The fabric
+side drops a raised request and ends its access with ERROR in that same edge,
+so a request from before the reset is never carried out after it, at any
+``hclk`` frequency and for any core reset width. This rests on the request's
+path being at most one ``hclk`` period less one ``clk`` period longer than
+that flag's, which the constraints' bound of 904.2 ps on every crossing keeps
+with a margin of 691.6 ps at 400 MHz. An access that the core carried out
+just before its reset can still end with OKAY. Two cycles of the fabric reset
+cover the two stages of its own synchronizer, and no logic of the core domain
+depends on its length.

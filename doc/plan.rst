@@ -93,8 +93,11 @@ records how far the grid has been written as a frontier: the symbol being
 written, ``wsym`` (modulo 512), and the number of its PRBs written, ``woff``
 (0 to 2,184). A write advances the frontier when it leaves ``grid_write``
 for its bank. The frontier is marked unknown after a core reset and after a
-write out of order that is not a symbol start (see the interface document),
-and known again at the next symbol start.
+write out of order that is not a symbol start, and known again at the next
+symbol start. While the symbol time is not valid no write counts as a symbol
+start, and a symbol start counts only for a symbol one or two symbols after
+the current count (see Grid write port in the interface specification for the
+rule and the precoder's bounds under which it is exact).
 
 Before each PRB read, the walker classifies the PRB at symbol ``k`` and offset
 ``o`` against the frontier. With ``d = (wsym - k)`` taken modulo 512 as a
@@ -167,10 +170,24 @@ A descriptor's 8-bit ``symbol`` names the symbol ``K_s = K + a``, where ``a =
 (symbol - K) mod 256``. Only ``a`` = 0 to 7 is accepted. The descriptor's time
 fields follow from the current ones by ``a`` symbols. A section with ``a`` = 0
 is for a symbol that has already started: its C-plane message is sent, and its
-U-plane is dropped as late (see Release). The store keeps a section's symbol
-modulo 16, so a section that waits in its queue until 9 or more symbols after
-its own symbol can be released with a wrong distance; the symbol window and the
-late drop keep sections from waiting that long.
+U-plane is dropped as late (see Release).
+
+Each section carries its 8-bit symbol with every pointer to it. Until its
+symbol ends, a section lies 0 to 7 symbols ahead of the count, and its time
+fields follow from the current ones by that distance. At the strobe that ends
+its symbol, that symbol's fields are stored with the section and used for
+every later message, so a message carries the fields of its own symbol however
+long the section waits.
+
+At a strobe that restarts the time conversion, every section in the store
+whose symbol is not 0 to 7 symbols ahead of the new count is dropped and
+counted in ``DROP_WINDOW``. A dropped section sends no further message. The
+others keep their symbol and take their fields from the new count. Releases
+that are offered but not yet taken are withdrawn, and offered again with
+renewed time fields once the conversion ends. Dropped sections are counted as
+they reach the head of their queue, a few cycles each after time is valid
+again. A section whose symbol has already ended is kept only by a jump back,
+and is judged by the low 8 bits of its symbol.
 
 Release
 -------
@@ -190,17 +207,19 @@ so the descriptors of one radio unit and link must come in symbol order.
 Sections released in the same cycle for one link are taken in radio-unit
 order.
 
-When the walker takes a section from its U-plane release, the section is
-checked once more. If its first PRB is overwritten, it is dropped and counted
-in ``DROP_STALE``; a first PRB that is overwritten later, before its read, is
-sent as a zero PRB like any other. A section whose first PRB is overwritten
-when the walker takes it counts in ``DROP_STALE``, even if its symbol has
-started. A section that is
-still waiting for its first read when its own symbol starts (``L < 0`` after
-the strobe of ``K_s``) is dropped and counted in ``DROP_LATE``. A section
-whose reads have begun and which meets a PRB that is not written when its
-symbol starts sends its remaining PRBs as zero PRBs and is counted in
-``ZERO_SECTIONS``.
+When the walker takes a section from its U-plane release, the section's
+first PRB is checked once, in the second cycle after the take. If it is
+overwritten, the section is dropped and counted in ``DROP_STALE``, even if its
+symbol has started. A section whose header the walker has not offered to its
+framer when its own symbol starts (``L < 0`` after the strobe of ``K_s``) is
+dropped and counted in ``DROP_LATE``. The release unit drops it in place of
+its U-plane release, or the walker drops it if it already holds the section.
+Its C-plane message is still sent, with the fields of its own symbol. A
+section whose header has been offered is always sent, even when its first read
+comes after its symbol has started. A PRB that is overwritten by the time of
+its read is sent as a zero PRB. A PRB that is not written when its symbol has
+started is sent as a zero PRB, and so is every later PRB of the section. A
+section with any zero PRB is counted once in ``ZERO_SECTIONS``.
 
 Section store
 -------------
@@ -214,6 +233,10 @@ sections each puts 8 sections a symbol on each link, 32 in four symbols, which
 is the queue's limit. Descriptors for several radio units share the 64
 entries, and the precoder's ring can hold no more data anyway.
 
+Each entry's link also holds the next section's symbol, whether that symbol
+has ended, whether a restart dropped it, and the time fields captured when it
+ended.
+
 Link stall
 ----------
 
@@ -221,8 +244,10 @@ A link is declared down at a strobe when its framer has held ``tvalid`` high
 without a transfer since the previous strobe. The release unit then removes
 every section of that link from the store, sent or not as C-plane, and counts
 each in ``FLUSH``. While the link is down, descriptors for it are taken and
-discarded, and also counted. The section in progress stays in the walker and
-the framer, and so do C-plane messages that the framer has already taken; a
+discarded, and also counted. The sections that the lane has taken stay in
+the walker and the framer (see Walker and lanes), though the one
+whose header is not yet offered can still be dropped as late, and so do
+C-plane messages that the framer has already taken; a
 release shown to the walker or framer but not yet taken is withdrawn and
 counted. Whether a section that is due to be dropped as late in the same
 strobe is counted in ``DROP_LATE`` or ``FLUSH`` is not specified. The link is up again after its next transfer, and the section in
@@ -242,6 +267,17 @@ A zero PRB needs no bank and no credit check beyond the lane's own credit.
 
 Each lane has 12 credits, one for each lane buffer entry. A credit is spent at
 issue and returns when the framer takes the PRB from the buffer.
+
+Each lane's walker holds one released section and takes the next release in
+the cycle after it has passed its section on or dropped it. It offers the
+section's header to its framer from the second cycle after the take, in a
+cycle in which the first PRB is written, the lane has a credit and the
+previous section has at most its last PRB left to issue. The framer holds one
+unsent header. On a slow link a lane therefore runs only a few sections ahead
+of its link, and the sections behind them wait in the store, where they are
+dropped as late when their symbols start. The exact depth follows from the
+framer's and the lane buffer's registers and is not part of this
+specification.
 
 The PRB reaches the lane register ``L`` cycles after its read is issued, the
 read latency: 7 cycles at ``RE_PER_CYCLE`` = 12 and 8 at 6, the same for every
@@ -697,9 +733,9 @@ paths of about 800 ps each (run 16: -89.0 ps on ``desc_valid`` into the
 descriptor holding register's gate, ``gw_valid`` into the grid write
 entries' gates). The holding register and the grid write entries therefore
 load whenever ``desc_ready`` or ``gw_ready`` is high, and their valid flags
-follow the accepted transfer alone. Both ready flags are registered, and
-the register under them is free while they are high, so the ports behave
-exactly as before. The clock gates that internal logic feeds keep the same
+follow the accepted transfer alone. Both ready flags are registered (and
+gated at the top by the synchronized core reset), and the register under them
+is free while they are high, so the ports behave exactly as before. The clock gates that internal logic feeds keep the same
 early clock, and the grid write broadcast gate (``move``) is the worst of
 them (run 18b: -71.6 ps on the global route); the framers' gates fed by
 ``tready`` missed by 7.3 ps or less on trial 16e's global route with
@@ -712,7 +748,8 @@ framers' packing and output registers.
 
 ``hclk`` reaches only ``ahb_regs`` and the fabric reset synchronizer. The only
 paths between ``clk`` and ``hclk`` are the handshake's request and
-acknowledge flags, each through a two-stage synchronizer, and the address,
+acknowledge flags, the core's ready flag and the fabric side's view of it,
+each through a two-stage synchronizer, and the address,
 data and read-back registers, which the handshake holds stable while they are
 sampled.
 
@@ -730,7 +767,9 @@ A core reset alone returns the configuration to its defaults, clears the
 counters, the grid frontier, the section store, the lane buffers and the
 framers, and cuts off any packet on the links. The SRAM contents stay, but
 count as not written until the precoder writes them again. AHB accesses to
-core registers end with ERROR while the fabric side sees the core in reset.
+core registers end with ERROR while the fabric side sees the core in reset,
+and until the core, having seen that the fabric side saw the reset, is ready
+again.
 
 A fabric reset alone clears the AHB slave and the handshake's request flag.
 An access in progress is abandoned without a second write; the core's

@@ -1,8 +1,9 @@
 from collections import deque
 from dataclasses import dataclass, field
-from bisect import bisect_right
+from bisect import bisect_left, bisect_right
 
 import grid
+from grid import MASK32
 from bfp import PRB_BYTES, compress
 from descriptor import fields_valid, symbols_ahead, WINDOW_SYMBOLS
 from framing import HEADER_BYTES, CPLANE_BYTES, uplane_packet, cplane_message
@@ -82,17 +83,19 @@ class Variant:
     ahb_short: int
     reset_release: int
     cplane_delay: int
+    headers: int
 
 
 # the fast variant meets the idle latency of the interface document exactly
-FAST = Variant("fast", read_latency=7, framer_delay=13, entry_delay=1, conversion=40,
+# headers: unsent headers that the framer holds, so the slow variant's lane runs one section further ahead
+FAST = Variant("fast", read_latency=7, framer_delay=11, entry_delay=1, conversion=40,
                write_rate=1.0, frontier_delay=1, walker_rate=1.0,
                tready_density={2: 1.0, 3: 1.0}, ahb_core=hclk_to_clk(9),
-               ahb_short=hclk_to_clk(2), reset_release=3, cplane_delay=2)
+               ahb_short=hclk_to_clk(2), reset_release=3, cplane_delay=2, headers=1)
 SLOW = Variant("slow", read_latency=10, framer_delay=12, entry_delay=4, conversion=64,
                write_rate=0.85, frontier_delay=6, walker_rate=0.9,
                tready_density={2: 0.4, 3: 0.78}, ahb_core=hclk_to_clk(16),
-               ahb_short=hclk_to_clk(4), reset_release=8, cplane_delay=8)
+               ahb_short=hclk_to_clk(4), reset_release=8, cplane_delay=8, headers=2)
 
 
 @dataclass
@@ -156,6 +159,12 @@ class Section:
     first_read: int = None
     last_arrival: int = None
     begun: bool = False
+    take: int = None
+    checked: bool = False
+    offered: int = None
+    header_taken: int = None
+    moved: int = None
+    starved: bool = False
     dropped: str = None
     zero_prbs: set = field(default_factory=set)
     arrivals: list = field(default_factory=list)
@@ -181,8 +190,33 @@ class Message:
         self.pop_times = []
 
 
+class SymbolTime:
+    def __init__(self, strobes, core_windows, conversion):
+        self.times = []
+        self.counts = []
+        for cycle, count in sorted(strobes):
+            taken = cycle + 1
+            if any(start <= taken < stop for start, stop in core_windows):
+                continue
+            self.times.append(taken)
+            self.counts.append(count)
+        self.resets = sorted(start for start, stop in core_windows)
+        self.conversion = conversion
+
+    def count(self, cycle):
+        # count of the last strobe, or None until a strobe has been converted since the last core reset
+        position = bisect_right(self.times, cycle)
+        if position == 0:
+            return None
+        resets = [start for start in self.resets if start <= cycle]
+        first = bisect_left(self.times, resets[-1]) if resets else 0
+        if first >= position or self.times[first] + self.conversion > cycle:
+            return None
+        return self.counts[position - 1]
+
+
 class WriteSchedule:
-    def __init__(self, scenario, variant, reset_windows):
+    def __init__(self, scenario, variant, reset_windows, symbol_time):
         self.times = []
         self.frontiers = []
         frontier = grid.Frontier()
@@ -200,8 +234,9 @@ class WriteSchedule:
                     self.record(start, frontier)
                     clock = max(clock, float(stop))
                 index = forced if forced is not None else grid.slot(symbol, offset + step)
-                frontier.write(index)
-                self.record(int(clock) + variant.frontier_delay, frontier)
+                when = int(clock) + variant.frontier_delay
+                frontier.write(index, symbol_time.count(when))
+                self.record(when, frontier)
                 clock += 1.0 / variant.write_rate
         for start, stop in resets:
             self.record(start, grid.Frontier())
@@ -254,7 +289,8 @@ class Simulation:
         self.fabric_windows = [(cycle + 1, cycle + 1 + hclk_to_clk(length) + 2)
                                for cycle, length in scenario.fabric_resets]
         write_pauses = [(a, b + 4) for a, b in self.core_windows]
-        self.writes = WriteSchedule(scenario, variant, write_pauses)
+        self.symbol_time = SymbolTime(scenario.strobes, self.core_windows, variant.conversion)
+        self.writes = WriteSchedule(scenario, variant, write_pauses, self.symbol_time)
         effects, self.accesses = ahb_schedule(scenario, variant, self.core_windows, self.fabric_windows)
         self.effects = sorted(effects, key=lambda effect: effect[0])
         self.sections = [Section(number, cycle, descriptor)
@@ -264,22 +300,28 @@ class Simulation:
         self.tready_cycles = [[c for c, l, m in ordered if l == link] for link in range(LINKS)]
         self.tready_modes = [[m for c, l, m in ordered if l == link] for link in range(LINKS)]
         self.uncertain_config = []
+        self.now = 0
+        self.counter_log = []
 
     # configuration
 
     def reset_core_state(self):
         self.config = dict(DEFAULTS)
         self.counters = {name: 0 for name in COUNTERS}
+        self.counter_log += [(self.now, name, 0) for name in COUNTERS]
         self.section_ids = [0] * RADIO_UNITS
         self.sequences = {}
         self.store = {(ru, link): [] for ru in range(RADIO_UNITS) for link in range(LINKS)}
         self.walk = [deque() for _ in range(LINKS)]
-        self.current = [None] * LINKS
+        self.holder = [None] * LINKS
+        self.walker_free = [0] * LINKS
+        self.head = [None] * LINKS
         self.next_prb = [0] * LINKS
         self.credits = [LANE_CREDITS] * LINKS
         self.inflight = [deque() for _ in range(LINKS)]
         self.c_queue = [deque() for _ in range(LINKS)]
-        self.pending = [deque() for _ in range(LINKS)]
+        self.headers = [deque() for _ in range(LINKS)]
+        self.header_sent = [-1] * LINKS
         self.message = [None] * LINKS
         self.down = [False] * LINKS
         self.last_transfer = [-1] * LINKS
@@ -311,8 +353,12 @@ class Simulation:
 
     # timing state
 
+    def ahead(self, section):
+        distance = (section.symbol - self.symbol) & MASK32
+        return distance - (1 << 32) if distance >> 31 else distance
+
     def lead(self, section):
-        return lead(section.symbol - self.symbol, self.config[SYM_CYCLES_ADDRESS], self.phase)
+        return lead(self.ahead(section), self.config[SYM_CYCLES_ADDRESS], self.phase)
 
     def sequence(self, section, plane):
         key = (section.descriptor.ru, section.descriptor.layer, plane)
@@ -332,6 +378,7 @@ class Simulation:
         last_count = None
         self.activity = 0
         for cycle in range(self.horizon):
+            self.now = cycle
             if cycle in self.core_starts:
                 self.core_reset(cycle)
                 in_reset_until = self.core_starts[cycle]
@@ -350,10 +397,14 @@ class Simulation:
             # symbol time
             strobe = self.strobes.get(cycle - 1)
             if strobe is not None:
-                if last_count is None or strobe != (last_count + 1) & 0xFFFFFFFF or not self.time_valid:
+                # the wrap from 2^32 - 1 to 0 restarts the conversion too
+                jump = last_count is not None and strobe != last_count + 1
+                if last_count is None or jump or not self.time_valid:
                     self.time_valid = False
                     self.valid_from = cycle + self.variant.conversion
                     self.symbol = strobe
+                    if jump:
+                        self.drop_window(cycle)
                 else:
                     self.symbol += 1
                 last_count = strobe
@@ -418,7 +469,7 @@ class Simulation:
                 queue = self.store[section.queue]
                 total = sum(len(entries) for entries in self.store.values())
                 if len(queue) < QUEUE_ENTRIES and total < STORE_ENTRIES:
-                    section.symbol = self.symbol + symbols_ahead(descriptor.symbol, self.symbol)
+                    section.symbol = (self.symbol + symbols_ahead(descriptor.symbol, self.symbol)) & MASK32
                     section.entry = cycle + self.variant.entry_delay
                     queue.append(section)
                     self.holding = None
@@ -444,6 +495,16 @@ class Simulation:
 
     def count(self, name):
         self.counters[name] = min(65535, self.counters[name] + 1)
+        self.counter_log.append((self.now, name, self.counters[name]))
+
+    def counter_at(self, name, cycle):
+        value = 0
+        for when, logged, count in self.counter_log:
+            if when > cycle:
+                break
+            if logged == name:
+                value = count
+        return value
 
     def release(self, cycle):
         for link in range(LINKS):
@@ -469,21 +530,30 @@ class Simulation:
                         break
                     section.u_release = cycle
                     section.u_release_bound = self.lead(section) < advance_u
-                    first = grid.prb_offset(section.descriptor.layer, section.descriptor.start)
-                    state = grid.classify(self.writes.at(cycle), section.symbol, first)
-                    if state == grid.OVERWRITTEN:
-                        section.dropped = "DROP_STALE"
-                        section.u_outcome = "stale"
-                        queue.remove(section)
-                        self.count("DROP_STALE")
-                        self.activity = max(self.activity, cycle)
-                    else:
-                        self.walk[link].append(section)
+                    self.walk[link].append(section)
 
-    def drop_late(self, cycle):
+    def drop_window(self, cycle):
         for queue in self.store.values():
             for section in list(queue):
-                if section.symbol <= self.symbol and self.lead(section) < 0:
+                if 0 <= self.ahead(section) < WINDOW_SYMBOLS or section.offered is not None:
+                    continue
+                section.dropped = "DROP_WINDOW"
+                section.u_outcome = "window"
+                if section.c_release is None:
+                    section.c_outcome = "window"
+                queue.remove(section)
+                self.count("DROP_WINDOW")
+                self.activity = max(self.activity, cycle)
+
+    def drop_late(self, cycle):
+        # a section counts only once its store entry is written, so one taken after its own symbol started still
+        # sends its C-plane message
+        # the walker's own section counts until its header is offered
+        for queue in self.store.values():
+            for section in list(queue):
+                if section.offered is not None:
+                    continue
+                if section.entry < cycle and self.ahead(section) <= 0 and self.lead(section) < 0:
                     section.dropped = "DROP_LATE"
                     section.u_outcome = "late"
                     if section.c_release is None:
@@ -494,15 +564,18 @@ class Simulation:
 
     def link_down(self, link, cycle):
         self.down[link] = True
+        # sections that the walker has taken stay in the lane
         for ru in range(RADIO_UNITS):
             queue = self.store[(ru, link)]
-            for section in queue:
+            for section in list(queue):
+                if section.take is not None:
+                    continue
                 section.dropped = "FLUSH"
                 section.u_outcome = "flush"
                 if section.c_release is None:
                     section.c_outcome = "flush"
                 self.count("FLUSH")
-            queue.clear()
+                queue.remove(section)
         for section in list(self.c_queue[link]):
             if section.dropped == "FLUSH":
                 section.c_outcome = "maybe"
@@ -512,18 +585,66 @@ class Simulation:
     # lane
 
     def walker(self, link, cycle):
-        section = self.current[link]
+        self.hold(link, cycle)
+        self.issue(link, cycle)
+
+    def hold(self, link, cycle):
+        section = self.holder[link]
         if section is None:
-            while self.walk[link]:
-                candidate = self.walk[link].popleft()
-                if candidate.dropped is None:
-                    section = candidate
-                    self.current[link] = section
-                    self.next_prb[link] = 0
-                    break
+            if cycle < self.walker_free[link]:
+                return
+            walk = self.walk[link]
+            while walk and walk[0].dropped is not None:
+                walk.popleft()
+            if walk:
+                section = walk.popleft()
+                section.take = cycle
+                self.holder[link] = section
             return
         if section.dropped is not None:
-            self.current[link] = None
+            self.release_holder(link, cycle)
+            return
+        if cycle < section.take + 2:
+            return
+        descriptor = section.descriptor
+        first = grid.prb_offset(descriptor.layer, descriptor.start)
+        state = grid.classify(self.writes.at(cycle), section.symbol, first)
+        if not section.checked:
+            section.checked = True
+            if state == grid.OVERWRITTEN:
+                section.dropped = "DROP_STALE"
+                section.u_outcome = "stale"
+                self.store[section.queue].remove(section)
+                self.count("DROP_STALE")
+                self.activity = max(self.activity, cycle)
+                self.release_holder(link, cycle)
+                return
+        head = self.head[link]
+        if section.offered is None:
+            if state == grid.NOT_WRITTEN or self.credits[link] == 0:
+                return
+            if head is not None and self.next_prb[link] + 1 < head.descriptor.count:
+                return
+            section.offered = cycle
+        if section.header_taken is None:
+            # the framer takes a header only in the cycle after the one before it has gone out
+            if len(self.headers[link]) == self.variant.headers or self.header_sent[link] >= cycle:
+                return
+            section.header_taken = cycle
+            self.headers[link].append(section)
+        if head is None:
+            section.moved = cycle
+            self.head[link] = section
+            self.next_prb[link] = 0
+            self.release_holder(link, cycle)
+
+    def release_holder(self, link, cycle):
+        self.holder[link] = None
+        self.walker_free[link] = cycle + 1
+
+    def issue(self, link, cycle):
+        section = self.head[link]
+        if section is None or section.moved >= cycle:
             return
         if self.credits[link] == 0 or not self.walker_slot(cycle):
             return
@@ -531,10 +652,11 @@ class Simulation:
         descriptor = section.descriptor
         offset = grid.prb_offset(descriptor.layer, descriptor.start + index)
         state = grid.classify(self.writes.at(cycle), section.symbol, offset)
-        zero = state == grid.OVERWRITTEN
-        if state == grid.NOT_WRITTEN:
-            if index == 0 or self.lead(section) >= 0:
+        zero = state == grid.OVERWRITTEN or section.starved
+        if state == grid.NOT_WRITTEN and not section.starved:
+            if self.lead(section) >= 0:
                 return
+            section.starved = True
             zero = True
         self.credits[link] -= 1
         self.inflight[link].append((cycle + self.variant.read_latency, section, index))
@@ -546,10 +668,9 @@ class Simulation:
             section.begun = True
             section.first_read = cycle
             self.store[section.queue].remove(section)
-            self.pending[link].append(section)
         self.next_prb[link] = index + 1
         if index + 1 == descriptor.count:
-            self.current[link] = None
+            self.head[link] = None
 
     def arrivals(self, link, cycle):
         inflight = self.inflight[link]
@@ -568,9 +689,9 @@ class Simulation:
                 message = Message("C", section, CPLANE_BYTES)
                 section.c_sequence = self.sequence(section, "C")
                 section.c_config = self.snapshot(section.descriptor.ru)
-            elif self.pending[link] and self.pending[link][0].arrivals and \
-                    self.pending[link][0].arrivals[0] + 3 <= cycle:
-                section = self.pending[link].popleft()
+            elif self.headers[link] and self.headers[link][0].arrivals and \
+                    self.headers[link][0].arrivals[0] + 3 <= cycle:
+                section = self.headers[link][0]
                 width = section.descriptor.width
                 message = Message("U", section, HEADER_BYTES + section.descriptor.count * PRB_BYTES[width])
                 section.u_sequence = self.sequence(section, "U")
@@ -612,6 +733,8 @@ class Simulation:
                 section.c_start = cycle
             else:
                 section.u_start = cycle
+                self.headers[link].popleft()
+                self.header_sent[link] = cycle
         message.next_beat += 1
         if message.next_beat == message.beats:
             if message.kind == "C":

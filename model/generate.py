@@ -26,18 +26,20 @@ class Run:
         self.events = []
         self.units = {}
         self.source = None
-        self.trains = [(first_strobe, first_count)]
+        self.trains = [(first_strobe, first_count, sym_cycles)]
+        self.counter_reads = []
+        self.order_reads = []
 
     def event(self, cycle, text):
         self.events.append((cycle, len(self.events), text))
 
-    def jump(self, cycle, count):
-        # from this strobe on the count restarts at a value that does not follow
-        self.trains.append((cycle, count))
+    def jump(self, cycle, count, spacing=None):
+        # from this strobe on the count restarts at a value that does not follow, or the strobes take a new spacing
+        self.trains.append((cycle, count, spacing or self.trains[-1][2]))
 
     def strobe(self, count):
-        for position, (start, first) in enumerate(self.trains):
-            cycle = start + (count - first) * self.sym_cycles
+        for position, (start, first, spacing) in enumerate(self.trains):
+            cycle = start + (count - first) * spacing
             stop = self.trains[position + 1][0] if position + 1 < len(self.trains) else None
             if count >= first and (stop is None or cycle < stop):
                 return cycle
@@ -52,6 +54,14 @@ class Run:
     def ahb_read(self, cycle, address, value, mask=0xFFFFFFFF):
         self.scenario.ahb.append((cycle, "R", address, value, mask))
         self.event(cycle, f"AHBR {address:03X} {value & mask:08X} {mask:08X}")
+
+    def counter_read(self, cycle, name, value):
+        self.ahb_read(cycle, COUNTERS[name], value)
+        self.counter_reads.append((cycle, name, value))
+
+    def order_read(self, cycle, known):
+        self.ahb_read(cycle, STATUS_ADDRESS, 8 if known else 0, 8)
+        self.order_reads.append((cycle, known))
 
     def ahb_error(self, cycle, address):
         self.scenario.ahb.append((cycle, "E", address, 0, 0))
@@ -86,11 +96,11 @@ class Run:
     # traffic
 
     def strobes(self, last_cycle):
-        for position, (start, first) in enumerate(self.trains):
+        for position, (start, first, spacing) in enumerate(self.trains):
             stop = last_cycle
             if position + 1 < len(self.trains):
                 stop = min(stop, self.trains[position + 1][0] - 1)
-            self.scenario.strobe_train(start, first, self.sym_cycles, stop)
+            self.scenario.strobe_train(start, first, spacing, stop)
 
     def descriptor(self, cycle, ru, symbol, layer, start, count, width, eaxc=None, beam=None):
         if eaxc is None:
@@ -144,6 +154,7 @@ class Run:
         horizon = last_strobe + 4 * self.sym_cycles
         prediction = Prediction(self.scenario, horizon)
         self.check_configuration(prediction)
+        self.check_reads(prediction)
         for simulation in (prediction.fast, prediction.slow):
             for section in simulation.sections:
                 if section.store_waits:
@@ -176,6 +187,26 @@ class Run:
                     prediction.problems.append(f"access to {address:03X} still open at the first strobe")
             for when, address in simulation.uncertain_config:
                 prediction.problems.append(f"write to {address:03X} cut at {when}")
+
+    def check_reads(self, prediction):
+        for simulation in (prediction.fast, prediction.slow):
+            for cycle, name, value in self.counter_reads:
+                start, stop = self.access(simulation, cycle, COUNTERS[name])
+                seen = {simulation.counter_at(name, start), simulation.counter_at(name, stop)}
+                if seen != {value}:
+                    prediction.problems.append(f"{name} at {cycle} reads {sorted(seen)} in {simulation.variant.name}")
+            # the STATUS bit may lag the write that sets it by a few cycles
+            for cycle, known in self.order_reads:
+                start, stop = self.access(simulation, cycle, STATUS_ADDRESS)
+                seen = {simulation.writes.at(when).known for when in range(start - 16, stop + 1)}
+                if seen != {known}:
+                    prediction.problems.append(f"grid order at {cycle} is {sorted(seen)} in {simulation.variant.name}")
+
+    def access(self, simulation, cycle, address):
+        reads = [item for item in self.scenario.ahb if item[1] == "R" and item[2] == address]
+        position = self.scenario.ahb.index(next(item for item in reads if item[0] == cycle))
+        start, stop = simulation.accesses[position][:2]
+        return start, stop
 
     def write_folder(self, expected):
         folder = os.path.join(CASES, self.scenario.name)
@@ -321,8 +352,46 @@ def stall():
     run.mark(second_stop, "stall_1_end")
     run.ahb_read(second_stop + 500, STATUS_ADDRESS, 0x4, 0x7)
     run.sections(second_stop + 300, 1, symbol + 8, 12, split=(0, 137), layers=(2, 7))
-    run.finish(run.strobe(symbol + 8) + 200, expect=("DROP_INVALID", "DROP_WINDOW", "DROP_STALE"),
-               extra={"FLUSH": 9, "DROP_LATE": 4, "ZERO_SECTIONS": 2})
+    counted = {"DROP_INVALID": 0, "DROP_WINDOW": 0, "DROP_STALE": 0, "FLUSH": 9, "DROP_LATE": 4, "ZERO_SECTIONS": 2}
+    settled = run.strobe(symbol + 8) - 800
+    for name, value in counted.items():
+        run.counter_read(settled, name, value)
+
+    # Link 0 then takes one beat in every 2,340 cycles for 20 symbols of 2,400 cycles. It is never declared down,
+    # and the messages queued behind it leave many symbols after their own.
+    slow = symbol + 10
+    run.sym_cycles = 2400
+    run.configure(settled + 100, run.source, {ru: (mac(0x0252_5500 + ru, 0x0540 + 0x10 * ru), 1800, 1500)
+                                              for ru in range(4)})
+    run.jump(run.strobe(symbol + 9), symbol + 9, 2400)
+    for written in range(symbol + 9, slow + 11):
+        run.write(run.strobe(written) - 3900, written)
+    run.descriptor(run.strobe(slow) - 2000, 0, slow, 0, 0, 200, 12)
+    for target in range(slow + 1, slow + 11):
+        run.descriptor(run.strobe(target) - 2000, 1, target, 2, 100, 1, 8)
+
+    # A 200-PRB section and a one-PRB section behind it come while the lane still holds its sections, so both are
+    # dropped as late. Both are of radio unit 1, so the C-plane messages behind
+    # the link keep queue order, because no order is given for releases of several radio units that wait for the
+    # framer. The symbol after them is written only to offset 700, to keep the held section's PRBs in the grid.
+    blocking = slow + 11
+    run.write(run.strobe(blocking) - 3900, blocking)
+    run.write(run.strobe(blocking + 1) - 3900, blocking + 1, 0, 700)
+    run.descriptor(run.strobe(blocking) - 2000, 1, blocking, 0, 0, 200, 12)
+    run.descriptor(run.strobe(blocking + 1) - 2000, 1, blocking + 1, 2, 100, 1, 8)
+    begin = run.strobe(slow)
+    recover = run.strobe(slow + 20)
+    run.mark(begin, "slow_link_begin")
+    run.tready(begin + 1, 0, 0)
+    for pulse in range(begin + 2340, recover, 2340):
+        run.tready(pulse, 0, 1)
+        run.tready(pulse + 1, 0, 0)
+    run.tready(recover, 0, 1)
+    run.mark(recover, "slow_link_end")
+    run.ahb_read(run.strobe(slow + 10) + 300, STATUS_ADDRESS, 0x4, 0x7)
+    run.ahb_read(run.strobe(slow + 23), STATUS_ADDRESS, 0x4, 0x7)
+    run.finish(run.strobe(slow + 24) + 200, expect=("DROP_INVALID", "DROP_WINDOW", "DROP_STALE"),
+               extra={"FLUSH": 9, "ZERO_SECTIONS": 3})
     return run
 
 
@@ -364,13 +433,42 @@ def limits():
     for jump, count, length in jumps:
         run.jump(jump, count)
         for target in range(count + 1, count + length + 1):
-            run.write(run.strobe(target) - 2500, target)
+            run.write(run.strobe(target) - 2300, target)
             run.descriptor(jump + 200, 0, target, 0, 3 * (target - count), 10, 12)
             run.descriptor(jump + 200, 2, target, 1, 100, 12 + target - count, 9)
         run.mark(jump, f"jump_{count & 0xFFFFFFFF:08x}")
     last = jumps[-1][1] + jumps[-1][2]
-    run.finish(run.strobe(last) + 200, expect=("DROP_STALE", "DROP_LATE", "ZERO_SECTIONS", "FLUSH"),
-               extra={"DROP_INVALID": 7, "DROP_WINDOW": 2})
+    settled = run.strobe(last) + 100
+    counted = {"DROP_INVALID": 7, "DROP_WINDOW": 2, "DROP_STALE": 0, "DROP_LATE": 0, "ZERO_SECTIONS": 0, "FLUSH": 0}
+    for name, value in counted.items():
+        run.counter_read(settled, name, value)
+
+    # Sections of the next three symbols wait in the store when the count jumps back by 16. The radio units with
+    # the longer C-plane advances have sent some C-plane messages, and the jump drops all 40 sections as outside
+    # the window.
+    addresses = {ru: mac(0x0252_5500 + ru, 0x0600 + 0x10 * ru) for ru in range(4)}
+    run.configure(settled + 100, run.source, {ru: (addresses[ru], 1500 + 1000 * ru, 1500) for ru in range(4)})
+    back = 1002
+    run.jump(settled + 1500, back - 2)
+    for number in range(40):
+        target = back + 1 + number * 3 // 40
+        width = (8, 9, 12)[number % 3]
+        run.descriptor(run.strobe(back - 1) + 100, number % 4, target, number // 4 % 8, number, 1, width)
+    run.jump(run.strobe(back - 1) + 2400, back - 16)
+    run.mark(run.strobe(back - 16), f"jump_{back - 16:08x}")
+
+    # A jump forward by two then drops the sections of the symbol that it skips and keeps those ahead of it, with
+    # their own symbols.
+    skip = back - 14
+    for ru, target, layer in ((0, skip + 1, 4), (3, skip + 1, 5), (0, skip + 3, 0), (3, skip + 3, 1),
+                              (1, skip + 4, 2), (2, skip + 4, 3)):
+        run.descriptor(run.strobe(skip - 1) + 100, ru, target, layer, 5 + ru, 1, 12)
+    run.jump(run.strobe(skip - 1) + 2400, skip + 2)
+    run.mark(run.strobe(skip + 2), f"jump_{skip + 2:08x}")
+    run.write(run.strobe(skip + 2) + 100, skip + 3)
+    run.write(run.strobe(skip + 2) + 100, skip + 4)
+    run.finish(run.strobe(skip + 4) + 200, expect=("DROP_STALE", "DROP_LATE", "ZERO_SECTIONS", "FLUSH"),
+               extra={"DROP_INVALID": 7, "DROP_WINDOW": 44})
     return run
 
 
@@ -384,7 +482,7 @@ def cplane():
     run.configure(0, SOURCE | 0x07, units)
     run.scenario.cplane_bound = True
     symbols = [first + 4 + index for index in range(4)]
-    run.write(5600, symbols[0])
+    run.write(run.strobe(first + 2) + 100, symbols[0])
     for symbol in symbols[1:]:
         run.write(run.strobe(symbol) - 4250, symbol)
     for symbol in symbols:
@@ -489,7 +587,34 @@ def core_reset():
     run.ahb_write(cut, dst_lo(2), 0x0252_5502)
     run.ahb_read(cut, dst_lo(2), 0x0252_5502)
     run.read_back(cut + 40)
-    run.finish(run.strobe(anchor) + 200)
+
+    # The core reset clears the counters, so the traffic above is checked here.
+    for name in ZERO_COUNTERS:
+        run.counter_read(run.strobe(anchor) + 300, name, 0)
+
+    # A core reset while the precoder writes in ring order. The rest of the interrupted symbol follows the reset,
+    # and its bank 0 slots must not be taken as symbol starts, so the grid order is known again only at the next
+    # symbol's first slot.
+    interrupted = anchor + 3
+    for target in range(anchor + 2, interrupted + 6):
+        if target != interrupted:
+            run.write(run.strobe(target) - 4084, target)
+    cut_offset = 662
+    ring_reset = run.strobe(interrupted) - 4084 + cut_offset
+    run.write(run.strobe(interrupted) - 4084, interrupted, 0, cut_offset)
+    run.core_reset(ring_reset, 8)
+    run.mark(ring_reset, "ring_core_reset")
+    run.write(ring_reset + 9, interrupted, cut_offset, SYMBOL_PRBS - cut_offset)
+    units = {ru: (mac(0x0252_5500 + ru, 0x0840 + 0x10 * ru), 1800, 1600) for ru in range(4)}
+    run.configure(ring_reset + 100, run.source, units)
+    run.order_read(ring_reset + 1300, False)
+    run.order_read(run.strobe(interrupted + 1) - 4084 + 400, True)
+    offer = ring_reset + 1100
+    for target in range(interrupted + 2, interrupted + 6):
+        for ru in range(4):
+            run.sections(offer, ru, target, 12, split=(0, 137, 273), layers=(2 * ru,))
+            run.sections(offer, ru, target, 12, split=(0, 273), layers=(2 * ru + 1,))
+    run.finish(run.strobe(interrupted + 5) + 200)
     return run
 
 
@@ -592,10 +717,13 @@ def late_write():
     run.slot(4, grid.slot(prior, 1), prior, 1)
     run.slot(5, grid.slot(prior, 9), prior, 9)
 
+    # The first slot of passed anchors the grid once the first strobe is converted. Passed then overwrites the
+    # start of prior just before prior's strobe, when a section of prior is released.
     passed = first + 2
-    run.write(20, passed)
-    run.write(20, passed + 1)
-    run.descriptor(5600, 1, passed, 0, 0, 50, 12)
+    anchor = run.strobe(first) + 70
+    run.write(anchor, passed)
+    run.write(anchor, passed + 1)
+    run.descriptor(run.strobe(prior) - 45, 1, prior, 0, 0, 50, 12)
     run.descriptor(1700, 0, prior, 0, 1, 1, 12)
     late = first + 4
     release = run.strobe(late) + 1 - 4000

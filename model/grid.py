@@ -97,7 +97,8 @@ class Frontier:
     def next_slot(self):
         return slot(self.symbol, self.count)
 
-    def write(self, index):
+    def write(self, index, count=None):
+        # count is the symbol count of the last strobe, or None while the symbol time is not valid
         if self.known and index == self.next_slot():
             if self.count == SYMBOL_PRBS:
                 self.symbol = (self.symbol + 1) % SYMBOL_MODULUS
@@ -106,9 +107,10 @@ class Frontier:
             return False
         was_known = self.known
         next_start = first_slot(self.symbol + 1)
-        if bank(index) == 0:
+        start = symbol_of_first_row(row(index))
+        if bank(index) == 0 and count is not None and (start - count) % SYMBOL_MODULUS in (1, 2):
             self.known = True
-            self.symbol = symbol_of_first_row(row(index))
+            self.symbol = start
             self.count = 1
         else:
             self.known = False

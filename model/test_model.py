@@ -6,8 +6,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import grid
 from bfp import compress, exponent
 from descriptor import Descriptor, fields_valid, symbols_ahead, in_window
-from engine import FAST, Prediction, Scenario, Simulation, cp_adv, up_adv
-from framing import uplane_packet, cplane_message
+from engine import FAST, SLOW, Prediction, Scenario, Simulation, cp_adv, up_adv
+from framing import uplane_packet, cplane_message, time_header
 from timing import time_fields, lead, release_cycle
 
 HAND_WORKED = (
@@ -64,16 +64,53 @@ def test_occupancy():
 
 def test_frontier_follows_writes():
     frontier = grid.Frontier()
-    assert not frontier.write(grid.slot(7, 5))
+    assert not frontier.write(grid.slot(7, 5), 6)
     assert not frontier.known
-    assert not frontier.write(grid.first_slot(7))
+    assert not frontier.write(grid.first_slot(7), 6)
     assert (frontier.known, frontier.symbol, frontier.count) == (True, 7, 1)
     for offset in range(1, 40):
-        assert not frontier.write(grid.slot(7, offset))
-    assert not frontier.write(grid.first_slot(8))
+        assert not frontier.write(grid.slot(7, offset), 6)
+    assert not frontier.write(grid.first_slot(8), 6)
     assert (frontier.symbol, frontier.count) == (8, 1)
-    assert frontier.write(grid.slot(8, 9))
+    assert frontier.write(grid.slot(8, 9), 6)
     assert not frontier.known
+
+
+def test_frontier_start_needs_symbol_time():
+    frontier = grid.Frontier()
+    frontier.write(grid.first_slot(7))
+    assert not frontier.known
+    for count in (7, 4, 2):
+        frontier.write(grid.first_slot(7), count)
+        assert not frontier.known
+    frontier.write(grid.first_slot(7), 5)
+    assert (frontier.known, frontier.symbol) == (True, 7)
+    frontier = grid.Frontier()
+    frontier.write(grid.first_slot(0), 511)
+    assert (frontier.known, frontier.symbol) == (True, 0)
+    frontier.write(grid.first_slot(1), 511)
+    assert (frontier.known, frontier.symbol) == (True, 1)
+
+
+def test_frontier_ignores_bank_zero_inside_a_symbol():
+    frontier = grid.Frontier()
+    for offset in range(662, grid.SYMBOL_PRBS):
+        frontier.write(grid.slot(1004, offset), 1003)
+        assert not frontier.known
+    frontier.write(grid.first_slot(1005), 1003)
+    assert (frontier.known, frontier.symbol, frontier.count) == (True, 1005 % 512, 1)
+
+
+def test_frontier_out_of_order_start():
+    frontier = grid.Frontier(True, 20, 100)
+    assert frontier.write(grid.first_slot(30), 19)
+    assert not frontier.known
+    frontier = grid.Frontier(True, 20, 100)
+    assert not frontier.write(grid.first_slot(21), 19)
+    assert (frontier.known, frontier.symbol, frontier.count) == (True, 21, 1)
+    frontier = grid.Frontier(True, 20, 100)
+    assert frontier.write(grid.first_slot(22), 20)
+    assert (frontier.known, frontier.symbol) == (True, 22)
 
 
 def test_full_section_sends_numprbu_zero():
@@ -156,6 +193,115 @@ def test_cplane_bound_left_off_where_releases_meet():
     flags = [message.flags for message in prediction.messages[0] if message.plane == "C"]
     # the second and third C-plane releases meet the U-plane release of the section before
     assert flags == [16, 0, 0]
+
+
+def configured(scenario, units, sym_cycles=3000):
+    for ru, (cplane, uplane) in units.items():
+        scenario.ahb += [(0, "W", up_adv(ru), uplane, 0), (0, "W", cp_adv(ru), cplane, 0)]
+    scenario.ahb.append((0, "W", 0x004, sym_cycles, 0))
+    return scenario
+
+
+def test_grid_order_after_core_reset():
+    scenario = configured(Scenario("ring reset"), {0: (1800, 1600)})
+    scenario.strobe_train(1500, 1000, 3000, 40000)
+    start = scenario.strobe_cycle(1004) - 4084
+    scenario.writes = [(start, 1004, 0, 662), (start + 700, 1004, 662, 1522),
+                       (scenario.strobe_cycle(1005) - 4084, 1005, 0, grid.SYMBOL_PRBS)]
+    scenario.core_resets = [(start + 662, 8)]
+    simulation = Simulation(scenario, FAST, 30000)
+    first_write = scenario.strobe_cycle(1005) - 4084 + FAST.frontier_delay
+    assert not any(simulation.writes.at(cycle).known for cycle in range(start + 663, first_write))
+    frontier = simulation.writes.at(first_write)
+    assert (frontier.known, frontier.symbol, frontier.count) == (True, 1005 % 512, 1)
+
+
+def test_first_slot_before_the_first_strobe_is_not_a_start():
+    scenario = configured(Scenario("early write"), {0: (1800, 1600)})
+    scenario.strobe_train(1500, 0x40, 3000, 20000)
+    scenario.writes = [(100, 0x41, 0, grid.SYMBOL_PRBS), (3000, 0x42, 0, 10)]
+    simulation = Simulation(scenario, FAST, 20000)
+    assert not simulation.writes.at(2999).known
+    assert simulation.writes.at(3000 + FAST.frontier_delay).known
+
+
+def test_late_section_sends_its_cplane_message():
+    scenario = configured(Scenario("late"), {1: (1800, 1500)})
+    scenario.strobe_train(100, 0x200, 3000, 20000)
+    scenario.writes = [(3000 * step - 3900, 0x200 + step, 0, grid.SYMBOL_PRBS) for step in range(2, 4)]
+    scenario.descriptors = [(3600, Descriptor(1, 0x01, 0, 7, 0, 10, 0, 2))]
+    simulation = Simulation(scenario, FAST, 12000)
+    simulation.run()
+    section = simulation.sections[0]
+    assert (section.symbol, section.c_outcome, section.u_outcome) == (0x201, "sent", "late")
+    assert simulation.counters["DROP_LATE"] == 1
+
+
+def test_strobe_jump_drops_sections_outside_the_window():
+    scenario = configured(Scenario("jump back"), {0: (1500, 1500), 3: (4500, 1500)}, 2400)
+    scenario.strobe_train(100, 1000, 2400, 2600)
+    scenario.strobe_train(4900, 986, 2400, 6000)
+    scenario.strobe_train(9700, 990, 2400, 20000)
+    scenario.writes = [(9800, 991, 0, grid.SYMBOL_PRBS)]
+    scenario.descriptors = [(2600, Descriptor(ru, 0xEB, 0, 7, ru, 1, 0, 2)) for ru in (0, 3)]
+    scenario.descriptors += [(7400, Descriptor(ru, symbol & 0xFF, 0, 7, ru, 1, 0, 2))
+                             for symbol in (989, 991) for ru in (0, 3)]
+    simulation = Simulation(scenario, FAST, 16000)
+    simulation.run()
+    outcomes = [(section.symbol, section.c_outcome, section.u_outcome) for section in simulation.sections]
+    assert outcomes == [(1003, "window", "window"), (1003, "sent", "window"), (989, "window", "window"),
+                        (989, "sent", "window"), (991, "sent", "sent"), (991, "sent", "sent")]
+    assert simulation.counters["DROP_WINDOW"] == 4
+
+
+def test_wrap_of_the_count_restarts_conversion():
+    scenario = configured(Scenario("wrap"), {0: (1800, 1500)})
+    scenario.strobe_train(100, 0xFFFFFFFE, 3000, 3100)
+    scenario.strobe_train(6100, 0, 3000, 20000)
+    scenario.descriptors = [(6102, Descriptor(0, 0x01, 0, 7, 0, 10, 0, 2))]
+    simulation = Simulation(scenario, FAST, 12000)
+    simulation.run()
+    section = simulation.sections[0]
+    assert section.taken == 6101 + FAST.conversion
+    assert section.symbol == 1
+
+
+def test_messages_behind_a_slow_link_keep_their_symbol():
+    scenario = configured(Scenario("slow link"), {1: (1800, 1500)}, 2400)
+    scenario.strobe_train(100, 0x300, 2400, 40000)
+    scenario.writes = [(2400 * step - 3800, 0x300 + step, 0, grid.SYMBOL_PRBS) for step in range(2, 6)]
+    scenario.descriptors = [(2400 * step - 1900, Descriptor(1, step, 2, 7, 100, 1, 0, 0)) for step in range(2, 6)]
+    scenario.tready = [(2400 * 2 + 100, 0, 0)] + [(cycle, 0, mode) for pulse in range(7000, 21000, 2340)
+                                                  for cycle, mode in ((pulse, 1), (pulse + 1, 0))]
+    scenario.tready.append((21000, 0, 1))
+    prediction = Prediction(scenario, 30000)
+    for message in prediction.messages[0]:
+        section = message.section
+        assert message.symbol == section.symbol == 0x300 + section.descriptor.symbol
+        assert message.data[22:26] == time_header(section.symbol)
+    assert max(section.u_start or 0 for section in prediction.fast.sections) > 21000
+
+
+def test_lane_depth_of_each_variant():
+    scenario = configured(Scenario("held"), {1: (1800, 1500)}, 2400)
+    scenario.strobe_train(100, 0x300, 2400, 40000)
+    scenario.writes = [(2400 * step - 3800, 0x300 + step, 0, grid.SYMBOL_PRBS) for step in range(2, 9)]
+    scenario.descriptors = [(2400 * step - 1900, Descriptor(1, step, 2, 7, 100, 1, 0, 0)) for step in range(2, 9)]
+    scenario.tready = [(2400 * 2 + 100, 0, 0)] + [(cycle, 0, mode) for pulse in range(7000, 21000, 2340)
+                                                  for cycle, mode in ((pulse, 1), (pulse + 1, 0))]
+    scenario.tready.append((21000, 0, 1))
+    for variant in (FAST, SLOW):
+        simulation = Simulation(scenario, variant, 30000)
+        simulation.run()
+        # the variant's headers wait in the framer behind the C-plane backlog, the walker holds the next, the rest
+        # are late
+        depth = variant.headers
+        outcomes = [section.u_outcome for section in simulation.sections]
+        assert outcomes == ["sent"] * (depth + 1) + ["zero"] + ["late"] * (5 - depth)
+        framed, held = simulation.sections[depth:depth + 2]
+        assert held.offered < scenario.strobe_cycle(0x303 + depth) < held.first_read
+        assert framed.u_start > 21000 and held.header_taken > simulation.sections[1].u_start
+        assert simulation.counters["DROP_LATE"] == 5 - depth and simulation.counters["ZERO_SECTIONS"] == 1
 
 
 if __name__ == "__main__":

@@ -54,6 +54,9 @@ module ahb_regs (
   logic                      core_running;
   logic                      request_seen;
   logic                      acknowledge;
+  logic                      core_shown;
+  logic                      shown_seen;
+  logic                      core_ready;
   logic                      action;
   logic                      write_enable;
   logic [COUNTERS-1:0]       counter_clear;
@@ -111,7 +114,7 @@ module ahb_regs (
   sync_2ff u_core_state_sync (
     .clk   (hclk),
     .rst_n (1'b1),
-    .d     (rst_n),
+    .d     (core_ready),
     .q     (core_running)
   );
 
@@ -185,9 +188,21 @@ module ahb_regs (
     end
   end
 
+  // a request is dropped in the same edge, so the core sees no request from
+  // before its reset once it sees this fall
+  always_ff @(posedge hclk) begin
+    if (!hrst_n) begin
+      core_shown <= 1'b0;
+    end else begin
+      core_shown <= core_running;
+    end
+  end
+
   // core side of the handshake
-  // the request synchronizer is not reset and the acknowledge resets high, so
-  // a request still raised across a core reset is not carried out after it
+  // After a core reset the core takes no request until the fabric side has
+  // shown that it saw the core stopped, which it does in the same edge that
+  // drops a request raised before. A request from before the reset is then
+  // never carried out after it, and no acknowledge rises in the reset.
   sync_2ff u_request_sync (
     .clk   (clk),
     .rst_n (1'b1),
@@ -195,11 +210,26 @@ module ahb_regs (
     .q     (request_seen)
   );
 
-  assign action = request_seen & ~acknowledge;
+  sync_2ff u_shown_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (core_shown),
+    .q     (shown_seen)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      acknowledge <= 1'b1;
+      core_ready <= 1'b0;
+    end else if (!shown_seen && !request_seen) begin
+      core_ready <= 1'b1;
+    end
+  end
+
+  assign action = request_seen & ~acknowledge & core_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      acknowledge <= 1'b0;
     end else if (action) begin
       acknowledge <= 1'b1;
     end else if (!request_seen) begin

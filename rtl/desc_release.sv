@@ -26,6 +26,7 @@ module desc_release
   output logic [1:0]       link_down,
   output logic [1:0]       drop_invalid_inc,
   output logic [1:0]       drop_window_inc,
+  output logic             drop_late_inc,
   output logic [1:0]       flush_inc
 );
 
@@ -33,7 +34,6 @@ module desc_release
   localparam int STREAMS = 4;
   localparam logic [5:0] QUEUE_LIMIT = 6'd32;
   localparam int ENTRY_BITS = 64;
-  localparam int LINK_BITS = 10;
 
   typedef struct packed {
     logic [1:0]  layer_high;
@@ -46,8 +46,28 @@ module desc_release
   } entry_t;
 
   typedef struct packed {
+    logic [7:0] frame_id;
+    logic [4:0] slot_index;
+    logic [3:0] symbol_id;
+  } fields_t;
+
+  // A section's symbol tag travels with every pointer to it. Past marks a symbol that has
+  // ended, whose fields were then captured, since its distance from the count is no longer
+  // known. Dropped marks a section that a restart left outside the window.
+  typedef struct packed {
+    logic [7:0] symbol;
+    logic       past;
+    logic       dropped;
+  } mark_t;
+
+  typedef struct packed {
+    mark_t   mark;
+    fields_t fields;
+  } tag_t;
+
+  typedef struct packed {
     logic [5:0] next;
-    logic [3:0] symbol;
+    tag_t       tag;
   } link_t;
 
   // timing and link inputs are registered first, because they arrive late at the pins
@@ -94,6 +114,9 @@ module desc_release
   logic [7:0]      frame_id;
   logic [3:0][3:0] cp_reach;
   logic [3:0][3:0] up_reach;
+  logic            restart;
+  logic            jump_near;
+  logic            jump_back;
 
   symbol_clock u_clock (
     .clk             (clk),
@@ -106,6 +129,9 @@ module desc_release
     .up_adv          (up_adv),
     .count           (sym_count),
     .time_valid      (time_valid),
+    .restarted       (restart),
+    .jump_near       (jump_near),
+    .jump_back       (jump_back),
     .symbol_id       (symbol_id),
     .slot_index      (slot_index),
     .frame_id        (frame_id),
@@ -114,6 +140,10 @@ module desc_release
   );
 
   assign cur_sym = sym_count;
+
+  fields_t fields_now;
+
+  assign fields_now = {frame_id, slot_index, symbol_id};
 
   // a copy of the symbol count for the release logic, loaded the same way, so that the
   // symbol clock's copy serves only the divider and the walker
@@ -127,16 +157,47 @@ module desc_release
     end
   end
 
+  // tag update, the same for every copy of a tag; the store applies it to its links. In a
+  // strobe cycle the count and fields are still those of the symbol that ends
+  function automatic logic ends(logic [2:0] symbol, logic past, logic step, logic [2:0] count);
+    return step && !past && (symbol == count);
+  endfunction
+
+  // A restart keeps a section whose symbol is 0 to 7 ahead of the new count. A symbol that has
+  // not ended is 0 to 7 ahead of the old count, so a jump of more than 7 drops it. One that has
+  // ended can only be kept by a jump back, and is then judged by its low 8 bits.
+  function automatic logic kept(logic [7:0] symbol, logic past, logic [7:0] count, logic near, logic back);
+    return (8'(symbol - count) < 8'd8) && (past ? back : near);
+  endfunction
+
+  function automatic mark_t mark_step(mark_t mark, logic step, logic restarted, logic [7:0] count);
+    mark_t result;
+    result = mark;
+    if (restarted) begin
+      result.past = 1'b0;
+      result.dropped = mark.dropped || !kept(mark.symbol, mark.past, count, jump_near, jump_back);
+    end else if (ends(mark.symbol[2:0], mark.past, step, count[2:0])) begin
+      result.past = 1'b1;
+    end
+    return result;
+  endfunction
+
+  function automatic tag_t tag_step(tag_t tag, logic step, logic restarted, logic [7:0] count,
+                                    fields_t fields);
+    tag_t result;
+    result.mark = mark_step(tag.mark, step, restarted, count);
+    result.fields = (!restarted && ends(tag.mark.symbol[2:0], tag.mark.past, step, count[2:0])) ? fields : tag.fields;
+    return result;
+  endfunction
+
   // queue state, indexed by {ru, lane}
   logic [QUEUES-1:0][5:0] head;
   logic [QUEUES-1:0][5:0] cplane_next;
   logic [QUEUES-1:0][5:0] tail;
   logic [QUEUES-1:0][5:0] linked;
   logic [QUEUES-1:0][5:0] cplane_pending;
-  logic [QUEUES-1:0][3:0] head_symbol;
-  logic [QUEUES-1:0][3:0] cplane_symbol;
-  logic [QUEUES-1:0]      head_late;
-  logic [QUEUES-1:0]      cplane_late;
+  mark_t [QUEUES-1:0]     head_mark;
+  tag_t [QUEUES-1:0]      cplane_tag;
   logic [QUEUES-1:0]      head_due;
   logic [QUEUES-1:0]      cplane_due;
 
@@ -148,18 +209,24 @@ module desc_release
   logic [STREAMS-1:0][1:0] stream_age;
   logic [STREAMS-1:0][1:0] stream_ru;
   logic [STREAMS-1:0][5:0] stream_index;
-  logic [STREAMS-1:0][3:0] stream_symbol;
+  mark_t [STREAMS-1:0]     stream_mark;
+  fields_t [1:0]           stream_fields;
+  logic [STREAMS-1:0]      stream_stale;
+  logic [STREAMS-1:0]      stream_shown;
+  logic [STREAMS-1:0]      stream_drop;
+  logic [STREAMS-1:0]      stream_offer;
+  logic [STREAMS-1:0]      stream_discard;
   logic [STREAMS-1:0]      stream_ready;
   logic [STREAMS-1:0]      stream_taken;
 
   logic [STREAMS-1:0]      stream_select;
   logic [STREAMS-1:0][1:0] pick_ru;
   logic [STREAMS-1:0][5:0] pick_index;
-  logic [STREAMS-1:0][3:0] pick_symbol;
+  tag_t [STREAMS-1:0]      pick_tag;
   logic [STREAMS-1:0]      pick_more;
 
   assign stream_ready = {ur_ready[1], cr_ready[1], ur_ready[0], cr_ready[0]};
-  assign stream_taken = stream_valid & stream_ready;
+  assign stream_taken = (stream_offer & stream_ready) | stream_discard;
 
   // holding register
   logic        hold_valid;
@@ -306,11 +373,10 @@ module desc_release
   assign write_entry.width = hold_width;
   assign write_entry.section_id = section_count[hold_ru];
   assign write_link.next = free_index;
-  assign write_link.symbol = hold_symbol[3:0];
+  assign write_link.tag = {hold_symbol, 1'b0, 1'b0, 17'd0};
 
   section_store #(
-    .WIDTH      (ENTRY_BITS),
-    .LINK_WIDTH (LINK_BITS)
+    .WIDTH (ENTRY_BITS)
   ) u_store (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -323,6 +389,12 @@ module desc_release
     .link_enable    (store && (linked[hold_queue] != '0)),
     .link_index     (tail[hold_queue]),
     .link_data      (write_link),
+    .tag_strobe     (strobe),
+    .tag_restart    (restart),
+    .tag_near       (jump_near),
+    .tag_back       (jump_back),
+    .tag_count      (release_count[7:0]),
+    .tag_fields     (fields_now),
     .release_enable ({stream_taken[3], stream_taken[1]}),
     .release_index  ({stream_index[3], stream_index[1]}),
     .flush          (declare),
@@ -355,25 +427,22 @@ module desc_release
   end
 
   // release conditions
+  // a section whose symbol has not ended lies 0 to 7 symbols ahead, so three bits give its distance
   logic [QUEUES-1:0] head_due_now;
   logic [QUEUES-1:0] cplane_due_now;
-  logic [QUEUES-1:0] head_behind;
-  logic [QUEUES-1:0] cplane_behind;
 
   for (genvar queue = 0; queue < QUEUES; queue++) begin : g_due
-    logic [3:0] head_distance;
-    logic [3:0] cplane_distance;
+    logic [2:0] head_distance;
+    logic [2:0] cplane_distance;
 
-    assign head_distance = head_symbol[queue] - release_count[3:0];
-    assign cplane_distance = cplane_symbol[queue] - release_count[3:0];
-    assign head_behind[queue] = head_distance[3];
-    assign cplane_behind[queue] = cplane_distance[3];
+    assign head_distance = head_mark[queue].symbol[2:0] - release_count[2:0];
+    assign cplane_distance = cplane_tag[queue].mark.symbol[2:0] - release_count[2:0];
     assign head_due_now[queue] = time_valid && (linked[queue] != '0)
-                              && (head_late[queue] || head_distance[3]
-                                  || ({1'b0, head_distance[2:0]} <= up_reach[queue / 2]));
+                              && (head_mark[queue].past || head_mark[queue].dropped
+                                  || ({1'b0, head_distance} <= up_reach[queue / 2]));
     assign cplane_due_now[queue] = time_valid && (cplane_pending[queue] != '0)
-                                && (cplane_late[queue] || cplane_distance[3]
-                                    || ({1'b0, cplane_distance[2:0]} <= cp_reach[queue / 2]));
+                                && (cplane_tag[queue].mark.past || cplane_tag[queue].mark.dropped
+                                    || ({1'b0, cplane_distance} <= cp_reach[queue / 2]));
   end
 
   always_ff @(posedge clk) begin
@@ -437,7 +506,8 @@ module desc_release
 
   assign next_slot = read_slot + 2'd1;
   assign read_go_next = !declare[next_slot[1]]
-                     && (stream_select[next_slot] || (stream_busy[next_slot] && !stream_read[next_slot]));
+                     && (stream_select[next_slot]
+                         || (stream_busy[next_slot] && (!stream_read[next_slot] || stream_stale[next_slot])));
   assign read_index_next = stream_select[next_slot] ? pick_index[next_slot] : stream_index[next_slot];
 
   always_ff @(posedge clk) begin
@@ -481,10 +551,10 @@ module desc_release
       append[queue] = store && (hold_queue == 3'(queue));
       cplane_taken[queue] = cplane_select[queue % 2] && (cplane_pick[queue % 2] == 2'(queue / 2));
       uplane_taken[queue] = uplane_select[queue % 2] && (uplane_pick[queue % 2] == 2'(queue / 2));
-      cplane_advance[queue] = reading[(queue % 2) * 2] && stream_more[(queue % 2) * 2]
-                           && (stream_ru[(queue % 2) * 2] == 2'(queue / 2));
-      head_advance[queue] = reading[(queue % 2) * 2 + 1] && stream_more[(queue % 2) * 2 + 1]
-                         && (stream_ru[(queue % 2) * 2 + 1] == 2'(queue / 2));
+      cplane_advance[queue] = reading[(queue % 2) * 2] && !stream_read[(queue % 2) * 2]
+                           && stream_more[(queue % 2) * 2] && (stream_ru[(queue % 2) * 2] == 2'(queue / 2));
+      head_advance[queue] = reading[(queue % 2) * 2 + 1] && !stream_read[(queue % 2) * 2 + 1]
+                         && stream_more[(queue % 2) * 2 + 1] && (stream_ru[(queue % 2) * 2 + 1] == 2'(queue / 2));
       flushed[queue] = declare[queue % 2];
     end
   end
@@ -494,8 +564,6 @@ module desc_release
     if (!rst_n) begin
       linked <= '0;
       cplane_pending <= '0;
-      head_late <= '0;
-      cplane_late <= '0;
     end else begin
       for (int queue = 0; queue < QUEUES; queue++) begin
         if (flushed[queue]) begin
@@ -504,18 +572,6 @@ module desc_release
         end else begin
           linked[queue] <= linked[queue] + {5'd0, append[queue]} - {5'd0, uplane_taken[queue]};
           cplane_pending[queue] <= cplane_pending[queue] + {5'd0, append[queue]} - {5'd0, cplane_taken[queue]};
-        end
-
-        // once a section's symbol has started it stays due, whatever the 4-bit distance says later
-        if ((append[queue] && (linked[queue] == '0)) || head_advance[queue]) begin
-          head_late[queue] <= 1'b0;
-        end else if (head_due_now[queue] && head_behind[queue]) begin
-          head_late[queue] <= 1'b1;
-        end
-        if ((append[queue] && (cplane_pending[queue] == '0)) || cplane_advance[queue]) begin
-          cplane_late[queue] <= 1'b0;
-        end else if (cplane_due_now[queue] && cplane_behind[queue]) begin
-          cplane_late[queue] <= 1'b1;
         end
       end
     end
@@ -528,8 +584,10 @@ module desc_release
     logic  tail_clk;
     logic  head_clk;
     logic  cplane_clk;
-    link_t head_word;
-    link_t cplane_word;
+    link_t head_link;
+    link_t cplane_link;
+    mark_t head_next;
+    tag_t  cplane_next_tag;
 
     assign head_load = append[queue] && (linked[queue] == '0);
     assign cplane_load = append[queue] && (cplane_pending[queue] == '0);
@@ -543,14 +601,14 @@ module desc_release
 
     clock_gate u_head_gate (
       .clk         (clk),
-      .enable      (head_load || head_advance[queue]),
+      .enable      (head_load || head_advance[queue] || strobe || restart),
       .test_enable (scan_en),
       .gated_clk   (head_clk)
     );
 
     clock_gate u_cplane_gate (
       .clk         (clk),
-      .enable      (cplane_load || cplane_advance[queue]),
+      .enable      (cplane_load || cplane_advance[queue] || strobe || restart),
       .test_enable (scan_en),
       .gated_clk   (cplane_clk)
     );
@@ -563,18 +621,35 @@ module desc_release
 
     assign tail[queue] = tail_word;
 
+    assign head_link = head_load ? write_link : read_link;
+    assign cplane_link = cplane_load ? write_link : read_link;
+    assign head_next = (head_load || head_advance[queue]) ? head_link.tag.mark : head_mark[queue];
+    assign cplane_next_tag = (cplane_load || cplane_advance[queue]) ? cplane_link.tag : cplane_tag[queue];
+
+    // the U-plane head never uses its fields, so they are not kept
+    logic [5:0] head_word;
+    mark_t      head_mark_word;
+    logic [5:0] cplane_word;
+    tag_t       cplane_tag_word;
+
     always_ff @(posedge head_clk) begin
-      head_word <= head_load ? write_link : read_link;
+      if (head_load || head_advance[queue]) begin
+        head_word <= head_link.next;
+      end
+      head_mark_word <= mark_step(head_next, strobe, restart, release_count[7:0]);
     end
 
     always_ff @(posedge cplane_clk) begin
-      cplane_word <= cplane_load ? write_link : read_link;
+      if (cplane_load || cplane_advance[queue]) begin
+        cplane_word <= cplane_link.next;
+      end
+      cplane_tag_word <= tag_step(cplane_next_tag, strobe, restart, release_count[7:0], fields_now);
     end
 
-    assign head[queue] = head_word.next;
-    assign head_symbol[queue] = head_word.symbol;
-    assign cplane_next[queue] = cplane_word.next;
-    assign cplane_symbol[queue] = cplane_word.symbol;
+    assign head[queue] = head_word;
+    assign head_mark[queue] = head_mark_word;
+    assign cplane_next[queue] = cplane_word;
+    assign cplane_tag[queue] = cplane_tag_word;
   end
 
   // stream control
@@ -586,8 +661,27 @@ module desc_release
       stream_select[stream] = (stream % 2 == 1) ? uplane_select[stream / 2] : cplane_select[stream / 2];
       stream_flush[stream] = declare[stream / 2];
       stream_due[stream] = !stream_valid[stream] && (stream_age[stream] == 2'd3)
-                        && (stream_read[stream] || reading[stream]) && !entry_shared[stream];
+                        && ((stream_read[stream] && !stream_stale[stream]) || reading[stream])
+                        && !entry_shared[stream];
     end
+  end
+
+  // A U-plane release whose symbol has started is dropped as late, and one that a restart left
+  // outside the window is dropped and counted with the window drops. At most one is dropped a
+  // cycle, lane 0 first, so that each counter gains one at most from here.
+  always_comb begin
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      stream_shown[stream] = stream_valid[stream] && time_valid;
+      if (stream % 2 == 1) begin
+        stream_drop[stream] = stream_mark[stream].dropped || stream_mark[stream].past
+                           || (stream_mark[stream].symbol[2:0] == release_count[2:0]);
+      end else begin
+        stream_drop[stream] = stream_mark[stream].dropped;
+      end
+      stream_offer[stream] = stream_shown[stream] && !stream_drop[stream];
+    end
+    stream_discard = stream_shown & stream_drop;
+    stream_discard[3] = stream_discard[3] && !stream_discard[1];
   end
 
   always_ff @(posedge clk) begin
@@ -595,6 +689,7 @@ module desc_release
       stream_busy <= '0;
       stream_read <= '0;
       stream_valid <= '0;
+      stream_stale <= '0;
       stream_age <= '0;
     end else begin
       for (int stream = 0; stream < STREAMS; stream++) begin
@@ -604,10 +699,16 @@ module desc_release
         end else if (stream_select[stream]) begin
           stream_busy[stream] <= 1'b1;
           stream_read[stream] <= 1'b0;
+          stream_stale[stream] <= 1'b0;
           stream_age[stream] <= '0;
+        end else if (restart) begin
+          // the release was made under the old count, so it is withdrawn and read again
+          stream_valid[stream] <= 1'b0;
+          stream_stale[stream] <= stream_busy[stream];
         end else if (stream_busy[stream]) begin
           if (reading[stream]) begin
             stream_read[stream] <= 1'b1;
+            stream_stale[stream] <= 1'b0;
           end
           if (stream_age[stream] != 2'd3) begin
             stream_age[stream] <= stream_age[stream] + 2'd1;
@@ -626,42 +727,42 @@ module desc_release
       if (stream % 2 == 1) begin
         pick_ru[stream] = uplane_pick[stream / 2];
         pick_index[stream] = head[{uplane_pick[stream / 2], 1'(stream / 2)}];
-        pick_symbol[stream] = head_symbol[{uplane_pick[stream / 2], 1'(stream / 2)}];
+        pick_tag[stream] = {head_mark[{uplane_pick[stream / 2], 1'(stream / 2)}], 17'd0};
         pick_more[stream] = (linked[{uplane_pick[stream / 2], 1'(stream / 2)}] > 6'd1)
                          || append[{uplane_pick[stream / 2], 1'(stream / 2)}];
       end else begin
         pick_ru[stream] = cplane_pick[stream / 2];
         pick_index[stream] = cplane_next[{cplane_pick[stream / 2], 1'(stream / 2)}];
-        pick_symbol[stream] = cplane_symbol[{cplane_pick[stream / 2], 1'(stream / 2)}];
+        pick_tag[stream] = cplane_tag[{cplane_pick[stream / 2], 1'(stream / 2)}];
         pick_more[stream] = (cplane_pending[{cplane_pick[stream / 2], 1'(stream / 2)}] > 6'd1)
                          || append[{cplane_pick[stream / 2], 1'(stream / 2)}];
       end
     end
   end
 
-  // time fields of the section's own symbol, from the current ones and the distance
-  logic [3:0] read_distance;
-  logic [5:0] symbol_sum;
+  // time fields of the section's own symbol: captured once it has ended, otherwise the
+  // current ones moved on by the distance
+  logic [2:0] read_symbol;
+  logic       read_past;
+  fields_t    read_fields;
+  logic [2:0] read_distance;
+  logic [4:0] symbol_sum;
   logic [3:0] section_symbol;
   logic [4:0] section_slot;
   logic [7:0] section_frame;
+  fields_t    section_fields;
 
-  assign read_distance = stream_symbol[read_slot] - release_count[3:0];
-  assign symbol_sum = {2'd0, symbol_id} + {{2{read_distance[3]}}, read_distance};
+  assign read_symbol = stream_mark[read_slot].symbol[2:0];
+  assign read_past = stream_mark[read_slot].past;
+  assign read_fields = stream_fields[read_slot[1]];
+  assign read_distance = read_symbol - release_count[2:0];
+  assign symbol_sum = {1'b0, symbol_id} + {2'd0, read_distance};
 
   always_comb begin
     section_slot = slot_index;
     section_frame = frame_id;
-    if (symbol_sum[5]) begin
-      section_symbol = 4'(symbol_sum + 6'd14);
-      if (slot_index == '0) begin
-        section_slot = 5'd19;
-        section_frame = frame_id - 8'd1;
-      end else begin
-        section_slot = slot_index - 5'd1;
-      end
-    end else if (symbol_sum >= 6'd14) begin
-      section_symbol = 4'(symbol_sum - 6'd14);
+    if (symbol_sum >= 5'd14) begin
+      section_symbol = 4'(symbol_sum - 5'd14);
       if (slot_index == 5'd19) begin
         section_slot = '0;
         section_frame = frame_id + 8'd1;
@@ -672,6 +773,10 @@ module desc_release
       section_symbol = symbol_sum[3:0];
     end
   end
+
+  // a U-plane release never reads with its symbol ended, since it is dropped first
+  assign section_fields = (read_past && !read_slot[0]) ? read_fields
+                                        : {section_frame, section_slot, section_symbol};
 
   // released sections
   typedef struct packed {
@@ -698,11 +803,11 @@ module desc_release
     fresh.start = read_entry.start;
     fresh.count = read_entry.count;
     fresh.width = read_entry.width;
-    fresh.ksym = release_count + {{5{read_distance[3]}}, read_distance};
-    fresh.frame_id = section_frame;
-    fresh.subframe_id = section_slot[4:1];
-    fresh.slot_id = section_slot[0];
-    fresh.symbol_id = section_symbol;
+    fresh.ksym = release_count + {6'd0, read_distance};
+    fresh.frame_id = section_fields.frame_id;
+    fresh.subframe_id = section_fields.slot_index[4:1];
+    fresh.slot_id = section_fields.slot_index[0];
+    fresh.symbol_id = section_fields.symbol_id;
     fresh.section_id = read_entry.section_id;
   end
 
@@ -714,8 +819,8 @@ module desc_release
     logic       release_clk;
     logic [1:0] ru_word;
     logic [5:0] index_word;
-    logic [3:0] symbol_word;
     logic       more_word;
+    logic       tag_clk;
     release_t   release_word;
 
     clock_gate u_select_gate (
@@ -732,20 +837,61 @@ module desc_release
       .gated_clk   (release_clk)
     );
 
+    clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (stream_select[stream] || strobe || restart),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk)
+    );
+
     always_ff @(posedge select_clk) begin
       ru_word <= pick_ru[stream];
       index_word <= pick_index[stream];
-      symbol_word <= pick_symbol[stream];
       more_word <= pick_more[stream];
     end
 
+    mark_t mark_word;
+
+    always_ff @(posedge tag_clk) begin
+      mark_word <= mark_step(stream_select[stream] ? pick_tag[stream].mark : stream_mark[stream],
+                             strobe, restart, release_count[7:0]);
+    end
+
+    assign stream_mark[stream] = mark_word;
+
+    // a U-plane release whose symbol has ended is dropped, so it keeps no fields
+    if (stream % 2 == 0) begin : g_fields
+      fields_t fields_word;
+      tag_t    tag_held;
+
+      assign tag_held = stream_select[stream] ? pick_tag[stream] : {stream_mark[stream], fields_word};
+
+      always_ff @(posedge tag_clk) begin
+        if (!restart && ends(tag_held.mark.symbol[2:0], tag_held.mark.past, strobe, release_count[2:0])) begin
+          fields_word <= fields_now;
+        end else begin
+          fields_word <= tag_held.fields;
+        end
+      end
+
+      assign stream_fields[stream / 2] = fields_word;
+    end
+
+    // a read after a restart renews only the time, because a C-plane release may outlive its entry
     always_ff @(posedge release_clk) begin
-      release_word <= fresh;
+      if (stream_stale[stream]) begin
+        release_word.ksym <= fresh.ksym;
+        release_word.frame_id <= fresh.frame_id;
+        release_word.subframe_id <= fresh.subframe_id;
+        release_word.slot_id <= fresh.slot_id;
+        release_word.symbol_id <= fresh.symbol_id;
+      end else begin
+        release_word <= fresh;
+      end
     end
 
     assign stream_ru[stream] = ru_word;
     assign stream_index[stream] = index_word;
-    assign stream_symbol[stream] = symbol_word;
     assign stream_more[stream] = more_word;
     assign released[stream] = release_word;
 
@@ -754,7 +900,9 @@ module desc_release
       logic [14:0] beam_word;
 
       always_ff @(posedge release_clk) begin
-        beam_word <= read_entry.beam;
+        if (!stream_stale[stream]) begin
+          beam_word <= read_entry.beam;
+        end
       end
 
       assign released_beam[stream / 2] = beam_word;
@@ -786,8 +934,8 @@ module desc_release
     end
   end
 
-  assign cr_valid = {stream_valid[2], stream_valid[0]};
-  assign ur_valid = {stream_valid[3], stream_valid[1]};
+  assign cr_valid = {stream_offer[2], stream_offer[0]};
+  assign ur_valid = {stream_offer[3], stream_offer[1]};
 
   // counters; a flush counts the sections of the lane still in the store
   logic [1:0][6:0] lane_fill;
@@ -817,12 +965,19 @@ module desc_release
 
   assign flush_now = (flush_debt > 7'd3) ? 2'd3 : flush_debt[1:0];
 
+  logic late_discard;
+  logic window_discard;
+
+  assign late_discard = (stream_discard[1] && !stream_mark[1].dropped) || (stream_discard[3] && !stream_mark[3].dropped);
+  assign window_discard = (stream_discard[1] && stream_mark[1].dropped) || (stream_discard[3] && stream_mark[3].dropped);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_debt <= '0;
       flush_inc <= '0;
       drop_invalid_inc <= '0;
       drop_window_inc <= '0;
+      drop_late_inc <= 1'b0;
     end else begin
       flush_debt <= flush_debt - {5'd0, flush_now}
                   + (declare[0] ? flush_amount[0] : 7'd0)
@@ -830,7 +985,8 @@ module desc_release
                   + {6'd0, discard};
       flush_inc <= flush_now;
       drop_invalid_inc <= {1'b0, drop_invalid};
-      drop_window_inc <= {1'b0, drop_window};
+      drop_window_inc <= {1'b0, drop_window} + {1'b0, window_discard};
+      drop_late_inc <= late_discard;
     end
   end
 

@@ -48,6 +48,9 @@ module fhtx
 
   logic                              core_rst_n;
   logic                              fabric_rst_n;
+  logic                              write_ready;
+  logic                              release_ready;
+  logic                              slave_ready;
 
   logic [17:0]                       sym_cycles;
   logic [47:0]                       src_mac;
@@ -100,6 +103,7 @@ module fhtx
   logic [1:0]                        write_order_inc;
   logic [LANES-1:0]                  drop_stale_lane;
   logic [LANES-1:0]                  drop_late_lane;
+  logic                              drop_late_release;
   logic [LANES-1:0]                  zero_section_lane;
   logic [1:0]                        drop_stale_inc;
   logic [1:0]                        drop_late_inc;
@@ -120,9 +124,15 @@ module fhtx
     .rst_sync_n  (fabric_rst_n)
   );
 
+  // The synchronized resets assert at once, while the ready registers clear only at the next edge. Gating them
+  // here keeps a port from taking a transfer in that edge for logic that is already in reset.
+  assign gw_ready = write_ready & core_rst_n;
+  assign desc_ready = release_ready & core_rst_n;
+  assign hreadyout = slave_ready & fabric_rst_n;
+
   // registers
   assign drop_stale_inc = {1'b0, drop_stale_lane[0]} + {1'b0, drop_stale_lane[1]};
-  assign drop_late_inc = {1'b0, drop_late_lane[0]} + {1'b0, drop_late_lane[1]};
+  assign drop_late_inc = {1'b0, drop_late_lane[0]} + {1'b0, drop_late_lane[1]} + {1'b0, drop_late_release};
   assign zero_section_inc = {1'b0, zero_section_lane[0]} + {1'b0, zero_section_lane[1]};
 
   ahb_regs u_regs (
@@ -135,7 +145,7 @@ module fhtx
     .hsize            (hsize),
     .hwdata           (hwdata),
     .hready           (hready),
-    .hreadyout        (hreadyout),
+    .hreadyout        (slave_ready),
     .hresp            (hresp),
     .hrdata           (hrdata),
     .clk              (clk),
@@ -164,7 +174,7 @@ module fhtx
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .desc_valid       (desc_valid),
-    .desc_ready       (desc_ready),
+    .desc_ready       (release_ready),
     .desc_data        (desc_data),
     .sym_strobe       (sym_strobe),
     .sym_time         (sym_time),
@@ -185,6 +195,7 @@ module fhtx
     .link_down        (link_down),
     .drop_invalid_inc (drop_invalid_inc),
     .drop_window_inc  (drop_window_inc),
+    .drop_late_inc    (drop_late_release),
     .flush_inc        (flush_inc)
   );
 
@@ -194,7 +205,7 @@ module fhtx
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .gw_valid        (gw_valid),
-    .gw_ready        (gw_ready),
+    .gw_ready        (write_ready),
     .gw_slot         (gw_slot),
     .gw_data         (gw_data),
     .wr_valid        (wr_valid),
@@ -205,6 +216,8 @@ module fhtx
     .fr_known        (fr_known),
     .fr_sym          (fr_sym),
     .fr_off          (fr_off),
+    .cur_sym         (cur_sym),
+    .time_valid      (time_valid),
     .write_order_inc (write_order_inc)
   );
 

@@ -20,6 +20,9 @@ module grid_write
   output logic [8:0]          fr_sym,
   output logic [11:0]         fr_off,
 
+  input  logic [8:0]          cur_sym,
+  input  logic                time_valid,
+
   output logic [1:0]          write_order_inc
 );
 
@@ -34,6 +37,7 @@ module grid_write
   logic [1:0][11:0]           entry_slot;
   logic [1:0][BANKS-1:0]      entry_bank;
   logic [1:0]                 entry_follows;
+  logic [1:0]                 entry_start;
   logic [1:0][PRB_BITS-1:0]   entry_data;
   logic                       write_ptr;
   logic                       read_ptr;
@@ -58,6 +62,10 @@ module grid_write
   logic                       symbol_first;
   logic                       next_symbol_first;
   logic [8:0]                 anchor_sym;
+  logic                       count_parity;
+  logic                       count_moved;
+  logic [3:1][8:0]            window_row;
+  logic                       window_start;
 
   // ready rises in the fourth cycle after reset, once the partitions are out of reset
   always_ff @(posedge clk) begin
@@ -129,6 +137,15 @@ module grid_write
     assign entry_bank[i] = bank;
     assign entry_follows[i] = follows;
     assign entry_data[i] = data;
+
+    // start of symbol count + 1 or count + 2
+    logic [3:1] row_match;
+
+    for (genvar j = 1; j <= 3; j++) begin : g_match
+      assign row_match[j] = (slot[11:3] == window_row[j]);
+    end
+
+    assign entry_start[i] = row_match[2] | (count_moved ? row_match[3] : row_match[1]);
   end
 
   // write credits, two per bank
@@ -181,6 +198,21 @@ module grid_write
   // 497 is the inverse of 273 modulo 512, and 497 = -15 there
   assign anchor_sym = head_row - {head_row[4:0], 4'd0};
 
+  // while the frontier is unknown, a bank-0 write is taken as a symbol start only for count + 1 or count + 2.
+  // every bank-0 slot is the first slot of some symbol, because 273 is odd, and offsets 1,912 and 272 of
+  // symbol k fall on the first slots of k - 1 and k + 2
+  always_ff @(posedge clk) begin
+    count_parity <= cur_sym[0];
+    for (int j = 1; j <= 3; j++) begin
+      window_row[j] <= (cur_sym + 9'(j)) * 9'd273;
+    end
+  end
+
+  // the window rows are a cycle old, to keep the multiply off the frontier decision. while time is valid a
+  // strobe moves the count by one, so its low bit shows when the rows of count + 2 and count + 3 apply
+  assign count_moved = cur_sym[0] ^ count_parity;
+  assign window_start = time_valid & entry_start[read_ptr];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       known <= 1'b0;
@@ -196,7 +228,7 @@ module grid_write
       end else if (move) begin
         if (in_order & ~symbol_full) begin
           write_off <= write_off + 12'd1;
-        end else if (symbol_first) begin
+        end else if (symbol_first & (in_order | window_start)) begin
           known <= 1'b1;
           write_sym <= anchor_sym;
           write_off <= 12'd1;

@@ -1,38 +1,55 @@
 module section_store #(
-  parameter int WIDTH = 64,
-  parameter int LINK_WIDTH = 10
+  parameter int WIDTH = 64
 ) (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  scan_en,
-  input  logic                  write_enable,
-  input  logic                  write_lane,
-  input  logic [WIDTH-1:0]      write_data,
-  output logic                  free_valid,
-  output logic [5:0]            free_index,
-  input  logic                  link_enable,
-  input  logic [5:0]            link_index,
-  input  logic [LINK_WIDTH-1:0] link_data,
-  input  logic [1:0]            release_enable,
-  input  logic [1:0][5:0]       release_index,
-  input  logic [1:0]            flush,
-  input  logic [5:0]            read_next,
-  output logic [WIDTH-1:0]      read_data,
-  output logic [LINK_WIDTH-1:0] read_link
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             write_enable,
+  input  logic             write_lane,
+  input  logic [WIDTH-1:0] write_data,
+  output logic             free_valid,
+  output logic [5:0]       free_index,
+  input  logic             link_enable,
+  input  logic [5:0]       link_index,
+  input  logic [32:0]      link_data,
+  input  logic             tag_strobe,
+  input  logic             tag_restart,
+  input  logic             tag_near,
+  input  logic             tag_back,
+  input  logic [7:0]       tag_count,
+  input  logic [16:0]      tag_fields,
+  input  logic [1:0]       release_enable,
+  input  logic [1:0][5:0]  release_index,
+  input  logic [1:0]       flush,
+  input  logic [5:0]       read_next,
+  output logic [WIDTH-1:0] read_data,
+  output logic [32:0]      read_link
 );
 
   localparam int ENTRIES = 64;
 
-  logic [ENTRIES-1:0]                 occupied;
-  logic [ENTRIES-1:0]                 lane;
-  logic [ENTRIES-1:0][WIDTH-1:0]      entry;
-  logic [ENTRIES-1:0][LINK_WIDTH-1:0] link;
-  logic [ENTRIES-1:0]                 written;
-  logic [ENTRIES-1:0]                 linked;
-  logic [ENTRIES-1:0]                 released;
-  logic [ENTRIES-1:0]                 selected;
-  logic [ENTRIES-1:0]                 entry_clk;
-  logic [ENTRIES-1:0]                 link_clk;
+  // a link names the next entry of its queue and carries that section's symbol tag
+  typedef struct packed {
+    logic [5:0]  next;
+    logic [7:0]  symbol;
+    logic        past;
+    logic        dropped;
+    logic [16:0] fields;
+  } link_t;
+
+  link_t                         link_in;
+  logic [ENTRIES-1:0]            occupied;
+  logic [ENTRIES-1:0]            lane;
+  logic [ENTRIES-1:0][WIDTH-1:0] entry;
+  link_t [ENTRIES-1:0]           link;
+  logic [ENTRIES-1:0]            written;
+  logic [ENTRIES-1:0]            linked;
+  logic [ENTRIES-1:0]            released;
+  logic [ENTRIES-1:0]            selected;
+  logic [ENTRIES-1:0]            entry_clk;
+  logic [ENTRIES-1:0]            link_clk;
+
+  assign link_in = link_data;
 
   // entry decode
   always_comb begin
@@ -44,8 +61,17 @@ module section_store #(
     end
   end
 
+  // links are never written in a strobe cycle or a restart cycle, so the captured fields
+  // and the written link can share one data bus
+  logic [16:0] fields_bus;
+
+  assign fields_bus = tag_strobe ? tag_fields : link_in.fields;
+
   // entries and links, each written through its own clock gate
   for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
+    logic capture;
+    logic fields_clk;
+
     clock_gate u_entry_gate (
       .clk         (clk),
       .enable      (written[index]),
@@ -60,9 +86,23 @@ module section_store #(
       .gated_clk   (link_clk[index])
     );
 
-    logic [WIDTH-1:0]      entry_data;
-    logic                  entry_lane;
-    logic [LINK_WIDTH-1:0] link_word;
+    // the fields of a section's symbol are captured at the strobe that ends it
+    assign capture = tag_strobe && !link[index].past && (link[index].symbol[2:0] == tag_count[2:0]);
+
+    clock_gate u_fields_gate (
+      .clk         (clk),
+      .enable      (linked[index] || capture),
+      .test_enable (scan_en),
+      .gated_clk   (fields_clk)
+    );
+
+    logic [WIDTH-1:0] entry_data;
+    logic             entry_lane;
+    logic [5:0]       next_word;
+    logic [7:0]       symbol_word;
+    logic [16:0]      fields_word;
+    logic             past_word;
+    logic             dropped_word;
 
     always_ff @(posedge entry_clk[index]) begin
       entry_data <= write_data;
@@ -70,12 +110,37 @@ module section_store #(
     end
 
     always_ff @(posedge link_clk[index]) begin
-      link_word <= link_data;
+      next_word <= link_in.next;
+      symbol_word <= link_in.symbol;
+    end
+
+    always_ff @(posedge fields_clk) begin
+      fields_word <= fields_bus;
+    end
+
+    // a restart keeps a section only if its symbol is 0 to 7 ahead of the new count
+    logic kept;
+
+    assign kept = (8'(symbol_word - tag_count) < 8'd8) && (past_word ? tag_back : tag_near);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        past_word <= 1'b0;
+        dropped_word <= 1'b0;
+      end else if (linked[index]) begin
+        past_word <= link_in.past;
+        dropped_word <= link_in.dropped;
+      end else if (tag_restart) begin
+        past_word <= 1'b0;
+        dropped_word <= dropped_word || !kept;
+      end else if (capture) begin
+        past_word <= 1'b1;
+      end
     end
 
     assign entry[index] = entry_data;
     assign lane[index] = entry_lane;
-    assign link[index] = link_word;
+    assign link[index] = {next_word, symbol_word, past_word, dropped_word, fields_word};
   end
 
   // occupancy
@@ -125,7 +190,7 @@ module section_store #(
     read_link = '0;
     for (int index = 0; index < ENTRIES; index++) begin
       read_data = read_data | (entry[index] & {WIDTH{selected[index]}});
-      read_link = read_link | (link[index] & {LINK_WIDTH{selected[index]}});
+      read_link = read_link | (link[index] & {33{selected[index]}});
     end
   end
 

@@ -9,6 +9,9 @@ module symbol_clock (
   input  logic [3:0][19:0] up_adv,
   output logic [8:0]       count,
   output logic             time_valid,
+  output logic             restarted,
+  output logic             jump_near,
+  output logic             jump_back,
   output logic [3:0]       symbol_id,
   output logic [4:0]       slot_index,
   output logic [7:0]       frame_id,
@@ -72,6 +75,16 @@ module symbol_clock (
     symbol_count <= rst_n ? sym_time : '0;
   end
 
+  // size of a jump, for the sections that a restart keeps
+  logic [31:0] jump;
+
+  assign jump = sym_time - symbol_count;
+
+  always_ff @(posedge count_clk) begin
+    jump_near <= (jump[31:3] == '0) || ((jump[31:3] == '1) && (jump[2:0] != '0));
+    jump_back <= jump[31];
+  end
+
   // field conversion by long division, first by 280 then the remainder by 14
   logic       converting;
   logic       by_slot;
@@ -85,7 +98,6 @@ module symbol_clock (
   logic       last_step;
   logic       converted;
   logic       divided;
-  logic       restarted;
 
   always_comb begin
     if (by_slot) begin

@@ -58,13 +58,13 @@ reason = "in shift the fabric reset reaches only u_fabric_reset, through the OR 
 
 [[crossing]]
 scheme = "static"
-from = ["u_bank*.rt_data"]
+from = ["u_bank*.rt_data[4]", "u_bank*.rt_data[5]", "u_bank*.rt_data[6]", "u_bank*.rt_data[7]"]
 reason = "rt_data[7:4] carry udCompParam's reserved bits, which each partition ties to 0 (constant outputs at its own level), so its view gives them no clock"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.request", "u_regs.acknowledge", "u_core_reset.rst_sync_n"]
-reason = "the handshake's request and acknowledge flags and the core's reset state each pass a sync_2ff"
+from = ["u_regs.request", "u_regs.acknowledge", "u_regs.core_ready", "u_regs.core_shown"]
+reason = "the handshake's request and acknowledge flags, the core's ready state and the fabric side's view of it each pass a sync_2ff"
 
 [[crossing]]
 scheme = "qualified"

@@ -575,6 +575,49 @@ module fhtx_tb;
     end
   end
 
+  // ports closed in a reset
+  // The ready outputs are checked from the fall of each reset on, because the next edge already clears the logic
+  // behind them. tvalid is registered and is checked from that edge.
+  bit core_watch = 0;
+  bit fabric_watch = 0;
+
+  always @(posedge rst_n) core_watch = 1;
+  always @(posedge hresetn) fabric_watch = 1;
+
+  always @(negedge rst_n) begin
+    if (core_watch) begin
+      #0.05;
+      if (!rst_n && (gw_ready !== 1'b0 || desc_ready !== 1'b0)) begin
+        fail($sformatf("gw_ready %b, desc_ready %b after rst_n fell", gw_ready, desc_ready));
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (core_watch && !rst_n) begin
+      if (gw_ready !== 1'b0 || desc_ready !== 1'b0) begin
+        fail($sformatf("gw_ready %b, desc_ready %b at a clk edge with rst_n low", gw_ready, desc_ready));
+      end
+      #0.05;
+      if (!rst_n && (tx0_tvalid !== 1'b0 || tx1_tvalid !== 1'b0)) begin
+        fail($sformatf("tvalid %b %b after a clk edge with rst_n low", tx0_tvalid, tx1_tvalid));
+      end
+    end
+  end
+
+  always @(negedge hresetn) begin
+    if (fabric_watch) begin
+      #0.05;
+      if (!hresetn && hreadyout !== 1'b0) fail($sformatf("hreadyout %b after hresetn fell", hreadyout));
+    end
+  end
+
+  always @(posedge hclk) begin
+    if (fabric_watch && !hresetn && hreadyout !== 1'b0) begin
+      fail($sformatf("hreadyout %b at an hclk edge with hresetn low", hreadyout));
+    end
+  end
+
   task automatic write_target(output int slot, output logic [31:0] symbol, output int offset);
     write_job_t current;
 
