@@ -763,7 +763,43 @@ def store():
         offer = run.strobe(symbol) + 1 - cplane - 600
         run.sections(offer, 0, symbol, 12)
         run.mark(offer + 600, f"cplane_{symbol & 0xFFFF:04x}")
-    run.finish(run.strobe(symbols[-1]) + 200)
+
+    # Both links then take one beat in every 320 cycles, so the C-plane messages of 64 sections leave after their
+    # own symbols have ended. Each radio unit has one symbol in the store, a later one for each higher unit, because
+    # no order is given for releases of several radio units that wait for the framer. The symbols are not written,
+    # so every U-plane is dropped as late.
+    units = {ru: (mac(0x0252_5500 + ru, 0x0C40 + 0x10 * ru), uplane, uplane) for ru in range(4)}
+    run.configure(run.strobe(symbols[-1]) + 2700, run.source, units)
+    # frameId 0x24, four symbols before frame 0x25
+    held = 280 * 293 - 4
+    run.jump(run.strobe(symbols[-1] + 2), held)
+    run.mark(run.strobe(held), "slow_links_begin")
+    widths = (8, 9, 12)
+    for queue in range(8):
+        ru = queue // 2
+        link = queue % 2
+        for index in range(8):
+            layer = link + 2 * (index % 4)
+            start = 17 * queue + 3 * index
+            run.descriptor(run.strobe(held) + 100, ru, held + 2 + ru, layer, start, 1 + index, widths[index % 3])
+    begin = run.strobe(held) + 1
+    recover = run.strobe(held + 10)
+    for link in range(2):
+        run.tready(begin, link, 0)
+        for pulse in range(begin + 320 + 160 * link, recover - 320, 320):
+            run.tready(pulse, link, 1)
+            run.tready(pulse + 1, link, 0)
+        run.tready(recover, link, 1)
+    run.mark(recover, "slow_links_end")
+
+    # every radio unit then releases C-plane and U-plane in one cycle on both links
+    final = held + 13
+    run.write(run.strobe(final) - 4000, final)
+    for ru in range(4):
+        for layer in (2 * ru, 2 * ru + 1, (2 * ru + 3) % 8):
+            run.descriptor(run.strobe(final - 2) + 100, ru, final, layer, 20 * ru + layer, 2, widths[(ru + layer) % 3])
+    run.finish(run.strobe(final) + 300, expect=("DROP_INVALID", "DROP_WINDOW", "DROP_STALE", "ZERO_SECTIONS", "FLUSH"),
+               extra={"DROP_LATE": 64})
     return run
 
 
