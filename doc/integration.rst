@@ -17,8 +17,13 @@ database of run 21 (commit 6ed7471), on the required outline of 686.45 x
 run --only``, and so were the project's own measurements (``make measure``)
 and the scan shift simulation. The checks routing, ir, electrical, levels and
 goals had not reported when the run was recorded, so their results are not
-known. Figures of run 21 describe that database and will change with the
-next routed database.
+known. Figures of run 21 describe that database, which holds the RTL before
+commit df9bf03. That commit changed the reset behaviour of ``gw_ready``,
+``desc_ready`` and ``hreadyout``, the register handshake at a core reset, the
+grid order rule and the section store, and added about 8,600 cells to the
+top's synthesized netlist. Its layout (run 23) had not finished its detailed
+route when these notes were written, so the figures below will change with
+it.
 
 .. list-table:: Results on run 21's final database
    :header-rows: 1

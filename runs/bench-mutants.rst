@@ -97,6 +97,32 @@ The other two survivors have no effect at the ports:
      - 16 of 16
      - 16 of 16
 
+Survivors at df9bf03
+--------------------
+
+The mends of df9bf03 added the section store's captured time fields and the
+release unit's past marks, and the draw moved onto them: 25 of 30 caught
+(``signoff run signoff/fhtx.toml -j 6 --only lock,design,bench,coverage,mutants``),
+against the 26 required. Three survivors were store entries that never
+captured their fields (entry 22) or kept bit 11 of them at 0 (frameId bit 2,
+entries 21 and 62). The ``store`` run gained a phase that fills all 64
+entries on two slow links, so that 46 C-plane messages leave after their own
+symbols end, in frames 0x24 and 0x25; at c39c212 the draw catches 28 of 30
+and 19 of 20.
+
+Two survivors are left in the draw over all modules:
+
+- ``strobe`` stuck at 0 in the past mark of queue 3's head
+  (``desc_release.sv``, ``step && !past``). No run was found to have a
+  section at the head of queue 3 whose mark would matter after its symbol
+  ends; why the store phase's queue-3 sections do not expose it was not
+  traced in the design. This is a listed miss, and no test for it has been
+  written.
+- ``uplane_wanted[3]`` stuck at 1, which has no effect at the ports, as
+  above.
+
+The control draw's survivor is the partition's ``wr_credit`` reset, as above.
+
 Partition survivors 26 and 98
 -----------------------------
 

@@ -16,9 +16,15 @@ eight partitions in light blue, the spine between them, the notch for the MAC
 at the top right; white crosses mark the router's 205 violations.
 
 **The design is not signed off.** The partition gives SIGNOFF PASS on its
-own. The top is routed to a final database on the required outline (run
-21), with router violations, timing, clock skew and LVS shorts still open;
-they are listed below and in `signoff/pending`.
+own. The top was routed to a final database on the required outline in runs
+21 and 22, with router violations, timing, clock skew and LVS shorts still
+open; they are listed below and in `signoff/pending`. Commit df9bf03 mended
+four faults of the top's RTL (reset handshakes, the grid frontier after a
+core reset, the time fields of sections that wait, and the register
+handshake at a core reset). Run 23 lays out that RTL; at this landing it has
+passed the global route and is in its detailed route
+(`runs/fhtx-route-23.rst`). The layout figures of runs 21 and 22 in the table
+are of the RTL before df9bf03 and are marked so.
 
 ## Targets and measured results
 
@@ -26,24 +32,25 @@ they are listed below and in `signoff/pending`.
 |---|---|---|---|
 | Symbol of 2,184 PRBs at 12 bits | at most 1,400 cycles | 1,335 cycles | partition sign-off run (bench), 7021e36 |
 | Read latency, every bank | at most 10, identical | 7 for all eight banks | same run |
-| Bench, coverage, mutants (top) | all runs; 90% lines and branches; 85% and 70% | 16 of 16 runs; 98.1% and 96.6%; 100% and 95% | `signoff --only lock,design,bench,coverage,mutants` in a clean-clone CI trial, dfa79fb |
+| Bench, coverage, mutants (top) | all runs; 90% lines and branches; 85% and 70% | 16 of 16 items; 98.0% and 96.8% (at df9bf03); 28 of 30 and 19 of 20 | `signoff --only lock,design,bench,coverage,mutants`, c39c212 |
+| Register handshake at a core reset, with path delays | no write after the reset on ERROR, no old data on OKAY | 96 of 96 jobs, 0 faults in 19,024 accesses | `scripts/ahb_reset.sh`, df9bf03 |
 | Partition cells | about 13,000 planned, 26,000 allowed | 12,839 synthesized, 15,883 routed | partition run 14, rebuilt at 7021e36 |
-| Top cells of its own | about 54,000 planned, 108,000 allowed | 60,348 synthesized | run 15, 25a42d6 |
+| Top cells of its own | about 54,000 planned, 108,000 allowed | 68,956 synthesized | run 23, df9bf03 |
 | Die area (goal) | at most 337,000 um2, 1.4:1 with a 40% x 45% notch | 336,579 um2, 686.45 x 490.32 um, 1.400, 40.0% x 45.0% | `make fhtx-check-outline`, run 15 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +28.5 ps at SS, hold +10.5 ps at FF | `signoff run signoff/grid_bank.toml --record`, run 22's partition, fb3f9a5 |
 | Top placed, legalized, SS | WNS at least -45 ps | -0.8 ps | run 15, 25a42d6 |
-| Top timing on the global route, SS | met at sign-off | setup -15.8 ps, hold +4.2 ps, **open** | run 21, dfa79fb |
-| Top timing at sign-off | met at SS, TT and FF | setup -210.7 ps at SS (8 endpoints), hold -3.7 ps at SS and -2.4 ps at FF, **open** | run 21's final database, 6ed7471 |
-| Top hold delay cells | a few percent of the cells | 5,123, 6.1% of 84,268 standard cells | run 21's final database, 6ed7471 |
-| Top global route overflow | none | 0 | run 21, dfa79fb |
-| Top detailed route | no violations | 205 after the ECO stage, **open** | run 21, 6ed7471 |
-| Top sign-off | SIGNOFF PASS | **open**: size, structure, placement, grid, crossings, macros, parasitics, corners, power, sdc, constrained, exceptions pass; lvs (11 shorts), slack, clocks (port skew 63.7 ps against 45.2) and drc (M4.S.2, 2 markers) open; routing, ir, electrical, levels and goals not finished | `signoff run --only`, run 21's final database, 6ed7471 |
-| Flat timing, per-bank table | met at SS and FF | setup -199.8 ps at SS, +25.2 ps at FF; hold -18.1 ps at SS, -6.4 ps at FF; returns of banks 0 and 5 -50.1 and -9.4 ps, **open** | `make measure`, run 21, 6ed7471 |
-| Skew across both levels | at most 45 ps at SS | 133.6 ps on `clk`, 86.8 ps on `hclk`, **open** | `make measure`, run 21, 6ed7471 |
+| Top timing on the global route, SS | met at sign-off | setup -21.8 ps, hold +3.8 ps, **open** | run 23, df9bf03 |
+| Top timing at sign-off | met at SS, TT and FF | setup -210.7 ps at SS (8 endpoints), hold -3.7 ps at SS and -2.4 ps at FF, **open** | run 21's final database, 6ed7471, RTL before df9bf03 |
+| Top hold delay cells | a few percent of the cells | 5,123, 6.1% of 84,268 standard cells | run 21's final database, 6ed7471, RTL before df9bf03 |
+| Top global route overflow | none | 0 | run 23, df9bf03 |
+| Top detailed route | no violations | 205 after the ECO stage, **open** | run 21, 6ed7471, RTL before df9bf03 |
+| Top sign-off | SIGNOFF PASS | **open**: size, structure, placement, grid, crossings, macros, parasitics, corners, power, sdc, constrained, exceptions pass; lvs (11 shorts), slack, clocks (port skew 63.7 ps against 45.2) and drc (M4.S.2, 2 markers) open; routing, ir, electrical, levels and goals not finished | `signoff run --only`, run 21's final database, 6ed7471, RTL before df9bf03 |
+| Flat timing, per-bank table | met at SS and FF | setup -199.8 ps at SS, +25.2 ps at FF; hold -18.1 ps at SS, -6.4 ps at FF; returns of banks 0 and 5 -50.1 and -9.4 ps, **open** | `make measure`, run 21, 6ed7471, RTL before df9bf03 |
+| Skew across both levels | at most 45 ps at SS | 133.6 ps on `clk`, 86.8 ps on `hclk`, **open** | `make measure`, run 21, 6ed7471, RTL before df9bf03 |
 | Static drop | top 2%, partition 1% | partition 0.61% (VDD) and 0.48% (VSS); top not measured on its new grid, **open** | partition sign-off, 7021e36 |
-| SLVT share | at most 32% at each level | top 7.38%, partition 19.47% | `make measure`, run 21, 6ed7471 |
-| Utilization | at most 70% | top 51.7% of the core, partition 56.5% | `make measure`, run 21, 6ed7471 |
-| Scan shift, 40 chains | every chain | 40 of 40 pass on the final netlists | `make fhtx-scan`, run 21, 6ed7471 |
+| SLVT share | at most 32% at each level | top 7.38%, partition 19.47% | `make measure`, run 21, 6ed7471, RTL before df9bf03 |
+| Utilization | at most 70% | top 51.7% of the core, partition 56.5% | `make measure`, run 21, 6ed7471, RTL before df9bf03 |
+| Scan shift, 40 chains | every chain | 40 of 40 pass on the final netlists | `make fhtx-scan`, run 21, 6ed7471, RTL before df9bf03 |
 
 ## Signed off and open
 
@@ -66,6 +73,16 @@ they are listed below and in `signoff/pending`.
   `runs/fhtx-route-22.rst`). Run 22's final database was finished without
   its ECO stage by a command-line override, so its figures stand in the runs
   record and the pending rows but not in the table above.
+- Open under the RTL mends of df9bf03: run 23's detailed route, and on its
+  final database the top's sign-off, `make measure`, the scan shift and the
+  four-state reset simulation of the netlist, and the crossings check with
+  the narrowed `rt_data[7:4]` entry. The release logic that the mends add
+  costs about 33 ps of setup after the tree (-35.7 ps against run 22's
+  -2.1 ps). The bench's `stall` run fails on the RTL before the mend only on
+  `DROP_STALE`, so no project run shows a message with another symbol's time
+  fields after a long wait (a scratch testbench at the release unit's ports
+  did); one mutant of the release unit's past marks survives, with no test
+  written for it (`runs/bench-mutants.rst`).
 - Known limitations of the function, with their bounds, are in
   `doc/integration.rst` (Known limitations). One top control mutant survives
   (`runs/bench-mutants.rst`); the bench's `core_reset` run also applies a
@@ -97,15 +114,16 @@ and Python 3 with pytest.
 It installs pytest if missing and runs `make ci`: the model's tests, the
 partition placed and checked, the top synthesized and floorplanned with its
 outline checked, `signoff run --early` on both levels, `signoff run --only
-lock,design,bench,coverage,mutants` on the top, and the four-state reset
-simulation.
+lock,design,bench,coverage,mutants` on the top, the four-state reset
+simulation, and the simulation of the register handshake at a core reset with
+delays on its crossing paths (`scripts/ahb_reset.sh`).
 
 ## Build targets
 
 | Target | What it does | Results |
 |---|---|---|
 | `make` | the partition to GDS and its views, then the top to GDS | `build/grid_bank`, `build/fhtx` |
-| `make signoff` | `make`, then `signoff run` on both levels, `make measure`, the scan shift simulations and the four-state reset simulation | `build/signoff/` |
+| `make signoff` | `make`, then `signoff run` on both levels, `make measure`, the scan shift simulations, the four-state reset simulation and the register handshake simulation | `build/signoff/` |
 | `make views` | hand-off views of both levels: GDS, abstract LEF, Liberty at SS, TT and FF (a session each, from constraints without a driving cell), netlist, SPEF, SDC for `func` and `shift` | `build/grid_bank/views`, `build/fhtx/views` |
 | `make measure`, `make measure-fault` | SLVT share, utilization, skew and insertion across both levels, flat timing at SS and FF with the per-bank table; the fault targets must fail | `build/measure/` |
 | `make grid_bank-scan`, `make fhtx-scan` | a pattern through every scan chain of the final netlists | `build/scan/` |
