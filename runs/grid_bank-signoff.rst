@@ -129,3 +129,15 @@ flow files unchanged since dfa79fb), ``signoff run signoff/grid_bank.toml -j 4
 writes the figures), with the same figures: setup +28.5 ps at SS, hold +10.5
 ps at FF, 1,335 symbol cycles, a read latency of 7 and 50.57 mW. The row it
 wrote to ``signoff.csv`` equals the committed one.
+
+Rebuilt on a new machine at 0569b79 (``make grid_bank grid_bank-views``; the
+partition's RTL and flow files are unchanged by the top's mends of df9bf03),
+then signed off with the top's bench of c39c212, which the partition's bench
+check runs: ``signoff run signoff/grid_bank.toml -j 4 --record`` gave SIGNOFF
+PASS, 27 passed, with the same figures (setup +28.5 ps at SS, hold +10.5 ps
+at FF, 12,839 synthesized cells, 1,335 symbol cycles). ``signoff.csv`` gains
+the figures of the bench's new phases (the jumps of the ``limits`` run, the
+core reset of the ``core_reset`` run and the slow link of the ``stall`` run).
+A first attempt at 0569b79 with the mends still uncommitted failed on the
+bench's ``cplane`` and ``late_write`` runs, whose early writes the new grid
+order rule no longer learns; their stimulus was moved in df9bf03.

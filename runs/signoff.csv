@@ -49,6 +49,8 @@ grid_bank,bench_cplane_fe08,12031.8
 grid_bank,bench_fabric_reset,8330.81
 grid_bank,bench_fabric_reset_idle,9466.24
 grid_bank,bench_held_header,17772.2
+grid_bank,bench_jump_000003da,36348.5
+grid_bank,bench_jump_000003de,40687.7
 grid_bank,bench_jump_000117fe,17183.7
 grid_bank,bench_jump_f5001335,26223.7
 grid_bank,bench_late_release,6426.99
@@ -57,7 +59,12 @@ grid_bank,bench_minimum_fabric_reset,27399.8
 grid_bank,bench_read_latency_max,7
 grid_bank,bench_read_latency_min,7
 grid_bank,bench_rewrite,24827.9
+grid_bank,bench_ring_core_reset,33526.2
 grid_bank,bench_short_core_reset,13930.2
+grid_bank,bench_slow_link_begin,33365.3
+grid_bank,bench_slow_link_end,76757.3
+grid_bank,bench_slow_links_begin,24867.7
+grid_bank,bench_slow_links_end,48371.7
 grid_bank,bench_stall_1_begin,19354.2
 grid_bank,bench_stall_1_end,23511.7
 grid_bank,bench_stall_begin,5785.15

@@ -37,7 +37,7 @@ are of the RTL before df9bf03 and are marked so.
 | Partition cells | about 13,000 planned, 26,000 allowed | 12,839 synthesized, 15,883 routed | partition run 14, rebuilt at 7021e36 |
 | Top cells of its own | about 54,000 planned, 108,000 allowed | 68,956 synthesized | run 23, df9bf03 |
 | Die area (goal) | at most 337,000 um2, 1.4:1 with a 40% x 45% notch | 336,579 um2, 686.45 x 490.32 um, 1.400, 40.0% x 45.0% | `make fhtx-check-outline`, run 15 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +28.5 ps at SS, hold +10.5 ps at FF | `signoff run signoff/grid_bank.toml --record`, run 22's partition, fb3f9a5 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +28.5 ps at SS, hold +10.5 ps at FF | `signoff run signoff/grid_bank.toml --record`, run 23's partition with the bench of c39c212 |
 | Top placed, legalized, SS | WNS at least -45 ps | -0.8 ps | run 15, 25a42d6 |
 | Top timing on the global route, SS | met at sign-off | setup -21.8 ps, hold +3.8 ps, **open** | run 23, df9bf03 |
 | Top timing at sign-off | met at SS, TT and FF | setup -210.7 ps at SS (8 endpoints), hold -3.7 ps at SS and -2.4 ps at FF, **open** | run 21's final database, 6ed7471, RTL before df9bf03 |
@@ -54,8 +54,8 @@ are of the RTL before df9bf03 and are marked so.
 
 ## Signed off and open
 
-- Signed off: the partition `grid_bank` (SIGNOFF PASS at fb3f9a5 on run 22's
-  rebuild, `runs/grid_bank-signoff.rst`).
+- Signed off: the partition `grid_bank` (SIGNOFF PASS with the bench of
+  c39c212 on run 23's rebuild, `runs/grid_bank-signoff.rst`).
 - Closed on the top: the RTL at full size, the bench, coverage and mutants,
   the four-state reset simulation, the constraints of both levels and modes,
   the outline of the requirements (`make fhtx-check-outline`), a global
