@@ -529,8 +529,28 @@ Commits name the RTL and scripts that the run used.
      - 96 router violations, all on M3 against supply via stacks; lvs 2 shorts
      - ECO stage's extraction -58.5 / -37.2 ps; ECO not run, so the figures are not the committed flow's
      - fb3f9a5, aebc5a2's ECO untried; ``fhtx-route-22.rst``
+   * - 23
+     - ``fhtx``
+     - after the tree
+     - -35.7
+     - -265
+     - +4.5
+     - 
+     - 
+     - 4,061 hold delay cells; 68,956 synthesized cells (mends of df9bf03)
+     - df9bf03; ``fhtx-route-23.rst``
+   * - 23
+     - ``fhtx``
+     - global route
+     - -21.8
+     - -573
+     - +3.8
+     - 0
+     - detailed route not finished at the landing (13,911 after iteration 2)
+     - 
+     - df9bf03; ``fhtx-route-23.rst``
 
 Records of the runs that decided something: ``grid_bank-placement.rst``
 (runs 1 to 3), ``fhtx-placement.rst`` (runs 4 to 8), ``fhtx-route.rst``
-(runs 9 and 10), ``fhtx-route-11.rst`` (run 11), ``fhtx-route-12.rst`` (run 12), ``fhtx-route-13.rst`` (runs 13 and 13b), ``fhtx-route-14.rst`` (run 14 and placement trial 15a), ``fhtx-route-15.rst`` (runs 15, 15b and 15c), ``fhtx-route-16.rst`` (run 16, trials 16c to 16e), ``fhtx-route-17.rst`` (runs 17 to 20), ``fhtx-route-21.rst`` (run 21), ``fhtx-route-22.rst`` (run 22),
+(runs 9 and 10), ``fhtx-route-11.rst`` (run 11), ``fhtx-route-12.rst`` (run 12), ``fhtx-route-13.rst`` (runs 13 and 13b), ``fhtx-route-14.rst`` (run 14 and placement trial 15a), ``fhtx-route-15.rst`` (runs 15, 15b and 15c), ``fhtx-route-16.rst`` (run 16, trials 16c to 16e), ``fhtx-route-17.rst`` (runs 17 to 20), ``fhtx-route-21.rst`` (run 21), ``fhtx-route-22.rst`` (run 22), ``fhtx-route-23.rst`` (run 23),
 ``bench-latency-constant.rst`` and ``bench-mutants.rst``.

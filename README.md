@@ -33,7 +33,7 @@ are of the RTL before df9bf03 and are marked so.
 | Symbol of 2,184 PRBs at 12 bits | at most 1,400 cycles | 1,335 cycles | partition sign-off run (bench), 7021e36 |
 | Read latency, every bank | at most 10, identical | 7 for all eight banks | same run |
 | Bench, coverage, mutants (top) | all runs; 90% lines and branches; 85% and 70% | 16 of 16 items; 98.0% and 96.8% (at df9bf03); 28 of 30 and 19 of 20 | `signoff --only lock,design,bench,coverage,mutants`, c39c212 |
-| Register handshake at a core reset, with path delays | no write after the reset on ERROR, no old data on OKAY | 96 of 96 jobs, 0 faults in 19,024 accesses | `scripts/ahb_reset.sh`, df9bf03 |
+| Register handshake at a core reset, with path delays | no write after the reset on ERROR, no old data on OKAY | 96 of 96 jobs, 0 faults in 18,672 accesses | `scripts/ahb_reset.sh`, df9bf03 |
 | Partition cells | about 13,000 planned, 26,000 allowed | 12,839 synthesized, 15,883 routed | partition run 14, rebuilt at 7021e36 |
 | Top cells of its own | about 54,000 planned, 108,000 allowed | 68,956 synthesized | run 23, df9bf03 |
 | Die area (goal) | at most 337,000 um2, 1.4:1 with a 40% x 45% notch | 336,579 um2, 686.45 x 490.32 um, 1.400, 40.0% x 45.0% | `make fhtx-check-outline`, run 15 |
