@@ -798,8 +798,31 @@ def store():
     for ru in range(4):
         for layer in (2 * ru, 2 * ru + 1, (2 * ru + 3) % 8):
             run.descriptor(run.strobe(final - 2) + 100, ru, final, layer, 20 * ru + layer, 2, widths[(ru + layer) % 3])
-    run.finish(run.strobe(final) + 300, expect=("DROP_INVALID", "DROP_WINDOW", "DROP_STALE", "ZERO_SECTIONS", "FLUSH"),
-               extra={"DROP_LATE": 64})
+
+    # Link 1 then takes one beat in every 800 cycles while radio unit 1 has eight sections of a symbol that is not
+    # written, so its queue's head still waits for its C-plane release when that symbol ends. The section behind them,
+    # two symbols later, must be sent once the link runs again. Link 0 takes one beat in every 2,000 cycles until nine
+    # symbols after the symbol of radio unit 0's twelve sections, so the last of their C-plane messages leave the store
+    # that late.
+    late = final + 3
+    ahead = late + 2
+    run.write(run.strobe(ahead) - 4000, ahead)
+    for index in range(12):
+        run.descriptor(run.strobe(late - 2) + 100, 0, late, 2 * (index % 4), 90 + 5 * index, 1, widths[index % 3])
+    for index in range(8):
+        run.descriptor(run.strobe(late - 2) + 100, 1, late, 1 + 2 * (index % 4), 60 + 5 * index, 1, widths[index % 3])
+    run.descriptor(run.strobe(late - 2) + 100, 1, ahead, 3, 40, 4, 12)
+    slow = run.strobe(late) - 1700
+    for link, period, stop in ((0, 2000, run.strobe(late + 9) + 300), (1, 800, run.strobe(late + 1) + 200)):
+        run.tready(slow, link, 0)
+        for pulse in range(slow + period, stop, period):
+            run.tready(pulse, link, 1)
+            run.tready(pulse + 1, link, 0)
+        run.tready(stop, link, 1)
+    run.mark(run.strobe(late + 1), "head_past")
+    run.mark(run.strobe(late + 9) + 300, "long_wait_end")
+    run.finish(run.strobe(late + 10) + 300,
+               expect=("DROP_INVALID", "DROP_WINDOW", "DROP_STALE", "ZERO_SECTIONS", "FLUSH"), extra={"DROP_LATE": 84})
     return run
 
 

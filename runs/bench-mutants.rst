@@ -110,16 +110,57 @@ entries on two slow links, so that 46 C-plane messages leave after their own
 symbols end, in frames 0x24 and 0x25; at c39c212 the draw catches 28 of 30
 and 19 of 20.
 
-Two survivors are left in the draw over all modules:
+Two survivors were left in the draw over all modules at c39c212:
 
 - ``strobe`` stuck at 0 in the past mark of queue 3's head
-  (``desc_release.sv``, ``step && !past``). No run was found to have a
-  section at the head of queue 3 whose mark would matter after its symbol
-  ends; why the store phase's queue-3 sections do not expose it was not
-  traced in the design. This is a listed miss, and no test for it has been
-  written.
+  (``desc_release.sv``, ``step && !past``).
 - ``uplane_wanted[3]`` stuck at 1, which has no effect at the ports, as
   above.
+
+The first was traced on copies of the RTL outside the repository, with the
+mutant applied by hand. Queue 3's head then misses the past mark at the
+strobe that ends its symbol, while the store's own links still get it, so
+only a section that is still at the head of queue 3, waiting for its C-plane
+release, is affected. Its 3-bit distance then reads 7 down to 2, so after its
+C-plane message it is not due for about six symbols and blocks every later
+U-plane release of radio unit 1 on link 1; when the distance comes round to
+1 it is released as a section of the symbol eight later. In the ``store``
+run's slow-link phase the stuck head held only sections that were dropped as
+late anyway, and no section to be sent came behind it, so ``DROP_LATE``
+ended at 64 either way.
+
+The ``store`` run gained a last phase. Link 1 takes one beat in every 800
+cycles while radio unit 1 has eight sections of a symbol that is never
+written, so three of them still wait for their C-plane release when that
+symbol ends, and a written 4-PRB section of the same unit two symbols later
+must be sent behind them. Link 0 takes one beat in every 2,000 cycles, so
+the last C-plane messages of twelve sections of radio unit 0 leave the store
+nine symbols after their own and must carry their own symbol's fields.
+``DROP_LATE`` is then expected at 84. Bench results of that phase:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``store`` run
+   * - as committed
+     - passes, as do the other eleven runs
+   * - with the mutant
+     - fails: the 4-PRB section's U-plane message is never received, and
+       ``DROP_LATE`` reads 85
+   * - before df9bf03
+     - fails: the first C-plane message read from the store nine symbols
+       late carries frame 37, subframe 1, slot 0, symbol 0 (the fields of the
+       symbol 16 later) where frame 37, subframe 0, slot 0, symbol 12 is
+       expected, and the next two are never sent
+
+With this phase the draw (``signoff run signoff/fhtx.toml -j 3 --only
+lock,design,bench,coverage,mutants``) catches 29 of 30 overall, with 2 proved
+equivalent and 1 set aside, and 19 of 20 in control logic; the queue-3
+mutant (draw index 24) is caught by ``store``. The bench took 89 s of the
+sign-off's time at three jobs beside a twelve-thread route, and ``store``'s
+own CPU time rose from about 1.6 s to 2.8 s. The one survivor left over all
+modules is ``uplane_wanted[3]``, which has no effect at the ports.
 
 The control draw's survivor is the partition's ``wr_credit`` reset, as above.
 
