@@ -141,3 +141,9 @@ core reset of the ``core_reset`` run and the slow link of the ``stall`` run).
 A first attempt at 0569b79 with the mends still uncommitted failed on the
 bench's ``cplane`` and ``late_write`` runs, whose early writes the new grid
 order rule no longer learns; their stimulus was moved in df9bf03.
+
+Signed off again on the same build with the top's bench of 3615136, whose
+``store`` run gained a phase: ``signoff run signoff/grid_bank.toml -j 3
+--record`` gave SIGNOFF PASS, 27 passed, with the same figures (setup +28.5
+ps at SS, hold +10.5 ps at FF, 1,335 symbol cycles, 50.57 mW).
+``signoff.csv`` gains the two marks of the new phase.

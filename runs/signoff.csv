@@ -48,12 +48,14 @@ grid_bank,bench_cplane_fe07,9681.39
 grid_bank,bench_cplane_fe08,12031.8
 grid_bank,bench_fabric_reset,8330.81
 grid_bank,bench_fabric_reset_idle,9466.24
+grid_bank,bench_head_past,64824.5
 grid_bank,bench_held_header,17772.2
 grid_bank,bench_jump_000003da,36348.5
 grid_bank,bench_jump_000003de,40687.7
 grid_bank,bench_jump_000117fe,17183.7
 grid_bank,bench_jump_f5001335,26223.7
 grid_bank,bench_late_release,6426.99
+grid_bank,bench_long_wait_end,83898.9
 grid_bank,bench_minimum_core_reset,22066.2
 grid_bank,bench_minimum_fabric_reset,27399.8
 grid_bank,bench_read_latency_max,7

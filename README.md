@@ -32,12 +32,12 @@ are of the RTL before df9bf03 and are marked so.
 |---|---|---|---|
 | Symbol of 2,184 PRBs at 12 bits | at most 1,400 cycles | 1,335 cycles | partition sign-off run (bench), 7021e36 |
 | Read latency, every bank | at most 10, identical | 7 for all eight banks | same run |
-| Bench, coverage, mutants (top) | all runs; 90% lines and branches; 85% and 70% | 16 of 16 items; 98.0% and 96.8% (at df9bf03); 28 of 30 and 19 of 20 | `signoff --only lock,design,bench,coverage,mutants`, c39c212 |
+| Bench, coverage, mutants (top) | all runs; 90% lines and branches; 85% and 70% | 16 of 16 items; 98.0% and 96.8%; 29 of 30 and 19 of 20 | `signoff --only lock,design,bench,coverage,mutants`, 3615136 |
 | Register handshake at a core reset, with path delays | no write after the reset on ERROR, no old data on OKAY | 96 of 96 jobs, 0 faults in 18,672 accesses | `scripts/ahb_reset.sh`, df9bf03 |
 | Partition cells | about 13,000 planned, 26,000 allowed | 12,839 synthesized, 15,883 routed | partition run 14, rebuilt at 7021e36 |
 | Top cells of its own | about 54,000 planned, 108,000 allowed | 68,956 synthesized | run 23, df9bf03 |
 | Die area (goal) | at most 337,000 um2, 1.4:1 with a 40% x 45% notch | 336,579 um2, 686.45 x 490.32 um, 1.400, 40.0% x 45.0% | `make fhtx-check-outline`, run 15 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +28.5 ps at SS, hold +10.5 ps at FF | `signoff run signoff/grid_bank.toml --record`, run 23's partition with the bench of c39c212 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +28.5 ps at SS, hold +10.5 ps at FF | `signoff run signoff/grid_bank.toml --record`, run 23's partition with the bench of 3615136 |
 | Top placed, legalized, SS | WNS at least -45 ps | -0.8 ps | run 15, 25a42d6 |
 | Top timing on the global route, SS | met at sign-off | setup -21.8 ps, hold +3.8 ps, **open** | run 23, df9bf03 |
 | Top timing at sign-off | met at SS, TT and FF | setup -210.7 ps at SS (8 endpoints), hold -3.7 ps at SS and -2.4 ps at FF, **open** | run 21's final database, 6ed7471, RTL before df9bf03 |
@@ -55,7 +55,7 @@ are of the RTL before df9bf03 and are marked so.
 ## Signed off and open
 
 - Signed off: the partition `grid_bank` (SIGNOFF PASS with the bench of
-  c39c212 on run 23's rebuild, `runs/grid_bank-signoff.rst`).
+  3615136 on run 23's rebuild, `runs/grid_bank-signoff.rst`).
 - Closed on the top: the RTL at full size, the bench, coverage and mutants,
   the four-state reset simulation, the constraints of both levels and modes,
   the outline of the requirements (`make fhtx-check-outline`), a global
@@ -78,11 +78,10 @@ are of the RTL before df9bf03 and are marked so.
   four-state reset simulation of the netlist, and the crossings check with
   the narrowed `rt_data[7:4]` entry. The release logic that the mends add
   costs about 33 ps of setup after the tree (-35.7 ps against run 22's
-  -2.1 ps). The bench's `stall` run fails on the RTL before the mend only on
-  `DROP_STALE`, so no project run shows a message with another symbol's time
-  fields after a long wait (a scratch testbench at the release unit's ports
-  did); one mutant of the release unit's past marks survives, with no test
-  written for it (`runs/bench-mutants.rst`).
+  -2.1 ps). The `store` run's last phase (3615136) fails on the RTL before the
+  mend with a C-plane message that carries the time fields of the symbol 16
+  later, and catches the past-mark mutant that had survived
+  (`runs/bench-mutants.rst`).
 - Known limitations of the function, with their bounds, are in
   `doc/integration.rst` (Known limitations). One top control mutant survives
   (`runs/bench-mutants.rst`); the bench's `core_reset` run also applies a
