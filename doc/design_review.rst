@@ -184,7 +184,10 @@ and names the run.
        to 919 ps, against 882 to 931 ps on the estimate (17.4 ps of scatter
        a group), with 123.9 ps across both levels, and its worst setup path
        loses 122 ps to that spread. The balance on the detailed route's
-       extraction is not yet built (runs/fhtx-route-22.rst)
+       extraction is not yet built (runs/fhtx-route-22.rst). Run 23's final database without the ECO stage reads 109.6 ps
+       across both levels; its worst setup path's clocks part at the tree's
+       root, and the derates on the separate branches cost it about 60 ps
+       beside 28 ps of nominal skew (runs/fhtx-route-23.rst)
    * - R14
      - 26,592 of the top's 94,672 cells are hold delay cells (run 11), and
        every partition input carries delay cells because its minimum input
@@ -200,7 +203,9 @@ and names the run.
        (+4.2 ps); its final database (ECO stage at 6ed7471) holds 5,123,
        6.1% of 84,268, and sign-off reads hold -3.7 ps at SS and -2.4 ps
        at FF, flat timing -18.1 ps at SS and -6.4 ps at FF
-       (runs/fhtx-route-21.rst)
+       (runs/fhtx-route-21.rst). Run 23's final database without the ECO stage holds 4,282, 4.6%
+       of 93,079, and reads hold -15.4 ps at FF on 83 scan inputs, which
+       the ECO stage's hold repair has not yet seen (runs/fhtx-route-23.rst)
    * - R15
      - The partition is timed with a BUFx4 at each pin, but the top drove
        bank 4's write inputs through 112.5 fF into a delay cell, 872 ps
@@ -232,7 +237,9 @@ and names the run.
        (M4.S.2, 2 markers) (runs/fhtx-route-21.rst). Run 22's detailed
        route left 96, every one on M3 against the supply's seven-cut via
        stacks under the M7 landings, and lvs finds 2 shorts there
-       (runs/fhtx-route-22.rst)
+       (runs/fhtx-route-22.rst). Run 23's left 135, 114 of them against the same stacks, and
+       lvs again finds 2 shorts, one joining VDD to VSS
+       (runs/fhtx-route-23.rst)
    * - R17
      - The top's static drop is 2.49% on VDD and 2.75% on VSS against 2%
        (run 11).
@@ -240,8 +247,9 @@ and names the run.
      - M8 and M9 mesh at half its pitch, 10.8 um, with the bump columns on
        every second strap pair (specification, Power).
      - sign-off ``ir``
-     - open: on run 22's detailed route, finished without the ECO stage,
-       VDD passes and VSS reads 2.08% against 2% (runs/fhtx-route-22.rst)
+     - passed: on run 23's detailed route, finished without the ECO stage,
+       VDD reads 1.47% and VSS 1.27% against 2% (runs/fhtx-route-23.rst);
+       run 22's read VSS 2.08%
    * - R18
      - 788 pins over the 320 ps slew limit at SS after extraction; the store's
        write data runs from one BUFx10 to 64 entries over 47 fF.
@@ -252,7 +260,8 @@ and names the run.
      - sign-off ``electrical``
      - open: the ECO stage repairs slew on the routed extraction. On run
        22's detailed route without it, 1 pin is over at SS (326 ps against
-       320) and 11 of 13 items pass (runs/fhtx-route-22.rst)
+       320) and 11 of 13 items pass (runs/fhtx-route-22.rst). On run 23's without it, 128 pins are over at SS, worst 489 ps
+       (runs/fhtx-route-23.rst)
    * - R19
      - The top's synthesis was chosen to stay under the old size limit.
      - moderate

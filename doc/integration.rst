@@ -11,90 +11,86 @@ clock ``hclk`` at 400 MHz. The eight ``grid_bank`` partitions are placed
 inside the block and need no placement at chip level. Ports, registers and
 their behaviour are specified in the interface specification.
 
-The block is not signed off. The latest routed database is the final
-database of run 21 (commit 6ed7471), on the required outline of 686.45 x
-490.32 um. Sign-off's layout and timing checks were run on it with ``signoff
-run --only``, and so were the project's own measurements (``make measure``)
-and the scan shift simulation. The checks routing, ir, electrical, levels and
-goals had not reported when the run was recorded, so their results are not
-known. Figures of run 21 describe that database, which holds the RTL before
-commit df9bf03. That commit changed the reset behaviour of ``gw_ready``,
-``desc_ready`` and ``hreadyout``, the register handshake at a core reset, the
-grid order rule and the section store, and added about 8,600 cells to the
-top's synthesized netlist. Its layout (run 23) had not finished its detailed
-route when these notes were written, so the figures below will change with
-it.
+The block is not signed off. The latest routed database is run 23's, on the
+RTL of commit df9bf03 and the required outline of 686.45 x 490.32 um. Its
+detailed route finished, but its ECO stage did not run, so its final
+database was built without the stage's repairs and route by a command-line
+override. Figures of run 23 describe that database. Sign-off's checks other
+than drc, gatesim and the function checks were run on it, and so were the
+project's own measurements (``make measure``) and the scan shift simulation.
+The ECO stage repairs hold and slew on the extracted wires and routes the
+whole block again, so the hold and slew figures below are expected to
+change with it.
 
-.. list-table:: Results on run 21's final database
+.. list-table:: Results on run 23's final database without the ECO stage
    :header-rows: 1
 
    * - Check
      - Target
-     - Run 21
+     - Run 23
      - Made by
    * - detailed route
      - no violations
-     - 205 violations (139 metal spacing, 56 shorts, 6 recheck, 4 pin),
-       against 70 before the ECO stage, open
-     - the ECO stage's detailed route
+     - 135 violations (99 shorts, 22 metal spacing, 14 others), 114 of them
+       against the supply's via stacks on M3, open
+     - the detailed route
    * - LVS
      - clean
-     - 11 shorts, VDD and VSS to signal nets among them, open
+     - 2 shorts, one of them joining VDD to VSS, open
      - sign-off, lvs
    * - DRC
      - no rule beyond a stock block's
-     - M4.S.2, 2 markers at (403.2, 232.8), open
+     - not run on run 23; run 21's final database had M4.S.2, 2 markers
      - sign-off, drc
    * - setup
      - met
-     - -210.7 ps at SS (8 of 42,390 endpoints, TNS -622.5 ps), -51.3 ps at
-       TT, open
+     - -55.7 ps at SS (392 of 46,071 endpoints, TNS -7,385 ps), open
      - sign-off, slack
    * - hold
      - met
-     - -3.7 ps at SS (1 endpoint), -2.4 ps at FF (4 endpoints), open
+     - -0.2 ps at SS, -8.1 ps at TT, -15.4 ps at FF (83 endpoints), open
      - sign-off, slack
-   * - skew at the port registers
-     - at most 45.2 ps
-     - 63.7 ps at SS (267 of 1,518 port registers over), open
-     - sign-off, clocks
+   * - slew
+     - at most 320 ps
+     - 128 pins over at SS, worst 489 ps, open
+     - sign-off, electrical
    * - ``clk`` skew across both levels
      - at most 45 ps
-     - 133.6 ps among 39,910 registers, open
+     - 109.6 ps among 41,693 registers, open
      - ``make measure``
    * - flat timing at SS
      - met
-     - setup -199.8 ps (TNS -660.7 ps), hold -18.1 ps (TNS -29.9 ps), open
+     - setup -55.7 ps (TNS -8,133.9 ps), hold -4.2 ps (TNS -4.3 ps), open
      - ``make measure``
    * - flat timing at FF
      - met
-     - setup +25.2 ps, hold -6.4 ps (TNS -13.1 ps), open
+     - setup +93.0 ps, hold -15.4 ps (TNS -413.3 ps), open
      - ``make measure``
    * - per-bank return paths
      - met at SS
-     - ``u_bank0`` -50.1 ps and ``u_bank5`` -9.4 ps, open
+     - ``u_bank0`` -48.3 ps and ``u_bank5`` -28.3 ps, open
      - ``make measure``
+   * - static drop
+     - at most 2% in the top
+     - 1.47% on VDD, 1.27% on VSS, passes
+     - sign-off, ir
    * - SLVT share
      - at most 32% at each level
-     - 7.38% of 84,268 standard cells, 19.47% in the partition, passes
+     - 7.78% of 93,079 standard cells, 19.47% in the partition, passes
      - ``make measure``
    * - utilization
      - at most 70%
-     - 51.7% of the core, 56.5% in the partition, passes
+     - 52.1% of the core, 56.5% in the partition, passes
      - ``make measure``
    * - scan shift
      - every chain
      - 40 of 40 chains, passes
      - ``make fhtx-scan``
-   * - routing, ir, electrical, levels, goals
-     - pass
-     - not reported
-     - sign-off
 
-Sign-off's size, structure, placement, grid, crossings, macros, parasitics,
-corners, power, sdc, constrained and exceptions checks pass on the same
-database. The antenna check does not apply, because the kit has no antenna
-rules.
+Sign-off's size, structure, equiv, rtl, crossings, placement, grid, power,
+macros, parasitics and corners checks pass on the same database. The
+antenna check does not apply, because the kit has no antenna rules.
+CLOCKS_SENTENCE
 
 Outline
 -------
@@ -171,8 +167,8 @@ bumps. It was generated from run 17's final database on the required outline,
 and ``make fhtx-bumps`` on run 21's final database gave the same file.
 
 The static drop limit of 3% is shared between the levels because their drops
-add. Sign-off's power check passes on run 21's final database, but the run's
-record gives no figure for the block's power. Each partition is at 50.64 mW
+add. Sign-off's power check passes on run 23's final database without the
+ECO stage. Each partition is at 50.64 mW
 (partition sign-off run). These are estimates, since their activity comes
 from a simulation without cell delays and each SRAM is taken at 5 mW. The
 drop figures rest on them.
@@ -190,8 +186,8 @@ drop figures rest on them.
      - partition sign-off run at 7021e36, SIGNOFF PASS
    * - top, mesh at a 10.8 um pitch
      - 2%
-     - not yet measured on run 21
-     - sign-off's ir check on run 21's final database had not reported
+     - 1.47% on VDD and 1.27% on VSS
+     - sign-off's ir check on run 23's final database without the ECO stage
 
 Pins and port timing
 --------------------
@@ -284,12 +280,9 @@ the ``clk`` scan ports above.
    * - 16 to 19 (``u_bank4``)
      - x 466.76 to 477.56 um
 
-On run 21's final database the worst setup path at SS starts at the port
-``desc_data[47]`` and ends at ``u_release.hold[47]`` (-210.7 ps, sign-off's
-slack check). It passes through an ``HB1xp67`` delay cell that the ECO
-stage placed as a repeater on a 33 fF wire, whose output slew reaches 557 ps.
-The ECO stage now uses delay cells for its hold repair only (commit ab29c88),
-and that change has not yet been run.
+On run 23's final database without the ECO stage the worst setup path at SS
+runs inside the block, from the section store's read multiplexer to a queue
+head register of the release unit (-55.7 ps, sign-off's slack check).
 
 Clocks
 ------
@@ -322,8 +315,9 @@ two-stage synchronizers on the handshake flags and through registers that the
 handshake holds still. Each crossing is bounded by one ``clk`` period
 (904.2 ps) in both directions and has no hold check.
 
-Figures of run 21 are measured on its final database (commit 6ed7471) with
-extracted parasitics. The latest arrival is given as the insertion delay.
+Figures of run 23 are measured on its final database without the ECO stage
+(RTL of commit df9bf03) with extracted parasitics. The latest arrival is
+given as the insertion delay.
 
 .. list-table:: Clock arrival
    :header-rows: 1
@@ -332,38 +326,36 @@ extracted parasitics. The latest arrival is given as the insertion delay.
      - SS
      - TT and FF
    * - ``clk`` pin to the registers of both levels
-     - latest 929.0 ps among 39,910 registers (run 21, ``make measure``)
-     - not measured on run 21
+     - latest 882.0 ps among 41,693 registers (run 23, ``make measure``)
+     - not measured on run 23
    * - ``clk`` pin to the port registers, mean
-     - not measured on run 21
-     - not measured on run 21
+     - not measured on run 23
+     - not measured on run 23
    * - partition ``clk`` pin to its registers
-     - mean 240.7 ps (partition sign-off run), latest 278.5 ps (partition
-       measurement run), skew 30.6 ps among 2,599 registers (run 21,
-       ``make measure``)
-     - not measured on run 21
+     - mean 240.7 ps (partition sign-off run), latest 281.2 ps, skew 30.6 ps
+       among 2,599 registers (``make measure``)
+     - not measured
    * - ``hclk`` pin to its registers
-     - latest 227.6 ps, skew 86.8 ps among 81 registers (run 21, ``make
+     - latest 224.9 ps, skew 92.0 ps among 82 registers (run 23, ``make
        measure``)
-     - not measured on run 21
+     - not measured on run 23
    * - ``clk`` skew across both levels, target 45 ps
-     - 133.6 ps (run 21, ``make measure``)
-     - not measured on run 21
+     - 109.6 ps (run 23, ``make measure``)
+     - not measured on run 23
    * - ``clk`` skew at the port registers, target 45.2 ps
-     - 63.7 ps, 267 of 1,518 port registers over (run 21, sign-off's clocks
-       check)
-     - not recorded for run 21
+     - PORT_SKEW
+     - not recorded for run 23
 
 The port budgets count from the mean clock arrival at the registers of the
 block, not from the ``clk`` pin. A chip-level tree must therefore clock the
 registers on the far side of each port at that mean, which has not been
-measured on run 21's final database. The Liberty views are written from the
+measured on run 23's final database. The Liberty views are written from the
 routed database with its extracted parasitics, so they carry the insertion
 delay of the block at each corner. The tree is balanced before the detailed
-route, on estimated wires. On run 21's final global route the top's 2,388
-register groups had mean arrivals from 874.3 to 931.4 ps at SS, but on the
-extracted wires of the final database the spread across both levels is
-133.6 ps, far above the target.
+route, on estimated wires. On run 23's extracted wires every register's
+clock arrives 30.4 ps earlier than on the estimate, with a deviation of
+16.4 ps, and the spread across both levels is 109.6 ps, far above the
+target.
 
 Resets
 ------
@@ -477,9 +469,10 @@ netlist in each of the eight instances. The pattern fills the longest chain
 and runs 256 bits more, each bit held for 8 cycles, and each chain must
 compare without a wrong or unknown bit. ``make fhtx-scan-broken`` shows that
 the simulation fails on exactly one chain of a copy with one chain cut, and
-``make grid_bank-scan`` runs the partition alone. On run 21's final netlists
-(commit 6ed7471) all 40 chains passed, and the copy with one chain cut passed
-39 and failed 1.
+``make grid_bank-scan`` runs the partition alone. On run 23's final netlists
+without the ECO stage all 40 chains passed. On run 21's (commit 6ed7471),
+the copy with one chain cut passed 39 and failed 1; that check was not run
+on run 23.
 
 Partition crossings
 -------------------
@@ -488,13 +481,13 @@ The per-bank table, "Partition crossings at SS, flat, with extracted
 parasitics" (``runs/fhtx_handoff.rst``), gives for each partition the
 distance from its request and return pins to the lane registers and the worst
 setup slack of each path at SS. The present table was generated by ``make
-measure`` from run 21's final netlists of both levels and their extracted
-parasitics (commit 6ed7471). The request paths have 374.1 to 491.6 ps to
-spare. The return paths of ``u_bank0`` (-50.1 ps) and ``u_bank5`` (-9.4 ps)
-miss. These are the two banks farthest from the lane registers, 390.0 and
-390.3 um from their return pins. The other returns have 16.7 ps
-(``u_bank6``) to 179.2 ps (``u_bank3``) to spare. The table will be
-regenerated by ``make measure-flat`` from the release run.
+measure`` from run 23's final netlists without the ECO stage (RTL of commit
+df9bf03) and their extracted parasitics. The request paths have 362.1 to
+514.4 ps to spare. The return paths of ``u_bank0`` (-48.3 ps) and
+``u_bank5`` (-28.3 ps) miss. These are the two banks farthest from the lane
+registers, 390.0 and 390.3 um from their return pins. The other returns
+have 11.4 ps (``u_bank6``) to 152.1 ps (``u_bank2``) to spare. The table
+will be regenerated by ``make measure-flat`` from the release run.
 
 Known limitations
 -----------------

@@ -53,27 +53,157 @@ repair ended at ``u_release.hold[44]`` (-12.5 ps before its hold rounds).
 Detailed route
 --------------
 
-The detailed route (twelve threads) was still running when the session's
-work had to land, so it has no result. Its violations after the first
-iterations, against run 22's::
+The build folder survived into the next session, so ``make fhtx`` started
+the detailed route again from the global route (index 9 at twelve threads,
+as in run 22). It repeated the earlier attempt's first iterations to the
+figure and took 2 h 01 min, peak 25.9 GB::
 
-   iteration        0       1       2
-   run 23      57,775  15,262  13,911
-   run 22      49,229  13,276  11,671
+   violations after each iteration, index 0 to 9:
+   57,775  15,262  13,911  2,092  718  400  260  204  152  135
+   run 22: 49,229  13,276  11,671  1,464  503  293  182  154  116  96
+   left: 99 shorts, 22 metal spacing, 7 recheck, 6 end-of-line keep-out,
+         1 end-of-line spacing; on M3 118, M2 16, M1 1;
+         114 with VDD or VSS as one of the two sources
 
-For most of its first hour it shared the machine with the partition's
-sign-off, a clean-clone CI trial and the handshake simulation, so its time
-is not comparable with run 22's.
+All lie in the spine (x 35.7 to 651.3 um, y 190.6 to 319.7 um), as in run
+22: the grid is unchanged, and the supply's seven-cut via stacks under the
+M7 landings still take the M3 tracks beneath every strap.
 
-Not run on this layout
-----------------------
+ECO stage: stopped by the kernel
+--------------------------------
 
-No sign-off of the top, ``make measure``, scan shift or four-state reset
-simulation of the netlist was run on this layout by the landing, because the
-detailed route had not finished. The router violations on the supply's via
-stacks (run 22) are expected again, since the grid is unchanged: a scratch
-trial of fewer cuts a stack (``-max_columns 2`` on the M2 to M7 connection),
-measured with the static drop analysis on a scratch placement of fb3f9a5's
-RTL, was not conclusive, because ripping up and rebuilding the grid in one
-session also removed its M9 pins and changed the sources (the unchanged grid
-read 3.04% that way against 1.32% as built), so the grid was left as it was.
+The ECO stage's extraction of the detailed route, read back for each
+corner, gave::
+
+   worst slack max -55.70
+   worst slack min -39.41
+   tns max        -7337.69
+
+(run 22: -58.53, -37.15, -2755.21). Its whole-design route was then killed
+by the kernel (signal 9) 30 minutes into the stage, at 60% of iteration 0
+with 27.1 GB, because the final stage and a sign-off run on a copy of the
+detailed route (below) were started beside it and the machine's 47 GB ran
+out. The stage wrote no database; ``make fhtx`` runs it again from
+``5_2_route.odb``. At the pace of the detailed route, the stage needs about
+2 h 30 min, so it could not have been run again and signed off before the
+landing. The whole-design route of the ECO stage is therefore still untried
+on the top.
+
+Final database without the ECO stage
+------------------------------------
+
+So that the mended RTL has sign-off figures at this landing, the fill and
+final stages were run on a copy of the detailed route outside the build
+folder, with ``PRE_FILLCELL_TCL`` emptied on make's command line (three
+threads, 8 min with the GDS merge), as for run 22. This database is not
+what the committed flow builds, since the ECO stage's repairs and route are
+missing. Its figures stand here, in ``signoff/pending`` and, marked so, in
+the README's table, because the only final databases of the committed flow
+(run 21) are of the RTL before df9bf03.
+
+It holds 93,079 standard cells without taps, fill and partitions, 4,282 of
+them hold delay cells (4.6%).
+
+Sign-off
+--------
+
+``signoff run`` on a copy of ``signoff/fhtx.toml`` whose files name the
+copy (three jobs, 1 h 40 min), with ``lock``, ``design``, ``bench``,
+``coverage`` and ``mutants`` left to the run at 3615136 and ``drc`` and
+``gatesim`` left out for time::
+
+   PASS  size, structure, equiv, rtl, crossings, placement, grid, power,
+         macros, parasitics, corners
+   N/A   antenna      the kit has no antenna rules
+   OPEN  lvs          6 of 7: 2 shorts, VDD to VSS through _004088_ and
+                      _007069_, and _039729_ to net57743, at the router's
+                      violations on M3
+   ir                 VDD 1.47% (10.3 mV), VSS 1.27% (8.9 mV) against 2%;
+                      the item failed only because the pending row fhtx:ir
+                      no longer has a miss under it
+   OPEN  electrical   7 of 13: 128 pins over the 320 ps slew limit at SS
+                      (108 at TT, 118 at FF), worst _101232_/A1 489 ps
+   OPEN  slack        32 of 39: setup -55.7 ps at SS (392 of 46,071
+                      endpoints, 7.39 ns in all), from
+                      u_release.u_store.selected[13] to
+                      u_release.g_queue[4].head_word[5]; hold -0.2 ps at SS,
+                      -8.1 ps at TT and -15.4 ps at FF (83 endpoints), all
+                      on scan inputs between section store entries
+
+The crossings check passes with the static entry narrowed to
+``rt_data[7:4]`` in df9bf03. The slew misses and the hold misses are what
+the ECO stage repairs on the routed extraction; they are figures of a
+database without it.
+
+The worst setup path, read again in a scratch STA session on the same
+database and SPEF (not committed), runs 807 ps of data through the store's
+read multiplexer. Its clocks part at ``clkbuf_0_clk``, 154 ps from the
+port, so the reconvergence credit is only 17.4 ps::
+
+   launch  u_release.u_store.selected[13]        late 829.5 ps
+   capture u_release.g_queue[4].head_word[5]     late 800.1 ps, early 706.4 ps
+           (behind the clock gate u_head_gate)
+
+Without derates the capture clock comes about 28 ps before the launch clock;
+the 5% derates on the two separate branches take about 60 ps more after the
+credit. Against the estimate that the balance used, every register clock pin
+arrives 30.4 ps earlier on the extraction on average (deviation 16.4 ps, from
+-78.5 to +2.6 ps, over 21,798 pins), the same scatter as in run 22. A balance
+on the extraction would remove the 28 ps, but not the derates' share, which
+comes from the tree parting at its root for registers that talk to each
+other.
+
+make measure and scan shift
+---------------------------
+
+``make -k measure`` and the command of ``make fhtx-scan``, both pointed at the
+copy::
+
+   PASS slvt fhtx: 7.78% SLVT of 93,079 standard cells
+   PASS slvt grid_bank: 19.47% of 15,883
+   PASS utilization fhtx: core 0.5212, free core 0.1499
+   PASS utilization grid_bank: core 0.5650, free core 0.2372
+   FAIL clocks clk: skew 109.6 ps among 41,693 registers of every level
+        (at most 45 ps), insertion 882.0 ps
+   FAIL clocks hclk: skew 92.0 ps among 82 registers, insertion 224.9 ps
+   FAIL flat timing setup SS: WNS -55.7 ps, TNS -8,133.9 ps
+   FAIL flat timing hold SS: WNS -4.2 ps, TNS -4.3 ps
+   PASS flat timing setup FF: WNS 93.0 ps
+   FAIL flat timing hold FF: WNS -15.4 ps, TNS -413.3 ps
+   grid_bank alone: setup +28.9 / +142.1 ps, hold +18.1 / +10.5 ps (SS / FF)
+   scan shift: 40 passed, 0 failed
+
+The per-bank table gives every request path positive (362.1 to 514.4 ps)
+and the returns::
+
+   bank     0      1      2     3     4      5     6     7
+   return  -48.3  72.1  152.1  85.7  45.2  -28.3  11.4  80.5   ps at SS
+   run 22  -2.4   57.9  204.4 184.6  63.6   5.4  42.7 139.5
+
+The four-state reset simulation (``scripts/reset_x.sh``) simulates the RTL,
+not the netlist; it passed again in this session on the RTL of df9bf03,
+which later commits leave unchanged.
+
+Supply via stacks
+-----------------
+
+The router violations are those of run 22, since the grid is unchanged: a
+scratch trial of fewer cuts a stack (``-max_columns 2`` on the M2 to M7
+connection), measured with the static drop analysis on a scratch placement
+of fb3f9a5's RTL, was not conclusive, because ripping up and rebuilding the
+grid in one session also removed its M9 pins and changed the sources (the
+unchanged grid read 3.04% that way against 1.32% as built). With sign-off's
+drop now at 1.47% (VDD) and 1.27% (VSS), a grid change that frees the M3
+tracks under the landings has room of about half a point on either net.
+What moved VSS from run 22's 2.08% was not traced.
+
+Next
+----
+
+- Run the ECO stage (``make fhtx`` starts it from ``5_2_route.odb``) on its
+  own, with nothing else on the machine: it needs about 27 GB.
+- Free the M3 tracks under the M7 landings in the spine, with fewer cuts a
+  stack, and measure the drop with sign-off's ``ir``.
+- Keep registers that talk to each other on one branch of the tree, or
+  lengthen the common trunk, since the derates on separate branches cost
+  about 60 ps on the worst path.

@@ -546,8 +546,18 @@ Commits name the RTL and scripts that the run used.
      - -573
      - +3.8
      - 0
-     - detailed route not finished at the landing (13,911 after iteration 2)
      - 
+     - 
+     - df9bf03; ``fhtx-route-23.rst``
+   * - 23
+     - ``fhtx``
+     - detailed route to index 9; final stage without the ECO stage (override); sign-off's extraction
+     - -55.7
+     - -7,385
+     - -0.2 (SS), -15.4 (FF)
+     - 0
+     - 135 router violations, 114 against supply via stacks on M3; lvs 2 shorts
+     - ECO stage's extraction -55.7 / -39.4 ps; the stage was stopped by the kernel for want of memory, so the figures are not the committed flow's; 4,282 hold delay cells, 4.6% of 93,079 standard cells
      - df9bf03; ``fhtx-route-23.rst``
 
 Records of the runs that decided something: ``grid_bank-placement.rst``

@@ -11,20 +11,21 @@ notes are in `doc/`; the runs and their records are in `runs/`.
 
 <img src="runs/fhtx_routed.png" alt="routed top level" width="600">
 
-Run 21's routed top (commit 6ed7471), drawn by the flow's final stage: the
-eight partitions in light blue, the spine between them, the notch for the MAC
-at the top right; white crosses mark the router's 205 violations.
+Run 23's routed top (RTL of df9bf03), drawn by the flow's final stage on the
+detailed route without the ECO stage: the eight partitions in light blue,
+the spine between them, the notch for the MAC at the top right; white
+crosses mark the router's 135 violations.
 
 **The design is not signed off.** The partition gives SIGNOFF PASS on its
-own. The top was routed to a final database on the required outline in runs
-21 and 22, with router violations, timing, clock skew and LVS shorts still
-open; they are listed below and in `signoff/pending`. Commit df9bf03 mended
-four faults of the top's RTL (reset handshakes, the grid frontier after a
-core reset, the time fields of sections that wait, and the register
-handshake at a core reset). Run 23 lays out that RTL; at this landing it has
-passed the global route and is in its detailed route
-(`runs/fhtx-route-23.rst`). The layout figures of runs 21 and 22 in the table
-are of the RTL before df9bf03 and are marked so.
+own. Run 23 lays out the top's RTL as mended in df9bf03 (reset handshakes,
+the grid frontier after a core reset, the time fields of sections that wait,
+and the register handshake at a core reset). Its detailed route finished
+with 135 violations, and its ECO stage was stopped by the kernel for want of
+memory, so the figures below marked "run 23" come from a final database
+built without the ECO stage by a command-line override
+(`runs/fhtx-route-23.rst`). Router violations, setup, hold, slew, clock
+skew and LVS shorts are open; they are listed below and in
+`signoff/pending`.
 
 ## Targets and measured results
 
@@ -35,22 +36,22 @@ are of the RTL before df9bf03 and are marked so.
 | Bench, coverage, mutants (top) | all runs; 90% lines and branches; 85% and 70% | 16 of 16 items; 98.0% and 96.8%; 29 of 30 and 19 of 20 | `signoff --only lock,design,bench,coverage,mutants`, 3615136 |
 | Register handshake at a core reset, with path delays | no write after the reset on ERROR, no old data on OKAY | 96 of 96 jobs, 0 faults in 18,672 accesses | `scripts/ahb_reset.sh`, df9bf03 |
 | Partition cells | about 13,000 planned, 26,000 allowed | 12,839 synthesized, 15,883 routed | partition run 14, rebuilt at 7021e36 |
-| Top cells of its own | about 54,000 planned, 108,000 allowed | 68,956 synthesized | run 23, df9bf03 |
+| Top cells of its own | about 54,000 planned, 108,000 allowed | 68,956 synthesized, 93,079 standard cells in the final database | run 23, df9bf03; the final database without the ECO stage |
 | Die area (goal) | at most 337,000 um2, 1.4:1 with a 40% x 45% notch | 336,579 um2, 686.45 x 490.32 um, 1.400, 40.0% x 45.0% | `make fhtx-check-outline`, run 15 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +28.5 ps at SS, hold +10.5 ps at FF | `signoff run signoff/grid_bank.toml --record`, run 23's partition with the bench of 3615136 |
 | Top placed, legalized, SS | WNS at least -45 ps | -0.8 ps | run 15, 25a42d6 |
 | Top timing on the global route, SS | met at sign-off | setup -21.8 ps, hold +3.8 ps, **open** | run 23, df9bf03 |
-| Top timing at sign-off | met at SS, TT and FF | setup -210.7 ps at SS (8 endpoints), hold -3.7 ps at SS and -2.4 ps at FF, **open** | run 21's final database, 6ed7471, RTL before df9bf03 |
-| Top hold delay cells | a few percent of the cells | 5,123, 6.1% of 84,268 standard cells | run 21's final database, 6ed7471, RTL before df9bf03 |
+| Top timing at sign-off | met at SS, TT and FF | setup -55.7 ps at SS (392 endpoints), hold -0.2 ps at SS, -8.1 ps at TT and -15.4 ps at FF (83 endpoints), **open** | `signoff run`, run 23's final database without the ECO stage, df9bf03 |
+| Top hold delay cells | a few percent of the cells | 4,282, 4.6% of 93,079 standard cells | run 23's final database without the ECO stage, df9bf03 |
 | Top global route overflow | none | 0 | run 23, df9bf03 |
-| Top detailed route | no violations | 205 after the ECO stage, **open** | run 21, 6ed7471, RTL before df9bf03 |
+| Top detailed route | no violations | 135 after the detailed route, 114 of them against the supply's via stacks on M3; the ECO stage not run, **open** | run 23, df9bf03 |
 | Top sign-off | SIGNOFF PASS | **open**: size, structure, placement, grid, crossings, macros, parasitics, corners, power, sdc, constrained, exceptions pass; lvs (11 shorts), slack, clocks (port skew 63.7 ps against 45.2) and drc (M4.S.2, 2 markers) open; routing, ir, electrical, levels and goals not finished | `signoff run --only`, run 21's final database, 6ed7471, RTL before df9bf03 |
-| Flat timing, per-bank table | met at SS and FF | setup -199.8 ps at SS, +25.2 ps at FF; hold -18.1 ps at SS, -6.4 ps at FF; returns of banks 0 and 5 -50.1 and -9.4 ps, **open** | `make measure`, run 21, 6ed7471, RTL before df9bf03 |
-| Skew across both levels | at most 45 ps at SS | 133.6 ps on `clk`, 86.8 ps on `hclk`, **open** | `make measure`, run 21, 6ed7471, RTL before df9bf03 |
-| Static drop | top 2%, partition 1% | partition 0.61% (VDD) and 0.48% (VSS); top not measured on its new grid, **open** | partition sign-off, 7021e36 |
-| SLVT share | at most 32% at each level | top 7.38%, partition 19.47% | `make measure`, run 21, 6ed7471, RTL before df9bf03 |
-| Utilization | at most 70% | top 51.7% of the core, partition 56.5% | `make measure`, run 21, 6ed7471, RTL before df9bf03 |
-| Scan shift, 40 chains | every chain | 40 of 40 pass on the final netlists | `make fhtx-scan`, run 21, 6ed7471, RTL before df9bf03 |
+| Flat timing, per-bank table | met at SS and FF | setup -55.7 ps at SS, +93.0 ps at FF; hold -4.2 ps at SS, -15.4 ps at FF; returns of banks 0 and 5 -48.3 and -28.3 ps, **open** | `make measure`, run 23's final database without the ECO stage, df9bf03 |
+| Skew across both levels | at most 45 ps at SS | 109.6 ps on `clk`, 92.0 ps on `hclk`, **open** | `make measure`, run 23's final database without the ECO stage, df9bf03 |
+| Static drop | top 2%, partition 1% | top 1.47% (VDD) and 1.27% (VSS); partition 0.61% and 0.48% | sign-off `ir`, run 23's final database without the ECO stage, df9bf03; partition sign-off, 7021e36 |
+| SLVT share | at most 32% at each level | top 7.78%, partition 19.47% | `make measure`, run 23's final database without the ECO stage, df9bf03 |
+| Utilization | at most 70% | top 52.1% of the core, partition 56.5% | `make measure`, run 23's final database without the ECO stage, df9bf03 |
+| Scan shift, 40 chains | every chain | 40 of 40 pass on the final netlists | the command of `make fhtx-scan`, run 23's final database without the ECO stage, df9bf03 |
 
 ## Signed off and open
 
@@ -59,27 +60,29 @@ are of the RTL before df9bf03 and are marked so.
 - Closed on the top: the RTL at full size, the bench, coverage and mutants,
   the four-state reset simulation, the constraints of both levels and modes,
   the outline of the requirements (`make fhtx-check-outline`), a global
-  route without overflow, a final database (run 21), the scan shift through
-  all 40 chains, SLVT share and utilization.
-- Open on the top (each in `signoff/pending` with its best figure): router
-  violations (96 after run 22's detailed route, all on M3 against the
-  supply's via stacks) and the LVS shorts and DRC markers that follow from
-  them; setup at SS, where the extracted clock spread costs the worst path
-  122 ps, and a few picoseconds of hold; port register skew and skew across
-  both levels; the per-bank returns of banks 0 and 5; the top's static drop
-  on VSS (2.08% against 2%); the ECO stage's whole-design route, committed and
-  not yet run on the top; levels and goals on a final database; the top's
-  hand-off views; release 1.0 (`runs/fhtx-route-21.rst`,
-  `runs/fhtx-route-22.rst`). Run 22's final database was finished without
-  its ECO stage by a command-line override, so its figures stand in the runs
-  record and the pending rows but not in the table above.
-- Open under the RTL mends of df9bf03: run 23's detailed route, and on its
-  final database the top's sign-off, `make measure`, the scan shift and the
-  four-state reset simulation of the netlist, and the crossings check with
-  the narrowed `rt_data[7:4]` entry. The release logic that the mends add
-  costs about 33 ps of setup after the tree (-35.7 ps against run 22's
-  -2.1 ps). The `store` run's last phase (3615136) fails on the RTL before the
-  mend with a C-plane message that carries the time fields of the symbol 16
+  route without overflow, the scan shift through all 40 chains, the
+  crossings check with the narrowed `rt_data[7:4]` entry, the static drop,
+  SLVT share and utilization. The last five are figures of run 23's final
+  database without the ECO stage.
+- Open on the top (each in `signoff/pending` with its best figure):
+  - router violations, 135 after run 23's detailed route, 114 of them on the
+    supply's via stacks on M3 in the spine, and the two LVS shorts that
+    follow from them, one of which joins VDD to VSS;
+  - the ECO stage, whose run on run 23 was stopped by the kernel for want of
+    memory, so its repairs and its whole-design route are untried on the
+    top;
+  - setup at SS (-55.7 ps), where the worst path's clocks part at the tree's
+    root and the derates on the separate branches take about 60 ps; hold at
+    TT and FF (-15.4 ps at FF, 83 endpoints) and 128 pins over the slew limit,
+    both left to the ECO stage;
+  - skew across both levels (109.6 ps on `clk`) and port register skew; the
+    returns of banks 0 and 5 (-48.3 and -28.3 ps);
+  - drc, not run on runs 22 and 23; levels and goals on a final database of
+    the committed flow; the top's hand-off views; release 1.0.
+  (`runs/fhtx-route-21.rst`, `runs/fhtx-route-22.rst`,
+  `runs/fhtx-route-23.rst`.)
+- The `store` run's last phase (3615136) fails on the RTL before df9bf03
+  with a C-plane message that carries the time fields of the symbol 16
   later, and catches the past-mark mutant that had survived
   (`runs/bench-mutants.rst`).
 - Known limitations of the function, with their bounds, are in
