@@ -88,9 +88,10 @@ change with it.
      - ``make fhtx-scan``
 
 Sign-off's size, structure, equiv, rtl, crossings, placement, grid, power,
-macros, parasitics and corners checks pass on the same database. The
-antenna check does not apply, because the kit has no antenna rules.
-CLOCKS_SENTENCE
+macros, parasitics, corners, sdc, constrained and exceptions checks pass on
+the same database. Its clocks check misses only on the skew at the port
+registers (51.5 ps against 45.2). The antenna check does not apply, because
+the kit has no antenna rules.
 
 Outline
 -------
@@ -329,7 +330,7 @@ given as the insertion delay.
      - latest 882.0 ps among 41,693 registers (run 23, ``make measure``)
      - not measured on run 23
    * - ``clk`` pin to the port registers, mean
-     - not measured on run 23
+     - 778 ps (run 23, sign-off's clocks check)
      - not measured on run 23
    * - partition ``clk`` pin to its registers
      - mean 240.7 ps (partition sign-off run), latest 281.2 ps, skew 30.6 ps
@@ -343,13 +344,14 @@ given as the insertion delay.
      - 109.6 ps (run 23, ``make measure``)
      - not measured on run 23
    * - ``clk`` skew at the port registers, target 45.2 ps
-     - PORT_SKEW
+     - 51.5 ps, 186 of 1,523 port registers over, mean 778 ps (run 23,
+       sign-off's clocks check)
      - not recorded for run 23
 
 The port budgets count from the mean clock arrival at the registers of the
 block, not from the ``clk`` pin. A chip-level tree must therefore clock the
-registers on the far side of each port at that mean, which has not been
-measured on run 23's final database. The Liberty views are written from the
+registers on the far side of each port at that mean, 778 ps at SS on run
+23's final database (sign-off's clocks check). The Liberty views are written from the
 routed database with its extracted parasitics, so they carry the insertion
 delay of the block at each corner. The tree is balanced before the detailed
 route, on estimated wires. On run 23's extracted wires every register's

@@ -108,12 +108,12 @@ Sign-off
 --------
 
 ``signoff run`` on a copy of ``signoff/fhtx.toml`` whose files name the
-copy (three jobs, 1 h 40 min), with ``lock``, ``design``, ``bench``,
+copy (three jobs), with ``lock``, ``design``, ``bench``,
 ``coverage`` and ``mutants`` left to the run at 3615136 and ``drc`` and
 ``gatesim`` left out for time::
 
    PASS  size, structure, equiv, rtl, crossings, placement, grid, power,
-         macros, parasitics, corners
+         macros, parasitics, corners, sdc, constrained, exceptions
    N/A   antenna      the kit has no antenna rules
    OPEN  lvs          6 of 7: 2 shorts, VDD to VSS through _004088_ and
                       _007069_, and _039729_ to net57743, at the router's
@@ -129,6 +129,9 @@ copy (three jobs, 1 h 40 min), with ``lock``, ``design``, ``bench``,
                       u_release.g_queue[4].head_word[5]; hold -0.2 ps at SS,
                       -8.1 ps at TT and -15.4 ps at FF (83 endpoints), all
                       on scan inputs between section store entries
+   OPEN  clocks       15 of 16: port register skew 51.5 ps at SS against
+                      45.2 (186 of 1,523 port registers over, mean 778 ps,
+                      earliest u_grid_write.g_entry[1].data[238] at 726.5 ps)
 
 The crossings check passes with the static entry narrowed to
 ``rt_data[7:4]`` in df9bf03. The slew misses and the hold misses are what
