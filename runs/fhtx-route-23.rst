@@ -118,9 +118,9 @@ copy (three jobs), with ``lock``, ``design``, ``bench``,
    OPEN  lvs          6 of 7: 2 shorts, VDD to VSS through _004088_ and
                       _007069_, and _039729_ to net57743, at the router's
                       violations on M3
-   ir                 VDD 1.47% (10.3 mV), VSS 1.27% (8.9 mV) against 2%;
-                      the item failed only because the pending row fhtx:ir
-                      no longer has a miss under it
+   FAIL  ir           2 of 3: VDD 1.47% (10.3 mV) and VSS 1.27% (8.9 mV)
+                      pass against 2%; the failing item is the pending row
+                      fhtx:ir, under which nothing fails any more
    OPEN  electrical   7 of 13: 128 pins over the 320 ps slew limit at SS
                       (108 at TT, 118 at FF), worst _101232_/A1 489 ps
    OPEN  slack        32 of 39: setup -55.7 ps at SS (392 of 46,071
@@ -137,6 +137,11 @@ The crossings check passes with the static entry narrowed to
 ``rt_data[7:4]`` in df9bf03. The slew misses and the hold misses are what
 the ECO stage repairs on the routed extraction; they are figures of a
 database without it.
+
+The routing, levels and goals checks had not reported when the work had to
+land (the run had gone on for 2 h 30 min at three jobs, its routing check
+still working through tiles), so they have no figure here. The pending row
+fhtx:ir is removed.
 
 The worst setup path, read again in a scratch STA session on the same
 database and SPEF (not committed), runs 807 ps of data through the store's
