@@ -77,8 +77,9 @@ skew and LVS shorts are open; they are listed below and in
     both left to the ECO stage;
   - skew across both levels (109.6 ps on `clk`) and port register skew; the
     returns of banks 0 and 5 (-48.3 and -28.3 ps);
-  - drc, not run on runs 22 and 23; levels and goals on a final database of
-    the committed flow; the top's hand-off views; release 1.0.
+  - drc, not run on runs 22 and 23; routing, levels and goals, which had
+    not reported on run 23 by the landing; the top's hand-off views;
+    release 1.0.
   (`runs/fhtx-route-21.rst`, `runs/fhtx-route-22.rst`,
   `runs/fhtx-route-23.rst`.)
 - The `store` run's last phase (3615136) fails on the RTL before df9bf03
