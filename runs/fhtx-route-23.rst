@@ -138,10 +138,21 @@ The crossings check passes with the static entry narrowed to
 the ECO stage repairs on the routed extraction; they are figures of a
 database without it.
 
-The routing, levels and goals checks had not reported when the work had to
-land (the run had gone on for 2 h 30 min at three jobs, its routing check
-still working through tiles), so they have no figure here. The pending row
-fhtx:ir is removed.
+The last checks reported 3 h 0 min into the run::
+
+   OPEN  routing      4 of 11: the checker's markers, 94 shorts and 21
+                      spacing on M3 (VDD or VSS against signal nets), 5
+                      shorts and 8 others on M2 around (133.1, 202.1) um;
+                      the trace finds 85 shorts
+   OPEN  levels       0 of 1: no run of the partition's own under
+                      build/signoff has judged its GDS, since the partition's
+                      run of this session wrote to another folder
+   ERROR goals        1 of 4: the bench's figures are missing, because the
+                      bench was left out of this run
+
+Levels and goals thus fail for the way this run was split, not for the
+layout; a whole ``make signoff`` runs both levels into build/signoff with the
+bench. The pending row fhtx:ir is removed.
 
 The worst setup path, read again in a scratch STA session on the same
 database and SPEF (not committed), runs 807 ps of data through the store's

@@ -45,7 +45,7 @@ skew and LVS shorts are open; they are listed below and in
 | Top hold delay cells | a few percent of the cells | 4,282, 4.6% of 93,079 standard cells | run 23's final database without the ECO stage, df9bf03 |
 | Top global route overflow | none | 0 | run 23, df9bf03 |
 | Top detailed route | no violations | 135 after the detailed route, 114 of them against the supply's via stacks on M3; the ECO stage not run, **open** | run 23, df9bf03 |
-| Top sign-off | SIGNOFF PASS | **open**: size, structure, equiv, rtl, crossings, placement, grid, power, macros, parasitics, corners, sdc, constrained and exceptions pass; ir within its limit, failing only on its pending row, since removed; lvs (2 shorts), slack, electrical (128 slew pins) and clocks (port skew 51.5 ps against 45.2) open; routing, levels and goals had not reported at the landing; drc and gatesim not run | `signoff run`, run 23's final database without the ECO stage, df9bf03 |
+| Top sign-off | SIGNOFF PASS | **open**: size, structure, equiv, rtl, crossings, placement, grid, power, macros, parasitics, corners, sdc, constrained and exceptions pass; ir within its limit, failing only on its pending row, since removed; lvs (2 shorts), slack, electrical (128 slew pins) and clocks (port skew 51.5 ps against 45.2) open; routing open (128 checker markers, 85 shorts in the trace); levels open and goals in error only because the partition's run was written outside `build/signoff` and the bench was left out of this run; drc and gatesim not run | `signoff run`, run 23's final database without the ECO stage, df9bf03 |
 | Flat timing, per-bank table | met at SS and FF | setup -55.7 ps at SS, +93.0 ps at FF; hold -4.2 ps at SS, -15.4 ps at FF; returns of banks 0 and 5 -48.3 and -28.3 ps, **open** | `make measure`, run 23's final database without the ECO stage, df9bf03 |
 | Skew across both levels | at most 45 ps at SS | 109.6 ps on `clk`, 92.0 ps on `hclk`, **open** | `make measure`, run 23's final database without the ECO stage, df9bf03 |
 | Static drop | top 2%, partition 1% | top 1.47% (VDD) and 1.27% (VSS); partition 0.61% and 0.48% | sign-off `ir`, run 23's final database without the ECO stage, df9bf03; partition sign-off, 7021e36 |
@@ -77,9 +77,8 @@ skew and LVS shorts are open; they are listed below and in
     both left to the ECO stage;
   - skew across both levels (109.6 ps on `clk`) and port register skew; the
     returns of banks 0 and 5 (-48.3 and -28.3 ps);
-  - drc, not run on runs 22 and 23; routing, levels and goals, which had
-    not reported on run 23 by the landing; the top's hand-off views;
-    release 1.0.
+  - drc, not run on runs 22 and 23; levels and goals in one whole run of
+    both levels; the top's hand-off views; release 1.0.
   (`runs/fhtx-route-21.rst`, `runs/fhtx-route-22.rst`,
   `runs/fhtx-route-23.rst`.)
 - The `store` run's last phase (3615136) fails on the RTL before df9bf03
