@@ -194,7 +194,9 @@ Pins and port timing
 --------------------
 
 Inputs are sampled on the rising edge of their clock and outputs are driven
-from registers. The budgets below are the external delays that the
+from registers; ``gw_ready``, ``desc_ready`` and ``hreadyout`` are in addition
+gated by their domain's synchronized reset (see Resets in the interface
+specification). The budgets below are the external delays that the
 constraints assume, in ps, counted from the mean clock arrival at the
 registers of the block (see Clocks). All minimum delays are 0. Inputs are
 timed as driven by a ``BUFx4_ASAP7_75t_L`` and outputs as loaded by 5 fF. In
@@ -506,8 +508,8 @@ Known limitations
      - With the nominal ``SYM_CYCLES`` a release can come up to 576 cycles
        early.
      - the specification, Release
-   * - A precoder that writes a symbol earlier than the bounds of the grid
-       order rule while the order is not known.
+   * - A precoder that writes a symbol outside the bounds of the grid order
+       rule while the order is not known.
      - A bank-0 write inside a symbol can be taken for another symbol's
        start, and the order stays wrong until the next write out of order.
      - the interface specification, Grid write port

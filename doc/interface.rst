@@ -170,11 +170,12 @@ converted. Every bank-0 slot is the first slot of some symbol modulo 512, so
 this is exact only for a precoder that, for every symbol ``K``, writes PRB 0
 after the strobe of ``K`` - 2, the PRB at offset 272 before the strobe of
 ``K``, the PRB at offset 1,912 after the strobe of ``K`` - 1, and the whole
-symbol before the strobe of ``K`` + 2. A precoder that writes earlier can have
-a bank-0 write inside a symbol taken for a start (offset 1,912 of ``K`` is the
-first slot of ``K`` - 1), and the order learned is then wrong until the next
-write out of order. A precoder that writes in ring order through a core reset
-is served again from the next symbol whose start meets these bounds.
+symbol before the strobe of ``K`` + 2. A precoder outside these bounds can
+have a bank-0 write inside a symbol taken for a start (offset 1,912 of ``K`` is
+the first slot of ``K`` - 1, and offset 272 that of ``K`` + 2), and the order
+learned is then wrong until the next write out of order. A precoder that
+writes in ring order through a core reset is served again from the next symbol
+whose start meets these bounds.
 
 Writes leave the port in the order they were taken. A write whose bank has no
 credit waits at the head of the skid buffer, and the writes behind it wait too.
