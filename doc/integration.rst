@@ -513,6 +513,11 @@ Known limitations
      - A bank-0 write inside a symbol can be taken for another symbol's
        start, and the order stays wrong until the next write out of order.
      - the interface specification, Grid write port
+   * - A section whose symbol ended 255 or more symbols before a strobe that
+       restarts the time conversion.
+     - It is dropped at that strobe even if a jump back brings it 0 to 7
+       symbols ahead of the new count.
+     - the specification, Symbol time
    * - A second core reset that starts shortly after the core is ready
        again from a first one. The core can take the fabric side's view from
        before the second reset for its answer.

@@ -258,7 +258,8 @@ plus one, the wrap from 2^32 - 1 to 0 included, starts the time conversion
 again, during which ``desc_ready`` is low, nothing is released, and releases
 already offered are withdrawn. At that strobe every section in the store whose
 symbol is not 0 to 7 symbols ahead of the new count is dropped and counted in
-``DROP_WINDOW``, and the others keep their own symbol.
+``DROP_WINDOW``, as is a section whose symbol ended 255 or more symbols before
+that strobe. The others keep their own symbol.
 
 Link ports
 ----------

@@ -177,17 +177,20 @@ symbol ends, a section lies 0 to 7 symbols ahead of the count, and its time
 fields follow from the current ones by that distance. At the strobe that ends
 its symbol, that symbol's fields are stored with the section and used for
 every later message, so a message carries the fields of its own symbol however
-long the section waits.
+long the section waits. From then on the section counts the strobes since its
+symbol ended, up to 255, in place of its symbol.
 
 At a strobe that restarts the time conversion, every section in the store
 whose symbol is not 0 to 7 symbols ahead of the new count is dropped and
-counted in ``DROP_WINDOW``. A dropped section sends no further message. The
-others keep their symbol and take their fields from the new count. Releases
-that are offered but not yet taken are withdrawn, and offered again with
-renewed time fields once the conversion ends. Dropped sections are counted as
-they reach the head of their queue, a few cycles each after time is valid
-again. A section whose symbol has already ended is kept only by a jump back,
-and is judged by the low 8 bits of its symbol.
+counted in ``DROP_WINDOW``, and so is a section whose symbol ended 255 or more
+symbols before that strobe. A dropped section sends no further message. The
+others keep their symbol and take their fields from the new count. A section
+whose symbol ended ``n`` symbols before the strobe lies ``B - n`` symbols ahead
+of the new count, where ``B`` is the old count less the new one. Releases that
+are offered but not yet taken are withdrawn, and offered again with their own
+section's renewed time fields once the conversion ends. Dropped sections are
+counted as they reach the head of their queue, a few cycles each after time is
+valid again.
 
 Release
 -------

@@ -52,8 +52,9 @@ module desc_release
   } fields_t;
 
   // A section's symbol tag travels with every pointer to it. Past marks a symbol that has
-  // ended, whose fields were then captured, since its distance from the count is no longer
-  // known. Dropped marks a section that a restart left outside the window.
+  // ended, whose fields were then captured. From then on the symbol field counts the strobes
+  // since the end, up to 255, because the low 8 bits of a symbol that has ended cannot place
+  // it after a jump. Dropped marks a section that a restart left outside the window.
   typedef struct packed {
     logic [7:0] symbol;
     logic       past;
@@ -116,7 +117,8 @@ module desc_release
   logic [3:0][3:0] up_reach;
   logic            restart;
   logic            jump_near;
-  logic            jump_back;
+  logic            behind_near;
+  logic [8:0]      behind;
 
   symbol_clock u_clock (
     .clk             (clk),
@@ -131,7 +133,8 @@ module desc_release
     .time_valid      (time_valid),
     .restarted       (restart),
     .jump_near       (jump_near),
-    .jump_back       (jump_back),
+    .behind_near     (behind_near),
+    .behind          (behind),
     .symbol_id       (symbol_id),
     .slot_index      (slot_index),
     .frame_id        (frame_id),
@@ -164,10 +167,15 @@ module desc_release
   endfunction
 
   // A restart keeps a section whose symbol is 0 to 7 ahead of the new count. A symbol that has
-  // not ended is 0 to 7 ahead of the old count, so a jump of more than 7 drops it. One that has
-  // ended can only be kept by a jump back, and is then judged by its low 8 bits.
-  function automatic logic kept(logic [7:0] symbol, logic past, logic [7:0] count, logic near, logic back);
-    return (8'(symbol - count) < 8'd8) && (past ? back : near);
+  // not ended is 0 to 7 ahead of the old count, so a jump of more than 7 drops it. One that
+  // ended n strobes ago lies behind - n ahead, and one whose count has saturated is dropped.
+  function automatic logic kept(logic [7:0] symbol, logic past, logic [7:0] count);
+    logic [9:0] ahead;
+    ahead = {1'b0, behind} - {2'd0, symbol};
+    if (past) begin
+      return behind_near && (symbol != 8'hff) && (ahead < 10'd8);
+    end
+    return jump_near && (8'(symbol - count) < 8'd8);
   endfunction
 
   function automatic mark_t mark_step(mark_t mark, logic step, logic restarted, logic [7:0] count);
@@ -175,9 +183,17 @@ module desc_release
     result = mark;
     if (restarted) begin
       result.past = 1'b0;
-      result.dropped = mark.dropped || !kept(mark.symbol, mark.past, count, jump_near, jump_back);
+      result.dropped = mark.dropped || !kept(mark.symbol, mark.past, count);
+      if (mark.past) begin
+        result.symbol = count + behind[7:0] - mark.symbol;
+      end
+    end else if (step && mark.past) begin
+      if (mark.symbol != 8'hff) begin
+        result.symbol = mark.symbol + 8'd1;
+      end
     end else if (ends(mark.symbol[2:0], mark.past, step, count[2:0])) begin
       result.past = 1'b1;
+      result.symbol = '0;
     end
     return result;
   endfunction
@@ -376,31 +392,32 @@ module desc_release
   assign write_link.tag = {hold_symbol, 1'b0, 1'b0, 17'd0};
 
   section_store #(
-    .WIDTH (ENTRY_BITS)
+    .WIDTH           (ENTRY_BITS)
   ) u_store (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .write_enable   (store),
-    .write_lane     (hold_lane),
-    .write_data     (write_entry),
-    .free_valid     (free_valid),
-    .free_index     (free_index),
-    .link_enable    (store && (linked[hold_queue] != '0)),
-    .link_index     (tail[hold_queue]),
-    .link_data      (write_link),
-    .tag_strobe     (strobe),
-    .tag_restart    (restart),
-    .tag_near       (jump_near),
-    .tag_back       (jump_back),
-    .tag_count      (release_count[7:0]),
-    .tag_fields     (fields_now),
-    .release_enable ({stream_taken[3], stream_taken[1]}),
-    .release_index  ({stream_index[3], stream_index[1]}),
-    .flush          (declare),
-    .read_next      (read_index_next),
-    .read_data      (read_entry),
-    .read_link      (read_link)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .write_enable    (store),
+    .write_lane      (hold_lane),
+    .write_data      (write_entry),
+    .free_valid      (free_valid),
+    .free_index      (free_index),
+    .link_enable     (store && (linked[hold_queue] != '0)),
+    .link_index      (tail[hold_queue]),
+    .link_data       (write_link),
+    .tag_strobe      (strobe),
+    .tag_restart     (restart),
+    .tag_near        (jump_near),
+    .tag_behind_near (behind_near),
+    .tag_behind      (behind),
+    .tag_count       (release_count[7:0]),
+    .tag_fields      (fields_now),
+    .release_enable  ({stream_taken[3], stream_taken[1]}),
+    .release_index   ({stream_index[3], stream_index[1]}),
+    .flush           (declare),
+    .read_next       (read_index_next),
+    .read_data       (read_entry),
+    .read_link       (read_link)
   );
 
   // descriptor port; desc_ready comes from registered state alone, so it falls for a cycle
@@ -702,9 +719,10 @@ module desc_release
           stream_stale[stream] <= 1'b0;
           stream_age[stream] <= '0;
         end else if (restart) begin
-          // the release was made under the old count, so it is withdrawn and read again
+          // the release was made under the old count, so it is withdrawn and read again. A
+          // stream that has not read its entry yet reads it whole, so it is not stale
           stream_valid[stream] <= 1'b0;
-          stream_stale[stream] <= stream_busy[stream];
+          stream_stale[stream] <= stream_busy[stream] && stream_read[stream];
         end else if (stream_busy[stream]) begin
           if (reading[stream]) begin
             stream_read[stream] <= 1'b1;

@@ -15,7 +15,8 @@ module section_store #(
   input  logic             tag_strobe,
   input  logic             tag_restart,
   input  logic             tag_near,
-  input  logic             tag_back,
+  input  logic             tag_behind_near,
+  input  logic [8:0]       tag_behind,
   input  logic [7:0]       tag_count,
   input  logic [16:0]      tag_fields,
   input  logic [1:0]       release_enable,
@@ -28,7 +29,8 @@ module section_store #(
 
   localparam int ENTRIES = 64;
 
-  // a link names the next entry of its queue and carries that section's symbol tag
+  // a link names the next entry of its queue and carries that section's symbol tag; once the
+  // symbol has ended, the symbol field counts the strobes since, up to 255
   typedef struct packed {
     logic [5:0]  next;
     logic [7:0]  symbol;
@@ -66,6 +68,11 @@ module section_store #(
   logic [16:0] fields_bus;
 
   assign fields_bus = tag_strobe ? tag_fields : link_in.fields;
+
+  // low bits of the count before a restart, from which a kept section's symbol is counted back
+  logic [7:0] count_before;
+
+  assign count_before = tag_count + tag_behind[7:0];
 
   // entries and links, each written through its own clock gate
   for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
@@ -111,7 +118,34 @@ module section_store #(
 
     always_ff @(posedge link_clk[index]) begin
       next_word <= link_in.next;
-      symbol_word <= link_in.symbol;
+    end
+
+    // symbol, or strobes since it ended
+    logic symbol_clk;
+    logic [7:0] symbol_next;
+
+    clock_gate u_symbol_gate (
+      .clk         (clk),
+      .enable      (linked[index] || capture || ((tag_strobe || tag_restart) && past_word)),
+      .test_enable (scan_en),
+      .gated_clk   (symbol_clk)
+    );
+
+    always_comb begin
+      symbol_next = link_in.symbol;
+      if (!linked[index]) begin
+        if (tag_restart) begin
+          symbol_next = count_before - symbol_word;
+        end else if (past_word) begin
+          symbol_next = (symbol_word == 8'hff) ? symbol_word : symbol_word + 8'd1;
+        end else begin
+          symbol_next = '0;
+        end
+      end
+    end
+
+    always_ff @(posedge symbol_clk) begin
+      symbol_word <= symbol_next;
     end
 
     always_ff @(posedge fields_clk) begin
@@ -119,9 +153,12 @@ module section_store #(
     end
 
     // a restart keeps a section only if its symbol is 0 to 7 ahead of the new count
-    logic kept;
+    logic       kept;
+    logic [9:0] ahead;
 
-    assign kept = (8'(symbol_word - tag_count) < 8'd8) && (past_word ? tag_back : tag_near);
+    assign ahead = {1'b0, tag_behind} - {2'd0, symbol_word};
+    assign kept = past_word ? (tag_behind_near && (symbol_word != 8'hff) && (ahead < 10'd8))
+                            : (tag_near && (8'(symbol_word - tag_count) < 8'd8));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

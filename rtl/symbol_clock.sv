@@ -11,7 +11,8 @@ module symbol_clock (
   output logic             time_valid,
   output logic             restarted,
   output logic             jump_near,
-  output logic             jump_back,
+  output logic             behind_near,
+  output logic [8:0]       behind,
   output logic [3:0]       symbol_id,
   output logic [4:0]       slot_index,
   output logic [7:0]       frame_id,
@@ -77,12 +78,15 @@ module symbol_clock (
 
   // size of a jump, for the sections that a restart keeps
   logic [31:0] jump;
+  logic [31:0] jump_back;
 
   assign jump = sym_time - symbol_count;
+  assign jump_back = symbol_count - sym_time;
 
   always_ff @(posedge count_clk) begin
     jump_near <= (jump[31:3] == '0) || ((jump[31:3] == '1) && (jump[2:0] != '0));
-    jump_back <= jump[31];
+    behind_near <= (jump_back[31:9] == '0);
+    behind <= jump_back[8:0];
   end
 
   // field conversion by long division, first by 280 then the remainder by 14
