@@ -14,8 +14,10 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offs
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
-# V6 at the default pitch breaks cut spacing
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+# V6 at the default pitch breaks cut spacing. Three cuts a stack, since the seven that span a
+# landing took the M3 tracks under it and left the router's shorts against the supply in the
+# spine (runs 22 and 23)
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078 -max_columns 3
 add_pdn_connect -grid top -layers {M7 M8}
 # the default V8 array breaks cut spacing on the wide straps
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
