@@ -63,6 +63,13 @@ for unit in range(RADIO_UNITS):
                      cp_adv(unit): 0xFFFFF, up_adv(unit): 0xFFFFF})
 CORE_REGISTERS = set(DEFAULTS) | {STATUS_ADDRESS} | set(COUNTERS.values())
 
+# a section that ended this many symbols before a restart can no longer be placed by the store
+ENDED_LIMIT = 255
+
+
+def live(entries):
+    return sum(1 for section in entries if section.dropped is None)
+
 
 def hclk_to_clk(cycles):
     return int(cycles * HCLK_NS / CLK_NS + 0.999)
@@ -167,8 +174,10 @@ class Section:
     starved: bool = False
     dropped: str = None
     zero_prbs: set = field(default_factory=set)
+    withdrawn: bool = False
     arrivals: list = field(default_factory=list)
     c_avail: int = None
+    c_taken: int = None
 
     @property
     def link(self):
@@ -404,7 +413,8 @@ class Simulation:
                     self.valid_from = cycle + self.variant.conversion
                     self.symbol = strobe
                     if jump:
-                        self.drop_window(cycle)
+                        self.drop_window(cycle, last_count)
+                        self.withdraw()
                 else:
                     self.symbol += 1
                 last_count = strobe
@@ -467,8 +477,8 @@ class Simulation:
                 self.port_drop(section, "FLUSH", cycle)
             else:
                 queue = self.store[section.queue]
-                total = sum(len(entries) for entries in self.store.values())
-                if len(queue) < QUEUE_ENTRIES and total < STORE_ENTRIES:
+                total = sum(live(entries) for entries in self.store.values())
+                if live(queue) < QUEUE_ENTRIES and total < STORE_ENTRIES:
                     section.symbol = (self.symbol + symbols_ahead(descriptor.symbol, self.symbol)) & MASK32
                     section.entry = cycle + self.variant.entry_delay
                     queue.append(section)
@@ -524,7 +534,7 @@ class Simulation:
                     section.c_avail = cycle + self.variant.cplane_delay
                     self.c_queue[link].append(section)
                 for section in list(queue):
-                    if section.u_release is not None:
+                    if section.u_release is not None or section.dropped is not None:
                         continue
                     if section.c_release is None or self.lead(section) > advance_u:
                         break
@@ -532,18 +542,53 @@ class Simulation:
                     section.u_release_bound = self.lead(section) < advance_u
                     self.walk[link].append(section)
 
-    def drop_window(self, cycle):
+    def drop_window(self, cycle, previous):
+        # a section dropped as late still waits here for its C-plane release to be taken
         for queue in self.store.values():
             for section in list(queue):
-                if 0 <= self.ahead(section) < WINDOW_SYMBOLS or section.offered is not None:
+                if section.offered is not None:
                     continue
-                section.dropped = "DROP_WINDOW"
-                section.u_outcome = "window"
+                ended = (previous - section.symbol) & MASK32
+                if 0 <= self.ahead(section) < WINDOW_SYMBOLS and not ENDED_LIMIT <= ended < 1 << 31:
+                    continue
+                if section.dropped is None:
+                    section.dropped = "DROP_WINDOW"
+                    section.u_outcome = "window"
                 if section.c_release is None:
                     section.c_outcome = "window"
+                elif section.c_taken is None:
+                    section.c_outcome = "window"
+                    self.c_queue[section.link].remove(section)
                 queue.remove(section)
                 self.count("DROP_WINDOW")
                 self.activity = max(self.activity, cycle)
+
+    def withdraw(self):
+        # The release shown to the framer and the one shown to the walker are offered again after the conversion. The
+        # other releases are decided again from the new count, and a U-plane release never stays ahead of its C-plane
+        # release.
+        for link in range(LINKS):
+            queue = self.c_queue[link]
+            for section in list(queue)[1:]:
+                if section.take is not None:
+                    continue
+                queue.remove(section)
+                section.c_release = section.c_avail = None
+                section.c_release_bound = False
+                section.withdrawn = True
+                if section.u_release is not None:
+                    section.u_release = None
+                    section.u_release_bound = False
+                    if section in self.walk[link]:
+                        self.walk[link].remove(section)
+            if queue:
+                queue[0].c_avail = max(queue[0].c_avail, self.valid_from + self.variant.cplane_delay)
+            waiting = [section for section in self.walk[link] if section.dropped is None]
+            for section in waiting[1:]:
+                self.walk[link].remove(section)
+                section.u_release = None
+                section.u_release_bound = False
+                section.withdrawn = True
 
     def drop_late(self, cycle):
         # a section counts only once its store entry is written, so one taken after its own symbol started still
@@ -551,14 +596,16 @@ class Simulation:
         # the walker's own section counts until its header is offered
         for queue in self.store.values():
             for section in list(queue):
-                if section.offered is not None:
+                if section.offered is not None or section.dropped is not None:
                     continue
                 if section.entry < cycle and self.ahead(section) <= 0 and self.lead(section) < 0:
                     section.dropped = "DROP_LATE"
                     section.u_outcome = "late"
                     if section.c_release is None:
                         section.c_outcome = "late"
-                    queue.remove(section)
+                    # the entry stays until the framer takes the C-plane release, though it no longer counts as full
+                    if section.c_release is None or section.c_taken is not None:
+                        queue.remove(section)
                     self.count("DROP_LATE")
                     self.activity = max(self.activity, cycle)
 
@@ -568,7 +615,7 @@ class Simulation:
         for ru in range(RADIO_UNITS):
             queue = self.store[(ru, link)]
             for section in list(queue):
-                if section.take is not None:
+                if section.take is not None or section.dropped is not None:
                     continue
                 section.dropped = "FLUSH"
                 section.u_outcome = "flush"
@@ -596,7 +643,7 @@ class Simulation:
             walk = self.walk[link]
             while walk and walk[0].dropped is not None:
                 walk.popleft()
-            if walk:
+            if walk and self.time_valid:
                 section = walk.popleft()
                 section.take = cycle
                 self.holder[link] = section
@@ -684,8 +731,11 @@ class Simulation:
         message = self.message[link]
         if message is None:
             queue = self.c_queue[link]
-            if queue and queue[0].c_avail <= cycle:
+            if queue and queue[0].c_avail <= cycle and self.time_valid:
                 section = queue.popleft()
+                section.c_taken = cycle
+                if section.dropped == "DROP_LATE":
+                    self.store[section.queue].remove(section)
                 message = Message("C", section, CPLANE_BYTES)
                 section.c_sequence = self.sequence(section, "C")
                 section.c_config = self.snapshot(section.descriptor.ru)
@@ -821,7 +871,8 @@ class Prediction:
         if release_fast is None or release_slow is None:
             release = release_fast if release_slow is None else release_slow
         elif release_fast != release_slow:
-            self.check(bound, f"{label} release {release_fast} or {release_slow}")
+            # a release withdrawn at a restart is decided again after each variant's own conversion
+            self.check(bound or fast.withdrawn or slow.withdrawn, f"{label} release {release_fast} or {release_slow}")
             release = min(release_fast, release_slow)
         else:
             release = release_fast

@@ -6,7 +6,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import grid
 from bfp import compress, exponent
 from descriptor import Descriptor, fields_valid, symbols_ahead, in_window
-from engine import FAST, SLOW, Prediction, Scenario, Simulation, cp_adv, up_adv
+from engine import FAST, SLOW, Prediction, Scenario, Section, Simulation, cp_adv, up_adv
 from framing import uplane_packet, cplane_message, time_header
 from timing import time_fields, lead, release_cycle
 
@@ -302,6 +302,72 @@ def test_lane_depth_of_each_variant():
         assert held.offered < scenario.strobe_cycle(0x303 + depth) < held.first_read
         assert framed.u_start > 21000 and held.header_taken > simulation.sections[1].u_start
         assert simulation.counters["DROP_LATE"] == 5 - depth and simulation.counters["ZERO_SECTIONS"] == 1
+
+
+def restart_behind_slow_link(back, offset):
+    # one 200-PRB section of 1003, then one-PRB sections of 1004 to 1009 behind link 0 at one beat in 2,340 cycles,
+    # and the strobe after that of 1008 comes offset cycles after a transfer with the count 1008 - back
+    scenario = configured(Scenario("restart"), {0: (1800, 1500), 1: (1800, 1500)}, 2400)
+    start = 1500 + 5 * 2400
+    jump = start + 6 * 2340 + offset
+    scenario.strobe_train(1500, 998, 2400, jump - 1)
+    scenario.strobe_train(jump, 1008 - back, 2400, jump + 20000)
+    scenario.writes = [(start + 2400 * (symbol - 1003) - 3900, symbol, 0, 1200) for symbol in range(1003, 1010)]
+    scenario.descriptors = [(start - 2000, Descriptor(0, 1003 & 0xFF, 0, 0x0A00, 0, 200, 0, 2))]
+    scenario.descriptors += [(start + 2400 * step - 2000, Descriptor(1, (1003 + step) & 0xFF, 2, 0x0A12, 100, 1, 0, 0))
+                             for step in range(1, 7)]
+    scenario.tready = [(start + 1, 0, 0), (jump, 0, 1)]
+    scenario.tready += [(start + 2340 * pulse + shift, 0, 1 - shift) for pulse in range(1, 7) for shift in (0, 1)]
+    scenario.tready.sort()
+    return scenario, jump
+
+
+def test_restart_offers_the_selected_release_again():
+    scenario, jump = restart_behind_slow_link(3, 4)
+    for variant in (FAST, SLOW):
+        simulation = Simulation(scenario, variant, jump + 12000)
+        simulation.run()
+        sections = {section.symbol: section for section in simulation.sections}
+        # 1007 is taken just after the transfer, 1008 is the release shown to the framer, 1009 is only due
+        assert sections[1007].c_taken < jump < sections[1008].c_taken
+        assert sections[1008].c_release == 1500 + 10 * 2400 + 1 - 1800
+        assert sections[1008].c_start >= jump + 1 + variant.conversion
+        assert sections[1009].c_release == jump + 4 * 2400 + 1 - 1800
+        assert sections[1009].u_release == jump + 4 * 2400 + 1 - 1500
+        assert [sections[symbol].c_outcome for symbol in range(1004, 1010)] == ["sent"] * 6
+        assert [sections[symbol].u_outcome for symbol in (1007, 1008, 1009)] == ["late", "late", "sent"]
+        assert simulation.counters["DROP_WINDOW"] == 0
+    prediction = Prediction(scenario, jump + 12000)
+    cplane = [message for message in prediction.messages[0] if message.plane == "C"]
+    assert [message.section.section_id for message in cplane[1:]] == list(range(6))
+    for message in cplane:
+        assert message.data[22:26] == time_header(message.section.symbol)
+
+
+def test_restart_drops_ended_sections_by_their_full_symbol():
+    # the low 8 bits of 1008 lie 5 symbols ahead of 747
+    scenario, jump = restart_behind_slow_link(261, 40)
+    simulation = Simulation(scenario, FAST, jump + 12000)
+    simulation.run()
+    sections = {section.symbol: section for section in simulation.sections}
+    assert [sections[symbol].c_outcome for symbol in range(1004, 1010)] == ["sent"] * 4 + ["window"] * 2
+    assert sections[1008].u_outcome == "late" and sections[1009].u_outcome == "window"
+    assert simulation.counters["DROP_WINDOW"] == 2
+
+
+def test_restart_drops_sections_that_ended_long_before():
+    simulation = Simulation(Scenario("ended"), FAST, 10)
+    simulation.epoch = simulation.activity = 0
+    simulation.reset_core_state()
+    simulation.symbol = 2000
+    # both lie 2 or 3 symbols ahead of the new count, and the previous count is 2,257
+    for number in range(2):
+        section = Section(number, 0, Descriptor(0, 0x02 + number, 0, 7, number, 1, 0, 2))
+        section.symbol, section.entry = 2002 + number, 0
+        simulation.store[(0, 0)].append(section)
+    simulation.drop_window(1, 2257)
+    assert [section.symbol for section in simulation.store[(0, 0)]] == [2003]
+    assert simulation.counters["DROP_WINDOW"] == 1
 
 
 if __name__ == "__main__":
