@@ -24,6 +24,7 @@ module fhtx_link_monitor #(
   localparam int FLAG_SYMBOL = 8;
   localparam int FLAG_CPLANE_BOUND = 16;
   localparam int CPLANE_WAIT = 256;
+  localparam int RESYNC_WINDOW = 8;
 
   typedef struct {
     int plane;
@@ -183,6 +184,30 @@ module fhtx_link_monitor #(
     return -1;
   endfunction
 
+  // A packet that fits a later message shows that the messages before it were lost. Each of them is an error, and the
+  // packets after it are matched from there, so one fault does not hide the next.
+  function automatic int find_later(input int plane);
+    int index;
+
+    for (int j = plane_next[plane] + 1; j < plane_list[plane].size() && j <= plane_next[plane] + RESYNC_WINDOW; j++) begin
+      index = plane_list[plane][j];
+      if (fits(index, 0)) return j;
+    end
+    return -1;
+  endfunction
+
+  // eAxC and sectionId of the packet against those of a message
+  function automatic bit same_section(input int index);
+    int base;
+    int at;
+
+    base = messages[index].offset;
+    at = messages[index].plane == PLANE_C ? 30 : 26;
+    if (packet_length < at + 2) return 0;
+    return packet[18] == expected[base + 18] && packet[19] == expected[base + 19] && packet[at] == expected[base + at]
+           && packet[at + 1][7:4] == expected[base + at + 1][7:4];
+  endfunction
+
   function automatic int first_difference(input int index);
     int i;
 
@@ -264,7 +289,23 @@ module fhtx_link_monitor #(
                    at < messages[index].length ? expected[messages[index].offset + at] : 8'h00));
     $display("  received %s", received_text());
     $display("  expected %s", expected_text(index));
-    plane_next[plane]++;
+
+    // a packet of another section is taken as an extra one, and the expected message is still awaited
+    if (same_section(index)) plane_next[plane]++;
+    else $display("  taken as an extra packet");
+  endtask
+
+  task automatic skip_lost(input int plane, input int position);
+    int index;
+
+    for (int j = plane_next[plane]; j < position; j++) begin
+      index = plane_list[plane][j];
+      if (!(messages[index].flags & FLAG_OPTIONAL)) begin
+        fail($sformatf("%s-plane message %0d (symbol %h, release %0d) never received, message %0d came instead",
+                       plane_name(plane), j, messages[index].symbol, messages[index].release_cycle, position));
+        $display("  missing  %s", expected_text(index));
+      end
+    end
   endtask
 
   task automatic accept(input int plane, input int position);
@@ -329,6 +370,10 @@ module fhtx_link_monitor #(
     end else begin
       plane = packet[15] == 8'h02 ? PLANE_C : PLANE_U;
       position = find(plane, 0);
+      if (position < 0) begin
+        position = find_later(plane);
+        if (position >= 0) skip_lost(plane, position);
+      end
       if (position >= 0) accept(plane, position);
       else report_mismatch(plane);
     end
