@@ -390,9 +390,50 @@ def stall():
     run.mark(recover, "slow_link_end")
     run.ahb_read(run.strobe(slow + 10) + 300, STATUS_ADDRESS, 0x4, 0x7)
     run.ahb_read(run.strobe(slow + 23), STATUS_ADDRESS, 0x4, 0x7)
-    run.finish(run.strobe(slow + 24) + 200, expect=("DROP_INVALID", "DROP_WINDOW", "DROP_STALE"),
-               extra={"FLUSH": 9, "ZERO_SECTIONS": 3})
+    for name, value in (("FLUSH", 9), ("ZERO_SECTIONS", 3), ("DROP_WINDOW", 0)):
+        run.counter_read(run.strobe(slow + 24) + 200, name, value)
+
+    # The count then restarts while the C-plane messages of radio unit 1, 2 or 3 wait behind both links. Each restart
+    # strobe comes a few cycles after a transfer on each link, and the offsets differ, so that some restart meets a
+    # C-plane release that the framer has just taken while the next is already selected. A jump back by three keeps
+    # every waiting section, and each C-plane message must then leave once with its own time fields.
+    # sequence IDs count per radio unit and layer, so the U-plane packets that may or may not be sent have a layer of
+    # their own
+    base = slow + 26
+    plans = ((1, ((0, 4), (1, 3)), (1, 4)), (2, ((2, 4), (1, 3)), (2, 5)), (3, ((2, 4), (1, 3)), (3, 6)))
+    for ru, layers, offsets in plans:
+        jump, count = restart_behind_slow_links(run, base, ru, layers, 3, offsets)
+        run.mark(jump, f"restart_{ru}")
+        base = count + 5
+    run.finish(run.strobe(count + 4), expect=("DROP_INVALID", "DROP_WINDOW", "DROP_STALE"), extra={"FLUSH": 9})
     return run
+
+
+def restart_behind_slow_links(run, base, ru, layers, back, offsets):
+    # From the strobe of base on, each link takes one beat in every 2,340 cycles, and one section of radio unit ru
+    # waits for each of the next six symbols on each link, after a 200-PRB section of radio unit 0 for base. The
+    # strobe after that of base + 5 comes offsets[link] cycles after a transfer on each link, with the count
+    # base + 5 - back. The sections of base + 3 to base + 5 take the second of their link's layers. Each symbol is
+    # written up to offset 1,200, which holds every section's PRBs.
+    start = run.strobe(base)
+    for written in range(base, base + 7):
+        run.write(start + 2400 * (written - base) - 3900, written, 0, 1200)
+    for link in range(2):
+        run.descriptor(start - 2000, 0, base, link, 0, 200, 12)
+        for step in range(1, 7):
+            layer = layers[link][1 if 3 <= step <= 5 else 0]
+            run.descriptor(start + 2400 * step - 2000, ru, base + step, layer, 100, 1, 8,
+                           eaxc=0x0A02 | ru << 4 | link)
+    jump = start + 6 * 2340 + offsets[0]
+    for link in range(2):
+        run.tready(start + 1, link, 0)
+        for pulse in range(1, 7):
+            run.tready(jump - offsets[link] - 2340 * (6 - pulse), link, 1)
+            run.tready(jump - offsets[link] - 2340 * (6 - pulse) + 1, link, 0)
+        run.tready(jump, link, 1)
+    count = base + 5 - back
+    run.jump(jump, count)
+    return jump, count
 
 
 def limits():
