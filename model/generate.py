@@ -862,8 +862,22 @@ def store():
         run.tready(stop, link, 1)
     run.mark(run.strobe(late + 1), "head_past")
     run.mark(run.strobe(late + 9) + 300, "long_wait_end")
-    run.finish(run.strobe(late + 10) + 300,
-               expect=("DROP_INVALID", "DROP_WINDOW", "DROP_STALE", "ZERO_SECTIONS", "FLUSH"), extra={"DROP_LATE": 84})
+    settled = run.strobe(late + 10) + 300
+    for name, value in (("DROP_LATE", 84), ("ZERO_SECTIONS", 0), ("DROP_WINDOW", 0)):
+        run.counter_read(settled, name, value)
+
+    # Last, the C-plane messages of radio unit 1 wait behind both links, each taking one beat in every 2,340 cycles,
+    # while the symbols of 2,400 cycles end, and the count then jumps back by 261. The low 8 bits of the ended symbols
+    # lie 3 to 5 symbols ahead of the new count, but no waiting section is within 0 to 7 symbols of it, so their
+    # C-plane messages are dropped and counted in DROP_WINDOW.
+    run.sym_cycles = 2400
+    units = {ru: (mac(0x0252_5500 + ru, 0x0C80 + 0x10 * ru), 1800, 1500) for ru in range(4)}
+    run.configure(settled + 100, run.source, units)
+    respaced = late + 12
+    run.jump(run.strobe(respaced), respaced, 2400)
+    jump, count = restart_behind_slow_links(run, respaced + 3, 1, ((0, 2), (1, 3)), 261, (40, 20))
+    run.mark(jump, "restart_far")
+    run.finish(run.strobe(count + 3), expect=("DROP_INVALID", "DROP_STALE", "FLUSH"), extra={"DROP_WINDOW": 4})
     return run
 
 
