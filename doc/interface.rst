@@ -259,7 +259,9 @@ again, during which ``desc_ready`` is low, nothing is released, and releases
 already offered are withdrawn. At that strobe every section in the store whose
 symbol is not 0 to 7 symbols ahead of the new count is dropped and counted in
 ``DROP_WINDOW``, as is a section whose symbol ended 255 or more symbols before
-that strobe. The others keep their own symbol.
+that strobe. A section already counted in ``DROP_LATE`` is dropped without
+being counted again. The others keep their own symbol, and a section whose
+symbol had started before the strobe sends no U-plane.
 
 Link ports
 ----------

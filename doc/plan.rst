@@ -183,7 +183,8 @@ symbol ended, up to 255, in place of its symbol.
 At a strobe that restarts the time conversion, every section in the store
 whose symbol is not 0 to 7 symbols ahead of the new count is dropped and
 counted in ``DROP_WINDOW``, and so is a section whose symbol ended 255 or more
-symbols before that strobe. A dropped section sends no further message. The
+symbols before that strobe. A dropped section sends no further message. A
+section already counted in ``DROP_LATE`` is not counted again. The
 others keep their symbol and take their fields from the new count. A section
 whose symbol ended ``n`` symbols before the strobe lies ``B - n`` symbols ahead
 of the new count, where ``B`` is the old count less the new one. Releases that
@@ -218,6 +219,7 @@ framer when its own symbol starts (``L < 0`` after the strobe of ``K_s``) is
 dropped and counted in ``DROP_LATE``. The release unit drops it in place of
 its U-plane release, or the walker drops it if it already holds the section.
 Its C-plane message is still sent, with the fields of its own symbol. A
+restart that later brings its symbol ahead again does not revive its U-plane. A
 section whose header has been offered is always sent, even when its first read
 comes after its symbol has started. A PRB that is overwritten by the time of
 its read is sent as a zero PRB. A PRB that is not written when its symbol has

@@ -551,16 +551,17 @@ class Simulation:
                 ended = (previous - section.symbol) & MASK32
                 if 0 <= self.ahead(section) < WINDOW_SYMBOLS and not ENDED_LIMIT <= ended < 1 << 31:
                     continue
+                # a section is counted once, by the first check that it fails
                 if section.dropped is None:
                     section.dropped = "DROP_WINDOW"
                     section.u_outcome = "window"
+                    self.count("DROP_WINDOW")
                 if section.c_release is None:
                     section.c_outcome = "window"
                 elif section.c_taken is None:
                     section.c_outcome = "window"
                     self.c_queue[section.link].remove(section)
                 queue.remove(section)
-                self.count("DROP_WINDOW")
                 self.activity = max(self.activity, cycle)
 
     def withdraw(self):

@@ -869,7 +869,8 @@ def store():
     # Last, the C-plane messages of radio unit 1 wait behind both links, each taking one beat in every 2,340 cycles,
     # while the symbols of 2,400 cycles end, and the count then jumps back by 261. The low 8 bits of the ended symbols
     # lie 3 to 5 symbols ahead of the new count, but no waiting section is within 0 to 7 symbols of it, so their
-    # C-plane messages are dropped and counted in DROP_WINDOW.
+    # C-plane messages are dropped. DROP_WINDOW counts only the two sections whose symbols had not started, since the
+    # others were counted as late.
     run.sym_cycles = 2400
     units = {ru: (mac(0x0252_5500 + ru, 0x0C80 + 0x10 * ru), 1800, 1500) for ru in range(4)}
     run.configure(settled + 100, run.source, units)
@@ -877,7 +878,7 @@ def store():
     run.jump(run.strobe(respaced), respaced, 2400)
     jump, count = restart_behind_slow_links(run, respaced + 3, 1, ((0, 2), (1, 3)), 261, (40, 20))
     run.mark(jump, "restart_far")
-    run.finish(run.strobe(count + 3), expect=("DROP_INVALID", "DROP_STALE", "FLUSH"), extra={"DROP_WINDOW": 4})
+    run.finish(run.strobe(count + 3), expect=("DROP_INVALID", "DROP_STALE", "FLUSH"), extra={"DROP_WINDOW": 2})
     return run
 
 

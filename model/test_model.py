@@ -352,7 +352,8 @@ def test_restart_drops_ended_sections_by_their_full_symbol():
     sections = {section.symbol: section for section in simulation.sections}
     assert [sections[symbol].c_outcome for symbol in range(1004, 1010)] == ["sent"] * 4 + ["window"] * 2
     assert sections[1008].u_outcome == "late" and sections[1009].u_outcome == "window"
-    assert simulation.counters["DROP_WINDOW"] == 2
+    # 1008 was counted as late before the jump, and is not counted again
+    assert simulation.counters["DROP_WINDOW"] == 1
 
 
 def test_restart_drops_sections_that_ended_long_before():

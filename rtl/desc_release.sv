@@ -54,10 +54,12 @@ module desc_release
   // A section's symbol tag travels with every pointer to it. Past marks a symbol that has
   // ended, whose fields were then captured. From then on the symbol field counts the strobes
   // since the end, up to 255, because the low 8 bits of a symbol that has ended cannot place
-  // it after a jump. Dropped marks a section that a restart left outside the window.
+  // it after a jump. Late marks a section whose symbol had started at a restart, so that its
+  // U-plane stays dropped. Dropped marks a section that a restart left outside the window.
   typedef struct packed {
     logic [7:0] symbol;
     logic       past;
+    logic       late;
     logic       dropped;
   } mark_t;
 
@@ -183,6 +185,7 @@ module desc_release
     result = mark;
     if (restarted) begin
       result.past = 1'b0;
+      result.late = mark.late || mark.past || (mark.symbol == 8'(count + behind[7:0]));
       result.dropped = mark.dropped || !kept(mark.symbol, mark.past, count);
       if (mark.past) begin
         result.symbol = count + behind[7:0] - mark.symbol;
@@ -389,7 +392,7 @@ module desc_release
   assign write_entry.width = hold_width;
   assign write_entry.section_id = section_count[hold_ru];
   assign write_link.next = free_index;
-  assign write_link.tag = {hold_symbol, 1'b0, 1'b0, 17'd0};
+  assign write_link.tag = {hold_symbol, 3'd0, 17'd0};
 
   section_store #(
     .WIDTH           (ENTRY_BITS)
@@ -455,7 +458,7 @@ module desc_release
     assign head_distance = head_mark[queue].symbol[2:0] - release_count[2:0];
     assign cplane_distance = cplane_tag[queue].mark.symbol[2:0] - release_count[2:0];
     assign head_due_now[queue] = time_valid && (linked[queue] != '0)
-                              && (head_mark[queue].past || head_mark[queue].dropped
+                              && (head_mark[queue].past || head_mark[queue].late || head_mark[queue].dropped
                                   || ({1'b0, head_distance} <= up_reach[queue / 2]));
     assign cplane_due_now[queue] = time_valid && (cplane_pending[queue] != '0)
                                 && (cplane_tag[queue].mark.past || cplane_tag[queue].mark.dropped
@@ -684,13 +687,13 @@ module desc_release
   end
 
   // A U-plane release whose symbol has started is dropped as late, and one that a restart left
-  // outside the window is dropped and counted with the window drops. At most one is dropped a
+  // outside the window is dropped and counted with the window drops, unless it was late first. At most one is dropped a
   // cycle, lane 0 first, so that each counter gains one at most from here.
   always_comb begin
     for (int stream = 0; stream < STREAMS; stream++) begin
       stream_shown[stream] = stream_valid[stream] && time_valid;
       if (stream % 2 == 1) begin
-        stream_drop[stream] = stream_mark[stream].dropped || stream_mark[stream].past
+        stream_drop[stream] = stream_mark[stream].dropped || stream_mark[stream].past || stream_mark[stream].late
                            || (stream_mark[stream].symbol[2:0] == release_count[2:0]);
       end else begin
         stream_drop[stream] = stream_mark[stream].dropped;
@@ -986,8 +989,16 @@ module desc_release
   logic late_discard;
   logic window_discard;
 
-  assign late_discard = (stream_discard[1] && !stream_mark[1].dropped) || (stream_discard[3] && !stream_mark[3].dropped);
-  assign window_discard = (stream_discard[1] && stream_mark[1].dropped) || (stream_discard[3] && stream_mark[3].dropped);
+  logic [STREAMS-1:0] window_only;
+
+  always_comb begin
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      window_only[stream] = stream_mark[stream].dropped && !stream_mark[stream].late;
+    end
+  end
+
+  assign late_discard = (stream_discard[1] && !window_only[1]) || (stream_discard[3] && !window_only[3]);
+  assign window_discard = (stream_discard[1] && window_only[1]) || (stream_discard[3] && window_only[3]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

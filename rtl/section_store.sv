@@ -11,7 +11,7 @@ module section_store #(
   output logic [5:0]       free_index,
   input  logic             link_enable,
   input  logic [5:0]       link_index,
-  input  logic [32:0]      link_data,
+  input  logic [33:0]      link_data,
   input  logic             tag_strobe,
   input  logic             tag_restart,
   input  logic             tag_near,
@@ -24,7 +24,7 @@ module section_store #(
   input  logic [1:0]       flush,
   input  logic [5:0]       read_next,
   output logic [WIDTH-1:0] read_data,
-  output logic [32:0]      read_link
+  output logic [33:0]      read_link
 );
 
   localparam int ENTRIES = 64;
@@ -35,6 +35,7 @@ module section_store #(
     logic [5:0]  next;
     logic [7:0]  symbol;
     logic        past;
+    logic        late;
     logic        dropped;
     logic [16:0] fields;
   } link_t;
@@ -109,6 +110,7 @@ module section_store #(
     logic [7:0]       symbol_word;
     logic [16:0]      fields_word;
     logic             past_word;
+    logic             late_word;
     logic             dropped_word;
 
     always_ff @(posedge entry_clk[index]) begin
@@ -160,15 +162,19 @@ module section_store #(
     assign kept = past_word ? (tag_behind_near && (symbol_word != 8'hff) && (ahead < 10'd8))
                             : (tag_near && (8'(symbol_word - tag_count) < 8'd8));
 
+    // a section whose symbol had started at a restart stays late for its U-plane
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         past_word <= 1'b0;
+        late_word <= 1'b0;
         dropped_word <= 1'b0;
       end else if (linked[index]) begin
         past_word <= link_in.past;
+        late_word <= link_in.late;
         dropped_word <= link_in.dropped;
       end else if (tag_restart) begin
         past_word <= 1'b0;
+        late_word <= late_word || past_word || (symbol_word == count_before);
         dropped_word <= dropped_word || !kept;
       end else if (capture) begin
         past_word <= 1'b1;
@@ -177,7 +183,7 @@ module section_store #(
 
     assign entry[index] = entry_data;
     assign lane[index] = entry_lane;
-    assign link[index] = {next_word, symbol_word, past_word, dropped_word, fields_word};
+    assign link[index] = {next_word, symbol_word, past_word, late_word, dropped_word, fields_word};
   end
 
   // occupancy
@@ -227,7 +233,7 @@ module section_store #(
     read_link = '0;
     for (int index = 0; index < ENTRIES; index++) begin
       read_data = read_data | (entry[index] & {WIDTH{selected[index]}});
-      read_link = read_link | (link[index] & {33{selected[index]}});
+      read_link = read_link | (link[index] & {34{selected[index]}});
     end
   end
 
