@@ -866,7 +866,7 @@ def store():
     for name, value in (("DROP_LATE", 84), ("ZERO_SECTIONS", 0), ("DROP_WINDOW", 0)):
         run.counter_read(settled, name, value)
 
-    # Last, the C-plane messages of radio unit 1 wait behind both links, each taking one beat in every 2,340 cycles,
+    # Then the C-plane messages of radio unit 1 wait behind both links, each taking one beat in every 2,340 cycles,
     # while the symbols of 2,400 cycles end, and the count then jumps back by 261. The low 8 bits of the ended symbols
     # lie 3 to 5 symbols ahead of the new count, but no waiting section is within 0 to 7 symbols of it, so their
     # C-plane messages are dropped. DROP_WINDOW counts only the two sections whose symbols had not started, since the
@@ -878,8 +878,52 @@ def store():
     run.jump(run.strobe(respaced), respaced, 2400)
     jump, count = restart_behind_slow_links(run, respaced + 3, 1, ((0, 2), (1, 3)), 261, (40, 20))
     run.mark(jump, "restart_far")
-    run.finish(run.strobe(count + 3), expect=("DROP_INVALID", "DROP_STALE", "FLUSH"), extra={"DROP_WINDOW": 2})
+    kept_behind_slow_links(run, run.strobe(count + 4))
     return run
+
+
+def kept_behind_slow_links(run, cycle):
+    # The count restarts at first - 2 in the strobe of cycle, and a 200-PRB section of radio unit 3 for first - 1 on
+    # each link is held inside its packet by both links, each taking one beat in every 2,340 cycles. Radio unit 0's
+    # section of first + 6, whose first PRB is never written, is released at once by its advance of seven symbols and
+    # held by the walker until its symbol starts, so the walker takes no other section. Behind them 60 one-PRB
+    # sections of radio units 0, 1 and 2, two symbols each, five a symbol and link, wait in the store, which then
+    # holds 62 sections. A higher unit has later symbols, since no order is given for releases of several radio units
+    # that wait for the framer. Every symbol of a waiting section ends, and the count then jumps back by six to
+    # first, which keeps them all 0 to 5 symbols ahead. Each C-plane message must leave once with its own time
+    # fields. Bit 5 of every symbol is set, and the symbols cross from frame 0x06 to 0x07.
+    first = 280 * (6 + 32 * 1000) + 276
+    units = {ru: (mac(0x0252_5500 + ru, 0x0CC0 + 0x10 * ru), 1800, 1500) for ru in range(4)}
+    units[0] = (units[0][0], 16800, 16800)
+    run.configure(cycle - 2000, run.source, units)
+    run.jump(cycle, first - 2)
+    run.mark(cycle, f"jump_{first - 2:08x}")
+    blocked = first - 1
+    run.write(cycle + 100, blocked, 0, 473)
+    for link in range(2):
+        run.descriptor(cycle + 100, 3, blocked, link, 0, 200, 12)
+    arrival = run.strobe(blocked) + 100
+    for link in range(2):
+        run.descriptor(arrival, 0, first + 6, 6 + link, 250, 1, 12)
+    widths = (8, 9, 12)
+    for step in range(6):
+        for index in range(5):
+            for link in range(2):
+                layer = link + 2 * ((index + step) % 4)
+                run.descriptor(arrival + 20, step // 2, first + step, layer, 20 + 30 * index + step, 1,
+                               widths[(index + link + step) % 3])
+    slow = run.strobe(blocked) + 1 - 1500 + 120
+    restart = run.strobe(first + 6) + 2400
+    for link in range(2):
+        run.tready(slow, link, 0)
+        for pulse in range(restart - 2340, slow, -2340):
+            run.tready(pulse - link, link, 1)
+            run.tready(pulse - link + 1, link, 0)
+        run.tready(restart, link, 1)
+    run.mark(slow, "kept_slow_links")
+    run.jump(restart, first)
+    run.mark(restart, "restart_kept")
+    run.finish(restart + 2400 * 7, expect=("DROP_INVALID", "DROP_STALE", "FLUSH"), extra={"DROP_WINDOW": 2})
 
 
 RUNS = [workload, latency,
