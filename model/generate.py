@@ -889,9 +889,7 @@ def kept_behind_slow_links(run, cycle):
     # held by the walker until its symbol starts, so the walker takes no other section. Behind them 60 one-PRB
     # sections of radio units 0, 1 and 2, two symbols each, five a symbol and link, wait in the store, which then
     # holds 62 sections. A higher unit has later symbols, since no order is given for releases of several radio units
-    # that wait for the framer. Every symbol of a waiting section ends, and the count then jumps back by six to
-    # first, which keeps them all 0 to 5 symbols ahead. Each C-plane message must leave once with its own time
-    # fields. Bit 5 of every symbol is set, and the symbols cross from frame 0x06 to 0x07.
+    # that wait for the framer. Bit 5 of every symbol is set, and the symbols cross from frame 0x06 to 0x07.
     first = 280 * (6 + 32 * 1000) + 276
     units = {ru: (mac(0x0252_5500 + ru, 0x0CC0 + 0x10 * ru), 1800, 1500) for ru in range(4)}
     units[0] = (units[0][0], 16800, 16800)
@@ -902,7 +900,7 @@ def kept_behind_slow_links(run, cycle):
     run.write(cycle + 100, blocked, 0, 473)
     for link in range(2):
         run.descriptor(cycle + 100, 3, blocked, link, 0, 200, 12)
-    arrival = run.strobe(blocked) + 100
+    arrival = cycle + 2400 + 100
     for link in range(2):
         run.descriptor(arrival, 0, first + 6, 6 + link, 250, 1, 12)
     widths = (8, 9, 12)
@@ -912,8 +910,18 @@ def kept_behind_slow_links(run, cycle):
                 layer = link + 2 * ((index + step) % 4)
                 run.descriptor(arrival + 20, step // 2, first + step, layer, 20 + 30 * index + step, 1,
                                widths[(index + link + step) % 3])
-    slow = run.strobe(blocked) + 1 - 1500 + 120
-    restart = run.strobe(first + 6) + 2400
+
+    # The strobe of first repeats first - 1 while every waiting symbol lies ahead, which keeps the 60 sections 1 to 6
+    # symbols ahead and the held one 7. Every symbol of a waiting section then ends, and the count jumps back by six
+    # to first, which keeps them all 0 to 5 symbols ahead. Each C-plane message must leave once with its own time
+    # fields. One symbol later the count restarts again at first - 1 while radio units 1 and 2 still wait, 3 to 6
+    # symbols ahead.
+    repeat = cycle + 2 * 2400
+    run.jump(repeat, first - 1)
+    run.mark(repeat, "restart_ahead")
+    # links slow down inside the packet of the 200-PRB sections
+    slow = cycle + 2400 + 1 - 1500 + 120
+    restart = repeat + 8 * 2400
     for link in range(2):
         run.tready(slow, link, 0)
         for pulse in range(restart - 2340, slow, -2340):
@@ -923,7 +931,10 @@ def kept_behind_slow_links(run, cycle):
     run.mark(slow, "kept_slow_links")
     run.jump(restart, first)
     run.mark(restart, "restart_kept")
-    run.finish(restart + 2400 * 7, expect=("DROP_INVALID", "DROP_STALE", "FLUSH"), extra={"DROP_WINDOW": 2})
+    again = restart + 2400
+    run.jump(again, first - 1)
+    run.mark(again, "restart_again")
+    run.finish(again + 2400 * 7, expect=("DROP_INVALID", "DROP_STALE", "FLUSH"), extra={"DROP_WINDOW": 2})
 
 
 RUNS = [workload, latency,
