@@ -147,3 +147,13 @@ Signed off again on the same build with the top's bench of 3615136, whose
 --record`` gave SIGNOFF PASS, 27 passed, with the same figures (setup +28.5
 ps at SS, hold +10.5 ps at FF, 1,335 symbol cycles, 50.57 mW).
 ``signoff.csv`` gains the two marks of the new phase.
+
+Signed off again on the same build with the top's RTL of 8287eeb (the
+release unit's mends of issue 28) and the bench of 6c0b29f, whose ``stall``
+and ``store`` runs gained phases: ``signoff run signoff/grid_bank.toml -j 3
+--record``, into ``build/signoff/grid_bank``, gave SIGNOFF PASS, 27 passed,
+with the same figures (setup +28.5 ps at SS, hold +10.5 ps at FF, 12,839
+synthesized cells, 1,335 symbol cycles). ``signoff.csv`` gains the marks of
+the new phases (``restart_1`` to ``restart_3``, ``restart_far``,
+``kept_slow_links``, ``restart_ahead``, ``restart_kept`` and
+``restart_again``).

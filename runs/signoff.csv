@@ -53,13 +53,22 @@ grid_bank,bench_held_header,17772.2
 grid_bank,bench_jump_000003da,36348.5
 grid_bank,bench_jump_000003de,40687.7
 grid_bank,bench_jump_000117fe,17183.7
+grid_bank,bench_jump_0088bfa2,118594
 grid_bank,bench_jump_f5001335,26223.7
+grid_bank,bench_kept_slow_links,119517
 grid_bank,bench_late_release,6426.99
 grid_bank,bench_long_wait_end,83898.9
 grid_bank,bench_minimum_core_reset,22066.2
 grid_bank,bench_minimum_fabric_reset,27399.8
 grid_bank,bench_read_latency_max,7
 grid_bank,bench_read_latency_min,7
+grid_bank,bench_restart_1,102468
+grid_bank,bench_restart_2,126010
+grid_bank,bench_restart_3,149553
+grid_bank,bench_restart_again,142460
+grid_bank,bench_restart_ahead,122934
+grid_bank,bench_restart_far,109916
+grid_bank,bench_restart_kept,140290
 grid_bank,bench_rewrite,24827.9
 grid_bank,bench_ring_core_reset,33526.2
 grid_bank,bench_short_core_reset,13930.2
