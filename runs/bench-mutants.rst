@@ -229,3 +229,68 @@ bench of its own.
      - PASS, lines 98.4%, branches 95.7% (the extra bench built and passed)
      -
      -
+
+Restarts of the time conversion
+-------------------------------
+
+Two faults of the release unit at a strobe that restarts the conversion got
+tests, and a third showed up in them. The ``stall`` run gained three
+restarts (marks ``restart_1`` to ``restart_3``): six one-PRB sections of
+radio unit 1, 2 or 3 wait behind both slow links, and the strobe comes 1 to
+6 cycles after a transfer with a jump back by three. The ``store`` run gained
+a jump back by 261 (``restart_far``), then a phase in which 60 one-PRB
+sections of radio units 0 to 2 wait over six ended symbols while the count
+is repeated, moved back by six and back by one more (``kept_slow_links``,
+``restart_ahead``, ``restart_kept``, ``restart_again``).
+``signoff run signoff/fhtx.toml --only design,bench`` on each RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``stall``
+     - ``store``
+   * - 0f6a307, before the mends
+     - BENCH FAIL: sectionId 32 sent again with the next section's time
+       (bytes 23 to 25 ``ea 20 01``, its own ``ea 20 00``), C-plane message
+       34 never received
+     - BENCH FAIL: unexpected C-plane packet of sectionId 36 with the fields
+       of the new count plus 5 (``24 20 00``, its own ``25 10 04``)
+   * - d4bef7a, stale marks and the strobe count of ended sections
+     - BENCH FAIL: five U-plane packets of sections whose symbols had
+       started before the restart, sent about 73 cycles after it
+     - BENCH PASS
+   * - 8287eeb, late marks kept through a restart
+     - BENCH PASS
+     - BENCH PASS
+
+The whole bench passed on 8287eeb with the earlier phases of both runs. The
+first mutation run on it (bench of caeea22) caught 29 of 30 and 17 of 20:
+two new control survivors sat in the store's strobe count of one entry each
+(94: entry 37's symbol at a restart, bit 5; 108: entry 28's symbol gate at a
+restart), since the restarts then kept ended sections in a few entries only.
+The phase with 60 waiting sections catches 108, and its repeated count
+catches 94, which shows only if a restart checks a section while its symbol
+still lies ahead. The CI trial at c606aad (``make ci`` in a clean clone):
+bench 16 of 16, lines 98.6% and branches 96.9%, 29 of 30 caught over all
+modules and 19 of 20 in control logic, the survivors being
+``uplane_wanted[3]`` and the partition's ``wr_credit`` reset as before.
+
+Weaknesses of these phases:
+
+- The restart offsets are fixed at 1 to 6 cycles after a transfer. The old
+  RTL showed the second C-plane message only at offsets 1 and 2 of link 0.
+- The model's framer takes a C-plane release only when the previous message
+  is done, while the RTL holds one more; they agree on the releases taken at
+  these restarts, but other timings were not compared.
+- The model keeps in place, at a restart, the C-plane release of a section
+  that the walker has taken and then dropped as late, while the RTL
+  withdraws it and offers it again in queue order, as the specification's
+  Symbol time and Release state. The phase's stimulus avoids that case, so
+  no test covers it.
+- The 255-symbol limit of the strobe count is tested in the model only.
+- Reaching store entries 28 and 37 rests on the store taking the lowest free
+  entry, which the bench cannot see. The last entry of each queue and two
+  unused entries hold no kept ended section in the phase.
+- ``DROP_LATE`` and ``ZERO_SECTIONS`` are not checked after the new phases,
+  because the model's two lane depths differ there.
