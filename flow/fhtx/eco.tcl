@@ -53,6 +53,14 @@ repair_timing -setup -setup_margin 0 -max_iterations $::env(FHTX_ECO_MOVES)
 # delay cells for hold only: repair_design took HB1xp67 as a repeater on a 33 fF wire (run 21)
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $::env(FHTX_ECO_HOLD_MARGIN) -max_iterations $::env(FHTX_ECO_MOVES)
+
+# The hold repair buffers the wires behind its own delay cells with HB1xp67 as well, and on
+# run 23 two of them on desc_data[14] took 450 ps of setup, so the delay cells are barred
+# again and the wires and setup are repaired once more, keeping the delay cells in place
+set_dont_use [get_lib_cells */HB*]
+repair_design -slew_margin $::env(SLEW_MARGIN)
+repair_timing -setup -setup_margin 0 -skip_buffer_removal -max_iterations $::env(FHTX_ECO_MOVES)
+report_worst_slack -min
 unset_dont_touch $clock_cells
 
 # only new and resized cells are legalized
