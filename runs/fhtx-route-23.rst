@@ -226,3 +226,40 @@ Next
 - Keep registers that talk to each other on one branch of the tree, or
   lengthen the common trunk, since the derates on separate branches cost
   about 60 ps on the worst path.
+
+ECO stage trial
+---------------
+
+In the next session the committed ECO stage ran alone on run 23's routed
+database, in a folder of its own (``do-5_3_fillcell`` of the flow's make at
+twelve threads, ``eco.tcl`` as last changed in aebc5a2): 1 h 58 min, peak 29.4 GB.
+Its repairs, on the extraction before them::
+
+   before:       setup -55.70 ps (TNS -7,337.7 ps), hold -39.41 ps
+   repair_design: 74 buffers on 70 nets for slew
+   setup repair: 283 cells resized (243 of them to a faster threshold),
+                 18 pin swaps, -6.44 ps on its own estimate
+   hold repair:  314 HB4xp67 delay cells, +6.0 ps
+   whole route:  every wire destroyed, detailed route again to index 9,
+                 150 violations (135 before the stage)
+
+The extraction after the route read setup -490.4 ps (TNS -6,279.1 ps) and
+hold -2.4 ps. A scratch timing session on that database and SPEF (not
+committed) traced the worst path to the descriptor port::
+
+   desc_data[14] (in)                 1,323.6 ps
+   hold73555  HB4xp67_ASAP7_75t_L       148.5   (11.0 fF, slew 216.7 ps)
+   wire60642  BUFx16f_ASAP7_75t_SL       48.1
+   wire73457  HB1xp67_ASAP7_75t_L       170.9   (26.0 fF, slew 511.2 ps)
+   wire73456  HB1xp67_ASAP7_75t_L       282.4   (16.9 fF, slew 336.7 ps)
+   u_release.hold[14] D               2,030.7 ps, required 1,540.4 ps
+
+Of the 58 wire buffers new in the stage, 38 are HB1xp67, which only the hold
+repair could choose, since the delay cells are barred everywhere else: the
+hold repair buffers the wires behind its own delay cells, and its estimate
+before the route did not show the cost. The next paths (-131 to -97 ps) are
+``u_framer0.tdata`` and the write broadcast to ``u_bank4``. acf23da bars the
+delay cells again after the hold repair and runs the slew and setup repairs
+once more without removing buffers; that change has not run yet. The whole
+route did not lower the violations, so the stage's route remains a repair of
+the nets it changes, not a cure for the supply's via stacks.

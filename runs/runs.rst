@@ -559,6 +559,16 @@ Commits name the RTL and scripts that the run used.
      - 135 router violations, 114 against supply via stacks on M3; lvs 2 shorts
      - ECO stage's extraction -55.7 / -39.4 ps; the stage was stopped by the kernel for want of memory, so the figures are not the committed flow's; 4,282 hold delay cells, 4.6% of 93,079 standard cells
      - df9bf03; ``fhtx-route-23.rst``
+   * - 23
+     - ``fhtx``
+     - ECO stage trial on the detailed route: repairs, whole route again to index 9, extraction
+     - -490.4
+     - -6,279
+     - -2.4
+     - 0
+     - 150 router violations
+     - 314 hold delay cells; the worst path is desc_data[14] behind two HB1xp67 that the hold repair put on its wire; no final database
+     - df9bf03, ``eco.tcl`` of aebc5a2; ``fhtx-route-23.rst``
 
 Records of the runs that decided something: ``grid_bank-placement.rst``
 (runs 1 to 3), ``fhtx-placement.rst`` (runs 4 to 8), ``fhtx-route.rst``
