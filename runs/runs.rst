@@ -569,8 +569,38 @@ Commits name the RTL and scripts that the run used.
      - 150 router violations
      - 314 hold delay cells; the worst path is desc_data[14] behind two HB1xp67 that the hold repair put on its wire; no final database
      - df9bf03, ``eco.tcl`` of aebc5a2; ``fhtx-route-23.rst``
+   * - 24
+     - ``fhtx``
+     - clock tree
+     - -37.6
+     - -67
+     - -6.7
+     - 
+     - 
+     - 4,239 hold delay cells; 79,928 synthesized cells (mends of d4bef7a and 8287eeb); three-cut supply stacks (ef7c469)
+     - 8287eeb; ``fhtx-route-24.rst``
+   * - 24
+     - ``fhtx``
+     - global route
+     - -18.0
+     - -694
+     - -8.4
+     - 0
+     - 
+     - 
+     - 8287eeb; ``fhtx-route-24.rst``
+   * - 24
+     - ``fhtx``
+     - detailed route to index 9
+     - 
+     - 
+     - 
+     - 0
+     - 88 router violations, 13 against the supply; 69 in one spot of 5 x 6 um at (370, 208) um
+     - ECO stage not finished at the landing
+     - 8287eeb; ``fhtx-route-24.rst``
 
 Records of the runs that decided something: ``grid_bank-placement.rst``
 (runs 1 to 3), ``fhtx-placement.rst`` (runs 4 to 8), ``fhtx-route.rst``
-(runs 9 and 10), ``fhtx-route-11.rst`` (run 11), ``fhtx-route-12.rst`` (run 12), ``fhtx-route-13.rst`` (runs 13 and 13b), ``fhtx-route-14.rst`` (run 14 and placement trial 15a), ``fhtx-route-15.rst`` (runs 15, 15b and 15c), ``fhtx-route-16.rst`` (run 16, trials 16c to 16e), ``fhtx-route-17.rst`` (runs 17 to 20), ``fhtx-route-21.rst`` (run 21), ``fhtx-route-22.rst`` (run 22), ``fhtx-route-23.rst`` (run 23),
+(runs 9 and 10), ``fhtx-route-11.rst`` (run 11), ``fhtx-route-12.rst`` (run 12), ``fhtx-route-13.rst`` (runs 13 and 13b), ``fhtx-route-14.rst`` (run 14 and placement trial 15a), ``fhtx-route-15.rst`` (runs 15, 15b and 15c), ``fhtx-route-16.rst`` (run 16, trials 16c to 16e), ``fhtx-route-17.rst`` (runs 17 to 20), ``fhtx-route-21.rst`` (run 21), ``fhtx-route-22.rst`` (run 22), ``fhtx-route-23.rst`` (run 23 and its ECO stage trial), ``fhtx-route-24.rst`` (run 24),
 ``bench-latency-constant.rst`` and ``bench-mutants.rst``.
