@@ -17,14 +17,16 @@ the spine between them, the notch for the MAC at the top right; white
 crosses mark the router's 135 violations.
 
 **The design is not signed off.** The partition gives SIGNOFF PASS on its
-own. Run 23 lays out the top's RTL as mended in df9bf03 (reset handshakes,
-the grid frontier after a core reset, the time fields of sections that wait,
-and the register handshake at a core reset). Its detailed route finished
-with 135 violations, and its ECO stage was stopped by the kernel for want of
-memory, so the figures below marked "run 23" come from a final database
-built without the ECO stage by a command-line override
-(`runs/fhtx-route-23.rst`). Router violations, setup, hold, slew, clock
-skew and LVS shorts are open; they are listed below and in
+own, with the top's current RTL and bench. Run 24 lays out the top's current
+RTL (8287eeb: df9bf03's mends and the release unit's restart mends of
+d4bef7a and 8287eeb) with three-cut supply stacks; it reached the end of the
+detailed route with 88 violations, and its ECO stage had not finished at
+this landing (`runs/fhtx-route-24.rst`). The top's sign-off figures below
+that are marked "run 23" come from run 23's final database, built on the
+RTL of df9bf03 without the ECO stage by a command-line override
+(`runs/fhtx-route-23.rst`); the RTL has changed since, so they stand only
+until run 24's final database is signed off. Router violations, setup,
+hold, slew, clock skew and LVS shorts are open; they are listed below and in
 `signoff/pending`.
 
 ## Targets and measured results
@@ -33,18 +35,18 @@ skew and LVS shorts are open; they are listed below and in
 |---|---|---|---|
 | Symbol of 2,184 PRBs at 12 bits | at most 1,400 cycles | 1,335 cycles | partition sign-off run (bench), 7021e36 |
 | Read latency, every bank | at most 10, identical | 7 for all eight banks | same run |
-| Bench, coverage, mutants (top) | all runs; 90% lines and branches; 85% and 70% | 16 of 16 items; 98.0% and 96.8%; 29 of 30 and 19 of 20 | `signoff --only lock,design,bench,coverage,mutants`, 3615136 |
-| Register handshake at a core reset, with path delays | no write after the reset on ERROR, no old data on OKAY | 96 of 96 jobs, 0 faults in 18,672 accesses | `scripts/ahb_reset.sh`, df9bf03 |
+| Bench, coverage, mutants (top) | all runs; 90% lines and branches; 85% and 70% | 16 of 16 items; 98.6% and 96.9%; 29 of 30 and 19 of 20 | `signoff --only lock,design,bench,coverage,mutants` in `make ci`, clean-clone trial of c606aad |
+| Register handshake at a core reset, with path delays | no write after the reset on ERROR, no old data on OKAY | 96 of 96 jobs, 0 faults in 18,672 accesses | `scripts/ahb_reset.sh` in `make ci`, clean-clone trial of c606aad |
 | Partition cells | about 13,000 planned, 26,000 allowed | 12,839 synthesized, 15,883 routed | partition run 14, rebuilt at 7021e36 |
-| Top cells of its own | about 54,000 planned, 108,000 allowed | 68,956 synthesized, 93,079 standard cells in the final database | run 23, df9bf03; the final database without the ECO stage |
+| Top cells of its own | about 54,000 planned, 108,000 allowed | 79,928 synthesized; run 23 (df9bf03): 68,956 synthesized, 93,079 standard cells in its final database without the ECO stage | run 24, 8287eeb |
 | Die area (goal) | at most 337,000 um2, 1.4:1 with a 40% x 45% notch | 336,579 um2, 686.45 x 490.32 um, 1.400, 40.0% x 45.0% | `make fhtx-check-outline`, run 15 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +28.5 ps at SS, hold +10.5 ps at FF | `signoff run signoff/grid_bank.toml --record`, run 23's partition with the bench of 3615136 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +28.5 ps at SS, hold +10.5 ps at FF | `signoff run signoff/grid_bank.toml --record`, run 23's partition with the top's RTL of 8287eeb and bench of 6c0b29f |
 | Top placed, legalized, SS | WNS at least -45 ps | -0.8 ps | run 15, 25a42d6 |
-| Top timing on the global route, SS | met at sign-off | setup -21.8 ps, hold +3.8 ps, **open** | run 23, df9bf03 |
+| Top timing on the global route, SS | met at sign-off | setup -18.0 ps, hold -8.4 ps, **open** | run 24, 8287eeb |
 | Top timing at sign-off | met at SS, TT and FF | setup -55.7 ps at SS (392 endpoints), hold -0.2 ps at SS, -8.1 ps at TT and -15.4 ps at FF (83 endpoints), **open** | `signoff run`, run 23's final database without the ECO stage, df9bf03 |
 | Top hold delay cells | a few percent of the cells | 4,282, 4.6% of 93,079 standard cells | run 23's final database without the ECO stage, df9bf03 |
-| Top global route overflow | none | 0 | run 23, df9bf03 |
-| Top detailed route | no violations | 135 after the detailed route, 114 of them against the supply's via stacks on M3; the ECO stage not run, **open** | run 23, df9bf03 |
+| Top global route overflow | none | 0 | run 24, 8287eeb |
+| Top detailed route | no violations | 88 after the detailed route, 13 of them against the supply, 69 in one spot of 5 x 6 um in the spine; the ECO stage not finished, **open** (run 23: 135, 114 against the supply; its ECO stage trial: 150) | run 24, 8287eeb |
 | Top sign-off | SIGNOFF PASS | **open**: size, structure, equiv, rtl, crossings, placement, grid, power, macros, parasitics, corners, sdc, constrained and exceptions pass; ir within its limit, failing only on its pending row, since removed; lvs (2 shorts), slack, electrical (128 slew pins) and clocks (port skew 51.5 ps against 45.2) open; routing open (128 checker markers, 85 shorts in the trace); levels open and goals in error only because the partition's run was written outside `build/signoff` and the bench was left out of this run; drc and gatesim not run | `signoff run`, run 23's final database without the ECO stage, df9bf03 |
 | Flat timing, per-bank table | met at SS and FF | setup -55.7 ps at SS, +93.0 ps at FF; hold -4.2 ps at SS, -15.4 ps at FF; returns of banks 0 and 5 -48.3 and -28.3 ps, **open** | `make measure`, run 23's final database without the ECO stage, df9bf03 |
 | Skew across both levels | at most 45 ps at SS | 109.6 ps on `clk`, 92.0 ps on `hclk`, **open** | `make measure`, run 23's final database without the ECO stage, df9bf03 |
@@ -55,36 +57,46 @@ skew and LVS shorts are open; they are listed below and in
 
 ## Signed off and open
 
-- Signed off: the partition `grid_bank` (SIGNOFF PASS with the bench of
-  3615136 on run 23's rebuild, `runs/grid_bank-signoff.rst`).
+- Signed off: the partition `grid_bank` (SIGNOFF PASS with the top's RTL of
+  8287eeb and bench of 6c0b29f on run 23's rebuild,
+  `runs/grid_bank-signoff.rst`).
 - Closed on the top: the RTL at full size, the bench, coverage and mutants,
   the four-state reset simulation, the constraints of both levels and modes,
   the outline of the requirements (`make fhtx-check-outline`), a global
   route without overflow, the scan shift through all 40 chains, the
   crossings check with the narrowed `rt_data[7:4]` entry, the static drop,
   SLVT share and utilization. The last five are figures of run 23's final
-  database without the ECO stage.
+  database without the ECO stage, on the RTL of df9bf03, and must be
+  measured again on run 24.
 - Open on the top (each in `signoff/pending` with its best figure):
-  - router violations, 135 after run 23's detailed route, 114 of them on the
-    supply's via stacks on M3 in the spine, and the two LVS shorts that
-    follow from them, one of which joins VDD to VSS;
-  - the ECO stage, whose run on run 23 was stopped by the kernel for want of
-    memory, so its repairs and its whole-design route are untried on the
-    top;
-  - setup at SS (-55.7 ps), where the worst path's clocks part at the tree's
-    root and the derates on the separate branches take about 60 ps; hold at
-    TT and FF (-15.4 ps at FF, 83 endpoints) and 128 pins over the slew limit,
-    both left to the ECO stage;
+  - run 24's ECO stage, fill and final stages, and the whole sign-off of
+    both levels, `make measure`, the scan shift and the four-state reset
+    simulation on its final database;
+  - router violations, 88 after run 24's detailed route, 69 of them in one
+    spot in the spine (run 23: 135, 114 on the supply's via stacks, and two
+    LVS shorts that followed from them, one joining VDD to VSS);
+  - the ECO stage: its trial on run 23's route ended at setup -490.4 ps,
+    where the hold repair had put two HB1xp67 on a port's wire behind its
+    delay cell; acf23da bars the delay cells again after the hold repair and
+    repairs once more, which has not run yet;
+  - setup at SS (run 23: -55.7 ps), where the worst path's clocks part at
+    the tree's root and the derates on the separate branches take about 60
+    ps; hold at TT and FF (run 23: -15.4 ps at FF) and slew (run 23: 128
+    pins), left to the ECO stage; run 24's balance after the tree is wider
+    than run 23's (808.8 to 919.6 ps against 838.3 to 875.3 ps);
+  - the static drop of run 24's three-cut grid, not yet measured;
   - skew across both levels (109.6 ps on `clk`) and port register skew; the
     returns of banks 0 and 5 (-48.3 and -28.3 ps);
-  - drc, not run on runs 22 and 23; levels and goals in one whole run of
+  - drc, not run on runs 22 to 24; levels and goals in one whole run of
     both levels; the top's hand-off views; release 1.0.
-  (`runs/fhtx-route-21.rst`, `runs/fhtx-route-22.rst`,
-  `runs/fhtx-route-23.rst`.)
-- The `store` run's last phase (3615136) fails on the RTL before df9bf03
-  with a C-plane message that carries the time fields of the symbol 16
-  later, and catches the past-mark mutant that had survived
-  (`runs/bench-mutants.rst`).
+  (`runs/fhtx-route-22.rst`, `runs/fhtx-route-23.rst`,
+  `runs/fhtx-route-24.rst`.)
+- The `stall` and `store` runs' restart phases fail on the RTL before
+  d4bef7a (a C-plane message sent twice with the next section's time, one
+  lost, and an ended section sent with the fields of another symbol), and
+  the `stall` run fails on d4bef7a (U-plane packets of sections whose
+  symbols had started); their weaknesses are listed in
+  `runs/bench-mutants.rst`.
 - Known limitations of the function, with their bounds, are in
   `doc/integration.rst` (Known limitations). One top control mutant survives
   (`runs/bench-mutants.rst`); the bench's `core_reset` run also applies a
