@@ -96,10 +96,31 @@ edge. The report was read, the spot's placement density has not been
 measured yet.
 
 The flow's make then started the ECO stage (``eco.tcl`` of acf23da, with the
-delay cells barred again after the hold repair) on this route. It needs
-about two hours, longer than was left before this session's landing, so it
-wrote no database; ``5_2_route.odb`` is kept, and the stage can start from
-it.
+delay cells barred again after the hold repair) on this route. Its figures
+up to the whole route, each repair judged on the extraction of the detailed
+route for the nets it kept and on wire-load estimates for the nets it
+changed::
+
+   extraction:      setup -90.97 ps (TNS -24,159.6 ps, 1,124 endpoints),
+                    hold -22.63 ps, 158 slew and 1 capacitance violations
+   repair_design:   146 buffers on 149 nets, 15 cells resized
+   setup repair:    1,562 cells resized (1,375 to a faster threshold),
+                    2 cloned, -18.42 ps, 157 endpoints
+   hold repair:     321 HB4xp67 delay cells, +3.78 ps (not all within the
+                    6 ps margin)
+   second pass:     39 nets for slew, setup -11.67 ps on 3 endpoints
+                    (u_release.u_strobe_time_gate's enable the worst)
+   legalization:    1,922 cells new or changed, at most 35.7 um moved
+
+The setup repair printed 64 warnings that it could not buffer a driver
+(RSZ-0075), on 32 distinct drivers, 22 of them delay cells of the
+tree stage's hold repair. The
+extraction's setup is far worse than run 23's (-55.7 ps, TNS -7,337.7 ps);
+the wider balance after the tree and the 11,000 new cells of the store are
+both candidates, and neither was traced. The stage then destroyed every
+wire and started the whole route, which needs about 1 h 40 min, longer than
+was left before this session's landing, so it wrote no database;
+``5_2_route.odb`` is kept, and the stage can start from it.
 
 Open
 ----

@@ -597,7 +597,7 @@ Commits name the RTL and scripts that the run used.
      - 
      - 0
      - 88 router violations, 13 against the supply; 69 in one spot of 5 x 6 um at (370, 208) um
-     - ECO stage not finished at the landing
+     - ECO stage's extraction -91.0 / -22.6 ps (TNS -24,160 ps); its repairs reached -11.7 / +3.8 ps on estimates, whole route not finished at the landing
      - 8287eeb; ``fhtx-route-24.rst``
 
 Records of the runs that decided something: ``grid_bank-placement.rst``
