@@ -113,11 +113,10 @@ changed::
    legalization:    1,922 cells new or changed, at most 35.7 um moved
 
 The setup repair printed 64 warnings that it could not buffer a driver
-(RSZ-0075), on 32 distinct drivers, 22 of them delay cells of the
-tree stage's hold repair. The
-extraction's setup is far worse than run 23's (-55.7 ps, TNS -7,337.7 ps);
-the wider balance after the tree and the 11,000 new cells of the store are
-both candidates, and neither was traced. The stage then destroyed every
+(RSZ-0075), on 32 distinct drivers, 22 of them delay cells of the tree
+stage's hold repair. The extraction's setup is far worse than run 23's
+(-55.7 ps, TNS -7,337.7 ps). The wider balance after the tree and the
+11,000 new cells of the store are both candidates, and neither was traced. The stage then destroyed every
 wire and started the whole route, which needs about 1 h 40 min, longer than
 was left before this session's landing, so it wrote no database;
 ``5_2_route.odb`` is kept, and the stage can start from it.
