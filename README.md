@@ -79,11 +79,14 @@ hold, slew, clock skew and LVS shorts are open; they are listed below and in
     where the hold repair had put two HB1xp67 on a port's wire behind its
     delay cell; acf23da bars the delay cells again after the hold repair and
     repairs once more, which has not run yet;
-  - setup at SS (run 23: -55.7 ps), where the worst path's clocks part at
-    the tree's root and the derates on the separate branches take about 60
-    ps; hold at TT and FF (run 23: -15.4 ps at FF) and slew (run 23: 128
-    pins), left to the ECO stage; run 24's balance after the tree is wider
-    than run 23's (808.8 to 919.6 ps against 838.3 to 875.3 ps);
+  - setup at SS: run 24's detailed route reads -91.0 ps (TNS -24.2 ns) on
+    the ECO stage's extraction, and the stage's repairs reached -11.7 ps on
+    estimates before its whole route; run 23's sign-off read -55.7 ps,
+    where the worst path's clocks part at the tree's root and the derates on
+    the separate branches take about 60 ps; hold at TT and FF (run 23: -15.4
+    ps at FF) and slew (run 23: 128 pins), left to the ECO stage; run 24's
+    balance after the tree is wider than run 23's (808.8 to 919.6 ps against
+    838.3 to 875.3 ps);
   - the static drop of run 24's three-cut grid, not yet measured;
   - skew across both levels (109.6 ps on `clk`) and port register skew; the
     returns of banks 0 and 5 (-48.3 and -28.3 ps);
