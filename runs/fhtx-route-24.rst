@@ -115,8 +115,19 @@ changed::
 The setup repair printed 64 warnings that it could not buffer a driver
 (RSZ-0075), on 32 distinct drivers, 22 of them delay cells of the tree
 stage's hold repair. The extraction's setup is far worse than run 23's
-(-55.7 ps, TNS -7,337.7 ps). The wider balance after the tree and the
-11,000 new cells of the store are both candidates, and neither was traced. The stage then destroyed every
+(-55.7 ps, TNS -7,337.7 ps). A scratch timing session on ``5_2_route.odb``
+with the stage's SPEF (not committed) finds the 30 worst endpoints all in
+the release unit (``ur_section``, ``cr_section``, ``hold``, the queue heads
+and ``cplane_tag``). The worst runs 864 ps of data through the store's read
+multiplexer, with a BUFx2 driving 36.8 fF at a slew of 238 ps, and its
+capture clock arrives 103.2 ps before its launch clock after the derates::
+
+   launch  u_release.u_store.selected[56]     876.2 ps
+   capture u_release.ur_section[167]          773.0 ps, credit 17.5 ps
+   slack                                      -91.0 ps
+
+The store's larger multiplexer and the wider balance after the tree are
+both in this path. How much each takes was not separated. The stage then destroyed every
 wire and started the whole route, which needs about 1 h 40 min, longer than
 was left before this session's landing, so it wrote no database;
 ``5_2_route.odb`` is kept, and the stage can start from it.
