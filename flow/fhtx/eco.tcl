@@ -43,6 +43,10 @@ proc ::eco_changed { before } {
 
 set before [::eco_snapshot]
 
+# the flow's fill step sets no dont-use list, and without it the first repair_design took
+# HB1xp67 as the repeater for 107 of its 146 buffers (run 24: -467 ps behind one on a 56 fF wire)
+set_dont_use $::env(DONT_USE_CELLS)
+
 # repairs, with the clock tree left alone
 source flow/fhtx/clock_balance.tcl
 set clock_cells [::clock_tree_cells]
