@@ -187,7 +187,10 @@ and names the run.
        extraction is not yet built (runs/fhtx-route-22.rst). Run 23's final database without the ECO stage reads 109.6 ps
        across both levels; its worst setup path's clocks part at the tree's
        root, and the derates on the separate branches cost it about 60 ps
-       beside 28 ps of nominal skew (runs/fhtx-route-23.rst)
+       beside 28 ps of nominal skew (runs/fhtx-route-23.rst). Run 24's
+       final database, after the ECO stage's whole route, reads 189.7 ps
+       across both levels, with the partitions' registers alone spread
+       from 784.2 to 911.3 ps (runs/fhtx-route-24.rst)
    * - R14
      - 26,592 of the top's 94,672 cells are hold delay cells (run 11), and
        every partition input carries delay cells because its minimum input
@@ -205,7 +208,10 @@ and names the run.
        at FF, flat timing -18.1 ps at SS and -6.4 ps at FF
        (runs/fhtx-route-21.rst). Run 23's final database without the ECO stage holds 4,282, 4.6%
        of 93,079, and reads hold -15.4 ps at FF on 83 scan inputs, which
-       the ECO stage's hold repair has not yet seen (runs/fhtx-route-23.rst)
+       the ECO stage's hold repair has not yet seen (runs/fhtx-route-23.rst).
+       Run 24's final database, with the ECO stage, holds 4,831, 4.5% of
+       106,899, and sign-off reads hold -4.3 ps at FF on 4 endpoints
+       (runs/fhtx-route-24.rst)
    * - R15
      - The partition is timed with a BUFx4 at each pin, but the top drove
        bank 4's write inputs through 112.5 fF into a delay cell, 872 ps
@@ -239,7 +245,10 @@ and names the run.
        stacks under the M7 landings, and lvs finds 2 shorts there
        (runs/fhtx-route-22.rst). Run 23's left 135, 114 of them against the same stacks, and
        lvs again finds 2 shorts, one joining VDD to VSS
-       (runs/fhtx-route-23.rst)
+       (runs/fhtx-route-23.rst). Run 24, with three-cut stacks, left 88
+       after the detailed route and 1 after the ECO stage's whole route, a
+       VDD short that lvs finds too; its drc finds one rule beyond the
+       stock blocks' (M3.S.6, 1 marker) (runs/fhtx-route-24.rst)
    * - R17
      - The top's static drop is 2.49% on VDD and 2.75% on VSS against 2%
        (run 11).
@@ -247,9 +256,11 @@ and names the run.
      - M8 and M9 mesh at half its pitch, 10.8 um, with the bump columns on
        every second strap pair (specification, Power).
      - sign-off ``ir``
-     - passed: on run 23's detailed route, finished without the ECO stage,
+     - open: on run 23's detailed route, finished without the ECO stage,
        VDD reads 1.47% and VSS 1.27% against 2% (runs/fhtx-route-23.rst);
-       run 22's read VSS 2.08%
+       run 22's read VSS 2.08%, and so does run 24's final database with
+       the three-cut stacks of the M2 to M7 connection (VDD 1.79%)
+       (runs/fhtx-route-24.rst)
    * - R18
      - 788 pins over the 320 ps slew limit at SS after extraction; the store's
        write data runs from one BUFx10 to 64 entries over 47 fF.
@@ -261,7 +272,11 @@ and names the run.
      - open: the ECO stage repairs slew on the routed extraction. On run
        22's detailed route without it, 1 pin is over at SS (326 ps against
        320) and 11 of 13 items pass (runs/fhtx-route-22.rst). On run 23's without it, 128 pins are over at SS, worst 489 ps
-       (runs/fhtx-route-23.rst)
+       (runs/fhtx-route-23.rst). On run 24's final database, with the
+       stage, 190 are over at SS, worst 1.16 ns, behind 107 HB1xp67
+       repeaters that the stage's first repair took because the fill step
+       that runs it sets no dont-use list; fe9d7e9 sets it
+       (runs/fhtx-route-24.rst)
    * - R19
      - The top's synthesis was chosen to stay under the old size limit.
      - moderate

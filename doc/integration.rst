@@ -11,87 +11,87 @@ clock ``hclk`` at 400 MHz. The eight ``grid_bank`` partitions are placed
 inside the block and need no placement at chip level. Ports, registers and
 their behaviour are specified in the interface specification.
 
-The block is not signed off. The latest routed database is run 23's, on the
-RTL of commit df9bf03 and the required outline of 686.45 x 490.32 um. Its
-detailed route finished, but its ECO stage did not run, so its final
-database was built without the stage's repairs and route by a command-line
-override. Figures of run 23 describe that database. Sign-off's checks other
-than drc, gatesim and the function checks were run on it, and so were the
-project's own measurements (``make measure``) and the scan shift simulation.
-The ECO stage repairs hold and slew on the extracted wires and routes the
-whole block again, so the hold and slew figures below are expected to
-change with it.
+The block is not signed off. The latest routed database is run 24's, on the
+RTL of commit 8287eeb and the required outline of 686.45 x 490.32 um, built
+by the committed flow through its ECO stage to a final database. Figures of
+run 24 describe that database. The top's whole sign-off and the project's
+own measurements (``make measure``) and the scan shift simulation ran on
+it. Its ECO stage inserted 107 HB1xp67 delay cells as wire repeaters, so
+its setup and slew figures below are those of that fault; the stage that
+sets the flow's dont-use list (commit fe9d7e9) has not yet given a final
+database.
 
-.. list-table:: Results on run 23's final database without the ECO stage
+.. list-table:: Results on run 24's final database
    :header-rows: 1
 
    * - Check
      - Target
-     - Run 23
+     - Run 24
      - Made by
    * - detailed route
      - no violations
-     - 135 violations (99 shorts, 22 metal spacing, 14 others), 114 of them
-       against the supply's via stacks on M3, open
-     - the detailed route
+     - 1 violation, a short between VDD and a signal net on M3, open
+     - the ECO stage's route
    * - LVS
      - clean
-     - 2 shorts, one of them joining VDD to VSS, open
+     - 1 short, VDD to a signal net, open
      - sign-off, lvs
    * - DRC
      - no rule beyond a stock block's
-     - not run on run 23; run 21's final database had M4.S.2, 2 markers
+     - M3.S.6, 1 marker, open
      - sign-off, drc
    * - setup
      - met
-     - -55.7 ps at SS (392 of 46,071 endpoints, TNS -7,385 ps), open
+     - -467.2 ps at SS (292 of 46,353 endpoints), -197.2 ps at TT, -54.8
+       ps at FF, open
      - sign-off, slack
    * - hold
      - met
-     - -0.2 ps at SS, -8.1 ps at TT, -15.4 ps at FF (83 endpoints), open
+     - -2.1 ps at SS, -3.4 ps at TT, -4.3 ps at FF (4 endpoints), open
      - sign-off, slack
    * - slew
      - at most 320 ps
-     - 128 pins over at SS, worst 489 ps, open
+     - 190 pins over at SS, worst 1.16 ns, open
      - sign-off, electrical
    * - ``clk`` skew across both levels
      - at most 45 ps
-     - 109.6 ps among 41,693 registers, open
+     - 189.7 ps among 41,776 registers, open
      - ``make measure``
    * - flat timing at SS
      - met
-     - setup -55.7 ps (TNS -8,133.9 ps), hold -4.2 ps (TNS -4.3 ps), open
+     - setup -467.2 ps (TNS -13,617.0 ps), hold -16.9 ps (TNS -34.4 ps), open
      - ``make measure``
    * - flat timing at FF
      - met
-     - setup +93.0 ps, hold -15.4 ps (TNS -413.3 ps), open
+     - setup -54.8 ps, hold -4.3 ps (TNS -10.4 ps), open
      - ``make measure``
    * - per-bank return paths
      - met at SS
-     - ``u_bank0`` -48.3 ps and ``u_bank5`` -28.3 ps, open
+     - six banks negative, worst ``u_bank5`` -152.0 ps, open
      - ``make measure``
    * - static drop
      - at most 2% in the top
-     - 1.47% on VDD, 1.27% on VSS, passes
+     - VDD 1.79%, VSS 2.08% (14.6 mV), open
      - sign-off, ir
    * - SLVT share
      - at most 32% at each level
-     - 7.78% of 93,079 standard cells, 19.47% in the partition, passes
+     - 9.22% of 106,899 standard cells, 19.47% in the partition, passes
      - ``make measure``
    * - utilization
      - at most 70%
-     - 52.1% of the core, 56.5% in the partition, passes
+     - 52.6% of the core, 56.5% in the partition, passes
      - ``make measure``
    * - scan shift
      - every chain
      - 40 of 40 chains, passes
      - ``make fhtx-scan``
 
-Sign-off's size, structure, equiv, rtl, crossings, placement, grid, power,
-macros, parasitics, corners, sdc, constrained and exceptions checks pass on
-the same database. Its clocks check misses only on the skew at the port
-registers (51.5 ps against 45.2). The antenna check does not apply, because
-the kit has no antenna rules.
+Sign-off's size, structure, equiv, rtl, crossings, gatesim, placement, grid,
+power, macros, parasitics, corners, sdc, constrained and exceptions checks
+pass on the same database, and so do lock, design, bench, coverage and
+mutants. Its clocks check misses only on the skew at the port registers
+(111.9 ps at SS against 45.2). The antenna check does not apply,
+because the kit has no antenna rules.
 
 Outline
 -------
@@ -122,8 +122,8 @@ and FF, netlist, SPEF and SDC. The abstract is written with its obstructions
 bloated, so it obstructs each occupied layer over the whole bounding box, the
 notch included. A chip floorplan that places the MAC in the notch must allow
 the MAC to overlap the abstract there. ``make views`` has not yet been run
-for the top on run 21's final database, so no view of the block on the
-required outline is delivered yet.
+for the top on a final database on the required outline (runs 21 to 24), so
+no view of the block on that outline is delivered yet.
 
 .. list-table:: Layers
    :header-rows: 1
@@ -165,11 +165,11 @@ Each bump feeds its own net's strap at five points over the 16 um that its
 pad covers. ``make fhtx-bumps`` generates the array from a routed database.
 The committed array (``signoff/fhtx_power.toml``) holds 135 VDD and 125 VSS
 bumps. It was generated from run 17's final database on the required outline,
-and ``make fhtx-bumps`` on run 21's final database gave the same file.
+and ``make fhtx-bumps`` on the final databases of runs 21 and 24 gave the
+same file.
 
 The static drop limit of 3% is shared between the levels because their drops
-add. Sign-off's power check passes on run 23's final database without the
-ECO stage. Each partition is at 50.64 mW
+add. Sign-off's power check passes on run 24's final database. Each partition is at 50.64 mW
 (partition sign-off run). These are estimates, since their activity comes
 from a simulation without cell delays and each SRAM is taken at 5 mW. The
 drop figures rest on them.
@@ -187,8 +187,9 @@ drop figures rest on them.
      - partition sign-off run at 7021e36, SIGNOFF PASS
    * - top, mesh at a 10.8 um pitch
      - 2%
-     - 1.47% on VDD and 1.27% on VSS
-     - sign-off's ir check on run 23's final database without the ECO stage
+     - 1.79% on VDD, 2.08% on VSS (over, open), with three-cut stacks from
+       M2 to M7; run 23's seven-cut stacks read 1.47% and 1.27%
+     - sign-off's ir check on run 24's final database
 
 Pins and port timing
 --------------------
@@ -283,9 +284,11 @@ the ``clk`` scan ports above.
    * - 16 to 19 (``u_bank4``)
      - x 466.76 to 477.56 um
 
-On run 23's final database without the ECO stage the worst setup path at SS
-runs inside the block, from the section store's read multiplexer to a queue
-head register of the release unit (-55.7 ps, sign-off's slack check).
+On run 24's final database the worst setup path at SS runs inside the
+block, from the first framer's packer to its ``tdata`` register, through one
+of the ECO stage's HB1xp67 repeaters (-467.2 ps, sign-off's slack check);
+four outputs, ``tx0_tdata`` among them, miss their budget by up to 201 ps
+behind the same repeaters.
 
 Clocks
 ------
@@ -318,8 +321,8 @@ two-stage synchronizers on the handshake flags and through registers that the
 handshake holds still. Each crossing is bounded by one ``clk`` period
 (904.2 ps) in both directions and has no hold check.
 
-Figures of run 23 are measured on its final database without the ECO stage
-(RTL of commit df9bf03) with extracted parasitics. The latest arrival is
+Figures of run 24 are measured on its final database (RTL of commit
+8287eeb) with extracted parasitics. The latest arrival is
 given as the insertion delay.
 
 .. list-table:: Clock arrival
@@ -329,37 +332,38 @@ given as the insertion delay.
      - SS
      - TT and FF
    * - ``clk`` pin to the registers of both levels
-     - latest 882.0 ps among 41,693 registers (run 23, ``make measure``)
-     - not measured on run 23
+     - latest 933.5 ps among 41,776 registers (run 24, ``make measure``)
+     - not measured on run 24
    * - ``clk`` pin to the port registers, mean
-     - 778 ps (run 23, sign-off's clocks check)
-     - not measured on run 23
+     - 823.7 ps (run 24, sign-off's clocks check)
+     - 615.8 ps at TT, 496.4 ps at FF (run 24, sign-off's clocks check)
    * - partition ``clk`` pin to its registers
      - mean 240.7 ps (partition sign-off run), latest 281.2 ps, skew 30.6 ps
        among 2,599 registers (``make measure``)
      - not measured
    * - ``hclk`` pin to its registers
-     - latest 224.9 ps, skew 92.0 ps among 82 registers (run 23, ``make
+     - latest 220.2 ps, skew 87.6 ps among 82 registers (run 24, ``make
        measure``)
-     - not measured on run 23
+     - not measured on run 24
    * - ``clk`` skew across both levels, target 45 ps
-     - 109.6 ps (run 23, ``make measure``)
-     - not measured on run 23
+     - 189.7 ps (run 24, ``make measure``); the partitions' registers alone
+       spread from 784.2 to 911.3 ps
+     - not measured on run 24
    * - ``clk`` skew at the port registers, target 45.2 ps
-     - 51.5 ps, 186 of 1,523 port registers over, mean 778 ps (run 23,
-       sign-off's clocks check)
-     - not recorded for run 23
+     - 111.9 ps, 732 of 1,521 port registers over, earliest
+       ``u_grid_write.wr_valid[0]`` (run 24, sign-off's clocks check)
+     - 74.6 ps at TT (377 over), 53.7 ps at FF (1 over) (run 24)
 
 The port budgets count from the mean clock arrival at the registers of the
 block, not from the ``clk`` pin. A chip-level tree must therefore clock the
-registers on the far side of each port at that mean, 778 ps at SS on run
-23's final database (sign-off's clocks check). The Liberty views are written from the
+registers on the far side of each port at that mean, 823.7 ps at SS on run
+24's final database (sign-off's clocks check). The Liberty views are written from the
 routed database with its extracted parasitics, so they carry the insertion
 delay of the block at each corner. The tree is balanced before the detailed
 route, on estimated wires. On run 23's extracted wires every register's
-clock arrives 30.4 ps earlier than on the estimate, with a deviation of
-16.4 ps, and the spread across both levels is 109.6 ps, far above the
-target.
+clock arrived 30.4 ps earlier than on the estimate, with a deviation of
+16.4 ps (not measured on run 24). On run 24's final database the spread
+across both levels is 189.7 ps, far above the target.
 
 Resets
 ------
@@ -454,11 +458,11 @@ therefore known only from the final netlist.
    * - 32 to 38
      - ``clk``
      - ``scan_in[38:32]``, ``scan_out[38:32]``
-     - not recorded for run 21
+     - 2,998 in chains 32 to 34, 2,997 in chains 35 to 38 (run 24)
    * - 39
      - ``hclk``
      - ``scan_in[39]``, ``scan_out[39]``
-     - not recorded for run 21
+     - 80 (run 24)
 
 In the shift mode both clocks run at 100 MHz and ``scan_en`` is 1, which
 opens the clock gates through their test enable and holds both reset
@@ -473,10 +477,9 @@ netlist in each of the eight instances. The pattern fills the longest chain
 and runs 256 bits more, each bit held for 8 cycles, and each chain must
 compare without a wrong or unknown bit. ``make fhtx-scan-broken`` shows that
 the simulation fails on exactly one chain of a copy with one chain cut, and
-``make grid_bank-scan`` runs the partition alone. On run 23's final netlists
-without the ECO stage all 40 chains passed. On run 21's (commit 6ed7471),
-the copy with one chain cut passed 39 and failed 1; that check was not run
-on run 23.
+``make grid_bank-scan`` runs the partition alone. On run 24's final netlists
+all 40 chains passed. On run 21's (commit 6ed7471), the copy with one chain
+cut passed 39 and failed 1; that check was not run on runs 23 and 24.
 
 Partition crossings
 -------------------
@@ -485,13 +488,16 @@ The per-bank table, "Partition crossings at SS, flat, with extracted
 parasitics" (``runs/fhtx_handoff.rst``), gives for each partition the
 distance from its request and return pins to the lane registers and the worst
 setup slack of each path at SS. The present table was generated by ``make
-measure`` from run 23's final netlists without the ECO stage (RTL of commit
-df9bf03) and their extracted parasitics. The request paths have 362.1 to
-514.4 ps to spare. The return paths of ``u_bank0`` (-48.3 ps) and
-``u_bank5`` (-28.3 ps) miss. These are the two banks farthest from the lane
-registers, 390.0 and 390.3 um from their return pins. The other returns
-have 11.4 ps (``u_bank6``) to 152.1 ps (``u_bank2``) to spare. The table
-will be regenerated by ``make measure-flat`` from the release run.
+measure`` from run 24's final netlists (RTL of commit 8287eeb) and their
+extracted parasitics. The request paths have 447.5 to 532.5 ps to spare.
+The return paths of six banks miss, worst ``u_bank5`` (-152.0 ps) and
+``u_bank0`` (-125.8 ps), the two banks farthest from the lane registers,
+390.3 and 390.0 um from their return pins; ``u_bank2`` (+20.1 ps) and
+``u_bank3`` (+90.6 ps) pass. On run 23's database the returns of banks 0
+and 5 read -48.3 and -28.3 ps, so some of the new loss may be the ECO
+stage's HB1xp67 repeaters (``u_gather.lane_data`` endpoints are among the
+worst paths); this has not been separated. The table will be regenerated by
+``make measure-flat`` from the release run.
 
 Known limitations
 -----------------

@@ -127,20 +127,179 @@ capture clock arrives 103.2 ps before its launch clock after the derates::
    slack                                      -91.0 ps
 
 The store's larger multiplexer and the wider balance after the tree are
-both in this path. How much each takes was not separated. The stage then destroyed every
-wire and started the whole route, which needs about 1 h 40 min, longer than
-was left before this session's landing, so it wrote no database;
-``5_2_route.odb`` is kept, and the stage can start from it.
+both in this path. How much each takes was not separated.
+
+ECO stage and final stages
+--------------------------
+
+In the session of the detailed route the stage was still in its whole route
+at the landing and wrote no database. It was started again alone in the
+next session from the kept ``5_2_route.odb``, by the flow's own steps (``do-5_3_fillcell``, then
+``do-5_route``, ``do-finish`` and ``do-gds``, so that make's dates did not
+send it back to synthesis), at twelve threads, with ``eco.tcl`` of acf23da.
+Its repairs repeated the figures above exactly. It then destroyed 107,848
+wires and routed the whole block again: 2 h 13 min for the stage, peak
+32.1 GB. Violations after each iteration of its route::
+
+   59,973  15,545  12,357  1,144  296  116  65  62  6  1
+
+The one left is a short between VDD and ``net65494`` on M3 at (371.1,
+209.8) um, in the spot where the detailed route had left 69. The 9 markers
+at the ``tx0`` pins are gone. On the stage's extraction of its own route::
+
+   setup  -467.16 ps (TNS -12,723.4 ps)
+   hold     -4.32 ps
+
+The fill, final report and GDS merge took about 10 minutes more, so run 24
+has a final database on 8287eeb's RTL.
+
+A scratch timing session on ``6_final.odb`` with the stage's SPEF (not
+committed) shows the cause of the setup miss. The worst path, from
+``u_framer0.u_packer.width[0]`` to ``u_framer0.tdata[250]``, passes
+``wire79892``, an HB1xp67 that drives 55.9 fF at a slew of 938 ps and takes
+285 ps, and the NOR2 behind it takes another 326 ps. That cell was inserted
+as a repeater by the stage's first ``repair_design``. The final netlist
+holds 107 HB1xp67 repeaters named ``wire*`` (75 LVT, 32 SLVT), numbered
+79891 to 80036, the same range as that repair's 146 buffers, and 2 more named
+``load_slew*``; the 30 worst of them sit on paths from -467 to -62 ps.
+
+The flow's fill step, whose pre-hook runs the stage, sets no dont-use list:
+ORFS sets ``DONT_USE_CELLS`` in its placement, resize, tree and global route
+steps only. So none of the platform's barred cells, the delay cells among
+them, was barred during the stage's first repairs, and on wire-load
+estimates for the new nets (EST-0027) the weakest buffer looked enough.
+Run 21's HB1xp67 on a 33 fF wire and run 23's two on ``desc_data[14]`` fit
+the same cause; the stage's later ``set_dont_use`` of the delay cells
+(acf23da) came after the first repair and did not reach it. fe9d7e9 sets
+the flow's whole list at the start of the stage. Run 24b, below, is the
+stage with that change.
+
+Sign-off on the final database
+------------------------------
+
+``make fhtx-bumps`` on the final database wrote the committed bump array
+unchanged. ``signoff run signoff/fhtx.toml -j 10 --record`` then ran every
+check on it, with the partition's whole run (SIGNOFF PASS, c606aad) under
+``build/signoff``, started at fe9d7e9's flow, whose only change is to the
+ECO stage, which this database had already passed::
+
+   PASS  lock, size, bench, design, structure, equiv, coverage,
+         placement, gatesim (24 of 24), mutants, crossings, grid, rtl,
+         macros, power, parasitics, corners, exceptions, constrained,
+         sdc, goals (4 of 4)
+   N/A   rebuilt, frozen, antenna, faults, record (59 figures written to
+         runs/signoff.csv)
+   OPEN  lvs          6 of 7: 1 short, VDD to net65494
+   OPEN  drc          3 of 4: M3.S.6, 1 marker at (239.39, 269.67) um,
+                      beyond the stock blocks' rules; 489,438 markers in 20
+                      rules that stock blocks break too; 690 of 3,450
+                      windows
+   OPEN  electrical   1 of 13: 190 pins over the 320 ps slew limit at SS (94
+                      at TT, 36 at FF), worst _105599_/A1 1.16 ns; 33 pins
+                      over their capacitance limit, worst wire79892/Y
+                      56.0 fF against 23.0
+   OPEN  slack        29 of 39: setup -467.2 ps at SS (292 of 46,353
+                      endpoints, 12.03 ns in all), -197.2 ps at TT, -54.8 ps
+                      at FF; output tx0_tdata[207] -201 ps at SS; hold
+                      -2.1 ps at SS, -3.4 ps at TT, -4.3 ps at FF (4
+                      endpoints, u_framer1.skid_data[147] to a lane buffer's
+                      scan input)
+   FAIL  ir           1 of 2: VDD 1.79% passes; VSS 2.08% (14.6 mV at
+                      u_bank1, 177.5, 96.7 um) against 2%, with no pending
+                      row
+   OPEN  clocks       13 of 16: port register skew 111.9 ps at SS against
+                      45.2 (732 of 1,521 over, mean 823.7 ps, earliest
+                      u_grid_write.wr_valid[0] at 711.8 ps), 74.6 ps at TT,
+                      53.7 ps at FF
+   OPEN  routing      4 of 7: the VDD short on M3 at (371.1, 209.8) um and
+                      one corner spacing on M3 between _004421_ and
+                      net51837 at (239.4, 269.7) um, the drc marker's place
+   FAIL  levels       1 of 2: the partition's run is judged and passes; the
+                      failing item is the pending row fhtx:levels, under
+                      which nothing fails any more
+   SIGNOFF FAIL fhtx (not signed off): 21 passed; failed: ir, levels;
+   open: routing, drc, lvs, slack, clocks, electrical
+
+The whole run took 3 h 2 min at ten jobs. After it the pending row
+fhtx:levels was removed and a row fhtx:ir added; the run has not been
+repeated with them.
+
+Run 23's seven-cut stacks read VSS 1.27%; with three cuts a stack VSS reads
+2.08% (14.6 mV at ``u_bank1``, 177.5, 96.7 um) and VDD 1.79%, so the
+three-cut stacks that cleared the router's violations at the M7 landings
+cost the drop on VSS its margin. Hold is nearly met: 4 endpoints at FF, all
+scan inputs of a lane buffer behind ``u_framer1.skid_data[147]``. Setup,
+slew and capacitance are the HB1xp67 repeaters': the capacitance misses are
+those cells' outputs (``wire79892/Y`` 56.0 fF against 23.0), and the worst
+slew pins sit behind them. The drc marker, M3.S.6 at (239.39, 269.67) um, is
+not at the router's short.
+
+make measure, scan shift and reset simulation
+---------------------------------------------
+
+``make -k measure`` on the final netlists and ``6_final.spef``::
+
+   PASS slvt fhtx: 9.22% SLVT of 106,899 standard cells
+   PASS slvt grid_bank: 19.47% of 15,883
+   PASS utilization fhtx: core 0.5259, free core 0.1641
+   PASS utilization grid_bank: core 0.5650, free core 0.2372
+   FAIL clocks clk: skew 189.7 ps among 41,776 registers of every level
+        (at most 45 ps), insertion 933.5 ps
+   FAIL clocks hclk: skew 87.6 ps among 82 registers, insertion 220.2 ps
+   PASS clocks grid_bank clk: 30.6 ps among 2,599 registers
+   FAIL flat timing setup SS: WNS -467.2 ps, TNS -13,617.0 ps
+   FAIL flat timing hold SS: WNS -16.9 ps, TNS -34.4 ps
+   FAIL flat timing setup FF: WNS -54.8 ps
+   FAIL flat timing hold FF: WNS -4.3 ps, TNS -10.4 ps
+
+The top's registers arrive from 743.8 to 933.5 ps, and the partitions'
+registers from 784.2 (``u_bank0``) to 911.3 ps (``u_bank3``), so the
+partitions' pins alone differ by about 97 ps. The balance was made on
+placement estimates before the route and the whole block was routed twice
+since; run 23's final database, without the ECO stage, read 109.6 ps. The
+per-bank table (``fhtx_handoff.rst``, regenerated) has every request path
+positive (447.5 to 532.5 ps) and six returns negative, worst ``u_bank5``
+(-152.0 ps) and ``u_bank0`` (-125.8 ps); run 23's read -48.3 and -28.3 ps
+there. How much of that the HB1xp67 repeaters take has not been separated.
+
+The scan shift (the command of ``make fhtx-scan``) passed all 40 chains of
+the final netlists: chains 32 to 38 of the top hold 2,997 or 2,998 flops,
+chain 39 (``hclk``) 80. The four-state reset simulation
+(``scripts/reset_x.sh``) passed.
+
+Run 24b: the ECO stage with the dont-use list
+---------------------------------------------
+
+fe9d7e9's ECO stage was started on a copy of run 24's build up to
+``5_2_route.odb`` (under ``/var/cache``, outside the build folder), beside
+the sign-off. A memory watch stopped it twice in its route, when the two
+together left 2 GB free and then none; the sign-off went on. The second
+start's repairs, which with the dont-use list set differ from run 24's::
+
+   repair_design:   160 buffers on 155 nets, 3 cells resized
+   setup repair:    1,671 cells resized, 2 buffers, 3 cloned, -21.10 ps
+                    on 38 endpoints (run 24: -18.42 ps on 157)
+   hold repair:     318 delay cells, +3.78 ps
+   second pass:     51 nets for slew, 51 cells resized, setup -11.67 ps
+                    on 4 endpoints
+   legalization:    2,040 cells new or changed
+
+A third start, at twelve threads, began before the sign-off ended and ran
+alone from then on; at this landing it was in its whole route, so run 24b has
+no figures after its repairs yet. Its route, extraction and final stages,
+and its sign-off, are for the next session.
 
 Open
 ----
 
-- The ECO stage on this route, then the fill and final stages, the whole
-  sign-off of both levels, ``make measure``, the scan shift simulation and
-  the four-state reset simulation on its final database.
-- The router's spot at (370, 208) um and the 9 markers at the ``tx0``
-  pins, if the ECO stage's route leaves them.
-- The static drop of the three-cut grid, measured by sign-off's ``ir``.
-- The wider balance after the tree (808.8 to 919.6 ps against run 23's
-  838.3 to 875.3 ps), which the clocks check and the skew across both
-  levels will show.
+- Run 24b's whole route, fill and final stages, and the whole sign-off of
+  both levels, ``make measure`` and the scan shift on its final database.
+- The global route step, which replaces a flow step that sets the
+  dont-use list, sets none either; its repairs, with the delay cells
+  allowed, left no HB1xp67 repeater in run 24, but the step should set the
+  list in the next run from the global route.
+- Skew across both levels (189.7 ps) and the partitions' pins about 97 ps
+  apart: the balance is made before the route and not corrected on the
+  routed extraction.
+- The static drop on VSS with three-cut stacks (2.08%).
+- The router's one short at (371.1, 209.8) um and the drc marker.

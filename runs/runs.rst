@@ -599,6 +599,16 @@ Commits name the RTL and scripts that the run used.
      - 88 router violations, 13 against the supply; 69 in one spot of 5 x 6 um at (370, 208) um
      - ECO stage's extraction -91.0 / -22.6 ps (TNS -24,160 ps); its repairs reached -11.7 / +3.8 ps on estimates, whole route not finished at the landing
      - 8287eeb; ``fhtx-route-24.rst``
+   * - 24
+     - ``fhtx``
+     - ECO stage (repairs, whole route again to index 9), final database, sign-off
+     - -467.2
+     - -12,030
+     - -4.3
+     - 0
+     - 1 router violation, a VDD short on M3
+     - 4,831 hold delay cells, 4.5% of 106,899 standard cells; setup behind 107 HB1xp67 repeaters of the stage's first repair_design, which ran without the flow's dont-use list; hold at FF
+     - 8287eeb, ``eco.tcl`` of acf23da; ``fhtx-route-24.rst``
 
 Records of the runs that decided something: ``grid_bank-placement.rst``
 (runs 1 to 3), ``fhtx-placement.rst`` (runs 4 to 8), ``fhtx-route.rst``
