@@ -285,15 +285,36 @@ start's repairs, which with the dont-use list set differ from run 24's::
    legalization:    2,040 cells new or changed
 
 A third start, at twelve threads, began before the sign-off ended and ran
-alone from then on; at this landing it was in its whole route, so run 24b has
-no figures after its repairs yet. Its route, extraction and final stages,
-and its sign-off, are for the next session.
+alone from then on (2 h 3 min for the stage, peak 35.0 GB). Violations after
+each iteration of its whole route::
+
+   60,416  15,918  12,765  1,230  434  119  64  53  45  4
+
+The four left are shorts on M3 between a supply and a signal net at x 370.3
+to 371.1 um (y 202.2 to 242.2 um), beside the supply stacks in the same
+spot as run 24's one. On the stage's extraction of its route::
+
+   setup  -239.70 ps (TNS -9,886.9 ps)
+   hold     -7.89 ps
+
+The fill, final and GDS steps ran; the final database lies in the copy, and
+no sign-off has run on it. A scratch timing session on it with the stage's
+SPEF (not committed) gives the worst path, to ``u_framer0.tdata[251]``,
+through the same wire: the repeater is now a BUFx2 (``wire79894``) that
+drives 53.7 fF at a slew of 289 ps, and the NOR2 behind it takes 315 ps.
+So the dont-use list removes the delay cell but not the cause of the miss:
+the stage's repairs judge the nets they create on wire-load estimates with
+no wire (EST-0027), so the weakest allowed buffer looks enough for a wire of
+about 200 um, and the whole route that follows is never repaired on its own
+extraction. Giving the new nets placement estimates during the repairs, or
+a repair round on the route's extraction with only the changed nets routed
+again, are the candidates; neither has been tried.
 
 Open
 ----
 
-- Run 24b's whole route, fill and final stages, and the whole sign-off of
-  both levels, ``make measure`` and the scan shift on its final database.
+- The ECO stage's repairs on wire-load estimates for the nets they create
+  (run 24b: setup -239.7 ps behind a BUFx2 repeater on a 54 fF wire).
 - The global route step, which replaces a flow step that sets the
   dont-use list, sets none either; its repairs, with the delay cells
   allowed, left no HB1xp67 repeater in run 24, but the step should set the

@@ -609,6 +609,16 @@ Commits name the RTL and scripts that the run used.
      - 1 router violation, a VDD short on M3
      - 4,831 hold delay cells, 4.5% of 106,899 standard cells; setup behind 107 HB1xp67 repeaters of the stage's first repair_design, which ran without the flow's dont-use list; hold at FF
      - 8287eeb, ``eco.tcl`` of acf23da; ``fhtx-route-24.rst``
+   * - 24b
+     - ``fhtx``
+     - ECO stage with the flow's dont-use list, on a copy of run 24's detailed route; final database, not signed off
+     - -239.7
+     - -9,887
+     - -7.9
+     - 0
+     - 4 router violations, supply shorts on M3
+     - the stage's extraction; setup behind a BUFx2 repeater on a 54 fF wire, the stage's repairs judging new nets without wire estimates
+     - 8287eeb, ``eco.tcl`` of fe9d7e9; ``fhtx-route-24.rst``
 
 Records of the runs that decided something: ``grid_bank-placement.rst``
 (runs 1 to 3), ``fhtx-placement.rst`` (runs 4 to 8), ``fhtx-route.rst``

@@ -24,7 +24,9 @@ on it (`runs/fhtx-route-24.rst`). Its ECO stage inserted 107 HB1xp67 delay
 cells as wire repeaters, because the flow's fill step that runs the stage
 sets no dont-use list; they cost setup -467.2 ps at SS and most of the slew
 misses. fe9d7e9 sets the list in the stage; that stage's run on the same
-route (run 24b) had not finished at this landing. Setup, slew, skew, the
+route (run 24b) read setup -239.7 ps on its extraction, now behind a BUFx2
+on the same wire, since the stage judges the nets it creates without wire
+estimates. Setup, slew, skew, the
 static drop on VSS, one router short and one drc marker are open; they are
 listed below and in `signoff/pending`.
 
@@ -70,8 +72,10 @@ listed below and in `signoff/pending`.
     of its 146 buffers, since the flow's fill step, which runs the stage,
     sets no dont-use list (the same cause fits runs 21 and 23); setup -467.2
     ps at SS, 190 slew and 33 capacitance pins over. fe9d7e9 sets the
-    list; the stage's run with it on run 24's route (run 24b) had not
-    finished at this landing. The project's own global route step also
+    list; the stage's run with it on run 24's route (run 24b) read -239.7
+    ps, the repeater now a BUFx2 on a 54 fF wire, because the stage's
+    repairs see the nets they create without wire estimates; not signed
+    off. The project's own global route step also
     replaces a flow step that sets the list, and sets none itself; that is
     for the next run from the global route;
   - hold: -4.3 ps at FF on 4 endpoints;
