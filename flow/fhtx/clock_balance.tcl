@@ -139,7 +139,7 @@ proc ::balance_round { groups_var target tolerance buffer {parasitics -placement
 
 # each tree cell gets the buffers that its earliest sink still lacks, less its ancestors'
 # share, because balancing group by group alone took over a thousand buffers a round
-proc ::balance_hierarchy { target buffer step bank_offset } {
+proc ::balance_hierarchy { target buffer step bank_offset {rounding 0.0} } {
   set block [ord::get_db_block]
   set parent [dict create]
   set need [dict create]
@@ -190,7 +190,7 @@ proc ::balance_hierarchy { target buffer step bank_offset } {
       dict set applied $inst $given
       continue
     }
-    set count [expr { int(floor(([dict get $need $inst] - $given) / $step)) }]
+    set count [expr { int(floor(([dict get $need $inst] - $given) / $step + $rounding)) }]
     set input "[$inst getName]/[expr { [string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A" }]"
     for { set i 0 } { $i < $count } { incr i } {
       insert_buffer -buffer_cell $buffer -load_pins [get_pins $input] \

@@ -111,6 +111,17 @@ export FHTX_ECO_HOLD_MARGIN = 6
 export FHTX_ECO_ROUTE = 1
 export FHTX_ECO_ROUTE_ALL = 1
 export FHTX_ECO_ROUTE_ITERATIONS = 6
+# the whole route runs to 20 iterations, since runs 24 and 24b still had 1 and 4 supply shorts
+# after the detailed route's 9
+export FHTX_ECO_ROUTE_ALL_ITERATIONS = 20
+# setup is repaired 10 ps over, since the whole design is routed again after the repairs
+export FHTX_ECO_SETUP_MARGIN = 10
+# the tree balanced again on the detailed route's extraction, to the 99th percentile of its
+# groups' mean arrivals
+export FHTX_ECO_CLOCK_BALANCE = 1
+export FHTX_ECO_BALANCE_PERCENTILE = 99
+# a last round of threshold swaps on the whole route's own extraction
+export FHTX_ECO_VT = 1
 export ADDITIONAL_GDS = $(FHTX_BANK_GDS)
 
 # the project's global route step repairs after the route, so the flow's incremental repair

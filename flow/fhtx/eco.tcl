@@ -15,6 +15,10 @@ proc ::eco_parasitics { odb spef } {
   }
 }
 
+# The repairs judge a net that they create or change on placement estimates, and every other
+# net on the extraction that is read over them. Without estimates (EST-0027) a new net had no
+# wire, and run 24b's first repair_design left a BUFx2 on a 54 fF wire that cost 240 ps once routed.
+estimate_parasitics -placement
 ::eco_parasitics $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_3_eco_before.spef
 report_worst_slack -max
 report_worst_slack -min
@@ -43,17 +47,82 @@ proc ::eco_changed { before } {
 
 set before [::eco_snapshot]
 
+# A last round on the whole route's own extraction swaps threshold flavours only, since the
+# flavours of a cell share one layout and the wires stay valid. It runs in a session of its own
+# that has no estimates, so that every net keeps its extracted parasitics, and this session takes
+# its swaps by swapMaster.
+proc ::eco_vt { odb spef } {
+  set swaps $::env(RESULTS_DIR)/5_3_eco_vt.txt
+  file delete $swaps
+  exec env ECO_VT_ODB=$odb ECO_VT_SPEF=$spef ECO_VT_SWAPS=$swaps $::env(OPENROAD_EXE) -no_init \
+    -threads $::env(NUM_CORES) -exit flow/fhtx/eco_vt.tcl >@ stdout 2>@ stderr
+  set block [ord::get_db_block]
+  set count 0
+  set f [open $swaps]
+  foreach line [split [read $f] \n] {
+    if { [llength $line] == 0 } {
+      continue
+    }
+    lassign $line name old new
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" || [[$inst getMaster] getName] ne $old } {
+      error "eco_vt: $name is not a $old here"
+    }
+    set master [[ord::get_db] findMaster $new]
+    if { $master eq "NULL" } {
+      error "eco_vt: no master $new"
+    }
+    $inst swapMaster $master
+    incr count
+  }
+  close $f
+  puts "eco_vt: $count flavour swaps taken"
+}
+
 # the flow's fill step sets no dont-use list, and without it the first repair_design took
 # HB1xp67 as the repeater for 107 of its 146 buffers (run 24: -467 ps behind one on a 56 fF wire)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # repairs, with the clock tree left alone
 source flow/fhtx/clock_balance.tcl
+
+# Every wire is routed again from a new global route, because routing only the changed nets
+# among the kept wires left 205 violations where the whole route had left 70, and stopped twice
+# on DRT-1231 (run 21). The repairs run outside an incremental global route, which stopped them
+# with estimates on (GRT-0703).
+if { !$::env(FHTX_ECO_ROUTE_ALL) } {
+  global_route -start_incremental
+} else {
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+}
+
+# The tree was balanced on estimates before the route, and its groups' mean arrivals at SS
+# spread from 744 to 942 ps on run 24b's extraction (the partitions' pins over 119 ps), so it is
+# balanced again on the extraction, the latest sink of each subtree delayed to within half a step
+# of the target.
+if { $::env(FHTX_ECO_CLOCK_BALANCE) } {
+  set bank_offset [::balance_view_insertion $::env(FHTX_BANK_SLOW_LIB)]
+  set groups [::balance_groups $bank_offset]
+  set means [::balance_report $groups "extracted"]
+  set target [lindex $means \
+    [expr { int(($::env(FHTX_ECO_BALANCE_PERCENTILE) / 100.0) * ([llength $means] - 1)) }]]
+  set ::balance_added 0
+  set ::balance_prefix clkbal_eco
+  set inserted [::balance_hierarchy $target $::env(CLOCK_BALANCE_BUFFER) $::env(CLOCK_BALANCE_STEP) \
+    $bank_offset 0.5]
+  puts [format "eco: clock tree balanced to %.1f ps with %d buffers" $target $inserted]
+}
+
 set clock_cells [::clock_tree_cells]
 set_dont_touch $clock_cells
-global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN)
-repair_timing -setup -setup_margin 0 -max_iterations $::env(FHTX_ECO_MOVES)
+repair_timing -setup -setup_margin $::env(FHTX_ECO_SETUP_MARGIN) -max_iterations $::env(FHTX_ECO_MOVES)
 # delay cells for hold only: repair_design took HB1xp67 as a repeater on a 33 fF wire (run 21)
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $::env(FHTX_ECO_HOLD_MARGIN) -max_iterations $::env(FHTX_ECO_MOVES)
@@ -63,7 +132,7 @@ repair_timing -hold -hold_margin $::env(FHTX_ECO_HOLD_MARGIN) -max_iterations $:
 # again and the wires and setup are repaired once more, keeping the delay cells in place
 set_dont_use [get_lib_cells */HB*]
 repair_design -slew_margin $::env(SLEW_MARGIN)
-repair_timing -setup -setup_margin 0 -skip_buffer_removal -max_iterations $::env(FHTX_ECO_MOVES)
+repair_timing -setup -setup_margin $::env(FHTX_ECO_SETUP_MARGIN) -skip_buffer_removal -max_iterations $::env(FHTX_ECO_MOVES)
 report_worst_slack -min
 unset_dont_touch $clock_cells
 
@@ -86,19 +155,11 @@ foreach inst $locked {
 check_placement -verbose
 
 if { $::env(FHTX_ECO_ROUTE_ALL) } {
-  # every wire is routed again from its guide, because routing only the changed nets among the
-  # kept wires left 205 violations where the whole route had left 70, and stopped twice on
-  # DRT-1231 (run 21)
-  set destroyed 0
-  foreach net [[ord::get_db_block] getNets] {
-    if { [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
   puts "eco: [llength [::eco_changed $before]] cells new or changed, $destroyed wires destroyed"
-  global_route -end_incremental -allow_congestion
-  set eco_iterations $::env(DETAILED_ROUTE_END_ITERATION)
+  source $::env(FASTROUTE_TCL)
+  set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  set eco_iterations $::env(FHTX_ECO_ROUTE_ALL_ITERATIONS)
 } else {
   # the wires of every net on a changed cell are routed again
   set changed [::eco_changed $before]
@@ -202,4 +263,14 @@ if { $::env(FHTX_ECO_ROUTE) } {
   report_worst_slack -max
   report_worst_slack -min
   report_tns
+  if { $::env(FHTX_ECO_VT) } {
+    # a failed round leaves the routed design as it is, and says so in the stage's log
+    if { [catch { ::eco_vt $::env(RESULTS_DIR)/5_3_eco_routed.odb \
+                    $::env(RESULTS_DIR)/5_3_eco_after.spef } message] } {
+      puts "eco_vt: ROUND FAILED, no swaps taken after this point: $message"
+    }
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+  }
 }

@@ -1,5 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
+# the flow's global route step, which this one replaces, sets the dont-use list
+set_dont_use $::env(DONT_USE_CELLS)
 source flow/fhtx/broadcast.tcl
 ::broadcast_build
 detailed_placement
@@ -39,7 +41,6 @@ if { $::env(FHTX_GRT_REPAIR) } {
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
   estimate_parasitics -global_routing
-  unset_dont_use [get_lib_cells */HB*]
 
   # the clock tree is kept out of the repairs, since setup repair swapped its cells to SLVT and
   # pulled many leaf groups early

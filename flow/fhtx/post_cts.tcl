@@ -19,7 +19,6 @@ report_clock_skew
 source flow/fhtx/scan_restitch.tcl
 estimate_parasitics -placement
 
-unset_dont_use [get_lib_cells */HB*]
 # clock tree left untouched
 set clock_cells [::clock_tree_cells]
 set_dont_touch $clock_cells
