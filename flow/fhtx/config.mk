@@ -114,6 +114,8 @@ export FHTX_ECO_ROUTE_ITERATIONS = 6
 # the whole route runs to 20 iterations, since runs 24 and 24b still had 1 and 4 supply shorts
 # after the detailed route's 9
 export FHTX_ECO_ROUTE_ALL_ITERATIONS = 20
+# the global route step's settings, since the fill step that runs the stage does not export them
+export FHTX_ECO_GLOBAL_ROUTE_ARGS = $(GLOBAL_ROUTE_ARGS)
 # setup is repaired 10 ps over, since the whole design is routed again after the repairs
 export FHTX_ECO_SETUP_MARGIN = 10
 # the tree balanced again on the detailed route's extraction, to the 99th percentile of its

@@ -133,6 +133,13 @@ repair_timing -hold -hold_margin $::env(FHTX_ECO_HOLD_MARGIN) -max_iterations $:
 set_dont_use [get_lib_cells */HB*]
 repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(FHTX_ECO_SETUP_MARGIN) -skip_buffer_removal -max_iterations $::env(FHTX_ECO_MOVES)
+
+# the second setup pass took hold from -3.5 to -17.0 ps (run 24c's first start), so hold is
+# repaired once more
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin $::env(FHTX_ECO_HOLD_MARGIN) -max_iterations $::env(FHTX_ECO_MOVES)
+set_dont_use [get_lib_cells */HB*]
+report_worst_slack -max
 report_worst_slack -min
 unset_dont_touch $clock_cells
 
@@ -158,7 +165,7 @@ if { $::env(FHTX_ECO_ROUTE_ALL) } {
   puts "eco: [llength [::eco_changed $before]] cells new or changed, $destroyed wires destroyed"
   source $::env(FASTROUTE_TCL)
   set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(FHTX_ECO_GLOBAL_ROUTE_ARGS)
   set eco_iterations $::env(FHTX_ECO_ROUTE_ALL_ITERATIONS)
 } else {
   # the wires of every net on a changed cell are routed again
