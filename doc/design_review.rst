@@ -170,8 +170,8 @@ and names the run.
      - serious
      - Clock gates cloned by location, tree routed on M6 and M7 with the
        trunk's non-default rule, balance after the tree (specification,
-       Clocking). Routing the tree first and balancing it on the detailed
-       route's extraction are not yet built.
+       Clocking); the ECO stage balances it again on the detailed route's
+       extraction. Routing the tree first is not built.
      - ``make measure-clocks`` on the routed database; sign-off ``clocks``
      - open: run 16's balance put 2,414 groups within 38.4 ps at SS on
        placement estimates, and they spread over 138 ps on its global route;
@@ -190,7 +190,10 @@ and names the run.
        beside 28 ps of nominal skew (runs/fhtx-route-23.rst). Run 24's
        final database, after the ECO stage's whole route, reads 189.7 ps
        across both levels, with the partitions' registers alone spread
-       from 784.2 to 911.3 ps (runs/fhtx-route-24.rst)
+       from 784.2 to 911.3 ps (runs/fhtx-route-24.rst). Run 24c's ECO
+       stage balances the tree on the detailed route's extraction (574
+       buffers) and its final database reads 118.9 ps, with ``u_bank0``'s
+       pin 94 ps ahead of every other group (runs/fhtx-route-24.rst)
    * - R14
      - 26,592 of the top's 94,672 cells are hold delay cells (run 11), and
        every partition input carries delay cells because its minimum input
@@ -211,6 +214,8 @@ and names the run.
        the ECO stage's hold repair has not yet seen (runs/fhtx-route-23.rst).
        Run 24's final database, with the ECO stage, holds 4,831, 4.5% of
        106,899, and sign-off reads hold -4.3 ps at FF on 4 endpoints
+       (runs/fhtx-route-24.rst). Run 24c's holds 5,607, 5.2% of 108,463,
+       and flat timing reads hold -13.6 ps at FF on scan inputs
        (runs/fhtx-route-24.rst)
    * - R15
      - The partition is timed with a BUFx4 at each pin, but the top drove
@@ -248,7 +253,10 @@ and names the run.
        (runs/fhtx-route-23.rst). Run 24, with three-cut stacks, left 88
        after the detailed route and 1 after the ECO stage's whole route, a
        VDD short that lvs finds too; its drc finds one rule beyond the
-       stock blocks' (M3.S.6, 1 marker) (runs/fhtx-route-24.rst)
+       stock blocks' (M3.S.6, 1 marker) (runs/fhtx-route-24.rst). Run
+       24c's ECO stage routes the whole block again from a new global route
+       and ends without violations at its iteration 13
+       (runs/fhtx-route-24.rst)
    * - R17
      - The top's static drop is 2.49% on VDD and 2.75% on VSS against 2%
        (run 11).

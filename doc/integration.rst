@@ -11,15 +11,16 @@ clock ``hclk`` at 400 MHz. The eight ``grid_bank`` partitions are placed
 inside the block and need no placement at chip level. Ports, registers and
 their behaviour are specified in the interface specification.
 
-The block is not signed off. The latest routed database is run 24's, on the
-RTL of commit 8287eeb and the required outline of 686.45 x 490.32 um, built
-by the committed flow through its ECO stage to a final database. Figures of
-run 24 describe that database. The top's whole sign-off and the project's
-own measurements (``make measure``) and the scan shift simulation ran on
-it. Its ECO stage inserted 107 HB1xp67 delay cells as wire repeaters, so
-its setup and slew figures below are those of that fault; the stage that
-sets the flow's dont-use list (commit fe9d7e9) has not yet given a final
-database.
+The block is not signed off. The figures below describe run 24's final
+database, on the RTL of commit 8287eeb and the required outline of 686.45 x
+490.32 um, on which the top's whole sign-off, the project's own
+measurements (``make measure``) and the scan shift simulation ran. Its ECO
+stage inserted 107 HB1xp67 delay cells as wire repeaters, so its setup and
+slew figures are those of that fault. Run 24c took the same detailed route
+through the ECO stage of commit 2c18ac3 to a later final database (setup
+-67.6 ps at SS on the stage's extraction, no router violation, 118.9 ps of
+``clk`` skew across both levels); its whole sign-off had not finished when
+this text was written (``runs/fhtx-route-24.rst``).
 
 .. list-table:: Results on run 24's final database
    :header-rows: 1

@@ -310,17 +310,133 @@ extraction. Giving the new nets placement estimates during the repairs, or
 a repair round on the route's extraction with only the changed nets routed
 again, are the candidates; neither has been tried.
 
+Run 24c: the ECO stage on the detailed route's extraction
+---------------------------------------------------------
+
+The stage of 54e80f9 and 2c18ac3 ran in ``build/fhtx`` on run 24's kept
+``5_2_route.odb`` (RTL of 8287eeb), again by the flow's own steps at twelve
+threads; run 24's final database was moved aside. Five earlier starts
+ended within 20 minutes. Two were stopped by hand, to add the tree's
+balance and a longer route. Two stopped on GRT-0703 at the first setup
+repair, because with placement estimates on, the repairs cannot run inside
+an incremental global route (a scratch session without the balance stopped
+the same way). One stopped at the new global route, which lacked
+``GLOBAL_ROUTE_ARGS`` since the fill step does not export it. The stage as
+run:
+
+- placement estimates for the nets that the repairs create or change, and
+  the detailed route's extraction read over them for every other net;
+- the tree balanced again on that extraction, each subtree's latest sink
+  delayed to within half a 30 ps step of the 99th percentile of the
+  groups' mean arrivals;
+- setup repaired 10 ps over, and hold once more after the second setup
+  pass;
+- every wire destroyed ahead of the repairs, then a new global route with
+  the global route step's settings and a whole detailed route of up to 20
+  iterations;
+- a last round of threshold swaps on the whole route's own extraction, in
+  a session of its own without estimates, taken into the stage's session by
+  ``swapMaster``.
+
+Its figures::
+
+   extraction of run 24's route:   setup -90.97 ps (TNS -24,160), hold -22.63 ps
+   tree balance:                   groups 746.6 to 938.1 ps (median 882.7),
+                                   574 buffers towards 923.3 ps
+   repair_design:                  160 buffers on 155 nets, 3 cells resized
+   setup repair (10 ps over):      1,448 endpoints, -124.8 to -42.6 ps; 1,423
+                                   cells resized (1,121 to SLVT), 205 buffers
+   hold repair:                    1,391 endpoints, -45.6 to -3.5 ps
+   second pass:                    7 buffers for slew; setup -42.6 to -20.3 ps
+   hold once more:                 145 endpoints, -17.0 to -3.5 ps
+   legalization:                   3,963 cells new or changed
+   global route:                   14 min, no overflow, 2,119,758 um
+
+The repairs began at -124.8 ps rather than -91.0 because the balance
+delays the early groups, among them most launches into the partitions'
+write inputs (``u_bank4/wr_data``). The whole route's violations after each
+iteration::
+
+   61,491  16,054  12,819  1,109  371  101  70  49  47  47  35  21  23  0
+
+So the route ended clean at iteration 13, the first time a top route has
+ended without violations. On the stage's extraction of its route, before and
+after the threshold round::
+
+   setup  -142.48 ps (TNS -32,237 ps)   ->  -67.63 ps (TNS -13,593 ps), 847 swaps
+   hold    -13.61 ps                    ->  -13.61 ps
+
+The stage took 2 h 9 min with a peak of 33.2 GB; the fill, final and GDS
+steps followed. The final netlist holds 5,607 delay cells (5.2% of 108,463
+standard cells), 1,010 of them from the stage's hold repairs, and none as a
+wire repeater. A scratch timing session on ``6_final.odb`` with the stage's
+SPEF (not committed) gives the worst setup endpoints in ``u_gather``'s lane
+registers, from -67.6 ps down, and in ``u_grid_write``'s entries (-58.7
+ps). The worst path leaves ``u_bank4`` at its return pins 325 ps after its
+clock pin and passes five buffers of a select net with fanouts of 36 to 89
+before the lane's AND-OR::
+
+   u_bank4/rt_lane                    325.2  1008.4
+   place62757/Y   BUFx5   43 loads     51.2  1130.3
+   load_slew79517/Y BUFx8 89 loads     99.2  1360.0
+   wire79512/Y    BUFx8   86 loads     98.6  1563.8
+   _101827_/Y     AO32x1              156.3  1720.1
+   capture clock 813.0 ps, launch clock at the partition's pin 683.2 ps
+   slack -67.6 ps
+
+The worst hold endpoints are scan inputs (``u_lane_buffer1``'s store,
+-13.6 ps, and section store entries), timed with ``scan_en`` free.
+
+The balance took the groups' mean arrivals from 746.6 to 938.1 ps to 825.2
+to 946.3 ps (1st percentile 897.3 ps, median 918.8 ps). Every group but one
+is now within 49 ps; the one left early is ``u_bank0``'s clock pin (825.2
+ps, before it 770.6 ps), whose driver also feeds later sinks, so the
+subtree step could not delay it further and the stage has no step for a
+single sink.
+
+``make -k measure`` on run 24c's final netlists and ``6_final.spef``::
+
+   PASS slvt fhtx: 10.10% SLVT of 108,463 standard cells
+   PASS utilization fhtx: core 0.5265, free core 0.1658
+   FAIL clocks clk: skew 118.9 ps among 41,776 registers of every level
+        (at most 45 ps), insertion 957.5 ps
+   FAIL clocks hclk: skew 87.4 ps among 82 registers, insertion 224.8 ps
+   FAIL flat timing setup SS: WNS -76.0 ps, TNS -14,656.9 ps
+   FAIL flat timing hold SS: WNS -5.6 ps
+   PASS flat timing setup FF: WNS +104.6 ps
+   FAIL flat timing hold FF: WNS -13.6 ps, TNS -115.0 ps
+
+The partition's own figures are unchanged (19.47% SLVT, skew 30.6 ps, flat
+setup +28.9 ps and hold +10.5 ps at FF). The top's registers now arrive
+from 891.5 to 946.3 ps (run 24: 743.8 to 933.5 ps), and the partitions'
+from 838.6 (``u_bank0``) to 957.5 ps (``u_bank2``), each spread by 30.6 ps
+inside; without ``u_bank0`` every register lies within 66 ps. Since the
+partition's own spread is 30.6 ps, the limit of 45 ps across both levels
+leaves 14.4 ps for every other source. The per-bank table
+(``fhtx_handoff.rst``, regenerated) has every request path positive (422.8
+to 553.8 ps) and two returns negative, ``u_bank4`` (-76.0 ps) and
+``u_bank5`` (-40.7 ps); run 24 had six, worst -152.0 ps.
+
+The scan shift passed all 40 chains of the final netlists, and the
+four-state reset simulation passed. The top's hand-off views were written
+from the final database by the commands of ``make fhtx-views`` without its
+prerequisite (which would rebuild the top from the tree, whose scripts
+54e80f9 changed): Liberty at SS, TT and FF in a session each, the abstract
+LEF cut to the L, the SDC of both modes, netlist, SPEF and GDS, under
+``build/fhtx/views``.
+
 Open
 ----
 
-- The ECO stage's repairs on wire-load estimates for the nets they create
-  (run 24b: setup -239.7 ps behind a BUFx2 repeater on a 54 fF wire).
-- The global route step, which replaces a flow step that sets the
-  dont-use list, sets none either; its repairs, with the delay cells
-  allowed, left no HB1xp67 repeater in run 24, but the step should set the
-  list in the next run from the global route.
-- Skew across both levels (189.7 ps) and the partitions' pins about 97 ps
-  apart: the balance is made before the route and not corrected on the
-  routed extraction.
-- The static drop on VSS with three-cut stacks (2.08%).
-- The router's one short at (371.1, 209.8) um and the drc marker.
+- Setup after the whole route: -67.6 ps on run 24c's extraction, in the
+  gather's lane registers behind the partitions' return pins and a select
+  net of high fanout, and the write entries (flat: -76.0 ps). The repairs
+  before the route reached -20.3 ps on estimates, so the route costs about
+  120 ps there, and only threshold swaps are made on its own extraction.
+- Hold at FF: -13.6 ps on scan inputs (flat), timed with ``scan_en`` free.
+- Skew across both levels (118.9 ps): ``u_bank0``'s pin, which shares its
+  driver with later sinks, is 94 ps early, and the balance's 30 ps step is
+  coarse against the 14 ps that the partition's own spread leaves.
+- The static drop on VSS with three-cut stacks (run 24: 2.08%).
+- The global route step's dont-use list and the tree step's change of
+  54e80f9 take effect only in the next run from the tree; untried.

@@ -619,8 +619,18 @@ Commits name the RTL and scripts that the run used.
      - 4 router violations, supply shorts on M3
      - the stage's extraction; setup behind a BUFx2 repeater on a 54 fF wire, the stage's repairs judging new nets without wire estimates
      - 8287eeb, ``eco.tcl`` of fe9d7e9; ``fhtx-route-24.rst``
+   * - 24c
+     - ``fhtx``
+     - ECO stage with estimates for new nets, the tree balanced on the extraction, a new global route, the whole route to 20 iterations and threshold swaps on its extraction; final database
+     - -67.6
+     - -13,593
+     - -13.6
+     - 0
+     - 0 router violations (after iteration 13)
+     - the stage's extraction; 5,607 delay cells, 5.2% of 108,463 standard cells; flat -76.0 ps at SS, hold -13.6 ps at FF on scan inputs
+     - 8287eeb, ``eco.tcl`` of 2c18ac3; ``fhtx-route-24.rst``
 
 Records of the runs that decided something: ``grid_bank-placement.rst``
 (runs 1 to 3), ``fhtx-placement.rst`` (runs 4 to 8), ``fhtx-route.rst``
-(runs 9 and 10), ``fhtx-route-11.rst`` (run 11), ``fhtx-route-12.rst`` (run 12), ``fhtx-route-13.rst`` (runs 13 and 13b), ``fhtx-route-14.rst`` (run 14 and placement trial 15a), ``fhtx-route-15.rst`` (runs 15, 15b and 15c), ``fhtx-route-16.rst`` (run 16, trials 16c to 16e), ``fhtx-route-17.rst`` (runs 17 to 20), ``fhtx-route-21.rst`` (run 21), ``fhtx-route-22.rst`` (run 22), ``fhtx-route-23.rst`` (run 23 and its ECO stage trial), ``fhtx-route-24.rst`` (run 24),
+(runs 9 and 10), ``fhtx-route-11.rst`` (run 11), ``fhtx-route-12.rst`` (run 12), ``fhtx-route-13.rst`` (runs 13 and 13b), ``fhtx-route-14.rst`` (run 14 and placement trial 15a), ``fhtx-route-15.rst`` (runs 15, 15b and 15c), ``fhtx-route-16.rst`` (run 16, trials 16c to 16e), ``fhtx-route-17.rst`` (runs 17 to 20), ``fhtx-route-21.rst`` (run 21), ``fhtx-route-22.rst`` (run 22), ``fhtx-route-23.rst`` (run 23 and its ECO stage trial), ``fhtx-route-24.rst`` (runs 24, 24b and 24c),
 ``bench-latency-constant.rst`` and ``bench-mutants.rst``.
