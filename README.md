@@ -41,11 +41,11 @@ the static drop on VSS are open; they are listed below and in
 | Top placed, legalized, SS | WNS at least -45 ps | -0.8 ps | run 15, 25a42d6 |
 | Top timing on the global route, SS | met at sign-off | setup -18.0 ps, hold -8.4 ps, **open** | run 24, 8287eeb |
 | Top timing after the ECO stage, SS, the stage's extraction | met at sign-off | setup -67.6 ps (TNS -13.6 ns), hold -13.6 ps, **open** | run 24c, 8287eeb, ECO stage of 2c18ac3 |
-| Top timing at sign-off | met at SS, TT and FF | setup -467.2 ps at SS (292 endpoints), -197.2 ps at TT, -54.8 ps at FF, behind the ECO stage's HB1xp67 repeaters; hold -2.1 ps at SS, -3.4 ps at TT, -4.3 ps at FF (4 endpoints), **open** | `signoff run`, run 24's final database, 8287eeb, ECO stage of acf23da |
+| Top timing at sign-off | met at SS, TT and FF | setup -67.6 ps at SS (735 endpoints), met at TT and FF; `gw_ready` -8.9 ps at SS; hold -5.6 ps at SS, -8.4 ps at TT, -13.6 ps at FF (29 endpoints, scan inputs), **open** | sign-off's slack check, run 24c's final database, 8287eeb, ECO stage of 2c18ac3 |
 | Top hold delay cells | a few percent of the cells | 5,607, 5.2% of 108,463 standard cells | run 24c's final database, 8287eeb |
 | Top global route overflow | none | 0 | run 24, 8287eeb |
 | Top detailed route | no violations | 0 after the ECO stage's whole route, at its iteration 13 (88 after the detailed route) | run 24c, 8287eeb, ECO stage of 2c18ac3 |
-| Top sign-off | SIGNOFF PASS | **open**: SIGNOFF FAIL, 21 checks passed, goals among them; ir failed without a pending row (VSS 2.08%; the row is back), and levels only on its stale pending row, since removed (the partition's run is judged and passes); routing (1 short, 1 corner spacing), drc (M3.S.6, 1 marker), lvs (1 short), slack, electrical (190 slew pins) and clocks (port register skew 111.9 ps against 45.2) open | `signoff run signoff/fhtx.toml -j 10 --record`, run 24's final database, 8287eeb |
+| Top sign-off | SIGNOFF PASS | **open**: on run 24c, lvs, drc and clocks (port register skew) now pass and fail only on their stale pending rows, since removed; slack and electrical (12 slew pins, worst 372.2 ps) open; routing, ir, levels and goals had not finished at this commit. Run 24's whole run: SIGNOFF FAIL, 21 checks passed | `signoff run signoff/fhtx.toml -j 10 --record`, run 24c's final database, 8287eeb |
 | Flat timing, per-bank table | met at SS and FF | setup -76.0 ps at SS, +104.6 ps at FF; hold -5.6 ps at SS, -13.6 ps at FF; returns of two banks negative, bank 4 -76.0 ps and bank 5 -40.7 ps, **open** | `make measure`, run 24c's final database, 8287eeb |
 | Skew across both levels | at most 45 ps at SS | 118.9 ps on `clk` (the top's registers 891.5 to 946.3 ps, the partitions' 838.6 to 957.5 ps), 87.4 ps on `hclk`, **open** | `make measure`, run 24c's final database, 8287eeb |
 | Static drop | top 2%, partition 1% | top VSS 2.08%, **open**, VDD 1.79%; partition 0.61% and 0.48% | sign-off `ir`, run 24's final database (three-cut stacks), 8287eeb; partition sign-off, 7021e36 |
