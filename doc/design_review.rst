@@ -267,8 +267,8 @@ and names the run.
      - open: on run 23's detailed route, finished without the ECO stage,
        VDD reads 1.47% and VSS 1.27% against 2% (runs/fhtx-route-23.rst);
        run 22's read VSS 2.08%, and so does run 24's final database with
-       the three-cut stacks of the M2 to M7 connection (VDD 1.79%)
-       (runs/fhtx-route-24.rst)
+       the three-cut stacks of the M2 to M7 connection (VDD 1.79%), and
+       run 24c's (runs/fhtx-route-24.rst)
    * - R18
      - 788 pins over the 320 ps slew limit at SS after extraction; the store's
        write data runs from one BUFx10 to 64 entries over 47 fF.
@@ -284,6 +284,9 @@ and names the run.
        stage, 190 are over at SS, worst 1.16 ns, behind 107 HB1xp67
        repeaters that the stage's first repair took because the fill step
        that runs it sets no dont-use list; fe9d7e9 sets it
+       (runs/fhtx-route-24.rst). On run 24c's, whose stage repairs with
+       estimates for the nets it creates, 12 are over at SS, worst 372.2
+       ps, on nets whose wires grew in the stage's whole route
        (runs/fhtx-route-24.rst)
    * - R19
      - The top's synthesis was chosen to stay under the old size limit.

@@ -11,76 +11,76 @@ clock ``hclk`` at 400 MHz. The eight ``grid_bank`` partitions are placed
 inside the block and need no placement at chip level. Ports, registers and
 their behaviour are specified in the interface specification.
 
-The block is not signed off. The figures below describe run 24's final
-database, on the RTL of commit 8287eeb and the required outline of 686.45 x
-490.32 um, on which the top's whole sign-off, the project's own
-measurements (``make measure``) and the scan shift simulation ran. Its ECO
-stage inserted 107 HB1xp67 delay cells as wire repeaters, so its setup and
-slew figures are those of that fault. Run 24c took the same detailed route
-through the ECO stage of commit 2c18ac3 to a later final database (setup
--67.6 ps at SS on the stage's extraction, no router violation, 118.9 ps of
-``clk`` skew across both levels); its whole sign-off had not finished when
-this text was written (``runs/fhtx-route-24.rst``).
+The block is not signed off. The latest routed database is run 24c's, on
+the RTL of commit 8287eeb and the required outline of 686.45 x 490.32 um:
+run 24's detailed route, taken by the committed flow's ECO stage (commit
+2c18ac3) to a final database. Figures of run 24c describe that database.
+The top's whole sign-off, the project's own measurements (``make
+measure``) and the scan shift simulation ran on it.
 
-.. list-table:: Results on run 24's final database
+.. list-table:: Results on run 24c's final database
    :header-rows: 1
 
    * - Check
      - Target
-     - Run 24
+     - Run 24c
      - Made by
    * - detailed route
      - no violations
-     - 1 violation, a short between VDD and a signal net on M3, open
+     - none, passes
      - the ECO stage's route
    * - LVS
      - clean
-     - 1 short, VDD to a signal net, open
+     - clean, passes
      - sign-off, lvs
    * - DRC
      - no rule beyond a stock block's
-     - M3.S.6, 1 marker, open
+     - none beyond, passes
      - sign-off, drc
    * - setup
      - met
-     - -467.2 ps at SS (292 of 46,353 endpoints), -197.2 ps at TT, -54.8
-       ps at FF, open
+     - -67.6 ps at SS (735 of 46,353 endpoints), met at TT and FF, open
      - sign-off, slack
    * - hold
      - met
-     - -2.1 ps at SS, -3.4 ps at TT, -4.3 ps at FF (4 endpoints), open
+     - -5.6 ps at SS, -8.4 ps at TT, -13.6 ps at FF (29 endpoints, scan
+       inputs), open
      - sign-off, slack
    * - slew
      - at most 320 ps
-     - 190 pins over at SS, worst 1.16 ns, open
+     - 12 pins over at SS, worst 372.2 ps, open
      - sign-off, electrical
+   * - ``clk`` skew at the port registers
+     - at most 45.2 ps
+     - passes at SS, TT and FF
+     - sign-off, clocks
    * - ``clk`` skew across both levels
      - at most 45 ps
-     - 189.7 ps among 41,776 registers, open
+     - 118.9 ps among 41,776 registers, open
      - ``make measure``
    * - flat timing at SS
      - met
-     - setup -467.2 ps (TNS -13,617.0 ps), hold -16.9 ps (TNS -34.4 ps), open
+     - setup -76.0 ps (TNS -14,656.9 ps), hold -5.6 ps, open
      - ``make measure``
    * - flat timing at FF
      - met
-     - setup -54.8 ps, hold -4.3 ps (TNS -10.4 ps), open
+     - setup +104.6 ps, hold -13.6 ps (TNS -115.0 ps), open
      - ``make measure``
    * - per-bank return paths
      - met at SS
-     - six banks negative, worst ``u_bank5`` -152.0 ps, open
+     - ``u_bank4`` -76.0 ps and ``u_bank5`` -40.7 ps, open
      - ``make measure``
    * - static drop
      - at most 2% in the top
-     - VDD 1.79%, VSS 2.08% (14.6 mV), open
+     - VSS 2.08% (14.6 mV), open; VDD passes
      - sign-off, ir
    * - SLVT share
      - at most 32% at each level
-     - 9.22% of 106,899 standard cells, 19.47% in the partition, passes
+     - 10.10% of 108,463 standard cells, 19.47% in the partition, passes
      - ``make measure``
    * - utilization
      - at most 70%
-     - 52.6% of the core, 56.5% in the partition, passes
+     - 52.7% of the core, 56.5% in the partition, passes
      - ``make measure``
    * - scan shift
      - every chain
@@ -90,9 +90,8 @@ this text was written (``runs/fhtx-route-24.rst``).
 Sign-off's size, structure, equiv, rtl, crossings, gatesim, placement, grid,
 power, macros, parasitics, corners, sdc, constrained and exceptions checks
 pass on the same database, and so do lock, design, bench, coverage and
-mutants. Its clocks check misses only on the skew at the port registers
-(111.9 ps at SS against 45.2). The antenna check does not apply,
-because the kit has no antenna rules.
+mutants. The antenna check does not apply, because the kit has no antenna
+rules.
 
 Outline
 -------
@@ -166,11 +165,11 @@ Each bump feeds its own net's strap at five points over the 16 um that its
 pad covers. ``make fhtx-bumps`` generates the array from a routed database.
 The committed array (``signoff/fhtx_power.toml``) holds 135 VDD and 125 VSS
 bumps. It was generated from run 17's final database on the required outline,
-and ``make fhtx-bumps`` on the final databases of runs 21 and 24 gave the
-same file.
+and ``make fhtx-bumps`` on the final databases of runs 21, 24 and 24c gave
+the same file.
 
 The static drop limit of 3% is shared between the levels because their drops
-add. Sign-off's power check passes on run 24's final database. Each partition is at 50.64 mW
+add. Sign-off's power check passes on run 24c's final database. Each partition is at 50.64 mW
 (partition sign-off run). These are estimates, since their activity comes
 from a simulation without cell delays and each SRAM is taken at 5 mW. The
 drop figures rest on them.
@@ -188,9 +187,10 @@ drop figures rest on them.
      - partition sign-off run at 7021e36, SIGNOFF PASS
    * - top, mesh at a 10.8 um pitch
      - 2%
-     - 1.79% on VDD, 2.08% on VSS (over, open), with three-cut stacks from
-       M2 to M7; run 23's seven-cut stacks read 1.47% and 1.27%
-     - sign-off's ir check on run 24's final database
+     - 2.08% on VSS (over, open), VDD passes (1.79% on run 24), with
+       three-cut stacks from M2 to M7; run 23's seven-cut stacks read 1.47%
+       and 1.27%
+     - sign-off's ir check on run 24c's final database
 
 Pins and port timing
 --------------------
@@ -285,11 +285,12 @@ the ``clk`` scan ports above.
    * - 16 to 19 (``u_bank4``)
      - x 466.76 to 477.56 um
 
-On run 24's final database the worst setup path at SS runs inside the
-block, from the first framer's packer to its ``tdata`` register, through one
-of the ECO stage's HB1xp67 repeaters (-467.2 ps, sign-off's slack check);
-four outputs, ``tx0_tdata`` among them, miss their budget by up to 201 ps
-behind the same repeaters.
+On run 24c's final database the worst setup path at SS runs inside the
+block, from ``u_bank4``'s return pins to the gather's lane registers through
+a select net of high fanout (-67.6 ps, sign-off's slack check). Two outputs
+miss their budget at SS on their paths from the core reset's synchronizer,
+``gw_ready`` by 8.9 ps and ``desc_ready`` by 2.8 ps; every other port meets
+its budget.
 
 Clocks
 ------
@@ -322,7 +323,7 @@ two-stage synchronizers on the handshake flags and through registers that the
 handshake holds still. Each crossing is bounded by one ``clk`` period
 (904.2 ps) in both directions and has no hold check.
 
-Figures of run 24 are measured on its final database (RTL of commit
+Figures of run 24c are measured on its final database (RTL of commit
 8287eeb) with extracted parasitics. The latest arrival is
 given as the insertion delay.
 
@@ -333,8 +334,8 @@ given as the insertion delay.
      - SS
      - TT and FF
    * - ``clk`` pin to the registers of both levels
-     - latest 933.5 ps among 41,776 registers (run 24, ``make measure``)
-     - not measured on run 24
+     - latest 957.5 ps among 41,776 registers (run 24c, ``make measure``)
+     - not measured on run 24c
    * - ``clk`` pin to the port registers, mean
      - 823.7 ps (run 24, sign-off's clocks check)
      - 615.8 ps at TT, 496.4 ps at FF (run 24, sign-off's clocks check)
@@ -343,13 +344,14 @@ given as the insertion delay.
        among 2,599 registers (``make measure``)
      - not measured
    * - ``hclk`` pin to its registers
-     - latest 220.2 ps, skew 87.6 ps among 82 registers (run 24, ``make
+     - latest 224.8 ps, skew 87.4 ps among 82 registers (run 24c, ``make
        measure``)
-     - not measured on run 24
+     - not measured on run 24c
    * - ``clk`` skew across both levels, target 45 ps
-     - 189.7 ps (run 24, ``make measure``); the partitions' registers alone
-       spread from 784.2 to 911.3 ps
-     - not measured on run 24
+     - 118.9 ps (run 24c, ``make measure``); the top's registers spread
+       from 891.5 to 946.3 ps and the partitions' from 838.6 (``u_bank0``)
+       to 957.5 ps
+     - not measured on run 24c
    * - ``clk`` skew at the port registers, target 45.2 ps
      - 111.9 ps, 732 of 1,521 port registers over, earliest
        ``u_grid_write.wr_valid[0]`` (run 24, sign-off's clocks check)
@@ -360,11 +362,12 @@ block, not from the ``clk`` pin. A chip-level tree must therefore clock the
 registers on the far side of each port at that mean, 823.7 ps at SS on run
 24's final database (sign-off's clocks check). The Liberty views are written from the
 routed database with its extracted parasitics, so they carry the insertion
-delay of the block at each corner. The tree is balanced before the detailed
-route, on estimated wires. On run 23's extracted wires every register's
-clock arrived 30.4 ps earlier than on the estimate, with a deviation of
-16.4 ps (not measured on run 24). On run 24's final database the spread
-across both levels is 189.7 ps, far above the target.
+delay of the block at each corner. The tree is balanced after it is built, on
+estimated wires, and again by the ECO stage on the detailed route's
+extraction, before the block is routed once more. On run 24c's final
+database the spread across both levels is 118.9 ps, above the target,
+mainly because ``u_bank0``'s pin is about 94 ps ahead of every other
+group.
 
 Resets
 ------
@@ -459,11 +462,11 @@ therefore known only from the final netlist.
    * - 32 to 38
      - ``clk``
      - ``scan_in[38:32]``, ``scan_out[38:32]``
-     - 2,998 in chains 32 to 34, 2,997 in chains 35 to 38 (run 24)
+     - 2,998 in chains 32 to 34, 2,997 in chains 35 to 38 (run 24c)
    * - 39
      - ``hclk``
      - ``scan_in[39]``, ``scan_out[39]``
-     - 80 (run 24)
+     - 80 (run 24c)
 
 In the shift mode both clocks run at 100 MHz and ``scan_en`` is 1, which
 opens the clock gates through their test enable and holds both reset
@@ -478,9 +481,9 @@ netlist in each of the eight instances. The pattern fills the longest chain
 and runs 256 bits more, each bit held for 8 cycles, and each chain must
 compare without a wrong or unknown bit. ``make fhtx-scan-broken`` shows that
 the simulation fails on exactly one chain of a copy with one chain cut, and
-``make grid_bank-scan`` runs the partition alone. On run 24's final netlists
+``make grid_bank-scan`` runs the partition alone. On run 24c's final netlists
 all 40 chains passed. On run 21's (commit 6ed7471), the copy with one chain
-cut passed 39 and failed 1; that check was not run on runs 23 and 24.
+cut passed 39 and failed 1; that check was not run on runs 23, 24 and 24c.
 
 Partition crossings
 -------------------
@@ -489,15 +492,12 @@ The per-bank table, "Partition crossings at SS, flat, with extracted
 parasitics" (``runs/fhtx_handoff.rst``), gives for each partition the
 distance from its request and return pins to the lane registers and the worst
 setup slack of each path at SS. The present table was generated by ``make
-measure`` from run 24's final netlists (RTL of commit 8287eeb) and their
-extracted parasitics. The request paths have 447.5 to 532.5 ps to spare.
-The return paths of six banks miss, worst ``u_bank5`` (-152.0 ps) and
-``u_bank0`` (-125.8 ps), the two banks farthest from the lane registers,
-390.3 and 390.0 um from their return pins; ``u_bank2`` (+20.1 ps) and
-``u_bank3`` (+90.6 ps) pass. On run 23's database the returns of banks 0
-and 5 read -48.3 and -28.3 ps, so some of the new loss may be the ECO
-stage's HB1xp67 repeaters (``u_gather.lane_data`` endpoints are among the
-worst paths); this has not been separated. The table will be regenerated by
+measure`` from run 24c's final netlists (RTL of commit 8287eeb) and their
+extracted parasitics. The request paths have 422.8 to 553.8 ps to spare.
+The return paths of ``u_bank4`` (-76.0 ps) and ``u_bank5`` (-40.7 ps) miss;
+the other six pass, ``u_bank1`` by the least (+10.6 ps). ``u_bank4``'s
+return pins lead the worst setup path of the block, through a select net of
+high fanout in the gather. The table will be regenerated by
 ``make measure-flat`` from the release run.
 
 Known limitations

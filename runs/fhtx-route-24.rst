@@ -418,9 +418,10 @@ database with the partition's whole run (SIGNOFF PASS) under
                       a BUFx5 with 27 loads; capacitance passes
    OPEN  slack        31 of 39: setup -67.6 ps at SS (735 of 46,353
                       endpoints, 13.55 ns in all), met at TT and FF;
-                      gw_ready -8.9 ps at SS from the core reset's
-                      synchronizer; hold -5.6 ps at SS, -8.4 ps at TT, -13.6
-                      ps at FF (29 endpoints, scan inputs)
+                      gw_ready -8.9 ps and desc_ready -2.8 ps at SS from
+                      the core reset's synchronizer; hold -5.6 ps at SS,
+                      -8.4 ps at TT, -13.6 ps at FF (29 endpoints, scan
+                      inputs)
 
 The rows fhtx:lvs, fhtx:drc and fhtx:clocks were removed after these
 results. So the whole route without violations clears lvs, drc and the

@@ -41,7 +41,7 @@ the static drop on VSS are open; they are listed below and in
 | Top placed, legalized, SS | WNS at least -45 ps | -0.8 ps | run 15, 25a42d6 |
 | Top timing on the global route, SS | met at sign-off | setup -18.0 ps, hold -8.4 ps, **open** | run 24, 8287eeb |
 | Top timing after the ECO stage, SS, the stage's extraction | met at sign-off | setup -67.6 ps (TNS -13.6 ns), hold -13.6 ps, **open** | run 24c, 8287eeb, ECO stage of 2c18ac3 |
-| Top timing at sign-off | met at SS, TT and FF | setup -67.6 ps at SS (735 endpoints), met at TT and FF; `gw_ready` -8.9 ps at SS; hold -5.6 ps at SS, -8.4 ps at TT, -13.6 ps at FF (29 endpoints, scan inputs), **open** | sign-off's slack check, run 24c's final database, 8287eeb, ECO stage of 2c18ac3 |
+| Top timing at sign-off | met at SS, TT and FF | setup -67.6 ps at SS (735 endpoints), met at TT and FF; `gw_ready` -8.9 ps and `desc_ready` -2.8 ps at SS; hold -5.6 ps at SS, -8.4 ps at TT, -13.6 ps at FF (29 endpoints, scan inputs), **open** | sign-off's slack check, run 24c's final database, 8287eeb, ECO stage of 2c18ac3 |
 | Top hold delay cells | a few percent of the cells | 5,607, 5.2% of 108,463 standard cells | run 24c's final database, 8287eeb |
 | Top global route overflow | none | 0 | run 24, 8287eeb |
 | Top detailed route | no violations | 0 after the ECO stage's whole route, at its iteration 13 (88 after the detailed route) | run 24c, 8287eeb, ECO stage of 2c18ac3 |
