@@ -337,8 +337,8 @@ given as the insertion delay.
      - latest 957.5 ps among 41,776 registers (run 24c, ``make measure``)
      - not measured on run 24c
    * - ``clk`` pin to the port registers, mean
-     - 823.7 ps (run 24, sign-off's clocks check)
-     - 615.8 ps at TT, 496.4 ps at FF (run 24, sign-off's clocks check)
+     - 864.5 ps (run 24c, sign-off's clocks check)
+     - 645.7 ps at TT, 519.9 ps at FF (run 24c, sign-off's clocks check)
    * - partition ``clk`` pin to its registers
      - mean 240.7 ps (partition sign-off run), latest 281.2 ps, skew 30.6 ps
        among 2,599 registers (``make measure``)
@@ -353,14 +353,14 @@ given as the insertion delay.
        to 957.5 ps
      - not measured on run 24c
    * - ``clk`` skew at the port registers, target 45.2 ps
-     - 111.9 ps, 732 of 1,521 port registers over, earliest
-       ``u_grid_write.wr_valid[0]`` (run 24, sign-off's clocks check)
-     - 74.6 ps at TT (377 over), 53.7 ps at FF (1 over) (run 24)
+     - 26.8 ps, none of 1,521 port registers over, farthest
+       ``u_release.hold[42]`` (run 24c, sign-off's clocks check)
+     - 16.8 ps at TT, 23.0 ps at FF, none over (run 24c)
 
 The port budgets count from the mean clock arrival at the registers of the
 block, not from the ``clk`` pin. A chip-level tree must therefore clock the
-registers on the far side of each port at that mean, 823.7 ps at SS on run
-24's final database (sign-off's clocks check). The Liberty views are written from the
+registers on the far side of each port at that mean, 864.5 ps at SS on run
+24c's final database (sign-off's clocks check). The Liberty views are written from the
 routed database with its extracted parasitics, so they carry the insertion
 delay of the block at each corner. The tree is balanced after it is built, on
 estimated wires, and again by the ECO stage on the detailed route's

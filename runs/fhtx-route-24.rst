@@ -398,35 +398,45 @@ Sign-off on run 24c's final database
 ------------------------------------
 
 ``make fhtx-bumps`` wrote the committed bump array unchanged, and
-``signoff run signoff/fhtx.toml -j 10 --record`` started on the final
-database with the partition's whole run (SIGNOFF PASS) under
-``build/signoff``. The checks that had finished when this was written::
+``signoff run signoff/fhtx.toml -j 10 --record`` ran every check on the
+final database, with the partition's whole run (SIGNOFF PASS) under
+``build/signoff``, with 2c18ac3's pending rows (2 h 28 min)::
 
    PASS  lock, size, design, bench (16 of 16), structure, equiv, coverage,
          crossings, gatesim (24 of 24), rtl, grid, mutants, macros,
          placement, parasitics, corners, power, constrained, exceptions,
-         sdc
+         sdc, levels, goals (4 of 4)
+   N/A   frozen, antenna, rebuilt, faults, record (59 figures written to
+         runs/signoff.csv)
+   FAIL  routing      6 of 7: no violation; the failing item is the pending
+                      row fhtx:routing, under which nothing fails
    FAIL  lvs          7 of 8: every comparison passes; the failing item is
-                      the pending row fhtx:lvs, under which nothing fails
+                      the pending row fhtx:lvs
    FAIL  drc          3 of 4: no rule beyond the stock blocks'; the failing
                       item is the pending row fhtx:drc
-   FAIL  clocks       16 of 17: port register skew and clock slew pass at
-                      every corner; the failing item is the pending row
-                      fhtx:clocks
+   FAIL  clocks       16 of 17: port register skew 26.8 ps at SS (mean
+                      864.5 ps), 16.8 ps at TT, 23.0 ps at FF, against
+                      45.2, none of 1,521 over; clock slew 49.8 ps against
+                      60; the failing item is the pending row fhtx:clocks
    OPEN  electrical   7 of 13: 12 pins over the 320 ps slew limit at SS (9
                       at TT, 25 at FF), worst place62551/A 372.2 ps, behind
                       a BUFx5 with 27 loads; capacitance passes
    OPEN  slack        31 of 39: setup -67.6 ps at SS (735 of 46,353
-                      endpoints, 13.55 ns in all), met at TT and FF;
-                      gw_ready -8.9 ps and desc_ready -2.8 ps at SS from
-                      the core reset's synchronizer; hold -5.6 ps at SS,
-                      -8.4 ps at TT, -13.6 ps at FF (29 endpoints, scan
-                      inputs)
+                      endpoints, 13.55 ns in all), +67.1 ps at TT, +105.3
+                      ps at FF; gw_ready -8.9 ps and desc_ready -2.8 ps at
+                      SS from the core reset's synchronizer; hold -5.6 ps
+                      at SS, -8.4 ps at TT, -13.6 ps at FF (29 endpoints,
+                      scan inputs)
+   OPEN  ir           1 of 2: VSS 2.08% (14.6 mV at u_bank1, 177.5, 96.7
+                      um) against 2%, as on run 24; VDD passes
+   SIGNOFF FAIL fhtx (not signed off): 22 passed; failed: routing, drc,
+   lvs, clocks; open: ir, slack, electrical
 
-The rows fhtx:lvs, fhtx:drc and fhtx:clocks were removed after these
-results. So the whole route without violations clears lvs, drc and the
-router's short, and the balance on the extraction brings the port registers
-within the clocks check's limit at every corner.
+The rows fhtx:routing, fhtx:lvs, fhtx:drc and fhtx:clocks were removed after
+this run, which has not been repeated without them; with them gone, only
+ir, slack and electrical are open. So the whole route without violations
+clears routing, lvs and drc, and the balance on the extraction brings the
+port registers within the clocks check's limit at every corner.
 
 ``make -k measure`` on run 24c's final netlists and ``6_final.spef``::
 

@@ -44,20 +44,20 @@ fhtx,bench_stall_begin,5785.15
 fhtx,bench_stall_end,10042.1
 fhtx,bench_symbol_cycles,1335
 fhtx,bench_symbol_release,7873.39
-fhtx,cell_area_um2,17677.4
+fhtx,cell_area_um2,17872.6
 fhtx,core_area_um2,334042
 fhtx,die_area_um2,336579
 fhtx,excepted_endpoints,2652
 fhtx,exceptions,17
-fhtx,hold_slack_ns,-0.004317
+fhtx,hold_slack_ns,-0.013613
 fhtx,max_delays_ns,13.4042
 fhtx,period_ns,0.9042
-fhtx,power_mw,445.816
+fhtx,power_mw,447.348
 fhtx,read_latency_spread,0
-fhtx,setup_slack_ns,-0.467158
+fhtx,setup_slack_ns,-0.067626
 fhtx,synth_cells,79920
 fhtx,timed_endpoints,116019
-fhtx,wire_length_um,1.91485e+06
+fhtx,wire_length_um,1.91137e+06
 grid_bank,bench_chase,8144.59
 grid_bank,bench_chase_release,12935.8
 grid_bank,bench_collide,5432.59

@@ -22,8 +22,8 @@ stage of 2c18ac3, which repairs on the route's extraction with estimates
 for the nets it creates, balances the clock tree again on that extraction,
 routes the whole block again without a violation and swaps threshold
 flavours on the new route's extraction (`runs/fhtx-route-24.rst`). Setup
-(-67.6 ps at SS), hold at FF on scan inputs, skew across both levels and
-the static drop on VSS are open; they are listed below and in
+(-67.6 ps at SS), hold on scan inputs, slew on 12 pins, skew across both
+levels and the static drop on VSS are open; they are listed below and in
 `signoff/pending`.
 
 ## Targets and measured results
@@ -45,10 +45,10 @@ the static drop on VSS are open; they are listed below and in
 | Top hold delay cells | a few percent of the cells | 5,607, 5.2% of 108,463 standard cells | run 24c's final database, 8287eeb |
 | Top global route overflow | none | 0 | run 24, 8287eeb |
 | Top detailed route | no violations | 0 after the ECO stage's whole route, at its iteration 13 (88 after the detailed route) | run 24c, 8287eeb, ECO stage of 2c18ac3 |
-| Top sign-off | SIGNOFF PASS | **open**: on run 24c, lvs, drc and clocks (port register skew) now pass and fail only on their stale pending rows, since removed; slack and electrical (12 slew pins, worst 372.2 ps) open; routing, ir, levels and goals had not finished at this commit. Run 24's whole run: SIGNOFF FAIL, 21 checks passed | `signoff run signoff/fhtx.toml -j 10 --record`, run 24c's final database, 8287eeb |
+| Top sign-off | SIGNOFF PASS | **open**: SIGNOFF FAIL, 22 checks passed, goals and levels among them; routing, drc, lvs and clocks (port register skew 26.8 ps at SS) pass and failed only on their stale pending rows, since removed; ir (VSS 2.08%), slack and electrical (12 slew pins, worst 372.2 ps) open | `signoff run signoff/fhtx.toml -j 10 --record`, run 24c's final database, 8287eeb |
 | Flat timing, per-bank table | met at SS and FF | setup -76.0 ps at SS, +104.6 ps at FF; hold -5.6 ps at SS, -13.6 ps at FF; returns of two banks negative, bank 4 -76.0 ps and bank 5 -40.7 ps, **open** | `make measure`, run 24c's final database, 8287eeb |
 | Skew across both levels | at most 45 ps at SS | 118.9 ps on `clk` (the top's registers 891.5 to 946.3 ps, the partitions' 838.6 to 957.5 ps), 87.4 ps on `hclk`, **open** | `make measure`, run 24c's final database, 8287eeb |
-| Static drop | top 2%, partition 1% | top VSS 2.08%, **open**, VDD 1.79%; partition 0.61% and 0.48% | sign-off `ir`, run 24's final database (three-cut stacks), 8287eeb; partition sign-off, 7021e36 |
+| Static drop | top 2%, partition 1% | top VSS 2.08%, **open**, VDD passes; partition 0.61% and 0.48% | sign-off `ir`, run 24c's final database (three-cut stacks), 8287eeb; partition sign-off, 7021e36 |
 | SLVT share | at most 32% at each level | top 10.10%, partition 19.47% | `make measure`, run 24c's final database, 8287eeb |
 | Utilization | at most 70% | top 52.7% of the core, partition 56.5% | `make measure`, run 24c's final database, 8287eeb |
 | Scan shift, 40 chains | every chain | 40 of 40 pass on the final netlists | the command of `make fhtx-scan`, run 24c's final database, 8287eeb |
@@ -63,22 +63,23 @@ the static drop on VSS are open; they are listed below and in
   both levels and modes, the outline of the requirements (`make
   fhtx-check-outline`), a global route without overflow, a detailed route
   without violations, the scan shift through all 40 chains, SLVT share and
-  utilization; the last five on run 24c's final database. The crossings
-  check passed on run 24's.
+  utilization, and sign-off's routing, drc, lvs, clocks and crossings
+  checks; those from the global route on are run 24c's.
 - Open on the top (each in `signoff/pending` with its best figure):
-  - setup: -67.6 ps at SS on the ECO stage's extraction of run 24c (flat
-    -76.0 ps), in the gather's lane registers behind the partitions' return
-    pins and a select net of high fanout, and in the write entries. The
-    stage's repairs reached -20.3 ps on estimates before its whole route;
-    on the route's own extraction only threshold swaps are made;
-  - hold: -13.6 ps at FF on scan inputs (flat);
+  - setup: -67.6 ps at SS (flat -76.0 ps), in the gather's lane registers
+    behind the partitions' return pins and a select net of high fanout,
+    and in the write entries; `gw_ready` and `desc_ready` miss their
+    output budgets by 8.9 and 2.8 ps. The ECO stage's repairs reached
+    -20.3 ps on estimates before its whole route; on the route's own
+    extraction only threshold swaps are made;
+  - hold: -13.6 ps at FF on 29 scan inputs;
   - skew across both levels (118.9 ps on `clk`): `u_bank0`'s clock pin is
     94 ps ahead of the other groups, since its driver also feeds later
     sinks; the returns of banks 4 and 5 (-76.0 and -40.7 ps);
   - the static drop on VSS, 2.08% against 2% with the three-cut supply
-    stacks on run 24 (run 23's seven-cut stacks: 1.27%);
-  - the whole sign-off of run 24c's final database, which had not finished
-    at this commit; run 24's (SIGNOFF FAIL) is the last whole run;
+    stacks on runs 24 and 24c (run 23's seven-cut stacks: 1.27%);
+  - slew: 12 pins over at SS, worst 372.2 ps, on nets whose wires grew in
+    the ECO stage's whole route;
   - release 1.0.
   (`runs/fhtx-route-24.rst`.)
 - The `stall` and `store` runs' restart phases fail on the RTL before
