@@ -193,7 +193,8 @@ and names the run.
        from 784.2 to 911.3 ps (runs/fhtx-route-24.rst). Run 24c's ECO
        stage balances the tree on the detailed route's extraction (574
        buffers) and its final database reads 118.9 ps, with ``u_bank0``'s
-       pin 94 ps ahead of every other group (runs/fhtx-route-24.rst)
+       pin 94 ps ahead of every other group; sign-off's port register skew
+       passes there (26.8 ps at SS) (runs/fhtx-route-24.rst)
    * - R14
      - 26,592 of the top's 94,672 cells are hold delay cells (run 11), and
        every partition input carries delay cells because its minimum input
