@@ -29,14 +29,27 @@ ci: grid_bank-ci
 	scripts/reset_x.sh
 	scripts/ahb_reset.sh
 
-# full build and sign-off
+# full build and sign-off: every step runs (make -k), and the target fails at the end if one did
+SIGNOFF_STEPS = signoff-grid_bank signoff-fhtx signoff-measure signoff-scan signoff-reset signoff-ahb
+.PHONY: $(SIGNOFF_STEPS)
 signoff: all
+	$(MAKE) --no-print-directory -k $(SIGNOFF_STEPS)
+
+signoff-grid_bank:
+	signoff run signoff/grid_bank.toml -j 4 --out build/signoff/grid_bank
+
+signoff-fhtx:
 	$(MAKE) --no-print-directory fhtx-bumps
-	signoff run signoff/grid_bank.toml -j 4
 	signoff run signoff/fhtx.toml -j 4 --out build/signoff/fhtx
-	$(MAKE) --no-print-directory measure measure-fault
-	$(MAKE) --no-print-directory grid_bank-scan grid_bank-scan-broken fhtx-scan fhtx-scan-broken
+
+signoff-measure: measure measure-fault
+
+signoff-scan: grid_bank-scan grid_bank-scan-broken fhtx-scan fhtx-scan-broken
+
+signoff-reset:
 	scripts/reset_x.sh
+
+signoff-ahb:
 	scripts/ahb_reset.sh
 
 # hand-off views

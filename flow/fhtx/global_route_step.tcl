@@ -36,11 +36,22 @@ if { $::env(FHTX_GRT_BALANCE) } {
   report_worst_slack -min
 }
 
-# repairs outside the incremental route, inside which they barely moved
+# repairs outside the incremental route, inside which they barely moved. They judge the nets
+# that they create or change on placement estimates, and every other net on the global route's
+# parasitics, read back from SPEF: with the global route as the source, the resizer routes each
+# changed net at once by an incremental route, which stops on a net for which it finds no path
+# (GRT-0183), as on a repeater that repair_design put beside the notch's west edge
 if { $::env(FHTX_GRT_REPAIR) } {
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
-  estimate_parasitics -global_routing
+  set spef $::env(RESULTS_DIR)/5_1_grt_estimate
+  estimate_parasitics -global_routing -spef_file $spef.spef
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner ${spef}_$corner.spef
+  }
+  report_worst_slack -max
+  report_worst_slack -min
 
   # the clock tree is kept out of the repairs, since setup repair swapped its cells to SLVT and
   # pulled many leaf groups early
@@ -48,20 +59,26 @@ if { $::env(FHTX_GRT_REPAIR) } {
   set_dont_touch $clock_cells
   puts "global_route_step: [llength $clock_cells] clock tree buffers kept out of the repairs"
   repair_design_helper
-  global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -allow_congestion
-  estimate_parasitics -global_routing
 
   # bounded, since the worst path stopped improving after a few hundred moves
   repair_timing_helper -setup -max_iterations $::env(FHTX_GRT_REPAIR_MOVES)
-  source flow/fhtx/hold_fix.tcl
-  ::hold_fix holdfix_grt -global_routing
-  unset_dont_touch $clock_cells
 
-  # saved, then legalized and routed again in full, since detailed placement inside an
-  # incremental route crashed in addDirtyNet. The second route runs in a session of its own
-  # (global_route_resume.tcl), because in this one its layers cost about 75 ps more setup.
+  # ::hold_fix estimates every net again after each round, which would drop the global route's
+  # parasitics; insert_buffer estimates the delay cells' own nets, so those estimates are left
+  # out here
+  source flow/fhtx/hold_fix.tcl
+  rename ::estimate_parasitics ::global_route_step_estimate_parasitics
+  proc ::estimate_parasitics { args } {}
+  ::hold_fix holdfix_grt -global_routing
+  rename ::estimate_parasitics {}
+  rename ::global_route_step_estimate_parasitics ::estimate_parasitics
+  unset_dont_touch $clock_cells
+  report_worst_slack -max
+  report_worst_slack -min
+
+  # saved, then legalized and routed again in full in a session of its own
+  # (global_route_resume.tcl), because in this one its layers cost about 75 ps more setup
   write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
   exit
 }
