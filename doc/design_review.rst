@@ -318,7 +318,10 @@ and names the run.
      - Every figure that the README or the per-bank table carries comes from
        committed settings that ``make`` rebuilds.
      - ``make signoff`` from a clean checkout
-     - open
+     - open: run 25, from a clean checkout of fb9dccd, passes the global
+       route step (at 6bd0db2 it stopped there with GRT-0183) and
+       the detailed route (76 violations after index 9), and was
+       stopped in the ECO stage at the landing; its sign-off has not run
    * - F1
      - A 16 um bump pad drawn on M9 over a strap pair covers both nets'
        straps and shorts VDD to VSS.

@@ -629,8 +629,38 @@ Commits name the RTL and scripts that the run used.
      - 0 router violations (after iteration 13)
      - the stage's extraction; 5,607 delay cells, 5.2% of 108,463 standard cells; flat -76.0 ps at SS, hold -13.6 ps at FF on scan inputs
      - 8287eeb, ``eco.tcl`` of 2c18ac3; ``fhtx-route-24.rst``
+   * - 25
+     - ``fhtx``
+     - ``make signoff`` from a clean checkout of 6bd0db2: global route step
+     - -28.4 (first route)
+     - 
+     - -38.3 (first route)
+     - 0
+     - 
+     - stopped in ``repair_design`` with GRT-0183 on ``_001464_``, a net that its new repeater took round the notch's south-west corner
+     - 6bd0db2 (RTL of 8287eeb); ``fhtx-route-25.rst``
+   * - 25
+     - ``fhtx``
+     - ``make signoff`` from a clean checkout of fb9dccd: global route step and second route
+     - -20.4
+     - -1,100
+     - -8.6
+     - 0
+     - 
+     - repairs on the first route's parasitics read back from SPEF (+0.03 ps there), no incremental route
+     - fb9dccd (RTL of 8287eeb); ``fhtx-route-25.rst``
+   * - 25
+     - ``fhtx``
+     - ``make signoff`` from a clean checkout of fb9dccd: detailed route to index 9
+     - 
+     - 
+     - 
+     - 0
+     - 76 router violations, 33 of them shorts
+     - the ECO stage's extraction -99.3 / -20.3 ps and its repairs -55.8 / +6.0 ps on estimates; stopped at the landing in the stage's new global route
+     - fb9dccd (RTL of 8287eeb); ``fhtx-route-25.rst``
 
 Records of the runs that decided something: ``grid_bank-placement.rst``
 (runs 1 to 3), ``fhtx-placement.rst`` (runs 4 to 8), ``fhtx-route.rst``
-(runs 9 and 10), ``fhtx-route-11.rst`` (run 11), ``fhtx-route-12.rst`` (run 12), ``fhtx-route-13.rst`` (runs 13 and 13b), ``fhtx-route-14.rst`` (run 14 and placement trial 15a), ``fhtx-route-15.rst`` (runs 15, 15b and 15c), ``fhtx-route-16.rst`` (run 16, trials 16c to 16e), ``fhtx-route-17.rst`` (runs 17 to 20), ``fhtx-route-21.rst`` (run 21), ``fhtx-route-22.rst`` (run 22), ``fhtx-route-23.rst`` (run 23 and its ECO stage trial), ``fhtx-route-24.rst`` (runs 24, 24b and 24c),
+(runs 9 and 10), ``fhtx-route-11.rst`` (run 11), ``fhtx-route-12.rst`` (run 12), ``fhtx-route-13.rst`` (runs 13 and 13b), ``fhtx-route-14.rst`` (run 14 and placement trial 15a), ``fhtx-route-15.rst`` (runs 15, 15b and 15c), ``fhtx-route-16.rst`` (run 16, trials 16c to 16e), ``fhtx-route-17.rst`` (runs 17 to 20), ``fhtx-route-21.rst`` (run 21), ``fhtx-route-22.rst`` (run 22), ``fhtx-route-23.rst`` (run 23 and its ECO stage trial), ``fhtx-route-24.rst`` (runs 24, 24b and 24c), ``fhtx-route-25.rst`` (run 25),
 ``bench-latency-constant.rst`` and ``bench-mutants.rst``.

@@ -24,7 +24,12 @@ routes the whole block again without a violation and swaps threshold
 flavours on the new route's extraction (`runs/fhtx-route-24.rst`). Setup
 (-67.6 ps at SS), hold on scan inputs, slew on 12 pins, skew across both
 levels and the static drop on VSS are open; they are listed below and in
-`signoff/pending`.
+`signoff/pending`. Run 25 is `make signoff` from a clean checkout of
+fb9dccd, on the same RTL: it passes the global route step, at which 6bd0db2
+stopped with GRT-0183, and was in the ECO stage, after a detailed route
+that ended with 76 violations, when it was stopped at the landing
+(`runs/fhtx-route-25.rst`). Its figures replace run 24c's only in the rows
+that name it.
 
 ## Targets and measured results
 
@@ -39,11 +44,11 @@ levels and the static drop on VSS are open; they are listed below and in
 | Die area (goal) | at most 337,000 um2, 1.4:1 with a 40% x 45% notch | 336,579 um2, 686.45 x 490.32 um, 1.400, 40.0% x 45.0% | `make fhtx-check-outline`, run 15 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +28.5 ps at SS, hold +10.5 ps at FF | `signoff run signoff/grid_bank.toml --record`, run 23's partition with the top's RTL of 8287eeb and bench of 6c0b29f |
 | Top placed, legalized, SS | WNS at least -45 ps | -0.8 ps | run 15, 25a42d6 |
-| Top timing on the global route, SS | met at sign-off | setup -18.0 ps, hold -8.4 ps, **open** | run 24, 8287eeb |
+| Top timing on the global route, SS | met at sign-off | setup -20.4 ps (TNS -1,099.7 ps), hold -8.6 ps, **open** | run 25, `make signoff` from a clean checkout of fb9dccd (RTL of 8287eeb) |
 | Top timing after the ECO stage, SS, the stage's extraction | met at sign-off | setup -67.6 ps (TNS -13.6 ns), hold -13.6 ps, **open** | run 24c, 8287eeb, ECO stage of 2c18ac3 |
 | Top timing at sign-off | met at SS, TT and FF | setup -67.6 ps at SS (735 endpoints), met at TT and FF; `gw_ready` -8.9 ps and `desc_ready` -2.8 ps at SS; hold -5.6 ps at SS, -8.4 ps at TT, -13.6 ps at FF (29 endpoints, scan inputs), **open** | sign-off's slack check, run 24c's final database, 8287eeb, ECO stage of 2c18ac3 |
 | Top hold delay cells | a few percent of the cells | 5,607, 5.2% of 108,463 standard cells | run 24c's final database, 8287eeb |
-| Top global route overflow | none | 0 | run 24, 8287eeb |
+| Top global route overflow | none | 0 | run 25, fb9dccd |
 | Top detailed route | no violations | 0 after the ECO stage's whole route, at its iteration 13 (88 after the detailed route) | run 24c, 8287eeb, ECO stage of 2c18ac3 |
 | Top sign-off | SIGNOFF PASS | **open**: SIGNOFF FAIL, 22 checks passed, goals and levels among them; routing, drc, lvs and clocks (port register skew 26.8 ps at SS) pass and failed only on their stale pending rows, since removed; ir (VSS 2.08%), slack and electrical (12 slew pins, worst 372.2 ps) open | `signoff run signoff/fhtx.toml -j 10 --record`, run 24c's final database, 8287eeb |
 | Flat timing, per-bank table | met at SS and FF | setup -76.0 ps at SS, +104.6 ps at FF; hold -5.6 ps at SS, -13.6 ps at FF; returns of two banks negative, bank 4 -76.0 ps and bank 5 -40.7 ps, **open** | `make measure`, run 24c's final database, 8287eeb |
@@ -95,8 +100,9 @@ levels and the static drop on VSS are open; they are listed below and in
 
 ## Release 1.0
 
-Not made: the top's final database still misses timing, so `make signoff`
-from a clean checkout and the release notes are still to come. The top's
+Not made: the top's final database still misses timing, `make signoff`
+from a clean checkout has not yet run to its end (run 25), and the release
+notes are still to come. The top's
 views were written from run 24c's final database by the commands of `make
 fhtx-views`. `signoff run --release` gave SIGNOFF PASS on `grid_bank` at
 7c32d48, and SIGNOFF FAIL on `fhtx` at 9ad9362, where lock, design, bench,
@@ -129,7 +135,7 @@ delays on its crossing paths (`scripts/ahb_reset.sh`).
 | Target | What it does | Results |
 |---|---|---|
 | `make` | the partition to GDS and its views, then the top to GDS | `build/grid_bank`, `build/fhtx` |
-| `make signoff` | `make`, then `signoff run` on both levels, `make measure`, the scan shift simulations, the four-state reset simulation and the register handshake simulation | `build/signoff/` |
+| `make signoff` | `make`, then `signoff run` on both levels, `make measure`, the scan shift simulations, the four-state reset simulation and the register handshake simulation; each of these runs even where another fails, and the target fails at the end if one did | `build/signoff/` |
 | `make views` | hand-off views of both levels: GDS, abstract LEF, Liberty at SS, TT and FF (a session each, from constraints without a driving cell), netlist, SPEF, SDC for `func` and `shift` | `build/grid_bank/views`, `build/fhtx/views` |
 | `make measure`, `make measure-fault` | SLVT share, utilization, skew and insertion across both levels, flat timing at SS and FF with the per-bank table; the fault targets must fail | `build/measure/` |
 | `make grid_bank-scan`, `make fhtx-scan` | a pattern through every scan chain of the final netlists | `build/scan/` |
