@@ -141,7 +141,7 @@ run 24c) on this route. Its figures up to its whole route::
    on estimates:    setup -55.81 ps, hold +6.00 ps (run 24c: -20.3 ps)
    legalization:    4,348 cells new or changed, 108,024 wires destroyed
 
-The stage was in its new global route at the landing, which ended the
-run. Its whole route, the threshold swaps, the final stages, both levels'
+The stage's new global route took 15 min 34 s, with no overflow. The stage was in its whole
+detailed route at the landing, which ended the run. Its whole route, the threshold swaps, the final stages, both levels'
 sign-off, ``make measure`` and the simulations of ``make signoff`` have
 not run on this build.

@@ -657,7 +657,7 @@ Commits name the RTL and scripts that the run used.
      - 
      - 0
      - 76 router violations, 33 of them shorts
-     - the ECO stage's extraction -99.3 / -20.3 ps and its repairs -55.8 / +6.0 ps on estimates; stopped at the landing in the stage's new global route
+     - the ECO stage's extraction -99.3 / -20.3 ps and its repairs -55.8 / +6.0 ps on estimates; stopped at the landing in the stage's whole route
      - fb9dccd (RTL of 8287eeb); ``fhtx-route-25.rst``
 
 Records of the runs that decided something: ``grid_bank-placement.rst``
