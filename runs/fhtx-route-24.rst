@@ -1,5 +1,5 @@
-Run 24: the top laid out on the release unit's mends of issue 28
-================================================================
+Run 24: the top laid out on the release unit's restart mends of d4bef7a and 8287eeb
+===================================================================================
 
 The top was laid out again from synthesis with ``make fhtx
 FHTX_VIEW_TARGET=`` on the RTL of 8287eeb (the release unit's restart mends

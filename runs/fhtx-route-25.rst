@@ -44,7 +44,8 @@ which is the only change to its inputs since run 24.
 
 The global route step's first route had no overflow, with setup -28.37 ps
 and hold -38.26 ps on its parasitics. The step then stopped in
-``repair_design``, 20 minutes in, as in issue 35's report::
+``repair_design``, 20 minutes in, as from the clean checkouts of 6bd0db2 on
+which it was first met::
 
    [ERROR GRT-0183] Net _001464_: heap underflow during 3D maze routing.
    Error: global_route_step.tcl, 67 GRT-0183

@@ -149,7 +149,7 @@ ps at SS, hold +10.5 ps at FF, 1,335 symbol cycles, 50.57 mW).
 ``signoff.csv`` gains the two marks of the new phase.
 
 Signed off again on the same build with the top's RTL of 8287eeb (the
-release unit's mends of issue 28) and the bench of 6c0b29f, whose ``stall``
+release unit's restart mends of d4bef7a and 8287eeb) and the bench of 6c0b29f, whose ``stall``
 and ``store`` runs gained phases: ``signoff run signoff/grid_bank.toml -j 3
 --record``, into ``build/signoff/grid_bank``, gave SIGNOFF PASS, 27 passed,
 with the same figures (setup +28.5 ps at SS, hold +10.5 ps at FF, 12,839
