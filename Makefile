@@ -38,9 +38,10 @@ signoff: all
 signoff-grid_bank:
 	signoff run signoff/grid_bank.toml -j 4 --out build/signoff/grid_bank
 
+# the steps run one at a time, so the top's sign-off has the machine to itself
 signoff-fhtx:
 	$(MAKE) --no-print-directory fhtx-bumps
-	signoff run signoff/fhtx.toml -j 4 --out build/signoff/fhtx
+	signoff run signoff/fhtx.toml -j 10 --out build/signoff/fhtx
 
 signoff-measure: measure measure-fault
 
