@@ -60,7 +60,7 @@ $(FHTX_RESULTS)/4_cts.odb: fhtx-force $(FHTX_VIEW_TARGET)
 # project global route step
 $(FHTX_RESULTS)/5_1_grt.odb: $(FHTX_RESULTS)/4_cts.odb flow/fhtx/global_route_step.tcl flow/fhtx/pre_global_route.tcl \
   flow/fhtx/hold_fix.tcl flow/fhtx/broadcast.tcl flow/fhtx/global_route_final.tcl flow/fhtx/global_route_resume.tcl \
-  flow/fhtx/config.mk
+  flow/fhtx/config.mk scripts/spef_pin_caps.py
 	$(FHTX_ORFS) run RUN_SCRIPT=flow/fhtx/global_route_step.tcl RUN_LOG_NAME_STEM=5_1_grt
 	test $(FHTX_RESULTS)/5_1_grt.odb -nt $(FHTX_RESULTS)/5_1_grt_repaired.odb || \
 	  $(FHTX_ORFS) run RUN_SCRIPT=flow/fhtx/global_route_resume.tcl RUN_LOG_NAME_STEM=5_1_grt_final

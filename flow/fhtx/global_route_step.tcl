@@ -40,7 +40,9 @@ if { $::env(FHTX_GRT_BALANCE) } {
 # that they create or change on placement estimates, and every other net on the global route's
 # parasitics, read back from SPEF: with the global route as the source, the resizer routes each
 # changed net at once by an incremental route, which stops on a net for which it finds no path
-# (GRT-0183), as on a repeater that repair_design put beside the notch's west edge
+# (GRT-0183), as on a repeater that repair_design put beside the notch's west edge. The SPEF's
+# cap lines leave out the wire capacitance at the pins, which its net totals hold, so each net's
+# shortfall is put back on its pins before it is read
 if { $::env(FHTX_GRT_REPAIR) } {
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
@@ -48,7 +50,8 @@ if { $::env(FHTX_GRT_REPAIR) } {
   estimate_parasitics -global_routing -spef_file $spef.spef
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner ${spef}_$corner.spef
+    puts [exec python3 scripts/spef_pin_caps.py ${spef}_$corner.spef ${spef}_${corner}_pins.spef]
+    read_spef -corner $corner ${spef}_${corner}_pins.spef
   }
   report_worst_slack -max
   report_worst_slack -min
