@@ -321,7 +321,10 @@ and names the run.
      - open: run 25, from a clean checkout of fb9dccd, passes the global
        route step (at 6bd0db2 it stopped there with GRT-0183) and
        the detailed route (76 violations after index 9), and was
-       stopped in the ECO stage at the landing; its sign-off has not run
+       stopped in the ECO stage at the landing; run 26, on a second
+       machine from clean checkouts of 1c7fd6d and 42bb44f, passes the
+       partition's sign-off steps and the global route step and was
+       stopped in the detailed route; the top's sign-off has not run
    * - F1
      - A 16 um bump pad drawn on M9 over a strap pair covers both nets'
        straps and shorts VDD to VSS.

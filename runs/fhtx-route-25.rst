@@ -108,8 +108,9 @@ The first route's parasitics read back from SPEF give 8.5 ps less setup
 miss on the worst path than the router's own parasitics did; 1,600 drivers
 that the SPEF does not hold are estimated from placement. A scratch session
 (not committed) gave the same -19.84 ps with and without the scan enable's
-case analysis. The cause of the difference has not been traced; the
-repairs ran on the SPEF figures.
+case analysis. The repairs ran on the SPEF figures. The cause was traced on
+run 26 (``fhtx-route-26.rst``): the SPEF's cap lines leave out the wire
+capacitance at the pins, which its net totals hold.
 
 Detailed route
 --------------

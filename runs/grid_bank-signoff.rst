@@ -157,3 +157,10 @@ synthesized cells, 1,335 symbol cycles). ``signoff.csv`` gains the marks of
 the new phases (``restart_1`` to ``restart_3``, ``restart_far``,
 ``kept_slow_links``, ``restart_ahead``, ``restart_kept`` and
 ``restart_again``).
+
+On a second machine, the partition rebuilt from an empty folder by ``make
+signoff`` at 1c7fd6d (run 26) gave SIGNOFF PASS from ``make signoff``'s own
+step (``signoff run signoff/grid_bank.toml -j 4``), 28 passed, record 59 of
+59 passed, with the same figures (setup +28.5 ps at SS, hold +10.5 ps at FF,
+drop 0.61%); the partition's scan shift passed 4 of 4 chains, and with a
+chain cut 3 of 4, as it must (``fhtx-route-26.rst``).

@@ -659,8 +659,28 @@ Commits name the RTL and scripts that the run used.
      - 76 router violations, 33 of them shorts
      - the ECO stage's extraction -99.3 / -20.3 ps and its repairs -55.8 / +6.0 ps on estimates; stopped at the landing in the stage's whole route
      - fb9dccd (RTL of 8287eeb); ``fhtx-route-25.rst``
+   * - 26
+     - ``fhtx``
+     - ``make signoff`` from a clean checkout of 1c7fd6d on a second machine: tree and global route step
+     - -28.4 (first route); +0.03 (step's parasitics)
+     - 
+     - -8.65 (step's parasitics)
+     - 0
+     - 
+     - run 25's figures repeated; the partition's sign-off steps pass (SIGNOFF PASS ``grid_bank``); the step read the first route from a SPEF whose cap lines lack 3.33% of the wire capacitance
+     - 1c7fd6d (RTL of 8287eeb); ``fhtx-route-26.rst``
+   * - 26
+     - ``fhtx``
+     - ``make signoff`` continued at 42bb44f: global route step with each net's missing capacitance put back on its pins, and second route
+     - -18.3
+     - -793
+     - -8.6
+     - 0
+     - 
+     - first route read back at -28.40 ps (router -28.37 ps); repairs to +0.23 ps; detailed route stopped at the landing
+     - 42bb44f (RTL of 8287eeb); ``fhtx-route-26.rst``
 
 Records of the runs that decided something: ``grid_bank-placement.rst``
 (runs 1 to 3), ``fhtx-placement.rst`` (runs 4 to 8), ``fhtx-route.rst``
-(runs 9 and 10), ``fhtx-route-11.rst`` (run 11), ``fhtx-route-12.rst`` (run 12), ``fhtx-route-13.rst`` (runs 13 and 13b), ``fhtx-route-14.rst`` (run 14 and placement trial 15a), ``fhtx-route-15.rst`` (runs 15, 15b and 15c), ``fhtx-route-16.rst`` (run 16, trials 16c to 16e), ``fhtx-route-17.rst`` (runs 17 to 20), ``fhtx-route-21.rst`` (run 21), ``fhtx-route-22.rst`` (run 22), ``fhtx-route-23.rst`` (run 23 and its ECO stage trial), ``fhtx-route-24.rst`` (runs 24, 24b and 24c), ``fhtx-route-25.rst`` (run 25),
+(runs 9 and 10), ``fhtx-route-11.rst`` (run 11), ``fhtx-route-12.rst`` (run 12), ``fhtx-route-13.rst`` (runs 13 and 13b), ``fhtx-route-14.rst`` (run 14 and placement trial 15a), ``fhtx-route-15.rst`` (runs 15, 15b and 15c), ``fhtx-route-16.rst`` (run 16, trials 16c to 16e), ``fhtx-route-17.rst`` (runs 17 to 20), ``fhtx-route-21.rst`` (run 21), ``fhtx-route-22.rst`` (run 22), ``fhtx-route-23.rst`` (run 23 and its ECO stage trial), ``fhtx-route-24.rst`` (runs 24, 24b and 24c), ``fhtx-route-25.rst`` (run 25), ``fhtx-route-26.rst`` (run 26),
 ``bench-latency-constant.rst`` and ``bench-mutants.rst``.

@@ -28,8 +28,13 @@ levels and the static drop on VSS are open; they are listed below and in
 fb9dccd, on the same RTL: it passes the global route step, at which 6bd0db2
 stopped with GRT-0183, and was in the ECO stage, after a detailed route
 that ended with 76 violations, when it was stopped at the landing
-(`runs/fhtx-route-25.rst`). Its figures replace run 24c's only in the rows
-that name it.
+(`runs/fhtx-route-25.rst`). Run 26 is the same on a second machine, from
+1c7fd6d and, from the global route step on, 42bb44f: the partition's
+sign-off steps pass, the tree and the global route step repeat run 25's
+figures, and with the first route's missing wire capacitance put back on
+the pins the second route reads -18.3 ps; its detailed route was stopped at
+the landing (`runs/fhtx-route-26.rst`). The figures of runs 25 and 26
+replace run 24c's only in the rows that name them.
 
 ## Targets and measured results
 
@@ -42,13 +47,13 @@ that name it.
 | Partition cells | about 13,000 planned, 26,000 allowed | 12,839 synthesized, 15,883 routed | partition run 14, rebuilt at 7021e36 |
 | Top cells of its own | the limits' setting of 108,000 (about 54,000 planned, doubled); synthesized at most 1.5 times the setting | 79,928 synthesized; 108,463 standard cells in the final database without taps and fill | run 24, 8287eeb; run 24c's final database |
 | Die area (goal) | at most 337,000 um2, 1.4:1 with a 40% x 45% notch | 336,579 um2, 686.45 x 490.32 um, 1.400, 40.0% x 45.0% | `make fhtx-check-outline`, run 15 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +28.5 ps at SS, hold +10.5 ps at FF | `signoff run signoff/grid_bank.toml --record`, run 23's partition with the top's RTL of 8287eeb and bench of 6c0b29f |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +28.5 ps at SS, hold +10.5 ps at FF | `signoff run signoff/grid_bank.toml --record`, run 23's partition with the top's RTL of 8287eeb and bench of 6c0b29f; the same figures from `make signoff`'s step on run 26's partition, 1c7fd6d |
 | Top placed, legalized, SS | WNS at least -45 ps | -0.8 ps | run 15, 25a42d6 |
-| Top timing on the global route, SS | met at sign-off | setup -20.4 ps (TNS -1,099.7 ps), hold -8.6 ps, **open** | run 25, `make signoff` from a clean checkout of fb9dccd (RTL of 8287eeb) |
+| Top timing on the global route, SS | met at sign-off | setup -18.3 ps (TNS -793.1 ps), hold -8.6 ps, **open** | run 26, `make signoff` from a clean checkout, global route step of 42bb44f (RTL of 8287eeb) |
 | Top timing after the ECO stage, SS, the stage's extraction | met at sign-off | setup -67.6 ps (TNS -13.6 ns), hold -13.6 ps, **open** | run 24c, 8287eeb, ECO stage of 2c18ac3 |
 | Top timing at sign-off | met at SS, TT and FF | setup -67.6 ps at SS (735 endpoints), met at TT and FF; `gw_ready` -8.9 ps and `desc_ready` -2.8 ps at SS; hold -5.6 ps at SS, -8.4 ps at TT, -13.6 ps at FF (29 endpoints, scan inputs), **open** | sign-off's slack check, run 24c's final database, 8287eeb, ECO stage of 2c18ac3 |
 | Top hold delay cells | a few percent of the cells | 5,607, 5.2% of 108,463 standard cells | run 24c's final database, 8287eeb |
-| Top global route overflow | none | 0 | run 25, fb9dccd |
+| Top global route overflow | none | 0 | run 26, 42bb44f |
 | Top detailed route | no violations | 0 after the ECO stage's whole route, at its iteration 13 (88 after the detailed route) | run 24c, 8287eeb, ECO stage of 2c18ac3 |
 | Top sign-off | SIGNOFF PASS | **open**: SIGNOFF FAIL, 22 checks passed, goals and levels among them; routing, drc, lvs and clocks (port register skew 26.8 ps at SS) pass and failed only on their stale pending rows, since removed; ir (VSS 2.08%), slack and electrical (12 slew pins, worst 372.2 ps) open | `signoff run signoff/fhtx.toml -j 10 --record`, run 24c's final database, 8287eeb |
 | Flat timing, per-bank table | met at SS and FF | setup -76.0 ps at SS, +104.6 ps at FF; hold -5.6 ps at SS, -13.6 ps at FF; returns of two banks negative, bank 4 -76.0 ps and bank 5 -40.7 ps, **open** | `make measure`, run 24c's final database, 8287eeb |
@@ -101,7 +106,7 @@ that name it.
 ## Release 1.0
 
 Not made: the top's final database still misses timing, `make signoff`
-from a clean checkout has not yet run to its end (run 25), and the release
+from a clean checkout has not yet run to its end (runs 25 and 26), and the release
 notes are still to come. The top's
 views were written from run 24c's final database by the commands of `make
 fhtx-views`. `signoff run --release` gave SIGNOFF PASS on `grid_bank` at
